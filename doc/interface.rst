@@ -1,0 +1,454 @@
+..
+   ==========================================================================
+   interface.rst
+   Ports, encodings, registers and ordering rules of the IFU
+   ==========================================================================
+
+=======================================
+KARLOVAC-IFU Interface and Register Map
+=======================================
+
+The IFU is seen by the core through the dispatch, redirect and resolve ports
+on its east edge, by L2 through an AXI4 read master on its west edge, by
+software through an AHB-Lite slave, and by the vector unit through the
+load-return pass-through from north to south. This document gives every port,
+the instruction encodings that the IFU depends on, the register map, and the
+outcome wherever two requests can meet on one address or resource. Every rule
+that the testbench checks is stated here once.
+
+1. Instruction format
+=====================
+
+1.1 Fetch packets and addresses
+-------------------------------
+
+A fetch packet (FP) is eight 32-bit words at a 32-byte aligned address. Word
+``i`` occupies bits ``32*i+31 : 32*i`` of the 256-bit packet, and halfword
+``h`` (0 to 15) occupies bits ``16*h+15 : 16*h``, so word ``i`` holds
+halfwords ``2*i`` (low) and ``2*i+1`` (high). All program addresses are
+halfword addresses ``pc[31:1]``. The FP of an address is ``pc[31:5]`` and its
+halfword within the FP is ``pc[4:1]``. Instructions are ordered by ascending
+halfword.
+
+1.2 Header word
+---------------
+
+Word 7 of an FP is a header when its bits 31:28 are ``1110``. A header is
+never dispatched, and halfwords 14 and 15 of such an FP hold no instruction.
+The header fields are given in the following table.
+
+=========  ==========  ======================================================
+Bits       Field       Meaning
+=========  ==========  ======================================================
+31:28      ``1110``    header marker
+27:21      layout      bit ``i`` set: word ``i`` (0 to 6) holds two compact
+                       instructions
+20:19      opset       opcode page of the compact instructions
+18:17      rbank       register bank of the compact instructions
+16         sat         saturation flag of the compact instructions
+15:14      cond        condition field of the compact instructions
+13:0       pbits       bit ``2*i+j`` is the parallel bit of the compact
+                       instruction in halfword ``j`` of word ``i``
+=========  ==========  ======================================================
+
+1.3 Instructions
+----------------
+
+A word that is not a header and not marked in the layout holds one 32-bit
+instruction. A 32-bit instruction carries its parallel bit in bit 0 and its
+unit slot in bits 3:1. A 32-bit instruction in word 7 must not have ``1110``
+in bits 31:28.
+
+A compact instruction ``c[15:0]`` carries its unit slot in ``c[2:0]``. Its
+parallel bit is the header's pbits bit. It is expanded to 32 bits as follows.
+
+=========  ==========================================
+Bits       Expanded value
+=========  ==========================================
+31:30      ``10``
+29:28      cond
+27         sat
+26:22      ``{rbank, c[15:13]}``
+21:17      ``{rbank, c[12:10]}``
+16:12      ``{rbank, c[9:7]}``
+11:4       ``{opset, 2'b01, c[6:3]}``
+3:1        ``c[2:0]``
+0          parallel bit
+=========  ==========================================
+
+1.4 Execute packets
+-------------------
+
+A set parallel bit chains an instruction to the next one in address order,
+across an FP boundary where needed. An execute packet (EP) starts at the
+address that the stream reaches and ends at the first instruction whose
+parallel bit is clear, or at its eighth instruction, whichever comes first.
+An EP is illegal when two of its instructions name the same unit slot, or
+when its eighth instruction has its parallel bit set. An illegal EP is
+dispatched with ``dispatch_illegal`` set and ``dispatch_slot_valid`` all
+clear, and the stream continues after its last instruction. The core is
+expected to take an exception on it.
+
+The address of an EP is the halfword address of its first instruction. The
+end of an EP is the halfword address after its last instruction.
+
+2. Ports
+========
+
+Every input of a pipeline interface is registered inside the IFU before it
+is used, except the redirect port, whose address reaches the SRAMs through
+one multiplexer (section 3.2). All ports are synchronous to ``clk`` unless the
+table says otherwise. Widths are in bits.
+
+2.1 Clocks, resets and test
+---------------------------
+
+The following ports carry clocks, resets and test controls.
+
+================  ===  =====  ===============================================
+Port              Dir  Width  Description
+================  ===  =====  ===============================================
+``clk``           in   1      core clock, 900 MHz (SDC clock ``core_clk``)
+``rst_n``         in   1      core and AXI reset, asynchronous, active low
+``ahb_hclk``      in   1      AHB clock, 400 MHz (SDC clock ``ahb_clk``)
+``ahb_hresetn``   in   1      AHB reset, asynchronous, active low
+``scan_en``       in   1      scan shift enable, 0 in functional mode
+``scan_mode``     in   1      scan test mode, 0 in functional mode
+``scan_in``       in   8      scan chain inputs
+``scan_out``      out  8      scan chain outputs
+================  ===  =====  ===============================================
+
+2.2 Redirect (east, from the core)
+----------------------------------
+
+A redirect is taken at a rising edge of ``clk`` at which ``redirect_valid``
+and ``dispatch_redirect_ready`` are both high. It discards every EP that has
+not been accepted at or before that edge, and the next EP offered is the one
+at ``redirect_pc``. An EP accepted at the same edge as the redirect counts as
+accepted.
+
+=======================  ===  =====  ==========================================
+Port                     Dir  Width  Description
+=======================  ===  =====  ==========================================
+``redirect_valid``       in   1      a redirect is presented
+``redirect_kind``        in   2      see the table below
+``redirect_pc``          in   31     address of the next EP, ``pc[31:1]``
+``redirect_loop_start``  in   31     first EP of the loop (kind resume)
+``redirect_loop_end``    in   31     end of the loop's last EP (kinds loop
+                                     and resume)
+``redirect_loop_count``  in   16     iterations to run, counting the one that
+                                     starts at ``redirect_pc``; 0 counts as 1
+=======================  ===  =====  ==========================================
+
+The kinds are as follows. Every redirect ends the loop that was active before
+it, and kinds 1 and 2 start the one that they describe.
+
+=====  =========  =============================================================
+Kind   Name       Meaning
+=====  =========  =============================================================
+0      plain      misprediction, interrupt, exception or return from one
+1      loop       start a hardware loop: its first EP is at ``redirect_pc``
+2      resume     continue a loop at ``redirect_pc`` with its start at
+                  ``redirect_loop_start``
+3      (reserved) taken as plain
+=====  =========  =============================================================
+
+2.3 Dispatch (east, to the core)
+--------------------------------
+
+The dispatch port offers one EP a cycle. An EP is accepted at a rising edge
+of ``clk`` at which ``dispatch_valid`` and ``dispatch_ready`` are both high.
+While ``dispatch_valid`` is high and ``dispatch_ready`` low, every output of
+the port holds its value. ``dispatch_ready`` may change in any cycle.
+
+===========================  ===  =====  ======================================
+Port                         Dir  Width  Description
+===========================  ===  =====  ======================================
+``dispatch_valid``           out  1      an EP is offered
+``dispatch_ready``           in   1      the core accepts the offered EP
+``dispatch_slot_valid``      out  8      bit ``s``: slot ``s`` holds an
+                                         instruction
+``dispatch_instr``           out  256    slot ``s`` in bits ``32*s+31:32*s``,
+                                         compact instructions expanded; a slot
+                                         that is not valid reads 0
+``dispatch_pc``              out  31     address of the EP
+``dispatch_next_pc``         out  31     address of the next EP that the IFU
+                                         will offer (sequential, predicted or
+                                         loop wrap)
+``dispatch_pred_taken``      out  1      ``dispatch_next_pc`` is not the EP's
+                                         end
+``dispatch_pred_hit``        out  1      the target buffer held an entry whose
+                                         exit is this EP's end
+``dispatch_pred_way``        out  1      the way of that entry
+``dispatch_pred_counter``    out  2      the direction counter of the FP that
+                                         holds the EP's last halfword
+``dispatch_loop_active``     out  1      the EP belongs to a hardware loop
+``dispatch_loop_remaining``  out  16     iterations left after the EP's own
+``dispatch_illegal``         out  1      illegal EP (section 1.4)
+``dispatch_bus_error``       out  1      part of the EP came from an FP that
+                                         L2 answered with an error
+``dispatch_redirect_ready``  out  1      a redirect can be taken
+===========================  ===  =====  ======================================
+
+An EP that carries ``dispatch_bus_error`` has ``dispatch_slot_valid`` all
+clear, and its address is where the stream entered the failing FP or the EP
+that reached into it. The IFU offers nothing after it until the next
+redirect. After reset ``dispatch_redirect_ready`` is low until the core reset
+has been released and the clearing sweep (section 4.3) has finished. It is
+also low while an invalidate runs. The core holds its redirect until
+``dispatch_redirect_ready`` is high. After reset and before the first
+redirect the IFU fetches nothing and offers no EP.
+
+2.4 Resolve (east, from the core)
+---------------------------------
+
+The core reports each resolved discontinuity, taken or not, on the resolve
+port, one in a cycle, with the prediction state that came with its EP. A
+resolve never waits. It updates the predictors only.
+
+=======================  ===  =====  ==========================================
+Port                     Dir  Width  Description
+=======================  ===  =====  ==========================================
+``resolve_valid``        in   1      a resolve is presented
+``resolve_kind``         in   2      0 conditional, 1 jump, 2 call, 3 return
+``resolve_taken``        in   1      the discontinuity was taken
+``resolve_exit_pc``      in   31     end of the last EP before the target
+``resolve_target``       in   31     address of the target EP
+``resolve_counter``      in   2      ``dispatch_pred_counter`` of that EP
+``resolve_way``          in   1      ``dispatch_pred_way`` of that EP
+``resolve_hit``          in   1      ``dispatch_pred_hit`` of that EP
+=======================  ===  =====  ==========================================
+
+2.5 AXI4 read master (west, to L2)
+----------------------------------
+
+The IFU issues only read bursts of two 128-bit beats for one 32-byte FP
+(``axi_arlen`` 1, ``axi_arsize`` 4, ``axi_arburst`` INCR), with ``axi_arid``
+0, so that L2 returns them in order. At most two reads are outstanding: the
+demand miss and the next-line prefetch. ``rst_n`` is the link's ARESETn, so
+L2 must reset its end of the link with it.
+
+====================  ===  =====  ============================================
+Port                  Dir  Width  Description
+====================  ===  =====  ============================================
+``axi_arvalid``       out  1      read address valid
+``axi_arready``       in   1      read address ready
+``axi_araddr``        out  32     byte address, 32-byte aligned
+``axi_arlen``         out  8      1
+``axi_arsize``        out  3      4
+``axi_arburst``       out  2      1 (INCR)
+``axi_arid``          out  4      0
+``axi_arcache``       out  4      ``0010`` (normal, non-cacheable,
+                                  non-bufferable)
+``axi_arprot``        out  3      ``100`` (instruction, secure, unprivileged)
+``axi_rvalid``        in   1      read data valid
+``axi_rready``        out  1      read data ready
+``axi_rdata``         in   128    beat 0: bytes 0 to 15 of the FP
+``axi_rresp``         in   2      SLVERR or DECERR marks the FP as an error
+``axi_rlast``         in   1      last beat
+``axi_rid``           in   4      read ID
+====================  ===  =====  ============================================
+
+An FP with an error response in either beat is forwarded once to the
+instruction buffer marked with an error and is not written into the cache or
+the loop buffer. ``axi_rready`` is low while the line buffer is full.
+
+2.6 AHB-Lite slave (west, on ``ahb_hclk``)
+------------------------------------------
+
+A 32-bit AHB-Lite slave with the usual signals: ``ahb_hsel``,
+``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+``ahb_hwdata[31:0]``, ``ahb_hready`` (in), ``ahb_hreadyout``,
+``ahb_hrdata[31:0]`` and ``ahb_hresp`` (out). Only word accesses are
+supported, and any other size or an unmapped address gets an ERROR response.
+Accesses to registers that live on the core clock take wait states while the
+request crosses and returns (section 4.2).
+
+2.7 Load-return pass-through (north to south)
+---------------------------------------------
+
+``load_return_in_data[511:0]`` and ``load_return_in_sideband[31:0]`` enter on
+the north edge and leave registered once, one ``clk`` cycle later, as
+``load_return_out_data`` and ``load_return_out_sideband`` on the south edge.
+The register has no enable and no reset. Its output after reset is the value
+last sampled.
+
+3. Fetch behaviour
+==================
+
+3.1 Prediction
+--------------
+
+The target buffer is keyed by the FP that holds the last halfword before an
+exit: for a resolve, the FP of ``resolve_exit_pc - 1``. It has two ways of
+256 sets, indexed by ``pc[12:5]``, each entry holding a tag ``pc[31:13]``,
+the exit halfword (``(resolve_exit_pc - 1)[4:1]``), the kind and the target.
+The direction counters are indexed by ``pc[16:5]`` of the same FP. A
+conditional entry predicts taken when its counter's upper bit is set; jump
+and call entries always predict taken; a return entry takes its target from
+the return stack. A predicted call pushes its EP's end onto the return
+stack, and a predicted return pops it.
+
+On a resolve:
+
+- of kind conditional, the counter of the key FP is written with
+  ``resolve_counter`` moved one step towards the outcome, saturating at 0
+  and 3;
+- that is taken, the target buffer entry of the key FP is written, in way
+  ``resolve_way`` if ``resolve_hit`` is set, else in the way that the set's
+  replacement bit names;
+- of a call or return, the committed copy of the return stack is pushed or
+  popped.
+
+A redirect copies the committed return stack into the predicted one. A
+prediction is only a hint: an EP's contents never depend on it. Where a
+predicted exit does not fall at the end of an EP, the IFU drops the
+prediction, refetches the same EP's FPs sequentially and clears the entry;
+the EP is offered as if no entry had existed.
+
+Counter writes take the array's write port in the cycle after the resolve.
+Target-buffer writes wait in a four-entry queue for a cycle in which fetch
+does not read the array. A resolve that finds the queue full is dropped.
+
+3.2 Redirect latency
+--------------------
+
+On a cache or loop-buffer hit, the target EP is offered four cycles after the
+edge that takes the redirect, and five when the target EP spans two FPs. With
+``dispatch_ready`` held high it is accepted at the edge four (or five) cycles
+after that edge. Fetch reads win every array in the redirect cycle and the
+one after it, so a fill beat or a target-buffer update never delays a
+redirect.
+
+3.3 Hardware loops
+------------------
+
+A redirect of kind loop starts a loop from ``redirect_pc`` to
+``redirect_loop_end`` for ``redirect_loop_count`` iterations. The IFU offers
+the EP at the loop start after the EP whose end is ``redirect_loop_end``
+until the count is used up, and then continues sequentially. The first EP of
+each iteration after the first is the loop start. ``dispatch_loop_remaining``
+gives the iterations that follow the EP's own, so the core can save it and
+resume the loop with a redirect of kind resume. A loop is replayed from the
+loop buffer when its FPs after the first fit in 64 rows; a longer one runs
+from the cache at the same rules. Only one loop is active in the IFU. A
+redirect of kind loop or resume replaces it, and nested loops are the core's
+to save and resume.
+
+A loop's end must fall at the end of an EP. Where it does not, the IFU
+treats the wrap as a wrong prediction: the loop ends and the stream
+continues sequentially through the EP that covers the loop end.
+
+3.4 Invalidate
+--------------
+
+An invalidate (section 5) clears every tag, every target-buffer entry, the
+loop head and every loop-buffer row, empties the instruction buffer, and
+marks the data of every outstanding read to be discarded on arrival. It then
+refetches from the oldest EP not yet accepted. ``INVALIDATE`` reads 1 until
+this has been done. No EP fetched before the invalidate is offered after it
+completes.
+
+4. Resets and crossings
+=======================
+
+4.1 Resets
+----------
+
+``rst_n`` resets the core-clock logic and the AXI link. ``ahb_hresetn``
+resets the AHB slave. Either reset must be held low for at least 8 cycles of
+each running clock. Each is synchronized into both clocks, and every register
+has a synchronous reset or none.
+
+After ``rst_n`` alone: every EP, loop, predictor, cache line and outstanding
+read is gone, counters read 0, and ``CTRL`` returns to its reset value. The
+AHB side answers any access to a core-clock register with ERROR while the
+core reset, as seen on ``ahb_hclk``, is asserted, and until the core side
+reports that it is out of reset.
+
+After ``ahb_hresetn`` alone: the AHB slave's own state clears, and any
+crossing in progress is abandoned on both sides. The core side keeps its
+registers and goes on fetching and dispatching.
+
+An AHB access whose address phase falls in the cycles in which the slave's
+synchronized reset is still asserted after ``ahb_hresetn`` has risen is not
+lost. Its address phase is captured, ``ahb_hreadyout`` is held low, and it
+completes once the slave is out of reset.
+
+4.2 Crossings
+-------------
+
+Register writes cross from ``ahb_hclk`` to ``clk`` and read data crosses back
+by a request and acknowledge handshake. Both halves clear when either reset
+is asserted.
+
+4.3 Clearing sweep
+------------------
+
+After a core reset, 256 cycles clear every tag and target-buffer entry and
+set every direction counter to weakly not-taken (1). Fetch and redirects wait
+for it.
+
+5. Registers
+============
+
+The registers are at word addresses of the AHB slave. Writes to read-only
+registers are ignored with an OKAY response.
+
+=======  ===============  ====  ===========================================
+Offset   Name             Type  Description
+=======  ===============  ====  ===========================================
+0x000    ``CTRL``         RW    bit 0 cache enable, bit 1 prediction enable,
+                                bit 2 loop buffer enable, bit 3 prefetch
+                                enable; reset value ``0xF``
+0x004    ``INVALIDATE``   RW    write 1 to bit 0 to start an invalidate;
+                                reads 1 until it has completed
+0x008    ``STATUS``       RO    bit 0 core out of reset, bit 1 sweep or
+                                invalidate running, bit 2 loop active
+0x00C    ``LOOP_COUNT``   RO    ``dispatch_loop_remaining`` of the last EP
+                                accepted
+0x010    ``PERF_CTRL``    RW    write 1 to bit 0 to clear every counter
+0x020    ``PERF_EP``      RO    EPs accepted
+0x024    ``PERF_CYCLES``  RO    cycles since the counters were cleared
+0x028    ``PERF_HIT``     RO    FPs read from the cache
+0x02C    ``PERF_MISS``    RO    demand misses
+0x030    ``PERF_LOOP``    RO    FPs read from the loop buffer or head
+0x034    ``PERF_REDIR``   RO    redirects taken
+0x038    ``PERF_STALL``   RO    cycles with ``dispatch_valid`` high and
+                                ``dispatch_ready`` low
+=======  ===============  ====  ===========================================
+
+Every register lives on the core clock, and the AHB side holds only the
+crossing, so ``CTRL`` keeps its value through an AHB reset alone. With the cache
+disabled every fetch reads L2 and nothing is allocated. With prediction
+disabled every EP's next EP is sequential. With the loop buffer disabled
+loops run from the cache.
+
+6. Requests that meet
+=====================
+
+The outcome of each pair of requests that can meet on one address or
+resource is given in the following table.
+
+=============================================  ===============================
+Case                                           Outcome
+=============================================  ===============================
+redirect and resolve in one cycle              both are taken; the resolve's
+                                               return-stack change is applied
+                                               before the redirect copies the
+                                               committed stack
+redirect while an EP is offered                the EP is discarded
+fetch read and fill write on one array         the read wins; the fill waits
+                                               in the line buffer
+fetch read and target-buffer write             the read wins; the write waits
+                                               in its queue
+invalidate during a fill                       the fill's data is discarded
+invalidate during a loop replay                the loop goes on, from L2 and
+                                               then the cache, and is
+                                               captured again
+AHB write to ``PERF_CTRL`` and a counter       the clear wins
+increment in one cycle
+AHB write to ``CTRL`` while fetching           the new enables apply from the
+                                               next FP fetched
+two resolves to one key FP in the queue        applied in order
+=============================================  ===============================
