@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_64x256.sv
+// Behavioural model of the 64x256 SRAM macro
+// ============================================================================
+
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] mem [64];
+
+  // A write replaces the word, and a read in the same cycle returns the old one
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
