@@ -1,0 +1,156 @@
+..
+   ==========================================================================
+   design_review.rst
+   Review findings on the plan and their fixes
+   ==========================================================================
+
+==========================
+KARLOVAC-IFU Design Review
+==========================
+
+1. Findings
+===========
+
+The following table lists the faults that were shown with a failing case in
+the review of the plan (R1 to R18) and in a second review against the interface
+specification (S1 to S6), with the fix now in the specification and the bench
+run or flow step that covers each case. No requirement was eased.
+
+===  ========================================  ========  ======================================  ======================
+ID   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ======================
+R1   A loop of four 8-instruction EPs from     serious   A loop head register holds the first    ``+test=loop``
+     halfword 8 of an FP touches five FPs an             FP with its pre-decode bits, and the    (mid-packet starts and
+     iteration, and a single-port loop buffer            array holds the 64 FPs after it. Every  ends, 64 packets from
+     gives one row a cycle, so replay runs at            row then ends at least one EP.          a mid-packet start)
+     0.8 EP a cycle. A 64-packet loop from a
+     mid-packet start spans 65 FPs and does
+     not fit.
+R2   The last FP of the first iteration is     serious   The head register serves the wrap, and  ``+test=loop`` (1-, 2-
+     written into the loop buffer in the                 the capture of the last FP must not     and 3-FP loops at 1.0
+     cycle in which the second iteration                 collide with the first replay read.     EP a cycle)
+     reads its first row. A one-FP loop reads
+     row 0 at the edge that writes it.
+R3   A conditional branch resolves, but the    serious   The prediction state leaves with the    ``+test=workload``,
+     resolve port carries no counter, way or             EP and returns on the resolve port.     ``+test=redirect``
+     hit, and fetch uses the single read port            Counters are written without a read,    (resolve and redirect
+     of each predictor array in every cycle.             and target-buffer writes wait in a      in one cycle)
+                                                         queue for a cycle without a fetch
+                                                         read.
+R4   Eight FP-aligned EPs of eight 32-bit      serious   The target buffer is keyed by the FP    ``+test=workload``,
+     instructions are followed by a predicted            that holds the last halfword before     depth script at
+     taken branch. The entry is found a cycle            the exit, and a hit in F2 drives the    ``IBUF_DEPTH`` 4 to 8
+     late and the sequential FP behind it is             SRAM addresses of the same cycle. The
+     discarded, giving 8 EPs in 10 cycles at             sustained workload is defined in the
+     any depth.                                          specification.
+R5   A redirect to a target EP across FPs n    serious   Fetch reads win every array in the      ``+test=redirect``
+     and n+1 meets a fill beat or a                      redirect cycle and the next. Fills      (two-FP target during
+     target-buffer write. The write moves the            wait in the line buffer with            a fill beat, with a
+     second read by a cycle, giving 6 cycles             ``axi_rready`` low when needed, and     resolve)
+     against a limit of 5.                               target-buffer writes wait in their
+                                                         queue.
+R6   The clearing sweep leaves the counters    minor     The sweep also writes every counter     four-state reset
+     unknown, so the first target-buffer hit             row to weakly not-taken.                simulation
+     after reset drives an unknown fetch
+     address in four-state simulation.
+R7   An EP with compact pairs in word 5 of FP  minor     The aligner carries the header fields   ``+test=redirect``,
+     k and word 0 of FP k+1 needs the header             of each instruction into the packet     ``+test=random``
+     fields of both FPs, but only the rotated            register.
+     instructions reached the D stage.
+R8   An AHB write completes and ``rst_n``      serious   Each reset is synchronized into both    ``+test=reset``,
+     then pulses alone. The acknowledge                  clocks and clears both halves of every  ``+test=ahb``
+     clears but the request does not, so the             crossing. Core-clock registers answer
+     core repeats the write. After                       ERROR while the core reset, as seen on
+     ``ahb_hresetn`` alone the first access              ``ahb_hclk``, is asserted or the core
+     sees a stale acknowledge. The AHB side              side has not reported that it is out
+     cannot see the core reset and waits                 of reset.
+     instead of answering.
+R9   ``rst_n`` falls after beat 0 of a fill,   serious   ``rst_n`` is the ARESETn of the AXI     ``+test=reset``
+     and L2 is not reset. Beat 1 arrives                 link, and L2 resets its end of the      (bursts outstanding,
+     after the sweep and is taken as beat 0              link with it.                           L2 model reset with
+     of the first miss, which writes a wrong                                                     ``rst_n``)
+     line.
+R10  The core holds ``dispatch_ready`` low     serious   The synchronized reset of each domain   ``+test=reset``
+     through a core reset, so the clock gate             is ORed into every clock-gate enable    (``dispatch_ready``
+     of the dispatch register stays closed               of that domain. A reset lasts at least  low), ``+test=ahb``
+     and its synchronous reset does not act.             8 cycles of each running clock.
+     The old EP is offered after reset. AHB
+     registers gated on writes keep their
+     values through ``ahb_hresetn``.
+R11  A loop over FPs k to k+3 branches out of  serious   64 row-valid flops are cleared by each  ``+test=loop``
+     k+1 in its first iteration, so k+2 is               loop redirect and by an invalidate and  (internal branch,
+     not captured. A redirect to k+2 in                  set by a capture without error. A row   interrupt, bus error)
+     iteration 7 hits the loop buffer and                not yet valid is fetched from the
+     dispatches an empty row. An interrupt in            cache and captured.
+     the first iteration or a bus error
+     during capture does the same.
+R12  At 120 x 192 um the region west of the    serious   Regions are sized from the module       floorplan run with
+     tag column holds 44% of the free area               areas of the first synthesis, each      region densities,
+     but about 800 um2 of logic, while the               within about 10 points of the block     congestion map at
+     east holds about 5,600 um2 in 7,549 um2,            density and the aligner below it. The   placement
+     74% dense before routing growth.                    way-select channel narrows to about 10
+                                                         um.
+R13  With bumps from (25, 25) um the die       serious   The bump array is centred with a VDD    first IR run on the
+     keeps two bump columns and four pads a              bump at the centre. The straps on M8    placed design, IR maps
+     rail, each feeding 5,760 um2 near 3                 and M9 are sized from the virus power   before and after the
+     W/mm2, which exceeds 2.4% when scaled               estimated at the first placement. IR    fixes
+     from ASAP7 drops. The power corner                  is judged at SS.
+     defaulted to typical.
+R14  The 426 ps redirect budget assumed SRAM   serious   SRAM clock pins hang on the register    placed timing of the
+     clock pins at the register mean. The                tree within 30 ps of the port           redirect path, skew
+     stock tree clocks SRAMs about 150 ps                registers. The budget is 315 ps with    script after the clock
+     early, and fakeram inputs need about 50             skew, OCV and hold padding.             tree
+     ps of hold padding, which leaves 195 ps
+     for a path of about 250 ps.
+     Port-register skew over 55 ps also fails
+     sign-off.
+R15  The load-return budget of 611 ps each     minor     Restated with all terms at about 490    sign-off port timing
+     side left out uncertainty, flop timing              ps in and 440 ps out, still ample for   of ``load_return_*``
+     and OCV.                                            about 100 um of wire.
+R16  Sign-off counts the macros in             minor     The specification defines utilization   floorplan check script
+     utilization, so 48% reads as 70% there.             as standard cells over the core less
+                                                         the macros, and a project script
+                                                         reports both figures.
+R17  Soft blockages in all channels between    minor     The way-select channel is exempt.       floorplan check script
+     macros would also empty the way-select
+     channel.
+R18  The counter file reads and writes in      minor     Counted at 2.0 mW, for 22.0 mW of SRAM  ``+test=virus``, IR
+     every virus cycle, two accesses, but was            in all.                                 run on the virus
+     counted at the one-access 1.0 mW.
+S1   An interrupt inside a loop ends it, and   serious   Redirect kind resume carries            ``+test=loop``
+     no port lets the core restart the loop              ``redirect_loop_start``, and every EP
+     at the interrupted EP with its start,               carries ``dispatch_loop_remaining``
+     end and remaining count.                            (interface specification, sections
+                                                         2.2, 2.3 and 3.3).
+S2   A fill in flight when an invalidate       serious   An invalidate discards outstanding      ``+test=invalidate``
+     clears the tags writes its old data                 fill data, clears the tags, target
+     afterwards, and loop-buffer copies                  buffer, loop head and rows, empties
+     survive the invalidate, so old code runs            the instruction buffer and refetches
+     after it.                                           from the oldest EP not accepted
+                                                         (interface specification, section
+                                                         3.4).
+S3   A stale target-buffer entry predicts an   serious   A predicted exit that is not at the     ``+test=redirect``
+     exit inside an EP, and the aligner                  end of an EP is dropped, the FPs are    (stale entry case)
+     splices the head of one stream and the              refetched sequentially and the entry
+     tail of another into one EP.                        is cleared (interface specification,
+                                                         section 3.1). An invalidate also
+                                                         clears the target buffer.
+S4   The core sends its first redirect while   serious   ``dispatch_redirect_ready`` is low      ``+test=reset``,
+     the IFU is still in reset or in the                 through reset, the sweep and an         ``+test=redirect``
+     clearing sweep, the redirect is lost and            invalidate, and the core holds its
+     nothing is ever fetched.                            redirect until it rises. The IFU
+                                                         fetches nothing before the first
+                                                         redirect (interface specification,
+                                                         sections 2.2 and 2.3).
+S5   An AHB access whose address phase falls   serious   The address phase is captured in flops  ``+test=reset``
+     in the first cycle after ``ahb_hresetn``            without reset, ``ahb_hreadyout`` is
+     rises meets a slave still in its                    held low, and the access completes
+     synchronized reset and is lost.                     after the internal reset ends
+                                                         (interface specification, section
+                                                         4.1).
+S6   A chain of instructions whose parallel    serious   An EP ends at its eighth instruction,   ``+test=illegal``
+     bits are all set has no end, so the                 and an EP whose eighth instruction has
+     aligner finds no EP end.                            its parallel bit set is illegal
+                                                         (interface specification, section
+                                                         1.4).
+===  ========================================  ========  ======================================  ======================
