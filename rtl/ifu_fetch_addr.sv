@@ -1,0 +1,681 @@
+// ============================================================================
+// ifu_fetch_addr.sv
+// Fetch address select, F2 control and array arbitration
+// ============================================================================
+
+module ifu_fetch_addr
+  import ifu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // Redirect pins
+  input  logic                  redirect_valid,
+  input  logic [1:0]            redirect_kind,
+  input  logic [PC_W-1:0]       redirect_pc,
+  input  logic [PC_W-1:0]       redirect_loop_start,
+  input  logic [PC_W-1:0]       redirect_loop_end,
+  input  logic [LOOP_CNT_W-1:0] redirect_loop_count,
+  output logic                  redirect_ready,
+  output logic                  redirect_taken,
+
+  // Control registers
+  input  logic                  cache_enable,
+  input  logic                  predict_enable,
+  input  logic                  loop_enable,
+  input  logic                  invalidate_start,
+  output logic                  invalidate_busy,
+  output logic                  sweep_busy,
+  output logic                  loop_status,
+  output logic [LOOP_CNT_W-1:0] loop_count_status,
+
+  // Instruction buffer
+  input  logic [3:0]            free_count,
+  output logic                  flush,
+  output logic [1:0]            wr_valid,
+  output fetch_packet_t         wr_packet [2],
+
+  // Aligner
+  input  logic                  realign_valid,
+  input  logic [PC_W-1:0]       realign_pc,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [FP_ADDR_W-1:0]  realign_fp_addr,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                  realign_way,
+  input  logic                  realign_is_btb,
+  input  logic                  realign_loop_active,
+  input  logic [LOOP_CNT_W-1:0] realign_loop_remaining,
+
+  // Dispatch
+  input  logic                  accept_valid,
+  input  logic [PC_W-1:0]       accept_next_pc,
+  input  logic                  accept_loop_active,
+  input  logic [LOOP_CNT_W-1:0] accept_loop_remaining,
+  input  logic                  accept_loop_wrap,
+
+  // F1 array reads and arbitration
+  output logic                  read_cache,
+  output logic                  read_predict,
+  output logic [FP_ADDR_W-1:0]  read_fp_addr,
+  output logic                  array_free,
+  output logic                  sweep_active,
+  output logic [7:0]            sweep_index,
+
+  // F2 state seen by the arrays
+  output logic                  f2_lookup,
+  output logic [FP_ADDR_W-1:0]  f2_fp_addr,
+  output logic [3:0]            f2_first_hw,
+  output logic                  f2_predict,
+
+  // F2 results of the arrays
+  input  logic                  cache_hit,
+  input  logic [FP_BITS-1:0]    cache_data,
+  input  logic                  btb_taken,
+  input  logic [3:0]            btb_exit_hw,
+  input  logic [PC_W-1:0]       btb_target,
+  input  logic                  btb_is_call,
+  input  logic                  btb_is_return,
+  input  logic                  btb_hit,
+  input  logic                  btb_hit_way,
+  input  logic [3:0]            btb_hit_hw,
+  input  logic [1:0]            counter,
+
+  // Target-buffer clear after a realign
+  output logic                  btb_clear_valid,
+  output logic [7:0]            btb_clear_index,
+  output logic                  btb_clear_way,
+
+  // Return stack
+  output logic                  stack_restore,
+  output logic                  stack_push,
+  output logic                  stack_pop,
+  output logic [PC_W-1:0]       stack_value,
+
+  // Loop buffer
+  output logic                  loop_clear,
+  output logic                  head_capture,
+  output logic                  row_write,
+  output logic [5:0]            row_write_index,
+  output logic                  row_set_valid,
+  output logic                  row_read,
+  output logic [5:0]            row_read_index,
+  input  logic                  head_valid,
+  input  logic [FP_BITS-1:0]    head_data,
+  input  predecode_t            head_pre,
+  input  logic [1:0]            head_counter,
+  input  logic                  head_btb_hit,
+  input  logic [FP_BITS-1:0]    row_data,
+  input  logic [63:0]           row_valid,
+
+  // Fill unit
+  output logic                  req_valid,
+  output logic [FP_ADDR_W-1:0]  req_fp_addr,
+  input  logic                  req_ready,
+  output logic                  cancel,
+  output logic                  discard,
+  input  logic                  resp_valid,
+  input  logic [FP_BITS-1:0]    resp_data,
+  input  logic                  resp_error,
+  input  logic                  fill_write_valid,
+  output logic                  fill_write_grant,
+
+  // Events
+  output logic                  ev_hit,
+  output logic                  ev_miss,
+  output logic                  ev_loop
+);
+
+  typedef enum logic [1:0] {
+    SOURCE_CACHE = 2'd0,
+    SOURCE_ROWS  = 2'd1,
+    SOURCE_HEAD  = 2'd2
+  } source_t;
+
+  // One FP to fetch, with the loop state of the stream at that FP
+  typedef struct packed {
+    logic [FP_ADDR_W-1:0]  fp_addr;
+    logic [3:0]            first_hw;
+    source_t               source;
+    logic [5:0]            row;
+    logic                  predict;
+    logic                  first;
+    logic                  loop_active;
+    logic [LOOP_CNT_W-1:0] loop_remaining;
+  } slot_t;
+
+  // Exit decision of the FP in F2, kept while a miss is outstanding
+  typedef struct packed {
+    logic                  exit_valid;
+    logic                  exit_is_btb;
+    logic [3:0]            exit_hw;
+    logic [PC_W-1:0]       exit_target;
+    logic                  push;
+    logic                  pop;
+    logic                  loop_over;
+    logic                  btb_hit;
+    logic                  btb_way;
+    logic [3:0]            btb_hw;
+    logic [1:0]            counter;
+  } decision_t;
+
+  // Control
+  logic                  sweep_next;
+  logic                  invalidating;
+  logic                  invalidating_next;
+  logic                  redirect_taken_q;
+
+  // Loop registers
+  logic [PC_W-1:0]       loop_start;
+  logic [PC_W-1:0]       loop_end;
+  logic [PC_W-1:0]       loop_last;
+  logic [FP_ADDR_W-1:0]  loop_start_fp;
+  logic [FP_ADDR_W-1:0]  loop_last_fp;
+  logic [3:0]            loop_last_hw;
+  logic [FP_ADDR_W-1:0]  loop_span;
+  logic                  loop_single;
+  logic                  loop_fits;
+  logic                  redirect_loop;
+  logic                  new_loop;
+
+  // Events
+  logic                  realign_q;
+  logic [PC_W-1:0]       realign_pc_q;
+  logic [7:0]            realign_index_q;
+  logic                  realign_way_q;
+  logic                  realign_is_btb_q;
+  logic                  realign_loop_active_q;
+  logic [LOOP_CNT_W-1:0] realign_loop_remaining_q;
+  logic                  resume_q;
+  logic                  event_valid;
+
+  // Oldest EP not yet accepted
+  logic                  commit_valid;
+  logic [PC_W-1:0]       commit_pc;
+  logic                  commit_loop_active;
+  logic [LOOP_CNT_W-1:0] commit_loop_remaining;
+  logic                  accept_loop_done;
+
+  // Stages
+  // The row of a slot is needed only until its read is issued
+  // verilator lint_off UNUSEDSIGNAL
+  slot_t                 f2;
+  // verilator lint_on UNUSEDSIGNAL
+  logic                  f2_valid;
+  logic                  f2_wait;
+  logic                  f2_requested;
+  logic                  f2_pair_room;
+  logic                  f2_cache_on;
+  slot_t                 pending;
+  logic                  pending_valid;
+  decision_t             saved;
+
+  // F2 position in the loop
+  logic [FP_ADDR_W-1:0]  f2_offset;
+  logic                  f2_is_last;
+  logic                  f2_is_head;
+  logic                  f2_in_rows;
+  logic [5:0]            f2_row;
+  logic                  next_in_rows;
+  logic                  loop_hw_reached;
+  logic                  wrap_here;
+  logic                  end_here;
+  logic                  f2_may_pair;
+
+  // F2 outcome
+  logic                  btb_first;
+  logic                  use_btb;
+  decision_t             live;
+  decision_t             decision;
+  logic                  from_cache;
+  logic                  miss;
+  logic                  deliver;
+  logic                  bus_error;
+  logic                  wrap_taken;
+  logic                  pair;
+  logic [FP_BITS-1:0]    f2_data;
+  predecode_t            f2_pre;
+  logic [PC_W-1:0]       exit_end;
+
+  // F1
+  slot_t                 redirect_slot;
+  slot_t                 event_slot;
+  slot_t                 next_slot;
+  slot_t                 internal_slot;
+  slot_t                 cand;
+  logic                  internal_valid;
+  logic                  fetch_go;
+  logic                  internal_go;
+  logic [1:0]            inflight;
+  logic                  room;
+  logic                  pair_room;
+  logic                  may_read;
+
+  // ==========================================================================
+  // Redirect, sweep and invalidate
+  // ==========================================================================
+
+  assign redirect_taken = redirect_valid & redirect_ready;
+  assign flush          = redirect_taken | event_valid | invalidate_start;
+  assign cancel         = flush;
+  assign discard        = invalidate_start;
+
+  assign sweep_next = invalidate_start | (sweep_active & (sweep_index != 8'd255));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_active <= 1'b1;
+      sweep_index  <= '0;
+    end else begin
+      sweep_active <= sweep_next;
+      sweep_index  <= invalidate_start ? 8'd0 : sweep_index + 8'(sweep_active);
+    end
+  end
+
+  // The refetch after an invalidate is issued as soon as the sweep ends
+  assign invalidating_next = invalidate_start | (invalidating & ~resume_q & (sweep_active | commit_valid));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      invalidating     <= 1'b0;
+      resume_q         <= 1'b0;
+      redirect_ready   <= 1'b0;
+      redirect_taken_q <= 1'b0;
+    end else begin
+      invalidating     <= invalidating_next;
+      resume_q         <= invalidating & ~resume_q & ~sweep_active & commit_valid & ~invalidate_start;
+      redirect_ready   <= ~sweep_next & ~invalidating_next;
+      redirect_taken_q <= redirect_taken;
+    end
+  end
+
+  assign invalidate_busy = invalidating;
+  assign sweep_busy      = sweep_active;
+
+  // ==========================================================================
+  // Loop registers
+  // ==========================================================================
+
+  assign redirect_loop = (redirect_kind == REDIRECT_LOOP) | (redirect_kind == REDIRECT_RESUME);
+
+  // Rows and head are kept for a resume of the same loop
+  assign new_loop = redirect_taken
+                  & ((redirect_kind == REDIRECT_LOOP)
+                   | ((redirect_kind == REDIRECT_RESUME)
+                    & ((redirect_loop_start != loop_start) | (redirect_loop_end != loop_end))));
+  assign loop_clear = new_loop | invalidate_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loop_start <= '0;
+      loop_end   <= '0;
+    end else if (redirect_taken && redirect_loop) begin
+      loop_start <= (redirect_kind == REDIRECT_LOOP) ? redirect_pc : redirect_loop_start;
+      loop_end   <= redirect_loop_end;
+    end
+  end
+
+  assign loop_last     = loop_end - PC_W'(1);
+  assign loop_start_fp = loop_start[PC_W-1:4];
+  assign loop_last_fp  = loop_last[PC_W-1:4];
+  assign loop_last_hw  = loop_last[3:0];
+  assign loop_span     = loop_last_fp - loop_start_fp;
+  assign loop_single   = loop_span == '0;
+  assign loop_fits     = loop_span <= FP_ADDR_W'(64);
+
+  // ==========================================================================
+  // Realign and accept tracking
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      realign_q <= 1'b0;
+    end else begin
+      realign_q <= realign_valid & ~flush & ~invalidating;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (realign_valid) begin
+      realign_pc_q             <= realign_pc;
+      realign_index_q          <= realign_fp_addr[7:0];
+      realign_way_q            <= realign_way;
+      realign_is_btb_q         <= realign_is_btb;
+      realign_loop_active_q    <= realign_loop_active;
+      realign_loop_remaining_q <= realign_loop_remaining;
+    end
+  end
+
+  assign btb_clear_valid = realign_q & realign_is_btb_q;
+  assign btb_clear_index = realign_index_q;
+  assign btb_clear_way   = realign_way_q;
+
+  assign event_valid = realign_q | resume_q;
+
+  // The last EP of the final iteration ends the loop
+  assign accept_loop_done = (accept_loop_remaining == '0) & ~accept_loop_wrap & (accept_next_pc == loop_end);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_valid          <= 1'b0;
+      commit_loop_active    <= 1'b0;
+      commit_loop_remaining <= '0;
+      loop_count_status     <= '0;
+    end else if (redirect_taken) begin
+      commit_valid          <= 1'b1;
+      commit_loop_active    <= redirect_loop;
+      commit_loop_remaining <= redirect_slot.loop_remaining;
+    end else if (accept_valid) begin
+      commit_loop_active    <= accept_loop_active & ~accept_loop_done;
+      commit_loop_remaining <= accept_loop_wrap ? accept_loop_remaining - LOOP_CNT_W'(1) : accept_loop_remaining;
+      loop_count_status     <= accept_loop_remaining;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (redirect_taken) begin
+      commit_pc <= redirect_pc;
+    end else if (accept_valid) begin
+      commit_pc <= accept_next_pc;
+    end
+  end
+
+  assign loop_status = commit_loop_active;
+
+  // ==========================================================================
+  // F2 position in the loop
+  // ==========================================================================
+
+  assign f2_offset       = f2.fp_addr - loop_start_fp;
+  assign f2_is_head      = f2_offset == '0;
+  assign f2_is_last      = f2.fp_addr == loop_last_fp;
+  assign f2_in_rows      = f2.loop_active & loop_fits & ~f2_is_head & (f2_offset <= loop_span);
+  assign f2_row          = 6'(f2_offset - FP_ADDR_W'(1));
+  assign next_in_rows    = f2.loop_active & loop_fits & (f2_offset < loop_span);
+  assign loop_hw_reached = loop_last_hw >= f2.first_hw;
+  assign wrap_here       = f2.loop_active & f2_is_last & loop_hw_reached & (f2.loop_remaining != '0);
+  assign end_here        = f2.loop_active & f2_is_last & loop_hw_reached & (f2.loop_remaining == '0);
+
+  // Pairing the head needs two free entries, which were counted at issue
+  assign f2_may_pair = f2_pair_room & f2.loop_active & f2_is_last & (f2.loop_remaining != '0)
+                     & head_valid & ~head_btb_hit & ~loop_single & loop_enable;
+
+  // ==========================================================================
+  // F2 exit decision
+  // ==========================================================================
+
+  assign btb_first = btb_taken & (btb_exit_hw < loop_last_hw);
+  assign use_btb   = btb_taken & (~wrap_here | btb_first);
+
+  assign live.exit_valid  = use_btb | wrap_here;
+  assign live.exit_is_btb = use_btb;
+  assign live.exit_hw     = use_btb ? btb_exit_hw : loop_last_hw;
+  assign live.exit_target = use_btb ? btb_target : loop_start;
+  assign live.push        = use_btb & btb_is_call;
+  assign live.pop         = use_btb & btb_is_return;
+  assign live.loop_over   = end_here & ~btb_first;
+  assign live.btb_hit     = btb_hit;
+  assign live.btb_way     = btb_hit_way;
+  assign live.btb_hw      = btb_hit_hw;
+  assign live.counter     = counter;
+
+  assign decision = f2_wait ? saved : live;
+
+  // ==========================================================================
+  // F2 data and delivery
+  // ==========================================================================
+
+  assign from_cache = f2.source == SOURCE_CACHE;
+  assign miss       = f2_valid & ~f2_wait & from_cache & ~(cache_hit & f2_cache_on);
+  assign deliver    = f2_valid & (f2_wait ? resp_valid : ~miss);
+  assign bus_error  = f2_wait & resp_error;
+  assign wrap_taken = decision.exit_valid & ~decision.exit_is_btb;
+  assign pair       = wrap_taken & f2_may_pair & ~bus_error;
+
+  always_comb begin
+    if (f2_wait) begin
+      f2_data = resp_data;
+    end else begin
+      case (f2.source)
+        SOURCE_ROWS: f2_data = row_data;
+        SOURCE_HEAD: f2_data = head_data;
+        default:     f2_data = cache_data;
+      endcase
+    end
+  end
+
+  ifu_predecode u_predecode (
+    .data (f2_data),
+    .pre  (f2_pre)
+  );
+
+  assign wr_valid[0] = deliver & ~flush;
+  assign wr_valid[1] = deliver & pair & ~flush;
+
+  always_comb begin
+    wr_packet[0]                = '0;
+    wr_packet[0].data           = f2_data;
+    wr_packet[0].fp_addr        = f2.fp_addr;
+    wr_packet[0].pre            = f2_pre;
+    wr_packet[0].first_hw       = f2.first_hw;
+    wr_packet[0].exit_valid     = decision.exit_valid & ~bus_error;
+    wr_packet[0].exit_hw        = decision.exit_hw;
+    wr_packet[0].exit_target    = decision.exit_target;
+    wr_packet[0].exit_is_btb    = decision.exit_is_btb;
+    wr_packet[0].btb_hit        = decision.btb_hit;
+    wr_packet[0].btb_way        = decision.btb_way;
+    wr_packet[0].btb_hw         = decision.btb_hw;
+    wr_packet[0].counter        = decision.counter;
+    wr_packet[0].loop_active    = f2.loop_active;
+    wr_packet[0].loop_remaining = f2.loop_remaining;
+    wr_packet[0].bus_error      = bus_error;
+  end
+
+  // The head copy carries no target-buffer exit, and pairing is not used
+  // when its FP had one.
+  always_comb begin
+    wr_packet[1]                = '0;
+    wr_packet[1].data           = head_data;
+    wr_packet[1].fp_addr        = loop_start_fp;
+    wr_packet[1].pre            = head_pre;
+    wr_packet[1].first_hw       = loop_start[3:0];
+    wr_packet[1].counter        = head_counter;
+    wr_packet[1].loop_active    = 1'b1;
+    wr_packet[1].loop_remaining = f2.loop_remaining - LOOP_CNT_W'(1);
+  end
+
+  // ==========================================================================
+  // Miss
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (miss) begin
+      saved <= live;
+    end
+  end
+
+  assign req_valid   = f2_valid & f2_wait & ~f2_requested;
+  assign req_fp_addr = f2.fp_addr;
+
+  // ==========================================================================
+  // Loop capture
+  // ==========================================================================
+
+  // A row is written whenever a cache read or a fill reply passes it, and
+  // only an error-free delivery marks it valid.
+  assign row_write       = f2_valid & (~f2_wait | resp_valid) & from_cache & f2_in_rows
+                         & ~row_valid[f2_row] & loop_enable;
+  assign row_write_index = f2_row;
+  assign row_set_valid   = row_write & deliver & ~bus_error;
+
+  assign head_capture = deliver & from_cache & f2.loop_active & f2_is_head & ~head_valid
+                      & loop_enable & ~bus_error;
+
+  // ==========================================================================
+  // Return stack
+  // ==========================================================================
+
+  assign exit_end      = {f2.fp_addr, decision.exit_hw} + PC_W'(1);
+  assign stack_restore = f2_valid & f2.first;
+  assign stack_push    = deliver & decision.push & ~flush;
+  assign stack_pop     = deliver & decision.pop & ~flush;
+  assign stack_value   = exit_end;
+
+  // ==========================================================================
+  // F1 candidates
+  // ==========================================================================
+
+  always_comb begin
+    redirect_slot                = '0;
+    redirect_slot.fp_addr        = redirect_pc[PC_W-1:4];
+    redirect_slot.first_hw       = redirect_pc[3:0];
+    redirect_slot.source         = SOURCE_CACHE;
+    redirect_slot.predict        = 1'b1;
+    redirect_slot.first          = 1'b1;
+    redirect_slot.loop_active    = redirect_loop;
+    redirect_slot.loop_remaining = (redirect_loop && redirect_loop_count != '0)
+                                 ? redirect_loop_count - LOOP_CNT_W'(1) : '0;
+  end
+
+  // Prediction is dropped on the first FP after a realign
+  always_comb begin
+    event_slot        = '0;
+    event_slot.source = SOURCE_CACHE;
+    event_slot.first  = 1'b1;
+    if (realign_q) begin
+      event_slot.fp_addr        = realign_pc_q[PC_W-1:4];
+      event_slot.first_hw       = realign_pc_q[3:0];
+      event_slot.loop_active    = realign_is_btb_q & realign_loop_active_q;
+      event_slot.loop_remaining = realign_is_btb_q ? realign_loop_remaining_q : '0;
+    end else begin
+      event_slot.fp_addr        = commit_pc[PC_W-1:4];
+      event_slot.first_hw       = commit_pc[3:0];
+      event_slot.predict        = 1'b1;
+      event_slot.loop_active    = commit_loop_active;
+      event_slot.loop_remaining = commit_loop_remaining;
+    end
+  end
+
+  // Next FP after the one delivered in F2
+  always_comb begin
+    next_slot                = '0;
+    next_slot.source         = SOURCE_CACHE;
+    next_slot.predict        = 1'b1;
+    next_slot.loop_active    = f2.loop_active & ~decision.loop_over;
+    next_slot.loop_remaining = decision.loop_over ? '0 : f2.loop_remaining;
+    if (wrap_taken) begin
+      next_slot.loop_active    = 1'b1;
+      next_slot.loop_remaining = f2.loop_remaining - LOOP_CNT_W'(1);
+      if (pair) begin
+        next_slot.fp_addr = loop_start_fp + FP_ADDR_W'(1);
+        if (row_valid[0] && !row_write && loop_fits) begin
+          next_slot.source = SOURCE_ROWS;
+        end
+      end else begin
+        next_slot.fp_addr  = loop_start_fp;
+        next_slot.first_hw = loop_start[3:0];
+        if (head_valid && loop_enable) begin
+          next_slot.source = SOURCE_HEAD;
+        end
+      end
+    end else if (decision.exit_valid) begin
+      next_slot.fp_addr  = decision.exit_target[PC_W-1:4];
+      next_slot.first_hw = decision.exit_target[3:0];
+    end else begin
+      next_slot.fp_addr = f2.fp_addr + FP_ADDR_W'(1);
+      next_slot.row     = f2_offset[5:0];
+      if (next_in_rows && row_valid[f2_offset[5:0]] && !row_write && loop_enable) begin
+        next_slot.source = SOURCE_ROWS;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // F1 select and issue
+  // ==========================================================================
+
+  always_comb begin
+    if (event_valid) begin
+      internal_slot  = event_slot;
+      internal_valid = 1'b1;
+    end else if (f2_valid) begin
+      internal_slot  = next_slot;
+      internal_valid = deliver & ~bus_error;
+    end else begin
+      internal_slot  = pending;
+      internal_valid = pending_valid;
+    end
+  end
+
+  assign inflight  = f2_valid ? 2'd1 + 2'(f2_may_pair) : 2'd0;
+  assign room      = free_count > 4'(inflight);
+  assign pair_room = free_count > 4'(inflight) + 4'd1;
+
+  assign internal_go = event_valid | (internal_valid & room);
+  assign fetch_go    = redirect_taken | internal_go;
+  assign cand        = redirect_taken ? redirect_slot : internal_slot;
+
+  // Array reads use the internal address, and the arrays put the redirect
+  // pins through their last mux.
+  assign read_cache     = internal_go & (internal_slot.source == SOURCE_CACHE) & cache_enable;
+  assign read_predict   = internal_go;
+  assign read_fp_addr   = internal_slot.fp_addr;
+  assign row_read       = internal_go & (internal_slot.source == SOURCE_ROWS);
+  assign row_read_index = internal_slot.row;
+
+  // Writes take a cycle in which no fetch read can happen, never in the
+  // redirect cycle or the one after it.
+  assign may_read         = (event_valid | (f2_valid & (~f2_wait | resp_valid)) | pending_valid) & room;
+  assign array_free       = ~may_read & ~redirect_taken_q & ~sweep_active;
+  assign fill_write_grant = fill_write_valid & array_free & ~redirect_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst || invalidate_start) begin
+      f2_valid      <= 1'b0;
+      f2_wait       <= 1'b0;
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= ~fetch_go & internal_valid;
+      if (fetch_go) begin
+        f2_valid <= 1'b1;
+        f2_wait  <= 1'b0;
+      end else if (miss) begin
+        f2_wait <= 1'b1;
+      end else if (!(f2_wait && !resp_valid)) begin
+        f2_valid <= 1'b0;
+        f2_wait  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_go) begin
+      f2                <= cand;
+      f2.predict        <= cand.predict & predict_enable;
+      f2_pair_room      <= redirect_taken | event_valid | pair_room;
+      f2_cache_on       <= cache_enable;
+      f2_requested      <= 1'b0;
+    end else if (req_valid && req_ready) begin
+      f2_requested <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fetch_go && internal_valid) begin
+      pending <= internal_slot;
+    end
+  end
+
+  // ==========================================================================
+  // Outputs to the arrays and events
+  // ==========================================================================
+
+  assign f2_lookup   = f2_valid & ~f2_wait & from_cache & f2_cache_on;
+  assign f2_fp_addr  = f2.fp_addr;
+  assign f2_first_hw = f2.first_hw;
+  assign f2_predict  = f2.predict;
+
+  assign ev_hit  = deliver & ~f2_wait & from_cache;
+  assign ev_miss = miss;
+  assign ev_loop = deliver & (~from_cache | pair);
+
+endmodule

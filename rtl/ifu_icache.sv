@@ -1,0 +1,140 @@
+// ============================================================================
+// ifu_icache.sv
+// Two-way instruction cache, tags, data and replacement
+// ============================================================================
+
+module ifu_icache
+  import ifu_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // F1 read
+  input  logic                 read_enable,
+  input  logic [7:0]           read_index,
+  input  logic                 redirect_taken,
+  input  logic [7:0]           redirect_index,
+
+  // Line from the fill unit
+  input  logic                 write_enable,
+  input  logic [FP_ADDR_W-1:0] write_fp_addr,
+  input  logic [FP_BITS-1:0]   write_data,
+
+  // Clearing sweep
+  input  logic                 sweep_active,
+  input  logic [7:0]           sweep_index,
+
+  // F2 compare
+  input  logic                 f2_lookup,
+  input  logic [FP_ADDR_W-1:0] f2_fp_addr,
+  output logic                 hit,
+  output logic [FP_BITS-1:0]   data
+);
+
+  typedef struct packed {
+    logic [10:0] unused;
+    logic        parity;
+    logic        valid;
+    logic [18:0] tag;
+  } tag_entry_t;
+
+  tag_entry_t           tag_rdata [2];
+  logic [1:0][31:0]     tag_rdata_raw;
+  logic [1:0][255:0]    data_rdata;
+  logic [1:0]           way_hit;
+  logic [255:0]         lru;
+  logic [7:0]           write_index;
+  logic                 write_way;
+  tag_entry_t           write_tag;
+  logic [7:0]           internal_addr;
+  logic [7:0]           array_addr;
+  logic [1:0]           tag_ce;
+  logic [1:0]           tag_we;
+  logic [1:0]           data_ce;
+  logic [1:0]           data_we;
+
+  // ==========================================================================
+  // Compare and way select
+  // ==========================================================================
+
+  // A tag with bad parity does not hit, so the FP is fetched again from L2
+  for (genvar w = 0; w < 2; w++) begin : g_compare
+    assign tag_rdata[w] = tag_rdata_raw[w];
+    assign way_hit[w]   = tag_rdata[w].valid
+                        & (tag_rdata[w].tag == f2_fp_addr[26:8])
+                        & (tag_rdata[w].parity == ^tag_rdata[w].tag);
+  end
+
+  assign hit  = way_hit[0] | way_hit[1];
+  assign data = way_hit[0] ? data_rdata[0] : data_rdata[1];
+
+  // ==========================================================================
+  // Replacement
+  // ==========================================================================
+
+  // Each set's bit names the way that the next fill replaces
+  assign write_index = write_fp_addr[7:0];
+  assign write_way   = lru[write_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lru <= '0;
+    end else begin
+      if (f2_lookup && hit) begin
+        lru[f2_fp_addr[7:0]] <= ~way_hit[0];
+      end
+      if (write_enable) begin
+        lru[write_index] <= ~write_way;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Arrays
+  // ==========================================================================
+
+  assign write_tag.unused = '0;
+  assign write_tag.parity = ^write_fp_addr[26:8];
+  assign write_tag.valid  = 1'b1;
+  assign write_tag.tag    = write_fp_addr[26:8];
+
+  assign internal_addr = sweep_active ? sweep_index
+                       : write_enable ? write_index
+                       :                read_index;
+  assign array_addr    = redirect_taken ? redirect_index : internal_addr;
+
+  for (genvar w = 0; w < 2; w++) begin : g_way
+    assign tag_ce[w]  = redirect_taken | read_enable | sweep_active | (write_enable & (write_way == 1'(w)));
+    assign tag_we[w]  = ~redirect_taken & (sweep_active | (write_enable & (write_way == 1'(w))));
+    assign data_ce[w] = redirect_taken | read_enable | (write_enable & (write_way == 1'(w)));
+    assign data_we[w] = ~redirect_taken & write_enable & (write_way == 1'(w));
+
+    ifu_sram_256x32 u_tag (
+      .clk   (clk),
+      .ce    (tag_ce[w]),
+      .we    (tag_we[w]),
+      .addr  (array_addr),
+      .wdata (sweep_active ? 32'd0 : 32'(write_tag)),
+      .rdata (tag_rdata_raw[w])
+    );
+
+    ifu_sram_256x128 u_data_low (
+      .clk   (clk),
+      .ce    (data_ce[w]),
+      .we    (data_we[w]),
+      .addr  (array_addr),
+      .wdata (write_data[127:0]),
+      .rdata (data_rdata[w][127:0])
+    );
+
+    ifu_sram_256x128 u_data_high (
+      .clk   (clk),
+      .ce    (data_ce[w]),
+      .we    (data_we[w]),
+      .addr  (array_addr),
+      .wdata (write_data[255:128]),
+      .rdata (data_rdata[w][255:128])
+    );
+  end
+
+endmodule
