@@ -70,28 +70,29 @@ module ifu_ahb_regs (
   logic       phase_write;
   logic [3:0] phase_index;
   logic       phase_bad;
-  logic       stall_in_reset;
+  logic       bus_transfer;
   logic       stale;
 
   assign address_ok = (ahb_haddr[11:6] == 6'd0)
                     & (ahb_haddr[1:0] == 2'd0)
                     & (ahb_haddr[5] ? (ahb_haddr[4:2] != 3'd7) : (ahb_haddr[4:2] <= 3'd4));
 
-  // These flops have no reset, so that an address phase in the cycles
-  // after ahb_hresetn rises, while ahb_rst is still asserted, is kept. A
-  // phase that stalls for two cycles in reset cannot come from a master out
-  // of reset, and is cleared to remove the power-up state.
-  assign stale = ahb_rst & phase_valid & stall_in_reset;
+  // The address phase flops have no reset, so that a transfer that starts
+  // while ahb_rst is still asserted after ahb_hresetn has risen is kept. In
+  // reset a pending phase is cleared unless the bus carried a transfer in
+  // the cycle before, which removes the power-up state and stays known in a
+  // four-state simulation, because a master in reset drives IDLE.
+  assign stale = ahb_rst & ~bus_transfer;
 
   always_ff @(posedge ahb_hclk) begin
-    stall_in_reset <= ahb_rst & phase_valid;
+    bus_transfer <= ahb_hsel & ahb_htrans[1];
   end
 
   always_ff @(posedge ahb_hclk) begin
-    if (stale) begin
-      phase_valid <= 1'b0;
-    end else if (ahb_hready) begin
+    if (ahb_hready) begin
       phase_valid <= ahb_hsel & ahb_htrans[1];
+    end else if (stale) begin
+      phase_valid <= 1'b0;
     end
   end
 
