@@ -1,0 +1,393 @@
+// ============================================================================
+// ifu_aligner.sv
+// Execute packet search and packet register
+// ============================================================================
+
+module ifu_aligner
+  import ifu_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+  input  logic          flush,
+  input  logic          head0_valid,
+  input  fetch_packet_t head0,
+  input  logic          head1_valid,
+  // Loop state is taken from head0 alone
+  // verilator lint_off UNUSEDSIGNAL
+  input  fetch_packet_t head1,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [1:0]    pop,
+  output logic          pkt_valid,
+  output ep_packet_t    pkt,
+  input  logic          pkt_ready,
+  output logic          realign_valid,
+  output logic [30:0]   realign_pc,
+  output logic [26:0]   realign_fp_addr,
+  output logic          realign_way,
+  output logic          realign_is_btb,
+  output logic          realign_loop_active,
+  output logic [15:0]   realign_loop_remaining
+);
+
+  // --------------------------------------------------------------------------
+  // Instruction count
+  // --------------------------------------------------------------------------
+
+  // Counts are thermometer codes that saturate at 8: bit i set means more
+  // than i. Saturating thermometer sums keep the prefix network to AND-OR
+  // gates, which matters because the count sits in the pointer loop.
+  function automatic logic [7:0] add_count(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] sum;
+    for (int i = 0; i < 8; i++) begin
+      sum[i] = a[i] | b[i];
+      for (int j = 0; j < i; j++) begin
+        sum[i] = sum[i] | (a[j] & b[i-1-j]);
+      end
+    end
+    return sum;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Window over head0 (halfwords 0 to 15) and head1 (16 to 31)
+  // --------------------------------------------------------------------------
+
+  logic [3:0]        pointer;
+  logic              wait_flush;
+
+  logic [31:0][15:0] halfword;
+  logic [31:0]       start_bits;
+  logic [31:0]       compact_bits;
+  logic [31:0]       parallel_bits;
+  logic [31:0]       in_stream;
+  logic [31:0]       starts;
+  logic [30:0]       ends;
+
+  assign halfword      = {head1.data, head0.data};
+  assign start_bits    = {head1.pre.start, head0.pre.start};
+  assign compact_bits  = {head1.pre.compact, head0.pre.compact};
+  assign parallel_bits = {head1.pre.parallel, head0.pre.parallel};
+
+  // Stream masks
+  // The pointer is 0 while head0 is fresh, and never below first_hw once it
+  // has moved, so both limits can be applied together without a mux.
+  logic [15:0] head0_exit_mask;
+  logic [15:0] head1_exit_mask;
+
+  assign head0_exit_mask = head0.exit_valid ? 16'hffff >> (4'd15 - head0.exit_hw) : 16'hffff;
+  assign head1_exit_mask = head1.exit_valid ? 16'hffff >> (4'd15 - head1.exit_hw) : 16'hffff;
+
+  assign in_stream[15:0]  = {16{head0_valid}}
+                          & (16'hffff << head0.first_hw)
+                          & (16'hffff << pointer)
+                          & head0_exit_mask;
+  assign in_stream[31:16] = {16{head1_valid}}
+                          & (16'hffff << head1.first_hw)
+                          & head1_exit_mask;
+
+  assign starts = start_bits & in_stream;
+  assign ends   = starts[30:0] & ~parallel_bits[30:0];
+
+  // Starts before each halfword, summed per word then by a Sklansky prefix
+  logic [4:0][15:0][7:0] word_sum;
+  logic [31:0][7:0]      count_before;
+
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    assign word_sum[0][w] = {6'd0, starts[2*w] & starts[2*w+1], starts[2*w] | starts[2*w+1]};
+  end
+
+  for (genvar level = 1; level < 5; level++) begin : g_level
+    localparam int SPAN = 1 << (level - 1);
+    for (genvar w = 0; w < 16; w++) begin : g_node
+      if ((w & SPAN) != 0) begin : g_add
+        assign word_sum[level][w] = add_count(word_sum[level-1][w], word_sum[level-1][(w & ~(2*SPAN-1)) | (SPAN-1)]);
+      end else begin : g_pass
+        assign word_sum[level][w] = word_sum[level-1][w];
+      end
+    end
+  end
+
+  assign count_before[0] = 8'd0;
+  assign count_before[1] = {7'd0, starts[0]};
+  for (genvar w = 1; w < 16; w++) begin : g_before
+    assign count_before[2*w]   = word_sum[4][w-1];
+    assign count_before[2*w+1] = add_count(word_sum[4][w-1], {7'd0, starts[2*w]});
+  end
+
+  // --------------------------------------------------------------------------
+  // Packet end
+  // --------------------------------------------------------------------------
+
+  logic [31:0] ended_before;
+  logic [31:0] starts_after;
+  logic [31:0] in_packet;
+  logic [31:0] packet_end;
+
+  // Earlier end and later start in the same entry
+  assign ended_before[0] = 1'b0;
+  assign starts_after[15] = 1'b0;
+  assign starts_after[31] = 1'b0;
+
+  for (genvar h = 1; h < 32; h++) begin : g_ended
+    assign ended_before[h] = ended_before[h-1] | ends[h-1];
+  end
+
+  for (genvar h = 0; h < 15; h++) begin : g_after
+    assign starts_after[h]    = starts_after[h+1] | starts[h+1];
+    assign starts_after[16+h] = starts_after[17+h] | starts[17+h];
+  end
+
+  // An instruction belongs to the packet when no end came before it and fewer
+  // than eight instructions did. The packet ends at a clear parallel bit or at
+  // the eighth instruction.
+  for (genvar h = 0; h < 32; h++) begin : g_end
+    assign in_packet[h]  = starts[h] && !ended_before[h] && !count_before[h][7];
+    assign packet_end[h] = in_packet[h] && (!parallel_bits[h] || count_before[h][6]);
+  end
+
+  // End position, encoded
+  logic       end_in_head0;
+  logic       end_in_head1;
+  logic       end_has_rest;
+  logic       end_chained;
+  logic [3:0] last_hw;
+  logic [4:0] end_hw;
+
+  always_comb begin
+    last_hw     = '0;
+    end_chained = 1'b0;
+    for (int h = 0; h < 32; h++) begin
+      if (packet_end[h]) begin
+        last_hw     = last_hw | 4'(h) | {3'd0, !compact_bits[h]};
+        end_chained = end_chained | parallel_bits[h];
+      end
+    end
+  end
+
+  assign end_in_head0 = |packet_end[15:0];
+  assign end_in_head1 = |packet_end[31:16];
+  assign end_has_rest = |(packet_end & starts_after);
+  assign end_hw       = 5'(last_hw) + 5'd1;
+
+  // --------------------------------------------------------------------------
+  // Outcome
+  // --------------------------------------------------------------------------
+
+  // An entry with an exit must see the packet that reaches its last stream
+  // instruction end exactly on exit_hw. Anything else is a wrong prediction
+  // and the packet is refetched instead of being emitted.
+  logic mismatch0;
+  logic mismatch1;
+  logic empty0;
+  logic need_head1;
+  logic active;
+  logic skip;
+  logic bad0;
+  logic bad1;
+  logic error0;
+  logic error1;
+  logic good;
+  logic slot_free;
+  logic load;
+  logic fire_realign;
+  logic [1:0] pop_good;
+  logic [3:0] pointer_good;
+
+  assign mismatch0 = head0.exit_valid && !(end_in_head0 && (end_has_rest || last_hw == head0.exit_hw));
+  assign mismatch1 = head1.exit_valid && !(end_in_head1 && (end_has_rest || last_hw == head1.exit_hw));
+  assign empty0     = ~|starts[15:0];
+  assign need_head1 = !end_in_head0;
+
+  assign active = head0_valid && !wait_flush;
+  assign error0 = active && head0.bus_error;
+  assign skip   = active && !head0.bus_error && empty0;
+  assign bad0   = active && !head0.bus_error && !empty0 && mismatch0;
+  assign error1 = active && !head0.bus_error && !empty0 && !mismatch0 && need_head1 && head1_valid && head1.bus_error;
+  assign bad1   = active && !head0.bus_error && !empty0 && !mismatch0 && need_head1 && head1_valid && !head1.bus_error && mismatch1;
+  assign good   = active && !head0.bus_error && !empty0 && !mismatch0
+               && (end_in_head0 || (head1_valid && !head1.bus_error && !mismatch1 && end_in_head1));
+
+  // Entries released and the pointer into the next head0
+  assign pop_good[1]  = end_in_head1 && !end_has_rest;
+  assign pop_good[0]  = end_in_head1 == end_has_rest;
+  assign pointer_good = end_has_rest ? end_hw[3:0] : 4'd0;
+
+  // pkt_ready is late, so it only selects between finished results
+  assign slot_free    = !pkt_valid || pkt_ready;
+  assign load         = slot_free && (good || error0 || error1);
+  assign fire_realign = slot_free && (bad0 || bad1);
+
+  always_comb begin
+    if (skip) begin
+      pop = 2'd1;
+    end else if (slot_free && good) begin
+      pop = pop_good;
+    end else begin
+      pop = 2'd0;
+    end
+  end
+
+  // Control registers
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      pointer       <= '0;
+      wait_flush    <= 1'b0;
+      pkt_valid     <= 1'b0;
+      realign_valid <= 1'b0;
+    end else begin
+      if (skip) begin
+        pointer <= '0;
+      end else if (slot_free && good) begin
+        pointer <= pointer_good;
+      end
+      wait_flush    <= wait_flush || fire_realign || (slot_free && (error0 || error1));
+      pkt_valid     <= slot_free ? (good || error0 || error1) : 1'b1;
+      realign_valid <= fire_realign;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Packet contents
+  // --------------------------------------------------------------------------
+
+  // Instruction k lies between halfwords k and 2k+15 of the window, because a
+  // packet starts by halfword 15 of head0, or by 13 when a header must be
+  // stepped over. Positions outside that range are left out of the select.
+  logic [7:0][31:0] select;
+  logic [7:0][31:0] instr;
+  logic [7:0]       valid_bits;
+  logic [7:0]       compact;
+  logic [7:0]       parallel;
+  logic [7:0]       from_head1;
+
+  for (genvar k = 0; k < 8; k++) begin : g_select
+    for (genvar h = 0; h < 32; h++) begin : g_position
+      if (h < k || h > 2 * k + 15) begin : g_never
+        assign select[k][h] = 1'b0;
+      end else if (k == 0) begin : g_first
+        assign select[k][h] = in_packet[h] && !count_before[h][0];
+      end else begin : g_later
+        assign select[k][h] = in_packet[h] && count_before[h][k-1] && !count_before[h][k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      instr[k]      = '0;
+      compact[k]    = 1'b0;
+      parallel[k]   = 1'b0;
+      valid_bits[k] = |select[k];
+      from_head1[k] = |select[k][31:16];
+      for (int h = 0; h < 32; h++) begin
+        instr[k][15:0] = instr[k][15:0] | ({16{select[k][h]}} & halfword[h]);
+        compact[k]     = compact[k] | (select[k][h] & compact_bits[h]);
+        parallel[k]    = parallel[k] | (select[k][h] & parallel_bits[h]);
+      end
+      for (int h = 0; h < 31; h += 2) begin
+        instr[k][31:16] = instr[k][31:16] | ({16{select[k][h] & !compact_bits[h]}} & halfword[h+1]);
+      end
+    end
+  end
+
+  // First instruction
+  logic [3:0] first_hw;
+  logic [3:0] resume_hw;
+
+  always_comb begin
+    first_hw = '0;
+    for (int h = 15; h >= 0; h--) begin
+      if (starts[h]) begin
+        first_hw = 4'(h);
+      end
+    end
+  end
+
+  assign resume_hw = pointer > head0.first_hw ? pointer : head0.first_hw;
+
+  // Entry holding the last halfword
+  logic                  last_exit_valid;
+  logic [3:0]            last_exit_hw;
+  logic [PC_W-1:0]       last_exit_target;
+  logic                  last_exit_is_btb;
+  logic                  last_btb_hit;
+  logic                  last_btb_way;
+  logic [3:0]            last_btb_hw;
+  logic [1:0]            last_counter;
+  logic [FP_ADDR_W-1:0]  last_fp_addr;
+  logic [FP_ADDR_W-1:0]  end_fp_addr;
+  logic                  taken;
+
+  assign last_exit_valid  = end_in_head1 ? head1.exit_valid  : head0.exit_valid;
+  assign last_exit_hw     = end_in_head1 ? head1.exit_hw     : head0.exit_hw;
+  assign last_exit_target = end_in_head1 ? head1.exit_target : head0.exit_target;
+  assign last_exit_is_btb = end_in_head1 ? head1.exit_is_btb : head0.exit_is_btb;
+  assign last_btb_hit     = end_in_head1 ? head1.btb_hit     : head0.btb_hit;
+  assign last_btb_way     = end_in_head1 ? head1.btb_way     : head0.btb_way;
+  assign last_btb_hw      = end_in_head1 ? head1.btb_hw      : head0.btb_hw;
+  assign last_counter     = end_in_head1 ? head1.counter     : head0.counter;
+  assign last_fp_addr     = end_in_head1 ? head1.fp_addr     : head0.fp_addr;
+
+  assign taken       = last_exit_valid && last_hw == last_exit_hw;
+  assign end_fp_addr = last_fp_addr + FP_ADDR_W'(end_hw[4]);
+
+  // Next packet register value
+  logic       bus_error;
+  ep_packet_t next_pkt;
+
+  assign bus_error = head0.bus_error || (need_head1 && head1.bus_error);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      next_pkt.fields[k] = from_head1[k] ? head1.pre.fields : head0.pre.fields;
+    end
+    next_pkt.valid          = bus_error ? 8'd0 : valid_bits;
+    next_pkt.instr          = instr;
+    next_pkt.compact        = compact;
+    next_pkt.parallel       = parallel;
+    next_pkt.pc             = {head0.fp_addr, head0.bus_error ? resume_hw : first_hw};
+    next_pkt.next_pc        = taken ? last_exit_target : {end_fp_addr, end_hw[3:0]};
+    next_pkt.pred_taken     = taken;
+    next_pkt.pred_hit       = last_btb_hit && last_hw == last_btb_hw;
+    next_pkt.pred_way       = last_btb_way;
+    next_pkt.counter        = last_counter;
+    next_pkt.loop_active    = head0.loop_active;
+    next_pkt.loop_remaining = head0.loop_remaining;
+    next_pkt.loop_wrap      = taken && !last_exit_is_btb;
+    next_pkt.chain_error    = !bus_error && end_chained;
+    next_pkt.bus_error      = bus_error;
+  end
+
+  // Packet register
+  logic pkt_clk;
+
+  ifu_clock_gate u_pkt_gate (
+    .clk         (clk),
+    .enable      (rst || load),
+    .test_enable (scan_en),
+    .gclk        (pkt_clk)
+  );
+
+  always_ff @(posedge pkt_clk) begin
+    pkt <= next_pkt;
+  end
+
+  // --------------------------------------------------------------------------
+  // Realign request
+  // --------------------------------------------------------------------------
+
+  // The request is registered to keep the packet search off the fetch address
+  // path. It waits for a free packet register, so the flush that answers it
+  // discards no packet that was already found.
+  always_ff @(posedge clk) begin
+    if (fire_realign) begin
+      realign_pc             <= {head0.fp_addr, first_hw};
+      realign_fp_addr        <= bad0 ? head0.fp_addr : head1.fp_addr;
+      realign_way            <= bad0 ? head0.btb_way : head1.btb_way;
+      realign_is_btb         <= bad0 ? head0.exit_is_btb : head1.exit_is_btb;
+      realign_loop_active    <= head0.loop_active;
+      realign_loop_remaining <= head0.loop_remaining;
+    end
+  end
+
+endmodule
