@@ -643,6 +643,7 @@ module ifu
     .ahb_hclk             (ahb_hclk),
     .ahb_rst              (ahb_rst),
     .core_rst_ahb         (core_rst_ahb),
+    .scan_en              (scan_en),
     .ahb_hsel             (ahb_hsel),
     .ahb_haddr            (ahb_haddr),
     .ahb_htrans           (ahb_htrans),

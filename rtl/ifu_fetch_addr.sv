@@ -203,7 +203,6 @@ module ifu_fetch_addr
   logic                  f2_valid;
   logic                  f2_wait;
   logic                  f2_requested;
-  logic                  f2_pair_room;
   logic                  f2_cache_on;
   slot_t                 pending;
   logic                  pending_valid;
@@ -247,7 +246,6 @@ module ifu_fetch_addr
   logic                  internal_go;
   logic [1:0]            inflight;
   logic                  room;
-  logic                  pair_room;
   logic                  may_read;
 
   // ==========================================================================
@@ -395,8 +393,8 @@ module ifu_fetch_addr
   assign wrap_here       = f2.loop_active & f2_is_last & loop_hw_reached & (f2.loop_remaining != '0);
   assign end_here        = f2.loop_active & f2_is_last & loop_hw_reached & (f2.loop_remaining == '0);
 
-  // Pairing the head needs two free entries, which were counted at issue
-  assign f2_may_pair = f2_pair_room & f2.loop_active & f2_is_last & (f2.loop_remaining != '0)
+  // F2 is the only writer of the buffer, so its free count now is exact
+  assign f2_may_pair = (free_count >= 4'd2) & f2.loop_active & f2_is_last & (f2.loop_remaining != '0)
                      & head_valid & ~head_btb_hit & ~loop_single & loop_enable;
 
   // ==========================================================================
@@ -608,7 +606,6 @@ module ifu_fetch_addr
 
   assign inflight  = f2_valid ? 2'd1 + 2'(f2_may_pair) : 2'd0;
   assign room      = free_count > 4'(inflight);
-  assign pair_room = free_count > 4'(inflight) + 4'd1;
 
   assign internal_go = event_valid | (internal_valid & room);
   assign fetch_go    = redirect_taken | internal_go;
@@ -651,7 +648,6 @@ module ifu_fetch_addr
     if (fetch_go) begin
       f2                <= cand;
       f2.predict        <= cand.predict & predict_enable;
-      f2_pair_room      <= redirect_taken | event_valid | pair_room;
       f2_cache_on       <= cache_enable;
       f2_requested      <= 1'b0;
     end else if (req_valid && req_ready) begin
