@@ -215,7 +215,7 @@ module ifu_aligner
   // pkt_ready is late, so it only selects between finished results
   assign slot_free    = !pkt_valid || pkt_ready;
   assign load         = slot_free && (good || error0 || error1);
-  assign fire_realign = slot_free && (bad0 || bad1);
+  assign fire_realign = !pkt_valid && pkt_ready && (bad0 || bad1);
 
   always_comb begin
     if (skip) begin
@@ -328,8 +328,18 @@ module ifu_aligner
   assign last_counter     = end_in_head1 ? head1.counter     : head0.counter;
   assign last_fp_addr     = end_in_head1 ? head1.fp_addr     : head0.fp_addr;
 
+  // Both increments start from the entry flops to keep the carry chain off
+  // the end search.
+  logic [FP_ADDR_W-1:0]  head0_fp_next;
+  logic [FP_ADDR_W-1:0]  head1_fp_next;
+
+  assign head0_fp_next = head0.fp_addr + 1'b1;
+  assign head1_fp_next = head1.fp_addr + 1'b1;
+
   assign taken       = last_exit_valid && last_hw == last_exit_hw;
-  assign end_fp_addr = last_fp_addr + FP_ADDR_W'(end_hw[4]);
+  assign end_fp_addr = !end_hw[4]   ? last_fp_addr
+                     : end_in_head1 ? head1_fp_next
+                     :                head0_fp_next;
 
   // Next packet register value
   logic       bus_error;
@@ -377,8 +387,9 @@ module ifu_aligner
   // --------------------------------------------------------------------------
 
   // The request is registered to keep the packet search off the fetch address
-  // path. It waits for a free packet register, so the flush that answers it
-  // discards no packet that was already found.
+  // path. It is raised only when the packet register is empty and dispatch is
+  // empty or accepting, because the flush that answers it also empties the
+  // dispatch register, and an older packet still held there would be lost.
   always_ff @(posedge clk) begin
     if (fire_realign) begin
       realign_pc             <= {head0.fp_addr, first_hw};
