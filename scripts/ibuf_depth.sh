@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ibuf_depth.sh
+# Sustained-workload throughput at each instruction buffer depth
+# ============================================================================
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=${OUT:-$root/build/ibuf_depth}
+platform=$FLOW_HOME/platforms/asap7/verilog
+threshold=0.9
+status=0
+
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))")
+bench=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['bench']['files']))")
+
+# Run-time copies of the kit's SRAM models, whose writes OR into the old word
+mkdir -p "$out/kit"
+for model in fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v; do
+  sed -E 's/mem\[addr_in\] <= \(wd_in\) \| \(mem\[addr_in\]\);/mem[addr_in] <= wd_in;/' "$platform/$model" >"$out/kit/$model"
+  grep -q 'mem\[addr_in\] <= wd_in;' "$out/kit/$model" || { echo "$model: write statement not found"; exit 1; }
+done
+
+printf '%-6s %-10s %s\n' depth ep/cycle verdict
+for depth in 4 5 6 7 8; do
+  work=$out/depth_$depth
+  rm -rf "$work"
+  mkdir -p "$work/rtl"
+
+  # The bench may not override parameters, so each depth gets its own copy of the top.
+  sources=()
+  for file in $rtl; do
+    cp "$root/$file" "$work/rtl/"
+    sources+=("$work/rtl/$(basename "$file")")
+  done
+  sed -i -E "s/(parameter[[:space:]]+int[[:space:]]+IBUF_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$depth/" "$work/rtl/ifu.sv"
+  grep -q "IBUF_DEPTH *= *$depth" "$work/rtl/ifu.sv" || { echo "depth $depth: IBUF_DEPTH not found in ifu.sv"; exit 1; }
+
+  (cd "$root" && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ifu_tb \
+      --timescale 1ns/1ps -O2 --Mdir "$work/obj" -o ifu_tb \
+      "${sources[@]}" macros/*.sv tests/models/*.sv \
+      "$out/kit/fakeram_256x128.v" "$out/kit/fakeram_256x64.v" "$out/kit/fakeram7_256x32.v" \
+      $bench >"$work/build.log" 2>&1) || { echo "depth $depth: build failed, see $work/build.log"; exit 1; }
+
+  (cd "$root" && "$work/obj/ifu_tb" +test=workload +period_ns=1.111 >"$work/run.log" 2>&1) || true
+  figure=$(awk '$1 == "FIGURE" && $2 == "cache_ep_per_cycle" {print $3}' "$work/run.log" | tail -1)
+  passed=$(tail -1 "$work/run.log" | grep -c '^BENCH PASS' || true)
+  if [[ -z "$figure" || "$passed" != 1 ]]; then
+    printf '%-6s %-10s %s\n' "$depth" "-" "FAIL (no figure or no BENCH PASS, see $work/run.log)"
+    status=1
+    continue
+  fi
+  verdict=$(awk -v value="$figure" -v least="$threshold" 'BEGIN {print (value >= least) ? "pass" : "FAIL"}')
+  [[ $verdict == pass ]] || status=1
+  printf '%-6s %-10s %s\n' "$depth" "$figure" "$verdict"
+done
+exit $status
