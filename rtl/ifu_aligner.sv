@@ -329,12 +329,22 @@ module ifu_aligner
   assign last_fp_addr     = end_in_head1 ? head1.fp_addr     : head0.fp_addr;
 
   // Both increments start from the entry flops to keep the carry chain off
-  // the end search.
+  // the end search. They are written as carry masks because synthesis merges
+  // two muxed adders into one adder behind the mux.
+  function automatic logic [FP_ADDR_W-1:0] increment(input logic [FP_ADDR_W-1:0] value);
+    logic [FP_ADDR_W-1:0] carry;
+    carry[0] = 1'b1;
+    for (int i = 1; i < FP_ADDR_W; i++) begin
+      carry[i] = carry[i-1] & value[i-1];
+    end
+    return value ^ carry;
+  endfunction
+
   logic [FP_ADDR_W-1:0]  head0_fp_next;
   logic [FP_ADDR_W-1:0]  head1_fp_next;
 
-  assign head0_fp_next = head0.fp_addr + 1'b1;
-  assign head1_fp_next = head1.fp_addr + 1'b1;
+  assign head0_fp_next = increment(head0.fp_addr);
+  assign head1_fp_next = increment(head1.fp_addr);
 
   assign taken       = last_exit_valid && last_hw == last_exit_hw;
   assign end_fp_addr = !end_hw[4]   ? last_fp_addr
@@ -390,8 +400,10 @@ module ifu_aligner
   // path. It is raised only when the packet register is empty and dispatch is
   // empty or accepting, because the flush that answers it also empties the
   // dispatch register, and an older packet still held there would be lost.
+  // The fields load in every cycle until the request and hold after it, which
+  // keeps the late fire condition off their enables.
   always_ff @(posedge clk) begin
-    if (fire_realign) begin
+    if (!wait_flush) begin
       realign_pc             <= {head0.fp_addr, first_hw};
       realign_fp_addr        <= bad0 ? head0.fp_addr : head1.fp_addr;
       realign_way            <= bad0 ? head0.btb_way : head1.btb_way;
