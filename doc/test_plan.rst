@@ -1,0 +1,194 @@
+..
+   ==========================================================================
+   test_plan.rst
+   Runs of the top-level testbench and what they cover
+   ==========================================================================
+
+=========================
+KARLOVAC-IFU Test Plan
+=========================
+
+1. Testbench
+============
+
+The testbench ``ifu_tb`` (``tb/ifu_tb.sv``) places the IFU once as ``dut``
+with its default parameters and surrounds it with models of its neighbours.
+It is written from the interface specification alone. Each run is chosen by
+``+test=NAME`` (and ``+seed=N`` for the random runs) and takes the core clock
+period from ``+period_ns``. The AHB clock runs at 2.5 ns with an odd phase
+offset. Inputs are driven at the falling edge of their clock and outputs are
+sampled 50 ps before the rising edge.
+
+The bench contains the following parts.
+
+=================  ===========================================================
+Part               Function
+=================  ===========================================================
+Program builder    Lays out random EPs of one to eight instructions (mean 3.95)
+                   into FPs with and without headers, at any halfword, and
+                   attaches branch sites, loops and handlers to them
+Reference model    ``model/ifu_model.sv``: decodes the EP at an address from
+                   the program image (slots after expansion, slot valid,
+                   illegal, bus error, end and next address) and steps the
+                   hardware loop state
+L2 model           AXI4 read slave over the image with a latency, ``arready``
+                   and ``rvalid`` back-pressure and SLVERR on marked FPs,
+                   reset by ``rst_n``
+AHB master         Pipelined AHB-Lite master with ``ahb_hready`` taken from
+                   ``ahb_hreadyout``
+Core model         Accepts EPs, follows the true program flow, redirects after
+                   a resolution delay of two to four cycles, resolves every
+                   discontinuity with the prediction state of its EP, and
+                   saves and resumes loops around interrupts and nested loops
+=================  ===========================================================
+
+The L2 model takes a snapshot of the FP when the read address is accepted,
+so that a change of L2 content leaves the data in flight unchanged. Every
+program is generated inside the bench from the run's seed, and no input file
+is read.
+
+2. Checks
+=========
+
+The following checks are applied in every run. A failed check prints
+``BENCH FAIL`` with the cycle, the address and the expected and seen values.
+
+=====================================  ========================================
+Check                                  Rule
+=====================================  ========================================
+EP contents                            Address, slot valid, instruction of each
+                                       slot, illegal and bus error of every
+                                       accepted EP equal the model's, on the
+                                       correct and on the wrong path
+EP order                               Every accepted EP is at the previous
+                                       one's ``dispatch_next_pc``, or at the
+                                       target of the redirect taken since
+Prediction flag                        ``dispatch_pred_taken`` is set exactly
+                                       when ``dispatch_next_pc`` is not the EP
+                                       end
+Loop state                             On the correct path, loop active and
+                                       remaining count equal the model's, and
+                                       an EP ending at the loop end with
+                                       iterations to go has the loop start as
+                                       next address
+Dispatch hold                          Every dispatch output holds while
+                                       ``dispatch_valid`` is high and
+                                       ``dispatch_ready`` low, unless a
+                                       redirect is taken
+Bus error                              No EP is offered after a bus-error EP
+                                       until the next redirect
+Reset                                  No EP, no AXI read and no
+                                       ``dispatch_redirect_ready`` in reset,
+                                       no EP before the first redirect, and
+                                       ``dispatch_redirect_ready`` low for 256
+                                       cycles after ``rst_n`` rises
+AXI master                             ``arlen`` 1, ``arsize`` 4, INCR, ID 0,
+                                       32-byte aligned, ``arcache`` 0010,
+                                       ``arprot`` 100, address held until
+                                       ``arready``, at most two reads
+                                       outstanding
+AHB slave                              ERROR in two cycles, data and response
+                                       of every access
+Load return                            Output equals the input of the cycle
+                                       before, through every reset
+Unknown values                         No X on dispatch, AXI and AHB control
+                                       outputs out of reset
+=====================================  ========================================
+
+The literal end of an EP that stops at word 6 of a header FP is halfword 14,
+while the next EP starts at halfword 0 of the following FP. The bench takes
+both as the same address wherever it compares addresses.
+
+3. Runs
+=======
+
+The runs and the cases that each contains are listed below. Review findings
+are named by their ID in the design review. The cases of the test plan in "A
+framework for verification of Program Control Unit of VLIW processors"
+(section III) are named by their subsection.
+
+====================  =========================================  ==================
+Run                   Cases                                      Covers
+====================  =========================================  ==================
+``workload``          Sustained workload of section 10 of the    R3, R4, R7, III.A
+                      plan: a taken discontinuity every 8 to 16
+                      EPs, calls and returns, biased branches,
+                      compact FPs and EPs over two FPs; measures
+                      the cache rate after two passes
+``loop``              1-, 2- and 3-FP loops, mid-packet starts   R1, R2, R11, S1,
+                      and ends, 64 full EPs from halfword 8      III.B
+                      (65 FPs), a loop longer than the buffer,
+                      a branch over one FP for six iterations
+                      then a resume into it, an interrupt in
+                      iteration 1, an AXI error during capture,
+                      an interrupt in iteration 4 to a handler
+                      with its own loop then a resume, nested
+                      loop requests
+``virus``             20,000 cycles of a 16-FP loop of full      R18
+                      EPs whose instruction bits alternate, a
+                      resolve in every cycle, fills at the
+                      shortest latency, every load-return bit
+                      toggling
+``redirect``          Boot redirect held until ready, an         R3, R5, S3, S4,
+                      interrupt in each of the six cycles after  III.A, III.C
+                      a redirect, redirects with the buffer
+                      full and empty, a two-FP target as a fill
+                      beat arrives with a resolve in the same
+                      cycle, a stale target-buffer entry inside
+                      a full EP after a code change, a jump to
+                      its own fall-through, interrupts under
+                      stalls
+``miss``              Misses with 5 to 60 cycles of latency and  R9, III.C
+                      back-pressure, SLVERR in beat 0 and beat
+                      1, bus-error EPs and their retry, cache
+                      disabled
+``ahb``               Reset values, ERROR on unmapped addresses  R8
+                      and sizes, read-only writes, every
+                      ``CTRL`` value, prediction and loop
+                      buffer disabled, counters against the
+                      bench's counts, ``LOOP_COUNT`` and
+                      ``STATUS`` mid-loop, crossings under
+                      traffic, ERROR during a core reset
+``stall``             ``dispatch_ready`` low for random          R10, III.C
+                      stretches and for 200 cycles, a core
+                      reset with ``dispatch_ready`` low on an
+                      offered EP
+``reset``             ``rst_n`` alone with a burst half          R8, R9, S4, S5
+                      delivered, ``ahb_hresetn`` alone under
+                      traffic, an AHB access in the first
+                      cycle after each reset, a completed
+                      write not repeated after a core reset,
+                      resets of the minimum length
+``invalidate``        Invalidate under traffic, during a loop    S2
+                      replay, with a fill in flight whose L2
+                      copy changes, and after code that ran
+                      before is changed
+``illegal``           Duplicate slots, EPs of eight with the     S6
+                      last parallel bit set, sixteen chained
+                      words
+``random`` (seed 1    Mixed programs, stalls, interrupts,        R7, III.A, III.B
+and 2)                loops, misses, SLVERR, invalidates and
+                      register reads
+====================  =========================================  ==================
+
+4. Figures
+==========
+
+Each run prints its figures as ``FIGURE name value``, with the limits of the
+specification given in the following table.
+
+=======================  ===================================================  =========
+Figure                   Measurement                                          Limit
+=======================  ===================================================  =========
+``cache_ep_per_cycle``   Correct-path EPs accepted over 4,000 cycles after    >= 0.9
+                         two passes of the workload, ``dispatch_ready`` high
+``loop_ep_per_cycle``    Worst over the five replayed loops of the
+                         ``loop`` run, correct-path EPs from the first EP of  >= 1.0
+                         iteration 2 to the last EP over the cycles between
+``redirect_cycles``      Worst latency from the edge that takes a redirect    <= 5
+                         to the edge that accepts its target, over redirects
+                         with ``dispatch_ready`` high whose target FPs were
+                         neither requested nor returned by L2 in between
+=======================  ===================================================  =========
+
+Wrong-path EPs are not counted in the rates.

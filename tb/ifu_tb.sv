@@ -1,0 +1,2823 @@
+// ============================================================================
+// ifu_tb.sv
+// Self-checking top-level testbench of the IFU
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package ifu_tb_pkg;
+
+  import ifu_model::*;
+
+  // ==========================================================================
+  // Random source
+  // ==========================================================================
+
+  // Own generator so that a seed gives the same program on every simulator.
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic void seed_random(int unsigned seed);
+    random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+    if (random_state == 0) random_state = 32'h1;
+    for (int i = 0; i < 8; i++) void'(next_random());
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(next_random() % 100) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Shared state
+  // ==========================================================================
+
+  real    period_ns = 1.111;
+  real    ahb_period_ns = 2.5;
+  longint cycle;
+  longint ahb_cycle;
+
+  // L2 behaviour
+  int  l2_latency_min   = 3;
+  int  l2_latency_max   = 8;
+  int  l2_arready_pct   = 100;
+  int  l2_rvalid_pct    = 100;
+  bit  l2_hold_beats    = 1'b0;
+  bit  l2_error_beat1   = 1'b0;
+  int  l2_requests;
+  int  l2_beats_out;
+  int  l2_outstanding;
+  bit  l2_beat0_pending;          // beat 0 of the head burst sent, beat 1 not yet
+  longint l2_last_serve   [IMAGE_FPS];
+  longint l2_last_request [IMAGE_FPS];
+
+  // Counts that the AHB run compares with the PERF registers
+  longint count_ep;
+  longint count_redirect;
+  longint count_stall;
+
+  int error_count;
+  bit run_over;
+
+  function automatic void fail(string message);
+    if (run_over) return;
+    error_count++;
+    if (error_count <= 20)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ==========================================================================
+  // Program table
+  // ==========================================================================
+
+  localparam int SITE_NONE    = 0;
+  localparam int SITE_COND    = 1;
+  localparam int SITE_JUMP    = 2;
+  localparam int SITE_CALL    = 3;
+  localparam int SITE_RETURN  = 4;
+  localparam int SITE_RTI     = 5;
+  localparam int SITE_LOOPSET = 6;
+
+  localparam int PATTERN_NEVER   = 0;
+  localparam int PATTERN_ALWAYS  = 1;
+  localparam int PATTERN_MOSTLY  = 2;   // not taken every eighth time
+  localparam int PATTERN_RARELY  = 3;   // taken every eighth time
+  localparam int PATTERN_FIRST   = 4;   // taken for the first param times
+  localparam int PATTERN_AFTER   = 5;   // taken after the first param times
+
+  logic [30:0] ep_pc       [$];
+  logic [30:0] ep_end      [$];
+  logic [30:0] ep_seq      [$];
+  int          ep_length   [$];
+  int          ep_fps      [$];
+  int          site_kind   [$];
+  int          site_target [$];
+  int          site_pattern[$];
+  int          site_param  [$];
+  int          site_last   [$];   // loop setup: index of the loop's last EP
+  int          site_count  [$];   // loop setup: iterations
+  int          site_runs   [$];
+  int          ep_index    [logic [30:0]];
+
+  function automatic void clear_program();
+    ep_pc.delete();
+    ep_end.delete();
+    ep_seq.delete();
+    ep_length.delete();
+    ep_fps.delete();
+    site_kind.delete();
+    site_target.delete();
+    site_pattern.delete();
+    site_param.delete();
+    site_last.delete();
+    site_count.delete();
+    site_runs.delete();
+    ep_index.delete();
+  endfunction
+
+  function automatic void set_site(int ep, int kind, int target = 0, int pattern = PATTERN_ALWAYS,
+                                   int param = 0);
+    site_kind[ep]    = kind;
+    site_target[ep]  = target;
+    site_pattern[ep] = pattern;
+    site_param[ep]   = param;
+    site_runs[ep]    = 0;
+  endfunction
+
+  function automatic void set_loop_site(int ep, int first, int last, int count);
+    set_site(ep, SITE_LOOPSET, first);
+    site_last[ep]  = last;
+    site_count[ep] = count;
+  endfunction
+
+  function automatic bit site_taken(int ep);
+    int n;
+    n = site_runs[ep];
+    site_runs[ep] = n + 1;
+    case (site_pattern[ep])
+      PATTERN_NEVER:  return 1'b0;
+      PATTERN_ALWAYS: return 1'b1;
+      PATTERN_MOSTLY: return (n % 8) != 7;
+      PATTERN_RARELY: return (n % 8) == 7;
+      PATTERN_FIRST:  return n < site_param[ep];
+      PATTERN_AFTER:  return n >= site_param[ep];
+      default:        return 1'b1;
+    endcase
+  endfunction
+
+  // A site needs an EP whose end is also the next instruction, because the
+  // return stack and the loop end compare against the EP end.
+  function automatic bit site_allowed(int ep);
+    ep_t decoded;
+    decoded = decode_ep(ep_pc[ep]);
+    return ep_end[ep] == ep_seq[ep] && site_kind[ep] == SITE_NONE && !decoded.illegal;
+  endfunction
+
+  function automatic int pick_allowed(int from, int to);
+    for (int e = from; e <= to; e++) if (site_allowed(e)) return e;
+    fail($sformatf("builder: no EP from %0d to %0d can hold a site", from, to));
+    return from;
+  endfunction
+
+  function automatic int pick_allowed_back(int from, int to);
+    for (int e = to; e >= from; e--) if (site_allowed(e)) return e;
+    fail($sformatf("builder: no EP from %0d to %0d can hold a site", from, to));
+    return to;
+  endfunction
+
+  // New instruction bits in the same layout, so that every EP keeps its
+  // address and length
+  function automatic void mutate_fp(int fp);
+    logic [255:0] data;
+    bit           header;
+    data = image[fp % IMAGE_FPS];
+    header = is_header(data[255:224]);
+    for (int w = 0; w < (header ? 7 : 8); w++) begin
+      if (header && data[224+21+w]) begin
+        data[32*w+3 +: 13]  = ~data[32*w+3 +: 13];
+        data[32*w+19 +: 13] = ~data[32*w+19 +: 13];
+      end else begin
+        data[32*w+4 +: 24] = ~data[32*w+4 +: 24];
+      end
+    end
+    image[fp % IMAGE_FPS] = data;
+  endfunction
+
+  // ==========================================================================
+  // Layout of execute packets into fetch packets
+  // ==========================================================================
+
+  typedef struct {
+    int compact_pct;    // FPs that carry a header
+    int pair_pct;       // header words that hold two compact instructions
+    int fixed_length;   // 0 for the workload mix of one to eight
+    int illegal_pct;    // EPs that name a slot twice
+    int overflow_pct;   // EPs of eight with the last parallel bit set
+    int overflow_lead;  // leading EPs of eight with every parallel bit set
+  } layout_t;
+
+  function automatic layout_t default_layout();
+    layout_t layout;
+    layout.compact_pct  = 40;
+    layout.pair_pct     = 60;
+    layout.fixed_length = 0;
+    layout.illegal_pct  = 0;
+    layout.overflow_pct = 0;
+    layout.overflow_lead = 0;
+    return layout;
+  endfunction
+
+  // Mean near four instructions
+  function automatic int draw_length();
+    int r;
+    r = range(0, 99);
+    if (r < 10) return 1;
+    if (r < 25) return 2;
+    if (r < 45) return 3;
+    if (r < 65) return 4;
+    if (r < 78) return 5;
+    if (r < 88) return 6;
+    if (r < 94) return 7;
+    return 8;
+  endfunction
+
+  // Fetch packet under construction
+  logic [31:0] build_words [8];
+  logic [6:0]  build_layout;
+  logic [13:0] build_pbits;
+  logic [6:0]  build_fields;
+  bit          build_header;
+  int          build_fp;
+  int          build_hw [16];
+  bit          build_compact [16];
+  int          build_positions;
+  int          build_next;
+
+  function automatic logic [31:0] filler_word(int word, bit header);
+    logic [31:0] value;
+    value = next_random();
+    value[0] = 1'b0;
+    if (!header && word == 7 && value[31:28] == 4'b1110) value[28] = 1'b1;
+    return value;
+  endfunction
+
+  function automatic void open_fp(int fp, int first_hw, int compact_pct, int pair_pct);
+    if (first_hw == 15) first_hw = 14;
+    build_fp     = fp;
+    build_header = chance(compact_pct);
+    build_layout = '0;
+    build_pbits  = '0;
+    build_fields = 7'(next_random());
+    if (first_hw >= 14) build_header = 1'b0;
+    if (first_hw[0]) build_header = 1'b1;
+    if (build_header)
+      for (int w = 0; w < 7; w++) build_layout[w] = chance(pair_pct);
+    if (first_hw[0]) build_layout[first_hw / 2] = 1'b1;
+
+    build_positions = 0;
+    build_next      = 0;
+    for (int w = 0; w < (build_header ? 7 : 8); w++) begin
+      if (build_header && build_layout[w]) begin
+        build_hw[build_positions] = 2*w;     build_compact[build_positions++] = 1'b1;
+        build_hw[build_positions] = 2*w + 1; build_compact[build_positions++] = 1'b1;
+      end else begin
+        build_hw[build_positions] = 2*w;     build_compact[build_positions++] = 1'b0;
+      end
+    end
+    for (int w = 0; w < 8; w++) build_words[w] = filler_word(w, build_header);
+    while (build_next < build_positions && build_hw[build_next] < first_hw) build_next++;
+  endfunction
+
+  function automatic void close_fp();
+    logic [31:0] header;
+    header = {4'b1110, build_layout, build_fields, build_pbits};
+    if (build_header) build_words[7] = header;
+    for (int w = 0; w < 8; w++) image[build_fp % IMAGE_FPS][32*w +: 32] = build_words[w];
+  endfunction
+
+  function automatic int place(logic [2:0] slot, bit parallel);
+    int h;
+    int w;
+    h = build_hw[build_next];
+    w = h / 2;
+    if (build_compact[build_next]) begin
+      logic [15:0] c;
+      c = 16'(next_random());
+      c[2:0] = slot;
+      build_words[w][16*(h % 2) +: 16] = c;
+      build_pbits[h] = parallel;
+    end else begin
+      logic [31:0] value;
+      value = next_random();
+      value[3:1] = slot;
+      value[0]   = parallel;
+      if (!build_header && w == 7 && value[31:28] == 4'b1110) value[28] = 1'b1;
+      build_words[w] = value;
+    end
+    build_next++;
+    return h;
+  endfunction
+
+  // Lays out count EPs from the first instruction at or after start and
+  // returns the index of the first. next_free is the FP after the last one.
+  function automatic int build_region(logic [30:0] start, int count, layout_t layout,
+                                      output int next_free);
+    int first;
+    int fp;
+    first = ep_pc.size();
+    fp = int'(start[30:4]);
+    open_fp(fp, int'(start[3:0]), layout.compact_pct, layout.pair_pct);
+    if (build_next >= build_positions) begin
+      close_fp();
+      fp++;
+      open_fp(fp, 0, layout.compact_pct, layout.pair_pct);
+    end
+
+    for (int e = 0; e < count; e++) begin
+      int          length;
+      logic [2:0]  slots [8];
+      bit          overflow;
+      logic [30:0] pc;
+      length = layout.fixed_length != 0 ? layout.fixed_length : draw_length();
+      overflow = chance(layout.overflow_pct) || e < layout.overflow_lead;
+      if (overflow) length = 8;
+      for (int i = 0; i < 8; i++) slots[i] = 3'(i);
+      for (int i = 7; i > 0; i--) begin
+        int j;
+        logic [2:0] t;
+        j = range(0, i);
+        t = slots[i];
+        slots[i] = slots[j];
+        slots[j] = t;
+      end
+      if (length >= 2 && chance(layout.illegal_pct)) slots[length-1] = slots[range(0, length-2)];
+
+      for (int k = 0; k < length; k++) begin
+        int h;
+        if (build_next >= build_positions) begin
+          close_fp();
+          fp++;
+          open_fp(fp, 0, layout.compact_pct, layout.pair_pct);
+        end
+        h = place(slots[k], overflow || k < length - 1);
+        if (k == 0) pc = {27'(fp), 4'(h)};
+      end
+      ep_pc.push_back(pc);
+    end
+    close_fp();
+    next_free = fp + 1;
+
+    for (int e = first; e < ep_pc.size(); e++) begin
+      ep_t ep;
+      ep = decode_ep(ep_pc[e]);
+      ep_end.push_back(ep.end_pc);
+      ep_seq.push_back(ep.seq_pc);
+      ep_length.push_back(int'(ep.length));
+      ep_fps.push_back(int'(ep.fp_count));
+      site_kind.push_back(SITE_NONE);
+      site_target.push_back(0);
+      site_pattern.push_back(0);
+      site_param.push_back(0);
+      site_last.push_back(0);
+      site_count.push_back(0);
+      site_runs.push_back(0);
+      ep_index[ep_pc[e]] = e;
+      if (e > first && ep_seq[e-1] != ep_pc[e])
+        fail($sformatf("builder: EP %0d at %h does not follow %h", e, ep_pc[e], ep_seq[e-1]));
+    end
+    return first;
+  endfunction
+
+  // Ends a region with an EP that jumps to itself, so that a stream which
+  // runs past the code under test stays on known EPs.
+  function automatic int build_spin(int fp, output int next_free);
+    layout_t layout;
+    int      ep;
+    layout = default_layout();
+    layout.compact_pct = 0;
+    layout.fixed_length = 1;
+    ep = build_region({27'(fp), 4'd0}, 1, layout, next_free);
+    set_site(ep, SITE_JUMP, ep);
+    return ep;
+  endfunction
+
+endpackage
+
+module ifu_tb_l2 (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         axi_arvalid,
+  output logic         axi_arready,
+  input  logic [31:0]  axi_araddr,
+  input  logic [7:0]   axi_arlen,
+  input  logic [2:0]   axi_arsize,
+  input  logic [1:0]   axi_arburst,
+  input  logic [3:0]   axi_arid,
+  input  logic [3:0]   axi_arcache,
+  input  logic [2:0]   axi_arprot,
+  output logic         axi_rvalid,
+  input  logic         axi_rready,
+  output logic [127:0] axi_rdata,
+  output logic [1:0]   axi_rresp,
+  output logic         axi_rlast,
+  output logic [3:0]   axi_rid
+);
+
+  import ifu_model::*;
+  import ifu_tb_pkg::*;
+
+  typedef struct packed {
+    int           fp;
+    logic [255:0] data;
+    logic         error;
+    longint       due;
+  } burst_t;
+
+  burst_t bursts [$];
+  int     beat;
+  bit     beat_taken;
+
+  // Sampled just before each rising edge
+  logic         s_rst_n;
+  logic         s_arvalid;
+  logic [31:0]  s_araddr;
+  logic [7:0]   s_arlen;
+  logic [2:0]   s_arsize;
+  logic [1:0]   s_arburst;
+  logic [3:0]   s_arid;
+  logic [3:0]   s_arcache;
+  logic [2:0]   s_arprot;
+  logic         s_rready;
+  logic         p_arvalid;
+  logic [31:0]  p_araddr;
+  logic [18:0]  p_arcontrol;
+  logic         p_accepted;
+  int           reset_cycles;
+
+  initial begin
+    axi_arready = 1'b0;
+    axi_rvalid  = 1'b0;
+    axi_rdata   = '0;
+    axi_rresp   = '0;
+    axi_rlast   = 1'b0;
+    axi_rid     = '0;
+    beat        = 0;
+    beat_taken  = 1'b0;
+    p_arvalid   = 1'b0;
+    p_accepted  = 1'b0;
+    reset_cycles = 0;
+  end
+
+  // ==========================================================================
+  // Drive at the falling edge
+  // ==========================================================================
+
+  task automatic drive();
+    if (!rst_n) begin
+      axi_arready = 1'b0;
+      axi_rvalid  = 1'b0;
+      axi_rlast   = 1'b0;
+      bursts.delete();
+      beat = 0;
+      beat_taken = 1'b0;
+      l2_outstanding = 0;
+      l2_beat0_pending = 1'b0;
+      return;
+    end
+
+    // More than two outstanding is accepted so that the check below sees it
+    axi_arready = bursts.size() < 4 && chance(l2_arready_pct);
+
+    if (beat_taken) axi_rvalid = 1'b0;
+    beat_taken = 1'b0;
+    if (!axi_rvalid) begin
+      if (bursts.size() != 0 && bursts[0].due <= cycle + 1 && !l2_hold_beats && chance(l2_rvalid_pct)) begin
+        bit error_here;
+        error_here = bursts[0].error && (beat == (l2_error_beat1 ? 1 : 0));
+        axi_rvalid = 1'b1;
+        axi_rlast  = beat == 1;
+        axi_rid    = '0;
+        axi_rresp  = error_here ? 2'b10 : 2'b00;
+        axi_rdata  = bursts[0].error ? {next_random(), next_random(), next_random(), next_random()}
+                                     : bursts[0].data[128*beat +: 128];
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Handshakes at the rising edge
+  // ==========================================================================
+
+  task automatic edge_events();
+    if (!s_rst_n) begin
+      reset_cycles++;
+      if (reset_cycles > 4 && s_arvalid === 1'b1) fail("axi_arvalid high during core reset");
+      p_arvalid = 1'b0;
+      return;
+    end
+    reset_cycles = 0;
+
+    if ($isunknown(s_arvalid) || $isunknown(s_rready)) fail("AXI control output unknown");
+
+    // Address channel stability
+    if (p_arvalid && !p_accepted) begin
+      if (!s_arvalid) fail("axi_arvalid dropped before axi_arready");
+      else if (s_araddr != p_araddr || {s_arlen, s_arsize, s_arburst, s_arid, s_arcache, s_arprot} != p_arcontrol)
+        fail("AXI read address changed while waiting for axi_arready");
+    end
+    p_arvalid   = s_arvalid;
+    p_araddr    = s_araddr;
+    p_arcontrol = {s_arlen, s_arsize, s_arburst, s_arid, s_arcache, s_arprot};
+    p_accepted  = s_arvalid && axi_arready;
+
+    if (s_arvalid && axi_arready) begin
+      burst_t b;
+      if (s_arlen != 8'd1 || s_arsize != 3'd4 || s_arburst != 2'd1 || s_arid != 4'd0)
+        fail($sformatf("AXI burst len %0d size %0d burst %0d id %0d", s_arlen, s_arsize, s_arburst, s_arid));
+      if (s_araddr[4:0] != 5'd0) fail($sformatf("AXI address %h not 32-byte aligned", s_araddr));
+      if (s_arcache != 4'b0010 || s_arprot != 3'b100)
+        fail($sformatf("AXI arcache %b arprot %b", s_arcache, s_arprot));
+      if (bursts.size() >= 2) fail("more than two AXI reads outstanding");
+      b.fp    = int'(s_araddr[31:5]) % IMAGE_FPS;
+      b.data  = image[b.fp];
+      b.error = error_mark[b.fp];
+      b.due   = cycle + longint'(range(l2_latency_min, l2_latency_max));
+      bursts.push_back(b);
+      l2_requests++;
+      l2_last_request[b.fp] = cycle;
+    end
+
+    if (axi_rvalid && s_rready) begin
+      l2_beats_out++;
+      beat_taken = 1'b1;
+      if (beat == 1) begin
+        record_serve(bursts[0].fp, bursts[0].error);
+        l2_last_serve[bursts[0].fp] = cycle;
+        void'(bursts.pop_front());
+        beat = 0;
+      end else begin
+        beat = 1;
+      end
+    end
+    l2_outstanding   = bursts.size();
+    l2_beat0_pending = beat == 1;
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      drive();
+      #(period_ns / 2.0 - 0.05);
+      s_rst_n   = rst_n;
+      s_arvalid = axi_arvalid;
+      s_araddr  = axi_araddr;
+      s_arlen   = axi_arlen;
+      s_arsize  = axi_arsize;
+      s_arburst = axi_arburst;
+      s_arid    = axi_arid;
+      s_arcache = axi_arcache;
+      s_arprot  = axi_arprot;
+      s_rready  = axi_rready;
+      @(posedge clk);
+      edge_events();
+    end
+  end
+
+endmodule
+
+module ifu_tb;
+
+  import ifu_pkg::*;
+  import ifu_model::*;
+  import ifu_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and run selection
+  // ==========================================================================
+
+  logic  clk         = 1'b0;
+  logic  ahb_hclk    = 1'b0;
+  logic  rst_n       = 1'b0;
+  logic  ahb_hresetn = 1'b0;
+  string test_name   = "workload";
+  int    seed        = 1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #0.3;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The AHB clock is asynchronous, so it starts at an odd offset
+  initial begin
+    #0.737;
+    forever #(ahb_period_ns / 2.0) ahb_hclk = ~ahb_hclk;
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  logic         redirect_valid;
+  logic [1:0]   redirect_kind;
+  logic [30:0]  redirect_pc;
+  logic [30:0]  redirect_loop_start;
+  logic [30:0]  redirect_loop_end;
+  logic [15:0]  redirect_loop_count;
+
+  logic         dispatch_valid;
+  logic         dispatch_ready;
+  logic [7:0]   dispatch_slot_valid;
+  logic [255:0] dispatch_instr;
+  logic [30:0]  dispatch_pc;
+  logic [30:0]  dispatch_next_pc;
+  logic         dispatch_pred_taken;
+  logic         dispatch_pred_hit;
+  logic         dispatch_pred_way;
+  logic [1:0]   dispatch_pred_counter;
+  logic         dispatch_loop_active;
+  logic [15:0]  dispatch_loop_remaining;
+  logic         dispatch_illegal;
+  logic         dispatch_bus_error;
+  logic         dispatch_redirect_ready;
+
+  logic         resolve_valid;
+  logic [1:0]   resolve_kind;
+  logic         resolve_taken;
+  logic [30:0]  resolve_exit_pc;
+  logic [30:0]  resolve_target;
+  logic [1:0]   resolve_counter;
+  logic         resolve_way;
+  logic         resolve_hit;
+
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [31:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [3:0]   axi_arid;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic [3:0]   axi_rid;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+
+  logic [511:0] load_return_in_data;
+  logic [31:0]  load_return_in_sideband;
+  logic [511:0] load_return_out_data;
+  logic [31:0]  load_return_out_sideband;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  ifu dut (
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .ahb_hclk                 (ahb_hclk),
+    .ahb_hresetn              (ahb_hresetn),
+    .scan_en                  (scan_en),
+    .scan_mode                (scan_mode),
+    .scan_in                  (scan_in),
+    .scan_out                 (scan_out),
+    .redirect_valid           (redirect_valid),
+    .redirect_kind            (redirect_kind),
+    .redirect_pc              (redirect_pc),
+    .redirect_loop_start      (redirect_loop_start),
+    .redirect_loop_end        (redirect_loop_end),
+    .redirect_loop_count      (redirect_loop_count),
+    .dispatch_valid           (dispatch_valid),
+    .dispatch_ready           (dispatch_ready),
+    .dispatch_slot_valid      (dispatch_slot_valid),
+    .dispatch_instr           (dispatch_instr),
+    .dispatch_pc              (dispatch_pc),
+    .dispatch_next_pc         (dispatch_next_pc),
+    .dispatch_pred_taken      (dispatch_pred_taken),
+    .dispatch_pred_hit        (dispatch_pred_hit),
+    .dispatch_pred_way        (dispatch_pred_way),
+    .dispatch_pred_counter    (dispatch_pred_counter),
+    .dispatch_loop_active     (dispatch_loop_active),
+    .dispatch_loop_remaining  (dispatch_loop_remaining),
+    .dispatch_illegal         (dispatch_illegal),
+    .dispatch_bus_error       (dispatch_bus_error),
+    .dispatch_redirect_ready  (dispatch_redirect_ready),
+    .resolve_valid            (resolve_valid),
+    .resolve_kind             (resolve_kind),
+    .resolve_taken            (resolve_taken),
+    .resolve_exit_pc          (resolve_exit_pc),
+    .resolve_target           (resolve_target),
+    .resolve_counter          (resolve_counter),
+    .resolve_way              (resolve_way),
+    .resolve_hit              (resolve_hit),
+    .axi_arvalid              (axi_arvalid),
+    .axi_arready              (axi_arready),
+    .axi_araddr               (axi_araddr),
+    .axi_arlen                (axi_arlen),
+    .axi_arsize               (axi_arsize),
+    .axi_arburst              (axi_arburst),
+    .axi_arid                 (axi_arid),
+    .axi_arcache              (axi_arcache),
+    .axi_arprot               (axi_arprot),
+    .axi_rvalid               (axi_rvalid),
+    .axi_rready               (axi_rready),
+    .axi_rdata                (axi_rdata),
+    .axi_rresp                (axi_rresp),
+    .axi_rlast                (axi_rlast),
+    .axi_rid                  (axi_rid),
+    .ahb_hsel                 (ahb_hsel),
+    .ahb_haddr                (ahb_haddr),
+    .ahb_htrans               (ahb_htrans),
+    .ahb_hwrite               (ahb_hwrite),
+    .ahb_hsize                (ahb_hsize),
+    .ahb_hwdata               (ahb_hwdata),
+    .ahb_hready               (ahb_hready),
+    .ahb_hreadyout            (ahb_hreadyout),
+    .ahb_hrdata               (ahb_hrdata),
+    .ahb_hresp                (ahb_hresp),
+    .load_return_in_data      (load_return_in_data),
+    .load_return_in_sideband  (load_return_in_sideband),
+    .load_return_out_data     (load_return_out_data),
+    .load_return_out_sideband (load_return_out_sideband)
+  );
+
+  ifu_tb_l2 l2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arid    (axi_arid),
+    .axi_arcache (axi_arcache),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rid     (axi_rid)
+  );
+
+  // ==========================================================================
+  // Core model: state
+  // ==========================================================================
+
+  localparam int REASON_CORRECTION = 0;
+  localparam int REASON_INTERRUPT  = 1;
+  localparam int REASON_FORCED     = 2;
+  localparam int REASON_TEST       = 3;
+  localparam int REASON_BOOT       = 4;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [30:0] pc;
+    logic [30:0] loop_start;
+    logic [30:0] loop_end;
+    logic [15:0] count;
+    loop_t       loop_after;
+    int          reason;
+    longint      due;
+  } redirect_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        taken;
+    logic [30:0] exit_pc;
+    logic [30:0] target;
+    logic [1:0]  counter;
+    logic        way;
+    logic        hit;
+    longint      due;
+  } resolve_t;
+
+  // Run controls
+  int        ready_stall_pct   = 0;
+  int        ready_stall_max   = 1;
+  bit        ready_force_low   = 1'b0;
+  int        resolve_delay     = 3;
+  bit        virus_resolves    = 1'b0;
+  bit        virus_load_return = 1'b0;
+  bit        fallthrough_entries = 1'b0;   // target-buffer entries whose target is the EP end
+  bit        expect_no_prediction = 1'b0;
+  bit        test_redirect_pending = 1'b0;
+  redirect_t test_redirect;
+  int        interrupt_ep      = -1;
+  longint    interrupt_cycle;
+  bit        boot_pending      = 1'b0;
+  int        boot_ep;
+  bit        release_core      = 1'b0;
+
+  // Flow state
+  bit          started;
+  bit          wrong_path;
+  bit          quiet;                  // a bus-error EP was accepted
+  logic [30:0] expect_pc;
+  logic [30:0] true_pc;
+  loop_t       true_loop;
+  bit          true_from_accept;
+  logic [15:0] last_remaining;
+  bit          last_wrapped;
+  logic [30:0] call_stack [$];
+  loop_t       loop_stack [$];
+  redirect_t   frames [$];
+  int          frame_base [$];
+  redirect_t   held;
+  bit          held_valid;
+  redirect_t   scheduled;
+  bit          scheduled_valid;
+  resolve_t    resolves [$];
+  longint      since_reset;
+  longint      reset_low;
+  longint      boot_presented;
+
+  // Results
+  longint correct_eps;
+  longint accepted_eps;
+  longint mispredicts;
+  longint redirect_resolve_same;
+  longint loop_iterations;
+  bit     loop_finished;
+  longint last_redirect_cycle;
+  longint last_accept_cycle;
+  int     redirect_worst;
+  int     redirect_worst_two;
+  int     redirect_hits;
+  int     bus_error_eps;
+  int     illegal_eps;
+  int     stale_checks;
+  logic [30:0] stale_exit;
+  bit     stale_armed = 1'b0;
+
+  longint iterations_at [logic [30:0]];
+
+  // Redirect latency measurement
+  bit          latency_active;
+  bit          latency_clean;
+  longint      latency_start;
+  logic [30:0] latency_target;
+
+  // Loop replay measurement
+  bit     loop_measure;
+  longint loop_measure_first;
+  longint loop_measure_last;
+  longint loop_measure_eps;
+  real    loop_figure = 2.0;
+  int     loop_figures;
+
+  // Drive values, as applied at the coming edge
+  logic         d_ready;
+  logic         d_redirect_valid;
+  logic         d_resolve_valid;
+  resolve_t     d_resolve;
+  logic [511:0] d_lr_data;
+  logic [31:0]  d_lr_side;
+  int           stall_left;
+
+  // Samples just before the edge, and those of the edge before
+  logic         s_rst_n;
+  logic         s_valid;
+  logic [7:0]   s_slot_valid;
+  logic [255:0] s_instr;
+  logic [30:0]  s_pc;
+  logic [30:0]  s_next_pc;
+  logic         s_pred_taken;
+  logic         s_pred_hit;
+  logic         s_pred_way;
+  logic [1:0]   s_pred_counter;
+  logic         s_loop_active;
+  logic [15:0]  s_loop_remaining;
+  logic         s_illegal;
+  logic         s_bus_error;
+  logic         s_redirect_ready;
+  logic [543:0] s_lr_in;
+  logic [543:0] s_lr_out;
+  logic [543:0] p_lr_in;
+  bit           p_lr_known;
+  logic [343:0] s_port;
+  logic [343:0] p_port;
+  logic [30:0]  p_pc;
+  bit           p_hold;
+
+  initial begin
+    dispatch_ready          = 1'b0;
+    redirect_valid          = 1'b0;
+    redirect_kind           = '0;
+    redirect_pc             = '0;
+    redirect_loop_start     = '0;
+    redirect_loop_end       = '0;
+    redirect_loop_count     = '0;
+    resolve_valid           = 1'b0;
+    resolve_kind            = '0;
+    resolve_taken           = 1'b0;
+    resolve_exit_pc         = '0;
+    resolve_target          = '0;
+    resolve_counter         = '0;
+    resolve_way             = 1'b0;
+    resolve_hit             = 1'b0;
+    load_return_in_data     = '0;
+    load_return_in_sideband = '0;
+    d_ready                 = 1'b0;
+    d_redirect_valid        = 1'b0;
+    d_resolve_valid         = 1'b0;
+    d_lr_data               = '0;
+    d_lr_side               = '0;
+    stall_left              = 0;
+    p_lr_known              = 1'b0;
+    p_hold                  = 1'b0;
+    redirect_worst          = -1;
+    redirect_worst_two      = -1;
+    core_clear();
+  end
+
+  function automatic void core_clear();
+    started          = 1'b0;
+    wrong_path       = 1'b0;
+    quiet            = 1'b0;
+    held_valid       = 1'b0;
+    scheduled_valid  = 1'b0;
+    true_loop        = '0;
+    true_from_accept = 1'b0;
+    latency_active   = 1'b0;
+    call_stack.delete();
+    loop_stack.delete();
+    frames.delete();
+    frame_base.delete();
+    resolves.delete();
+  endfunction
+
+  // The literal end of an EP that stops at word 6 of a header FP is
+  // halfword 14, and the next EP starts at the following FP. Both forms are
+  // taken as the same address.
+  function automatic logic [30:0] normal(logic [30:0] pc);
+    if (pc[3:0] == 4'd14 && is_header(image[int'(pc[30:4]) % IMAGE_FPS][255:224]))
+      return {pc[30:4] + 27'd1, 4'd0};
+    return pc;
+  endfunction
+
+  function automatic bit same(logic [30:0] a, logic [30:0] b);
+    return normal(a) == normal(b);
+  endfunction
+
+  function automatic int index_of(logic [30:0] pc);
+    if (ep_index.exists(pc)) return ep_index[pc];
+    return -1;
+  endfunction
+
+  function automatic redirect_t flow_redirect(logic [30:0] pc, loop_t loop, int reason);
+    redirect_t r;
+    r.kind       = loop.active ? REDIRECT_RESUME : REDIRECT_PLAIN;
+    r.pc         = pc;
+    r.loop_start = loop.start;
+    r.loop_end   = loop.last_end;
+    r.count      = loop.remaining + 16'd1;
+    r.loop_after = loop;
+    r.reason     = reason;
+    r.due        = cycle + longint'(resolve_delay);
+    return r;
+  endfunction
+
+  function automatic redirect_t loop_redirect(logic [30:0] start, logic [30:0] last_end, int count,
+                                              int reason);
+    redirect_t r;
+    r.kind       = REDIRECT_LOOP;
+    r.pc         = start;
+    r.loop_start = start;
+    r.loop_end   = last_end;
+    r.count      = 16'(count);
+    r.loop_after = loop_begin(start, last_end, 16'(count));
+    r.reason     = reason;
+    r.due        = cycle + longint'(resolve_delay);
+    return r;
+  endfunction
+
+  function automatic void schedule(redirect_t r);
+    scheduled       = r;
+    scheduled_valid = 1'b1;
+    wrong_path      = 1'b1;
+  endfunction
+
+  function automatic void queue_resolve(logic [1:0] kind, bit taken, logic [30:0] exit_pc,
+                                        logic [30:0] target, int delay);
+    resolve_t r;
+    r.kind    = kind;
+    r.taken   = taken;
+    r.exit_pc = exit_pc;
+    r.target  = target;
+    r.counter = s_pred_counter;
+    r.way     = s_pred_way;
+    r.hit     = s_pred_hit;
+    r.due     = cycle + longint'(delay);
+    if (resolves.size() != 0 && resolves[$].due >= r.due) r.due = resolves[$].due + 1;
+    resolves.push_back(r);
+  endfunction
+
+  // ==========================================================================
+  // Core model: EP checks
+  // ==========================================================================
+
+  function automatic bit contents_match(ep_t m);
+    if (m.bus_error) return s_slot_valid == 8'd0;
+    return s_slot_valid == m.slot_valid && s_instr == m.instr && s_illegal == m.illegal;
+  endfunction
+
+  function automatic void check_contents(output ep_t m);
+    m = decode_ep(s_pc);
+    if (m.bad_start) begin
+      fail($sformatf("EP at %h does not start on an instruction", s_pc));
+      return;
+    end
+    if (s_bus_error !== m.bus_error) begin
+      fail($sformatf("EP at %h: bus_error %b, expected %b", s_pc, s_bus_error, m.bus_error));
+      return;
+    end
+    if (!contents_match(m)) begin
+      ep_t old;
+      old = decode_ep(s_pc, 1'b1);
+      if (!(stale_window && contents_match(old))) begin
+        fail($sformatf("EP at %h: slot_valid %h illegal %b, expected %h %b", s_pc, s_slot_valid,
+                       s_illegal, m.slot_valid, m.illegal));
+        for (int s = 0; s < 8; s++)
+          if (s_instr[32*s +: 32] != m.instr[32*s +: 32])
+            $display("  slot %0d: instr %h, expected %h", s, s_instr[32*s +: 32], m.instr[32*s +: 32]);
+      end
+    end
+    if (!m.bus_error && !fallthrough_entries && s_pred_taken !== !same(s_next_pc, m.seq_pc))
+      fail($sformatf("EP at %h: pred_taken %b with next %h and end %h", s_pc, s_pred_taken,
+                     s_next_pc, m.end_pc));
+  endfunction
+
+  bit stale_window = 1'b0;
+
+  // ==========================================================================
+  // Core model: accepted EP
+  // ==========================================================================
+
+  function automatic void accept_ep();
+    ep_t         m;
+    loop_t       loop;
+    bit          wrap;
+    logic [30:0] next;
+    int          index;
+    bit          forced;
+    redirect_t   r;
+
+    accepted_eps++;
+    count_ep++;
+    last_accept_cycle = cycle;
+    if (!same(s_pc, expect_pc))
+      fail($sformatf("EP at %h offered where %h was due", s_pc, expect_pc));
+    check_contents(m);
+    if (m.illegal && !m.bus_error) illegal_eps++;
+    expect_pc = s_next_pc;
+
+    // Redirect latency on a hit
+    if (latency_active) begin
+      int  latency;
+      bit  hit;
+      latency_active = 1'b0;
+      latency = int'(cycle - latency_start);
+      hit = 1'b1;
+      for (int f = 0; f < int'(m.fp_count); f++) begin
+        int fp;
+        fp = (int'(s_pc[30:4]) + f) % IMAGE_FPS;
+        if (l2_last_request[fp] >= latency_start || l2_last_serve[fp] >= latency_start) hit = 1'b0;
+      end
+      if (hit && latency_clean && !m.bus_error && s_pc == latency_target) begin
+        redirect_hits++;
+        if (latency > redirect_worst) redirect_worst = latency;
+        if (m.fp_count == 2 && latency > redirect_worst_two) redirect_worst_two = latency;
+        if (latency > (m.fp_count == 2 ? 5 : 4))
+          $display("note: cycle %0d redirect to %h took %0d cycles on a hit (%0d FPs, last L2 read of its FP at %0d)",
+                   cycle, s_pc, latency, m.fp_count, l2_last_serve[int'(s_pc[30:4]) % IMAGE_FPS]);
+      end
+    end
+
+    if (s_bus_error) begin
+      quiet = 1'b1;
+      bus_error_eps++;
+    end
+    if (wrong_path) return;
+
+    // Correct path from here
+    correct_eps++;
+    if (s_loop_active !== true_loop.active ||
+        (true_loop.active && s_loop_remaining !== true_loop.remaining))
+      fail($sformatf("EP at %h: loop_active %b remaining %0d, expected %b %0d", s_pc, s_loop_active,
+                     s_loop_remaining, true_loop.active, true_loop.remaining));
+    if (expect_no_prediction && s_pred_taken && !true_loop.active)
+      fail($sformatf("EP at %h predicted taken with prediction disabled", s_pc));
+
+    if (m.bus_error) begin
+      // Exception handler: L2 repairs the line and the core retries the EP
+      error_mark[int'(s_pc[30:4]) % IMAGE_FPS] = 1'b0;
+      error_mark[(int'(s_pc[30:4]) + 1) % IMAGE_FPS] = 1'b0;
+      r = flow_redirect(s_pc, true_loop, REASON_FORCED);
+      r.due = cycle + 16;
+      schedule(r);
+      return;
+    end
+
+    loop = true_loop;
+    next = loop_step(m, loop, wrap);
+    forced = 1'b0;
+    last_remaining = s_loop_remaining;
+    last_wrapped = wrap;
+    index = index_of(s_pc);
+
+    if (true_loop.active && m.end_pc == true_loop.last_end) begin
+      loop_iterations++;
+      iterations_at[m.end_pc] = (iterations_at.exists(m.end_pc) ? iterations_at[m.end_pc] : 0) + 1;
+      if (loop_measure && loop_iterations == 1) begin
+        loop_measure_eps = 0;
+        loop_measure_first = -1;
+      end
+      if (wrap && !same(s_next_pc, next))
+        fail($sformatf("EP at %h ends the loop with %0d to go, next %h instead of %h", s_pc,
+                       true_loop.remaining, s_next_pc, next));
+      if (!wrap) begin
+        loop_finished = 1'b1;
+        if (loop_stack.size() > (frame_base.size() != 0 ? frame_base[$] : 0)) begin
+          loop = loop_stack.pop_back();
+          schedule(flow_redirect(m.seq_pc, loop, REASON_FORCED));
+          forced = 1'b1;
+        end
+      end
+    end else if (index >= 0 && site_kind[index] != SITE_NONE && !virus_resolves) begin
+      int  target;
+      bit  taken;
+      target = site_target[index];
+      if (site_kind[index] != SITE_COND) site_runs[index]++;
+      case (site_kind[index])
+        SITE_COND: begin
+          taken = site_taken(index);
+          next = taken ? ep_pc[target] : m.seq_pc;
+          queue_resolve(KIND_COND, taken, m.end_pc, ep_pc[target], resolve_delay);
+        end
+        SITE_JUMP: begin
+          next = ep_pc[target];
+          queue_resolve(KIND_JUMP, 1'b1, m.end_pc, next, resolve_delay);
+        end
+        SITE_CALL: begin
+          next = ep_pc[target];
+          call_stack.push_back(m.seq_pc);
+          queue_resolve(KIND_CALL, 1'b1, m.end_pc, next, resolve_delay);
+        end
+        SITE_RETURN: begin
+          if (call_stack.size() == 0) fail($sformatf("return at %h with no call", s_pc));
+          else next = call_stack.pop_back();
+          queue_resolve(KIND_RETURN, 1'b1, m.end_pc, next, resolve_delay);
+        end
+        SITE_RTI: begin
+          if (frames.size() == 0) fail($sformatf("interrupt return at %h with no frame", s_pc));
+          else begin
+            r = frames.pop_back();
+            void'(frame_base.pop_back());
+            r.due = cycle + longint'(resolve_delay);
+            r.reason = REASON_FORCED;
+            schedule(r);
+            forced = 1'b1;
+          end
+        end
+        SITE_LOOPSET: begin
+          if (loop.active) loop_stack.push_back(loop);
+          r = loop_redirect(ep_pc[target], ep_end[site_last[index]], site_count[index], REASON_FORCED);
+          schedule(r);
+          forced = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+
+    if (virus_resolves && !(true_loop.active && m.end_pc == true_loop.last_end))
+      queue_resolve(KIND_COND, correct_eps[0], m.end_pc, m.end_pc, 1);
+
+    if (loop_measure && true_loop.active && loop_iterations >= 1 && !(loop_iterations == 1 && wrap)) begin
+      if (loop_measure_first < 0) loop_measure_first = cycle;
+      loop_measure_eps++;
+      loop_measure_last = cycle;
+    end
+
+    if (stale_armed && s_pc < stale_exit && m.end_pc > stale_exit) begin
+      stale_checks++;
+      if (s_pred_hit || !same(s_next_pc, next))
+        fail($sformatf("EP at %h over the stale exit %h: pred_hit %b next %h, expected %h", s_pc,
+                       stale_exit, s_pred_hit, s_next_pc, next));
+    end
+
+    if (forced) return;
+    if (!same(s_next_pc, next)) begin
+      mispredicts++;
+      schedule(flow_redirect(next, loop, REASON_CORRECTION));
+      return;
+    end
+    true_pc = next;
+    true_loop = loop;
+    true_from_accept = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Core model: redirect taken
+  // ==========================================================================
+
+  function automatic void redirect_taken();
+    count_redirect++;
+    last_redirect_cycle = cycle;
+    if (d_resolve_valid) redirect_resolve_same++;
+    if (held.reason == REASON_INTERRUPT) begin
+      redirect_t frame;
+      if (scheduled_valid) begin
+        frame = scheduled;
+      end else begin
+        frame = flow_redirect(true_pc, true_loop, REASON_FORCED);
+        // Resume count from the IFU's own remaining count of the last EP
+        if (true_loop.active && true_from_accept) begin
+          frame.count = last_wrapped ? last_remaining : last_remaining + 16'd1;
+          if (frame.count != true_loop.remaining + 16'd1)
+            fail($sformatf("resume count %0d from dispatch_loop_remaining, model %0d", frame.count,
+                           true_loop.remaining + 16'd1));
+        end
+      end
+      frames.push_back(frame);
+      frame_base.push_back(loop_stack.size());
+    end
+    if (held.reason == REASON_TEST || held.reason == REASON_BOOT) begin
+      call_stack.delete();
+      loop_stack.delete();
+      frames.delete();
+      frame_base.delete();
+    end
+    scheduled_valid  = 1'b0;
+    held_valid       = 1'b0;
+    wrong_path       = 1'b0;
+    quiet            = 1'b0;
+    started          = 1'b1;
+    expect_pc        = held.pc;
+    true_pc          = held.pc;
+    true_loop        = held.loop_after;
+    true_from_accept = 1'b0;
+    if (held.kind == REDIRECT_LOOP) loop_finished = 1'b0;
+    latency_active   = 1'b1;
+    latency_clean    = 1'b1;
+    latency_start    = cycle;
+    latency_target   = held.pc;
+  endfunction
+
+  // ==========================================================================
+  // Core model: drive at the falling edge
+  // ==========================================================================
+
+  task automatic core_drive();
+    if (!rst_n) begin
+      d_ready = 1'b0;
+      d_redirect_valid = 1'b0;
+      d_resolve_valid = 1'b0;
+    end else begin
+
+      // Ready
+      if (ready_force_low) begin
+        d_ready = 1'b0;
+      end else if (stall_left > 0) begin
+        d_ready = 1'b0;
+        stall_left--;
+      end else if (chance(ready_stall_pct)) begin
+        d_ready = 1'b0;
+        stall_left = range(1, ready_stall_max) - 1;
+      end else begin
+        d_ready = 1'b1;
+      end
+
+      // Redirect, held until dispatch_redirect_ready
+      if (!held_valid) begin
+        if (boot_pending) begin
+          held = flow_redirect(ep_pc[boot_ep], '0, REASON_BOOT);
+          held_valid = 1'b1;
+          boot_pending = 1'b0;
+          boot_presented = cycle;
+        end else if (interrupt_ep >= 0 && cycle + 1 >= interrupt_cycle) begin
+          held = flow_redirect(ep_pc[interrupt_ep], '0, REASON_INTERRUPT);
+          held_valid = 1'b1;
+          interrupt_ep = -1;
+        end else if (test_redirect_pending) begin
+          held = test_redirect;
+          held_valid = 1'b1;
+          test_redirect_pending = 1'b0;
+        end else if (scheduled_valid && scheduled.due <= cycle + 1) begin
+          held = scheduled;
+          held_valid = 1'b1;
+        end
+      end
+      d_redirect_valid = held_valid;
+
+      // Resolve, one a cycle and never held
+      d_resolve_valid = 1'b0;
+      if (resolves.size() != 0 && resolves[0].due <= cycle + 1) begin
+        d_resolve = resolves.pop_front();
+        d_resolve_valid = 1'b1;
+      end
+    end
+
+    // Load return
+    if (virus_load_return) begin
+      d_lr_data = ~d_lr_data;
+      d_lr_side = ~d_lr_side;
+    end else begin
+      for (int i = 0; i < 16; i++) d_lr_data[32*i +: 32] = next_random();
+      d_lr_side = next_random();
+    end
+
+    dispatch_ready          = d_ready;
+    redirect_valid          = d_redirect_valid;
+    redirect_kind           = held.kind;
+    redirect_pc             = held.pc;
+    redirect_loop_start     = held.loop_start;
+    redirect_loop_end       = held.loop_end;
+    redirect_loop_count     = held.count;
+    resolve_valid           = d_resolve_valid;
+    resolve_kind            = d_resolve.kind;
+    resolve_taken           = d_resolve.taken;
+    resolve_exit_pc         = d_resolve.exit_pc;
+    resolve_target          = d_resolve.target;
+    resolve_counter         = d_resolve.counter;
+    resolve_way             = d_resolve.way;
+    resolve_hit             = d_resolve.hit;
+    load_return_in_data     = d_lr_data;
+    load_return_in_sideband = d_lr_side;
+  endtask
+
+  // ==========================================================================
+  // Core model: sample before the edge
+  // ==========================================================================
+
+  task automatic core_sample();
+    s_rst_n          = rst_n;
+    s_valid          = dispatch_valid;
+    s_slot_valid     = dispatch_slot_valid;
+    s_instr          = dispatch_instr;
+    s_pc             = dispatch_pc;
+    s_next_pc        = dispatch_next_pc;
+    s_pred_taken     = dispatch_pred_taken;
+    s_pred_hit       = dispatch_pred_hit;
+    s_pred_way       = dispatch_pred_way;
+    s_pred_counter   = dispatch_pred_counter;
+    s_loop_active    = dispatch_loop_active;
+    s_loop_remaining = dispatch_loop_remaining;
+    s_illegal        = dispatch_illegal;
+    s_bus_error      = dispatch_bus_error;
+    s_redirect_ready = dispatch_redirect_ready;
+    s_lr_in          = {load_return_in_sideband, load_return_in_data};
+    s_lr_out         = {load_return_out_sideband, load_return_out_data};
+    s_port = {s_valid, s_slot_valid, s_instr, s_pc, s_next_pc, s_pred_taken, s_pred_hit, s_pred_way,
+              s_pred_counter, s_loop_active, s_loop_remaining, s_illegal, s_bus_error};
+  endtask
+
+  // ==========================================================================
+  // Core model: events of the edge
+  // ==========================================================================
+
+  task automatic core_edge();
+    bit accept;
+    bit taken;
+
+    // Load return is registered once, with no reset and no enable
+    if (p_lr_known && s_lr_out !== p_lr_in)
+      fail($sformatf("load return out %h, expected %h", s_lr_out[31:0], p_lr_in[31:0]));
+    p_lr_in = s_lr_in;
+    p_lr_known = 1'b1;
+
+    if (!s_rst_n) begin
+      reset_low++;
+      if (reset_low > 4 && (s_valid !== 1'b0 || s_redirect_ready !== 1'b0))
+        fail("dispatch_valid or dispatch_redirect_ready high in core reset");
+      core_clear();
+      since_reset = 0;
+      p_hold = 1'b0;
+      return;
+    end
+    reset_low = 0;
+    since_reset++;
+
+    if ($isunknown({s_valid, s_redirect_ready}) || (s_valid && $isunknown(s_port)))
+      fail("unknown value on a dispatch output");
+    if (!started && since_reset <= 256 && s_redirect_ready)
+      fail($sformatf("dispatch_redirect_ready high %0d cycles after reset, before the sweep", since_reset));
+    if (!started && s_valid) fail("EP offered before the first redirect after reset");
+    if (quiet && s_valid) fail($sformatf("EP at %h offered after a bus-error EP", s_pc));
+
+    // Outputs hold while valid and not ready
+    if (p_hold && s_port !== p_port)
+      fail($sformatf("dispatch outputs changed while the EP at %h was not accepted", p_pc));
+
+    accept = s_valid && d_ready;
+    taken  = d_redirect_valid && s_redirect_ready;
+    if (s_valid && !d_ready) count_stall++;
+    if (latency_active && !d_ready) latency_clean = 1'b0;
+    if (accept) accept_ep();
+    if (taken) redirect_taken();
+    p_hold = s_valid && !d_ready && !taken;
+    p_port = s_port;
+    p_pc = s_pc;
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (release_core) begin
+        rst_n = 1'b1;
+        release_core = 1'b0;
+      end
+      core_drive();
+      #(period_ns / 2.0 - 0.05);
+      core_sample();
+      cycle++;
+      @(posedge clk);
+      core_edge();
+    end
+  end
+
+  // ==========================================================================
+  // AHB master
+  // ==========================================================================
+
+  localparam logic [11:0] REG_CTRL        = 12'h000;
+  localparam logic [11:0] REG_INVALIDATE  = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_LOOP_COUNT  = 12'h00C;
+  localparam logic [11:0] REG_PERF_CTRL   = 12'h010;
+  localparam logic [11:0] REG_PERF_EP     = 12'h020;
+  localparam logic [11:0] REG_PERF_CYCLES = 12'h024;
+  localparam logic [11:0] REG_PERF_HIT    = 12'h028;
+  localparam logic [11:0] REG_PERF_MISS   = 12'h02C;
+  localparam logic [11:0] REG_PERF_LOOP   = 12'h030;
+  localparam logic [11:0] REG_PERF_REDIR  = 12'h034;
+  localparam logic [11:0] REG_PERF_STALL  = 12'h038;
+
+  typedef struct packed {
+    logic        write;
+    logic [11:0] addr;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    int          id;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests [$];
+  int           ahb_next_id;
+  bit           ahb_done   [int];
+  bit           ahb_error  [int];
+  logic [31:0]  ahb_data   [int];
+  bit           ahb_release = 1'b0;
+  bit           address_valid;
+  ahb_request_t address_phase;
+  bit           data_valid;
+  ahb_request_t data_phase;
+  logic         h_resetn;
+  logic         h_readyout;
+  logic         h_resp;
+  logic [31:0]  h_rdata;
+  bit           h_error_first;
+
+  initial begin
+    ahb_hsel      = 1'b0;
+    ahb_haddr     = '0;
+    ahb_htrans    = 2'b00;
+    ahb_hwrite    = 1'b0;
+    ahb_hsize     = 3'd2;
+    ahb_hwdata    = '0;
+    address_valid = 1'b0;
+    data_valid    = 1'b0;
+    h_error_first = 1'b0;
+    forever begin
+      @(negedge ahb_hclk);
+      if (ahb_release) begin
+        ahb_hresetn = 1'b1;
+        ahb_release = 1'b0;
+      end
+      if (!address_valid && ahb_requests.size() != 0 && ahb_hresetn) begin
+        address_phase = ahb_requests.pop_front();
+        address_valid = 1'b1;
+      end
+      ahb_hsel   = address_valid;
+      ahb_htrans = address_valid ? 2'b10 : 2'b00;
+      ahb_haddr  = address_phase.addr;
+      ahb_hwrite = address_phase.write;
+      ahb_hsize  = address_phase.size;
+      ahb_hwdata = data_valid ? data_phase.wdata : '0;
+
+      #(ahb_period_ns / 2.0 - 0.05);
+      h_resetn   = ahb_hresetn;
+      h_readyout = ahb_hreadyout;
+      h_resp     = ahb_hresp;
+      h_rdata    = ahb_hrdata;
+      ahb_cycle++;
+      @(posedge ahb_hclk);
+
+      if (!h_resetn) begin
+        if (data_valid) begin
+          ahb_done[data_phase.id] = 1'b1;
+          ahb_error[data_phase.id] = 1'b1;
+        end
+        if (address_valid) begin
+          ahb_done[address_phase.id] = 1'b1;
+          ahb_error[address_phase.id] = 1'b1;
+        end
+        address_valid = 1'b0;
+        data_valid = 1'b0;
+        h_error_first = 1'b0;
+      end else begin
+        if ($isunknown({h_readyout, h_resp})) fail("unknown value on ahb_hreadyout or ahb_hresp");
+        if (h_error_first && !(h_readyout && h_resp))
+          fail("AHB ERROR response not followed by its second cycle");
+        if (h_readyout && h_resp && data_valid && !h_error_first)
+          fail("AHB ERROR response without its first cycle");
+        h_error_first = !h_readyout && h_resp;
+        if (h_readyout) begin
+          if (data_valid) begin
+            ahb_done[data_phase.id]  = 1'b1;
+            ahb_error[data_phase.id] = h_resp;
+            ahb_data[data_phase.id]  = h_rdata;
+          end
+          data_valid    = address_valid;
+          data_phase    = address_phase;
+          address_valid = 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output bit error);
+    ahb_request_t request;
+    int           waited;
+    request.write = write;
+    request.addr  = addr;
+    request.size  = size;
+    request.wdata = wdata;
+    request.id    = ahb_next_id++;
+    ahb_requests.push_back(request);
+    waited = 0;
+    while (!ahb_done.exists(request.id)) begin
+      @(posedge ahb_hclk);
+      if (++waited > 4000) begin
+        fail($sformatf("AHB access to %h never completed", addr));
+        error = 1'b1;
+        rdata = '0;
+        return;
+      end
+    end
+    error = ahb_error[request.id];
+    rdata = ahb_data.exists(request.id) ? ahb_data[request.id] : '0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] value);
+    bit error;
+    ahb_access(1'b0, addr, '0, 3'd2, value, error);
+    if (error) fail($sformatf("AHB read of %h answered ERROR", addr));
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] value);
+    bit          error;
+    logic [31:0] unused;
+    ahb_access(1'b1, addr, value, 3'd2, unused, error);
+    if (error) fail($sformatf("AHB write of %h answered ERROR", addr));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected,
+                            input logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, value, expected, mask));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] addr, input logic [2:0] size);
+    bit          error;
+    logic [31:0] value;
+    ahb_access(write, addr, 32'h5a5a_0000, size, value, error);
+    if (!error) fail($sformatf("AHB %s of %h size %0d answered OKAY, expected ERROR",
+                               write ? "write" : "read", addr, size));
+  endtask
+
+  // Counter read against the bench's own count. The clear and the sample
+  // each land somewhere inside their AHB transfers, so the value must lie
+  // between the counts seen at the ends of those windows.
+  function automatic longint bench_count(logic [11:0] addr);
+    case (addr)
+      REG_PERF_EP:     return count_ep;
+      REG_PERF_REDIR:  return count_redirect;
+      REG_PERF_STALL:  return count_stall;
+      REG_PERF_CYCLES: return cycle;
+      default:         return 0;
+    endcase
+  endfunction
+
+  task automatic check_counter(input logic [11:0] addr, input longint clear_start, input longint clear_end,
+                               input int slack);
+    longint      lower;
+    longint      upper;
+    logic [31:0] value;
+    lower = bench_count(addr);
+    reg_read(addr, value);
+    upper = bench_count(addr);
+    if (longint'(value) < lower - clear_end - slack || longint'(value) > upper - clear_start + slack)
+      fail($sformatf("counter %h reads %0d, expected %0d to %0d", addr, value, lower - clear_end,
+                     upper - clear_start));
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_ahb_cycles(int n);
+    repeat (n) @(posedge ahb_hclk);
+  endtask
+
+  task automatic wait_started(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!started) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail("first redirect after reset never taken");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_correct(longint n, int limit = 20000);
+    longint target;
+    int     waited;
+    target = correct_eps + n;
+    waited = 0;
+    while (correct_eps < target) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("stream stalled: %0d of %0d EPs in %0d cycles", correct_eps - target + n, n, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_loop_done(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!loop_finished) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail("loop never finished");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_redirect_taken(int limit = 2000);
+    longint mark;
+    int     waited;
+    mark = count_redirect;
+    waited = 0;
+    while (count_redirect == mark) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail("redirect never taken");
+        return;
+      end
+    end
+  endtask
+
+  // Core and AHB resets together, then the boot redirect at the rise of rst_n
+  task automatic reset_all(int first_ep);
+    rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    wait_cycles(24);
+    boot_ep = first_ep;
+    boot_pending = 1'b1;
+    release_core = 1'b1;
+    ahb_release = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  // rst_n alone, asserted at an odd time and held for eight cycles of the
+  // slower clock, which covers eight of each
+  task automatic core_reset(int first_ep);
+    #(0.213);
+    rst_n = 1'b0;
+    #(8.0 * ahb_period_ns + 0.1);
+    @(posedge clk);
+    boot_ep = first_ep;
+    boot_pending = 1'b1;
+    release_core = 1'b1;
+    @(posedge clk);
+  endtask
+
+  task automatic ahb_reset();
+    #(0.311);
+    ahb_hresetn = 1'b0;
+    #(8.0 * ahb_period_ns + 0.1);
+    @(posedge ahb_hclk);
+    ahb_release = 1'b1;
+    @(posedge ahb_hclk);
+  endtask
+
+  task automatic redirect_to(int ep, logic [1:0] kind = REDIRECT_PLAIN, int last = 0, int count = 1);
+    redirect_t r;
+    if (kind == REDIRECT_LOOP) begin
+      r = loop_redirect(ep_pc[ep], ep_end[last], count, REASON_TEST);
+    end else begin
+      r = flow_redirect(ep_pc[ep], '0, REASON_TEST);
+    end
+    test_redirect = r;
+    test_redirect_pending = 1'b1;
+    wait_redirect_taken();
+  endtask
+
+  task automatic wait_fill(int limit = 500);
+    int waited;
+    waited = 0;
+    while (l2_outstanding == 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail("no AXI read went out");
+        return;
+      end
+    end
+  endtask
+
+  task automatic invalidate();
+    logic [31:0] value;
+    int          polls;
+    reg_write(REG_INVALIDATE, 32'h1);
+    value = 32'h1;
+    polls = 0;
+    while (value[0] && polls < 300) begin
+      reg_read(REG_INVALIDATE, value);
+      polls++;
+    end
+    if (value[0]) fail("invalidate never completed");
+    $display("invalidate complete at cycle %0d", cycle);
+  endtask
+
+  task automatic interrupt(int handler, int delay = 0);
+    interrupt_ep = handler;
+    interrupt_cycle = cycle + delay;
+    while (interrupt_ep >= 0) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Programs
+  // ==========================================================================
+
+  int main_first;
+  int main_last;
+  int main_jump;
+  int function_first [$];
+
+  // Main code with a taken discontinuity every 8 to 16 EPs and calls into
+  // short functions, looping back to its start
+  function automatic int build_workload(int base_fp, int main_eps, int functions);
+    layout_t layout;
+    int      free;
+    int      i;
+    int      gap;
+    layout = default_layout();
+    main_first = build_region({27'(base_fp), 4'(range(0, 13))}, main_eps, layout, free);
+    main_last  = main_first + main_eps - 1;
+    function_first.delete();
+    for (int f = 0; f < functions; f++) begin
+      int first;
+      int count;
+      int back;
+      count = range(4, 9);
+      first = build_region({27'(free), 4'(range(0, 13))}, count, layout, free);
+      back = pick_allowed_back(first + 2, first + count - 1);
+      set_site(back, SITE_RETURN);
+      if (f > 0 && chance(50)) set_site(pick_allowed(first, back - 1), SITE_CALL, function_first[0]);
+      function_first.push_back(first);
+    end
+
+    main_jump = pick_allowed_back(main_last - 6, main_last);
+    set_site(main_jump, SITE_JUMP, main_first);
+    i = main_first + 1;
+    gap = range(8, 16);
+    while (i < main_jump - 6) begin
+      if (gap <= 0 && site_allowed(i)) begin
+        int r;
+        int target;
+        r = range(0, 99);
+        target = i + range(2, 4);
+        if (r < 35) begin
+          set_site(i, SITE_COND, target, PATTERN_ALWAYS);
+          i = target;
+        end else if (r < 50) begin
+          set_site(i, SITE_JUMP, target);
+          i = target;
+        end else if (r < 92) begin
+          set_site(i, SITE_CALL, function_first[range(0, functions - 1)]);
+          i++;
+        end else begin
+          set_site(i, SITE_COND, i + 2, PATTERN_MOSTLY);
+          i += 2;
+        end
+        gap = range(8, 16);
+      end else begin
+        if (gap > 2 && chance(12) && site_allowed(i)) set_site(i, SITE_COND, i + range(2, 4), PATTERN_NEVER);
+        i++;
+        gap--;
+      end
+    end
+    return free;
+  endfunction
+
+  function automatic int build_handler(int fp, int count, output int next_free);
+    int first;
+    first = build_region({27'(fp), 4'(range(0, 13))}, count, default_layout(), next_free);
+    set_site(pick_allowed_back(first + 1, first + count - 1), SITE_RTI);
+    return first;
+  endfunction
+
+  // Loop body between pre and post EPs, followed by a spin EP
+  function automatic int build_loop(int fp, int hw, int pre, int body, int post, layout_t layout,
+                                    output int last, output int next_free);
+    int first;
+    int region;
+    region = build_region({27'(fp), 4'(hw)}, pre + body + post, layout, next_free);
+    first = region + pre;
+    last = pick_allowed_back(first + body - 2, first + body - 1);
+    void'(build_spin(next_free, next_free));
+    return first;
+  endfunction
+
+  function automatic layout_t wide_layout(int length);
+    layout_t layout;
+    layout = default_layout();
+    layout.compact_pct = 0;
+    layout.fixed_length = length;
+    return layout;
+  endfunction
+
+  function automatic void mutate_region(int first, int last);
+    for (int fp = int'(ep_pc[first][30:4]); fp <= int'(ep_end[last][30:4]); fp++) mutate_fp(fp);
+  endfunction
+
+  // ==========================================================================
+  // Loop helpers
+  // ==========================================================================
+
+  function automatic longint iterations(int last);
+    return iterations_at.exists(ep_end[last]) ? iterations_at[ep_end[last]] : 0;
+  endfunction
+
+  task automatic wait_iterations(int last, longint n, int limit = 30000);
+    int waited;
+    waited = 0;
+    while (iterations(last) < n) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("loop ending at %h ran %0d of %0d iterations", ep_end[last], iterations(last), n));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_iterations(int last, longint n);
+    if (iterations(last) != n)
+      fail($sformatf("loop ending at %h ran %0d iterations, expected %0d", ep_end[last], iterations(last), n));
+  endtask
+
+  // Replay rate of iterations after the first, with dispatch_ready high
+  task automatic measured_loop(string name, int first, int last, int count);
+    real rate;
+    iterations_at.delete();
+    loop_iterations = 0;
+    loop_measure = 1'b1;
+    redirect_to(first, REDIRECT_LOOP, last, count);
+    wait_loop_done();
+    loop_measure = 1'b0;
+    check_iterations(last, count);
+    rate = real'(loop_measure_eps) / real'(loop_measure_last - loop_measure_first + 1);
+    $display("loop %s: %0d EPs in %0d cycles after the first iteration", name, loop_measure_eps,
+             loop_measure_last - loop_measure_first + 1);
+    if (rate < loop_figure) loop_figure = rate;
+    loop_figures++;
+    wait_correct(4);
+  endtask
+
+  task automatic print_redirect_figure();
+    if (redirect_hits > 0) $display("FIGURE redirect_cycles %0d", redirect_worst);
+    else $display("note: no redirect to a cache or loop-buffer hit was measured");
+    if (redirect_worst_two >= 0) $display("note: worst hit redirect to a two-FP EP %0d cycles", redirect_worst_two);
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint start_eps;
+    longint start_cycle;
+    real    rate;
+    void'(build_workload(256, 340, 8));
+    l2_latency_min = 8;
+    l2_latency_max = 20;
+    reset_all(main_first);
+    wait_started();
+
+    // Warm-up, two passes
+    while (site_runs[main_jump] < 2 && cycle < 30000) @(posedge clk);
+    start_eps = correct_eps;
+    start_cycle = cycle;
+    wait_cycles(4000);
+    rate = real'(correct_eps - start_eps) / real'(cycle - start_cycle);
+    $display("workload: %0d EPs in %0d cycles, %0d mispredictions, %0d AXI reads", correct_eps - start_eps,
+             cycle - start_cycle, mispredicts, l2_requests);
+    $display("FIGURE cache_ep_per_cycle %0.3f", rate);
+    print_redirect_figure();
+  endtask
+
+  // ==========================================================================
+  // Run: loop
+  // ==========================================================================
+
+  task automatic run_loop();
+    layout_t layout;
+    int      free;
+    int      first;
+    int      last;
+    int      spin;
+    int      handler;
+    int      handler_loop;
+    int      handler_last;
+    int      branch;
+    int      outer_first;
+    int      outer_last;
+    int      inner_first;
+    int      inner_last;
+    int      fp;
+
+    fp = 300;
+    spin = build_spin(fp, free);
+
+    reset_all(spin);
+    wait_started();
+    wait_correct(4);
+
+    // One FP, mid-packet start and end
+    layout = default_layout();
+    layout.compact_pct = 100;
+    layout.pair_pct = 100;
+    layout.fixed_length = 2;
+    first = build_loop(free, 0, 1, 4, 2, layout, last, free);
+    wait_correct(2);
+    measured_loop("one FP", first, last, 12);
+
+    // Two and three FPs
+    first = build_loop(free, 0, 1, 3, 2, wide_layout(3), last, free);
+    measured_loop("two FPs", first, last, 12);
+    first = build_loop(free, 0, 1, 6, 2, wide_layout(3), last, free);
+    measured_loop("three FPs", first, last, 12);
+
+    // Mixed EPs from a mid-packet start
+    first = build_loop(free, 5, 2, 26, 3, default_layout(), last, free);
+    measured_loop("mixed", first, last, 6);
+
+    // Sixty-four full EPs from halfword 8, spanning 65 FPs
+    first = build_loop(free, 8, 0, 64, 2, wide_layout(8), last, free);
+    measured_loop("65 FPs", first, last, 4);
+    $display("FIGURE loop_ep_per_cycle %0.3f", loop_figure);
+
+    // Longer than the loop buffer, runs from the cache
+    first = build_loop(free, 8, 0, 80, 2, wide_layout(8), last, free);
+    iterations_at.delete();
+    redirect_to(first, REDIRECT_LOOP, last, 3);
+    wait_iterations(last, 3);
+    check_iterations(last, 3);
+
+    // Branch over FP k+2 for six iterations, then a resume into it
+    first = build_loop(free, 0, 0, 8, 2, wide_layout(4), last, free);
+    branch = first + 3;
+    set_site(branch, SITE_COND, first + 6, PATTERN_FIRST, 6);
+    iterations_at.delete();
+    redirect_to(first, REDIRECT_LOOP, last, 10);
+    wait_iterations(last, 10);
+    check_iterations(last, 10);
+
+    // Interrupt in iteration 1
+    handler = build_handler(free, 4, free);
+    first = build_loop(free, 3, 1, 15, 2, default_layout(), last, free);
+    iterations_at.delete();
+    redirect_to(first, REDIRECT_LOOP, last, 6);
+    wait_correct(4);
+    interrupt(handler);
+    wait_iterations(last, 6);
+    check_iterations(last, 6);
+
+    // AXI error on a captured FP in iteration 1
+    first = build_loop(free, 0, 0, 20, 2, wide_layout(4), last, free);
+    error_mark[int'(ep_pc[first + 6][30:4]) % IMAGE_FPS] = 1'b1;
+    iterations_at.delete();
+    begin
+      int errors;
+      errors = bus_error_eps;
+      redirect_to(first, REDIRECT_LOOP, last, 5);
+      wait_iterations(last, 5);
+      check_iterations(last, 5);
+      if (bus_error_eps == errors) fail("no bus-error EP from the failing loop FP");
+    end
+
+    // Interrupt in iteration 4, a handler with its own loop, then resume
+    handler = build_region({27'(free), 4'd2}, 6, wide_layout(2), free);
+    handler_loop = handler + 1;
+    handler_last = handler + 3;
+    set_loop_site(handler, handler_loop, handler_last, 3);
+    set_site(handler + 4, SITE_RTI);
+    void'(build_spin(free, free));
+    first = build_loop(free, 6, 1, 12, 2, default_layout(), last, free);
+    iterations_at.delete();
+    redirect_to(first, REDIRECT_LOOP, last, 8);
+    wait_iterations(last, 3);
+    wait_correct(5);
+    interrupt(handler);
+    wait_iterations(last, 8);
+    wait_correct(4);
+    check_iterations(last, 8);
+    check_iterations(handler_last, 3);
+
+    // Nested loop requests
+    outer_first = build_region({27'(free), 4'd4}, 14, default_layout(), free);
+    outer_last = pick_allowed_back(outer_first + 10, outer_first + 11);
+    inner_first = outer_first + 4;
+    inner_last = pick_allowed_back(inner_first + 2, inner_first + 3);
+    set_loop_site(pick_allowed_back(outer_first, inner_first - 1), inner_first, inner_last, 4);
+    void'(build_spin(free, free));
+    iterations_at.delete();
+    redirect_to(outer_first, REDIRECT_LOOP, outer_last, 3);
+    wait_iterations(outer_last, 3);
+    wait_correct(4);
+    check_iterations(outer_last, 3);
+    check_iterations(inner_last, 12);
+
+    print_redirect_figure();
+  endtask
+
+  // ==========================================================================
+  // Run: virus
+  // ==========================================================================
+
+  function automatic int build_virus(int fp, int count, output int next_free);
+    int first;
+    first = ep_pc.size();
+    for (int k = 0; k < count; k++) begin
+      logic [27:0] bits;
+      bits = k[0] ? 28'h5555555 : 28'haaaaaaa;
+      for (int w = 0; w < 8; w++) begin
+        logic [2:0] slot;
+        slot = k[0] ? 3'(7 - w) : 3'(w);
+        image[(fp + k) % IMAGE_FPS][32*w +: 32] = {bits, slot, w != 7};
+      end
+    end
+    next_free = fp + count;
+    for (int k = 0; k < count; k++) begin
+      ep_t ep;
+      ep = decode_ep({27'(fp + k), 4'd0});
+      ep_pc.push_back(ep.pc);
+      ep_end.push_back(ep.end_pc);
+      ep_seq.push_back(ep.seq_pc);
+      ep_length.push_back(int'(ep.length));
+      ep_fps.push_back(1);
+      site_kind.push_back(SITE_NONE);
+      site_target.push_back(0);
+      site_pattern.push_back(0);
+      site_param.push_back(0);
+      site_last.push_back(0);
+      site_count.push_back(0);
+      site_runs.push_back(0);
+      ep_index[ep.pc] = first + k;
+    end
+    return first;
+  endfunction
+
+  task automatic run_virus();
+    int  free;
+    int  first;
+    int  spin;
+    longint start_eps;
+    first = build_virus(400, 16, free);
+    spin = build_spin(free, free);
+    l2_latency_min = 2;
+    l2_latency_max = 2;
+    reset_all(spin);
+    wait_started();
+    wait_correct(4);
+    virus_load_return = 1'b1;
+    iterations_at.delete();
+    redirect_to(first, REDIRECT_LOOP, first + 15, 1300);
+    virus_resolves = 1'b1;
+    fallthrough_entries = 1'b1;
+    start_eps = correct_eps;
+    wait_cycles(20000);
+    virus_resolves = 1'b0;
+    $display("virus: %0d EPs in 20000 cycles", correct_eps - start_eps);
+    if (correct_eps - start_eps < 18000) fail("virus loop did not run at speed");
+    print_redirect_figure();
+  endtask
+
+  // ==========================================================================
+  // Run: redirect
+  // ==========================================================================
+
+  task automatic run_redirect();
+    int free;
+    int handler_a;
+    int handler_b;
+    int cold;
+    int cold_last;
+    int stale_first;
+    int stale_jump;
+    int fresh_first;
+    logic [30:0] old_exit;
+
+    free = build_workload(256, 240, 6);
+    handler_a = build_handler(free, 4, free);
+    handler_b = build_handler(free, 3, free);
+    cold = build_region({27'(free + 40), 4'd6}, 24, default_layout(), free);
+    cold_last = pick_allowed_back(cold + 20, cold + 23);
+    set_site(cold_last, SITE_JUMP, main_first);
+
+    // Boot redirect presented at the rise of rst_n and held
+    reset_all(main_first);
+    wait_started();
+    if (last_redirect_cycle - boot_presented < 256)
+      fail($sformatf("first redirect taken %0d cycles after reset", last_redirect_cycle - boot_presented));
+    wait_correct(800);
+
+    // An interrupt in each cycle of an earlier redirect's shadow
+    for (int d = 1; d <= 6; d++) begin
+      redirect_to(main_first + 8 * d);
+      interrupt(d[0] ? handler_a : handler_b, d);
+      wait_correct(40);
+    end
+
+    // Buffer full: the core stalls, then an interrupt
+    ready_force_low = 1'b1;
+    wait_cycles(40);
+    interrupt(handler_a);
+    wait_cycles(6);
+    ready_force_low = 1'b0;
+    wait_correct(40);
+
+    // Buffer empty: an interrupt while the IFU waits on L2
+    l2_latency_min = 30;
+    l2_latency_max = 40;
+    redirect_to(cold);
+    wait_cycles(10);
+    interrupt(handler_b);
+    wait_correct(60);
+    l2_latency_min = 3;
+    l2_latency_max = 8;
+    wait_correct(200);
+
+    // A two-FP target as a fill beat arrives, with a resolve in the same cycle
+    l2_latency_min = 2;
+    l2_latency_max = 2;
+    for (int round = 0; round < 4; round++) begin
+      int target;
+      int cold_fp;
+      int spare;
+      int unused;
+      target = main_first + 20 + 30 * round;
+      while (ep_fps[target] != 2 && target < main_last) target++;
+      cold_fp = free + 60 + 4 * round;
+      spare = build_region({27'(cold_fp), 4'd0}, 4, default_layout(), unused);
+      set_site(pick_allowed_back(spare + 1, spare + 3), SITE_JUMP, main_first);
+      l2_hold_beats = 1'b1;
+      redirect_to(spare);
+      wait_fill();
+      wait_cycles(3 + round % 2);
+      l2_hold_beats = 1'b0;
+      test_redirect = flow_redirect(ep_pc[target], '0, REASON_TEST);
+      test_redirect_pending = 1'b1;
+      queue_resolve(KIND_COND, 1'b0, ep_end[main_first + 3], ep_pc[main_first + 5], round % 2);
+      wait_redirect_taken();
+      wait_correct(60);
+    end
+    l2_latency_min = 3;
+    l2_latency_max = 8;
+
+    // Stale target-buffer entry inside a full-width EP after a code change
+    stale_first = build_region({27'(free + 100), 4'd0}, 10, wide_layout(4), free);
+    stale_jump = stale_first + 1;
+    set_site(stale_jump, SITE_JUMP, stale_first + 4);
+    set_site(stale_first + 9, SITE_JUMP, stale_first);
+    old_exit = ep_end[stale_jump];
+    redirect_to(stale_first);
+    wait_correct(120);
+    redirect_to(main_first);
+    wait_correct(20);
+
+    snapshot_image();
+    stale_window = 1'b1;
+    begin
+      layout_t layout;
+      layout = wide_layout(8);
+      fresh_first = build_region({ep_pc[stale_first][30:4], 4'd4}, 6, layout, free);
+      set_site(fresh_first + 5, SITE_JUMP, fresh_first);
+    end
+    invalidate();
+    stale_window = 1'b0;
+
+    // The resolve of the old jump arrives after the invalidate
+    queue_resolve(KIND_JUMP, 1'b1, old_exit, ep_pc[main_first], 1);
+    ready_force_low = 1'b1;
+    wait_cycles(30);
+    ready_force_low = 1'b0;
+    stale_exit = old_exit;
+    stale_armed = 1'b1;
+    redirect_to(fresh_first);
+    wait_correct(60);
+    stale_armed = 1'b0;
+    if (stale_checks == 0) fail("no EP covered the stale exit");
+    redirect_to(main_first);
+    wait_correct(100);
+
+    // A taken jump to its own fall-through is not a predicted discontinuity
+    begin
+      int next_first;
+      int jump;
+      next_first = build_region({27'(free + 120), 4'd4}, 8, default_layout(), free);
+      jump = pick_allowed(next_first + 1, next_first + 3);
+      set_site(jump, SITE_JUMP, jump + 1);
+      set_site(pick_allowed_back(next_first + 5, next_first + 7), SITE_JUMP, next_first);
+      redirect_to(next_first);
+      wait_correct(120);
+      redirect_to(main_first);
+      wait_correct(40);
+    end
+
+    // Interrupts at random points with stalls
+    ready_stall_pct = 10;
+    ready_stall_max = 12;
+    for (int k = 0; k < 12; k++) begin
+      wait_cycles(range(20, 80));
+      interrupt(k[0] ? handler_a : handler_b);
+    end
+    ready_stall_pct = 0;
+    wait_correct(100);
+
+    $display("redirect: %0d mispredictions, %0d redirects met a resolve", mispredicts, redirect_resolve_same);
+    if (redirect_resolve_same == 0) fail("no redirect was taken in the cycle of a resolve");
+    print_redirect_figure();
+  endtask
+
+  // ==========================================================================
+  // Run: miss
+  // ==========================================================================
+
+  task automatic run_miss();
+    int          free;
+    int          errors;
+    longint      reads;
+    logic [31:0] value;
+
+    free = build_workload(1024, 260, 6);
+    l2_latency_min = 5;
+    l2_latency_max = 40;
+    l2_arready_pct = 60;
+    l2_rvalid_pct  = 70;
+    for (int f = 1; f < function_first.size(); f += 2)
+      error_mark[int'(ep_end[function_first[f] + 2][30:4]) % IMAGE_FPS] = 1'b1;
+    reset_all(main_first);
+    wait_started();
+    errors = bus_error_eps;
+    wait_correct(1500, 60000);
+    if (bus_error_eps == errors) fail("no bus-error EP was dispatched");
+
+    // Errors in beat 1, and long latency with stalls
+    l2_error_beat1 = 1'b1;
+    for (int f = 0; f < function_first.size(); f += 2)
+      error_mark[int'(ep_pc[function_first[f]][30:4]) % IMAGE_FPS] = 1'b1;
+    invalidate();
+    ready_stall_pct = 15;
+    ready_stall_max = 20;
+    l2_latency_min = 20;
+    l2_latency_max = 60;
+    wait_correct(800, 60000);
+    ready_stall_pct = 0;
+
+    // Cache disabled: every fetch reads L2
+    l2_latency_min = 3;
+    l2_latency_max = 10;
+    l2_arready_pct = 100;
+    l2_rvalid_pct  = 100;
+    reg_write(REG_CTRL, 32'he);
+    redirect_to(main_first);
+    reads = l2_requests;
+    wait_correct(300);
+    if (l2_requests - reads < 60) fail($sformatf("cache disabled: only %0d L2 reads for 300 EPs", l2_requests - reads));
+    reg_write(REG_CTRL, 32'hf);
+    reg_read(REG_PERF_MISS, value);
+    if (value == 0) fail("PERF_MISS reads 0 after misses");
+    print_redirect_figure();
+  endtask
+
+  // ==========================================================================
+  // Run: ahb
+  // ==========================================================================
+
+  task automatic run_ahb();
+    int          free;
+    int          first;
+    int          last;
+    logic [11:0] counters [4];
+    longint      clear_start [4];
+    longint      clear_end [4];
+    logic [31:0] value;
+    bit          error;
+
+    free = build_workload(256, 240, 6);
+    first = build_loop(free, 4, 1, 12, 2, default_layout(), last, free);
+    reset_all(main_first);
+
+    // Reset values during the sweep, before the first fetch
+    wait_ahb_cycles(20);
+    reg_expect(REG_CTRL, 32'hf, 32'hf);
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+    reg_expect(REG_INVALIDATE, 32'h0, 32'h1);
+    reg_expect(REG_LOOP_COUNT, 32'h0, 32'hffff);
+    reg_expect(REG_PERF_EP, 32'h0);
+    reg_expect(REG_PERF_HIT, 32'h0);
+    reg_expect(REG_PERF_MISS, 32'h0);
+    reg_expect(REG_PERF_LOOP, 32'h0);
+    reg_expect(REG_PERF_REDIR, 32'h0);
+    reg_expect(REG_PERF_STALL, 32'h0);
+    if (started) fail("sweep over before the reset values were read");
+    wait_started();
+    reg_expect(REG_STATUS, 32'h1, 32'h7);
+
+    // Bad addresses and sizes
+    expect_error(1'b0, 12'h014, 3'd2);
+    expect_error(1'b0, 12'h01C, 3'd2);
+    expect_error(1'b0, 12'h03C, 3'd2);
+    expect_error(1'b0, 12'h040, 3'd2);
+    expect_error(1'b1, 12'h800, 3'd2);
+    expect_error(1'b0, 12'hFFC, 3'd2);
+    expect_error(1'b0, REG_CTRL, 3'd0);
+    expect_error(1'b1, REG_CTRL, 3'd1);
+    expect_error(1'b0, REG_STATUS, 3'd3);
+    reg_expect(REG_CTRL, 32'hf, 32'hf);
+
+    // Read-only registers ignore writes
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_write(REG_LOOP_COUNT, 32'h1234);
+    reg_expect(REG_STATUS, 32'h1, 32'h3);
+    reg_expect(REG_LOOP_COUNT, 32'h0, 32'hffff);
+
+    // Control bits read back, each applied under traffic
+    ready_stall_pct = 10;
+    ready_stall_max = 8;
+    wait_correct(300);
+    for (int v = 0; v < 16; v++) begin
+      reg_write(REG_CTRL, 32'(v));
+      reg_expect(REG_CTRL, 32'(v), 32'hf);
+      wait_cycles(40);
+    end
+    reg_write(REG_CTRL, 32'hf);
+
+    // Prediction disabled: every next EP is sequential
+    reg_write(REG_CTRL, 32'hd);
+    redirect_to(main_first);
+    expect_no_prediction = 1'b1;
+    wait_correct(200);
+    expect_no_prediction = 1'b0;
+    reg_write(REG_CTRL, 32'hf);
+
+    // Counters against the bench's own counts
+    counters[0] = REG_PERF_EP;
+    counters[1] = REG_PERF_REDIR;
+    counters[2] = REG_PERF_STALL;
+    counters[3] = REG_PERF_CYCLES;
+    for (int k = 0; k < 4; k++) clear_start[k] = bench_count(counters[k]);
+    reg_write(REG_PERF_CTRL, 32'h1);
+    for (int k = 0; k < 4; k++) clear_end[k] = bench_count(counters[k]);
+    wait_correct(400);
+    for (int k = 0; k < 4; k++) check_counter(counters[k], clear_start[k], clear_end[k], 4);
+    reg_read(REG_PERF_HIT, value);
+    if (value == 0) fail("PERF_HIT reads 0 while running from the cache");
+
+    // Loop status with the core stalled mid-loop
+    ready_stall_pct = 0;
+    iterations_at.delete();
+    reg_write(REG_PERF_CTRL, 32'h1);
+    redirect_to(first, REDIRECT_LOOP, last, 30);
+    wait_iterations(last, 10);
+    ready_force_low = 1'b1;
+    wait_cycles(4);
+    reg_expect(REG_LOOP_COUNT, 32'(last_remaining), 32'hffff);
+    reg_expect(REG_STATUS, 32'h5, 32'h5);
+    ready_force_low = 1'b0;
+    wait_iterations(last, 30);
+    check_iterations(last, 30);
+    reg_read(REG_PERF_LOOP, value);
+    if (value == 0) fail("PERF_LOOP reads 0 after a replayed loop");
+
+    // Loop buffer disabled: the loop runs from the cache
+    reg_write(REG_CTRL, 32'hb);
+    iterations_at.delete();
+    redirect_to(first, REDIRECT_LOOP, last, 10);
+    reg_write(REG_PERF_CTRL, 32'h1);
+    wait_iterations(last, 10);
+    reg_expect(REG_PERF_LOOP, 32'h0);
+    reg_write(REG_CTRL, 32'hf);
+
+    // Invalidate reads 1 until done
+    invalidate();
+    wait_correct(100);
+
+    // Crossings under traffic
+    ready_stall_pct = 20;
+    ready_stall_max = 6;
+    for (int k = 0; k < 40; k++) begin
+      logic [3:0] control;
+      control = 4'(range(0, 15)) | 4'h1;
+      reg_write(REG_CTRL, 32'(control));
+      reg_expect(REG_CTRL, 32'(control), 32'hf);
+      reg_read(REG_PERF_EP, value);
+      reg_read(REG_STATUS, value);
+      if (!value[0]) fail("STATUS bit 0 clear while the core runs");
+    end
+    reg_write(REG_CTRL, 32'hf);
+    ready_stall_pct = 0;
+
+    // Core reset: AHB accesses answer ERROR while it lasts
+    #(0.4);
+    rst_n = 1'b0;
+    wait_ahb_cycles(6);
+    expect_error(1'b0, REG_CTRL, 3'd2);
+    expect_error(1'b1, REG_CTRL, 3'd2);
+    expect_error(1'b0, REG_PERF_EP, 3'd2);
+    wait_ahb_cycles(4);
+    @(posedge clk);
+    boot_ep = main_first;
+    boot_pending = 1'b1;
+    release_core = 1'b1;
+    wait_ahb_cycles(30);
+    reg_expect(REG_CTRL, 32'hf, 32'hf);
+    reg_expect(REG_PERF_HIT, 32'h0);
+    reg_expect(REG_PERF_EP, 32'h0);
+    wait_started();
+    wait_correct(100);
+    print_redirect_figure();
+  endtask
+
+  // ==========================================================================
+  // Run: stall
+  // ==========================================================================
+
+  task automatic run_stall();
+    int waited;
+    void'(build_workload(256, 260, 6));
+    reset_all(main_first);
+    wait_started();
+    ready_stall_pct = 25;
+    ready_stall_max = 30;
+    wait_correct(1200, 40000);
+
+    // A long stall
+    ready_force_low = 1'b1;
+    wait_cycles(200);
+    ready_force_low = 1'b0;
+    wait_correct(200);
+
+    // Core reset with dispatch_ready held low on an offered EP
+    ready_force_low = 1'b1;
+    waited = 0;
+    while (!dispatch_valid && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(5);
+    core_reset(main_first);
+    wait_cycles(300);
+    ready_force_low = 1'b0;
+    wait_started();
+    ready_stall_pct = 30;
+    ready_stall_max = 5;
+    wait_correct(600, 40000);
+    ready_stall_pct = 0;
+    print_redirect_figure();
+  endtask
+
+  // ==========================================================================
+  // Run: reset
+  // ==========================================================================
+
+  task automatic first_cycle_read(input logic [31:0] expected);
+    logic [31:0] value;
+    bit          error;
+    ahb_access(1'b0, REG_CTRL, '0, 3'd2, value, error);
+    if (!error && value[3:0] != expected[3:0])
+      fail($sformatf("CTRL read in the first cycle after reset gives %h, expected %h or ERROR", value, expected));
+  endtask
+
+  task automatic run_reset();
+    int     free;
+    int     cold;
+    int     waited;
+    longint start_eps;
+
+    free = build_workload(256, 260, 6);
+    cold = build_region({27'(free + 20), 4'd2}, 40, default_layout(), free);
+    set_site(pick_allowed_back(cold + 35, cold + 39), SITE_JUMP, main_first);
+    l2_latency_min = 10;
+    l2_latency_max = 30;
+    l2_rvalid_pct = 50;
+    reset_all(main_first);
+    wait_started();
+    wait_correct(400);
+
+    // rst_n alone with a burst half delivered, and an AHB access in the
+    // first AHB cycle after rst_n rises
+    redirect_to(cold);
+    waited = 0;
+    while (!l2_beat0_pending && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!l2_beat0_pending) fail("no burst was half delivered");
+    rst_n = 1'b0;
+    #(8.0 * ahb_period_ns + 0.1);
+    @(posedge clk);
+    boot_ep = main_first;
+    boot_pending = 1'b1;
+    release_core = 1'b1;
+    @(posedge rst_n);
+    first_cycle_read(32'hf);
+    wait_started();
+    wait_correct(400);
+
+    // ahb_hresetn alone: the core runs on and CTRL keeps its value
+    reg_write(REG_CTRL, 32'h7);
+    start_eps = correct_eps;
+    #(0.311);
+    ahb_hresetn = 1'b0;
+    #(8.0 * ahb_period_ns + 0.1);
+    @(posedge ahb_hclk);
+    ahb_release = 1'b1;
+    first_cycle_read(32'h7);
+    if (correct_eps - start_eps < 10) fail("dispatch stopped during an AHB reset");
+    reg_expect(REG_CTRL, 32'h7, 32'hf);
+    reg_write(REG_CTRL, 32'hf);
+    wait_correct(200);
+
+    // A completed write is not repeated after a core reset
+    reg_write(REG_CTRL, 32'h5);
+    reg_expect(REG_CTRL, 32'h5, 32'hf);
+    core_reset(main_first);
+    wait_started();
+    reg_expect(REG_CTRL, 32'hf, 32'hf);
+    wait_correct(200);
+
+    // Core reset at the minimum length while the AHB side polls
+    fork
+      begin
+        for (int k = 0; k < 12; k++) begin
+          logic [31:0] value;
+          bit          error;
+          ahb_access(1'b0, REG_CTRL, '0, 3'd2, value, error);
+          if (!error && value[3:0] != 4'hf) fail($sformatf("CTRL reads %h around a core reset", value));
+        end
+      end
+      core_reset(main_first);
+    join
+    wait_started();
+    wait_correct(300);
+    print_redirect_figure();
+  endtask
+
+  // ==========================================================================
+  // Run: invalidate
+  // ==========================================================================
+
+  task automatic run_invalidate();
+    int free;
+    int first;
+    int last;
+    int cold;
+    int cold_last;
+
+    free = build_workload(256, 240, 6);
+    first = build_loop(free, 6, 1, 14, 2, default_layout(), last, free);
+    cold = build_region({27'(free + 30), 4'd4}, 20, default_layout(), free);
+    cold_last = pick_allowed_back(cold + 16, cold + 19);
+    set_site(cold_last, SITE_JUMP, main_first);
+    reset_all(main_first);
+    wait_started();
+    wait_correct(500);
+
+    // Under traffic
+    invalidate();
+    wait_correct(300);
+
+    // During a loop replay
+    iterations_at.delete();
+    redirect_to(first, REDIRECT_LOOP, last, 40);
+    wait_iterations(last, 6);
+    invalidate();
+    wait_iterations(last, 40);
+    check_iterations(last, 40);
+    wait_correct(20);
+
+    // While a fill is in flight, with the L2 copy changed behind it
+    l2_latency_min = 60;
+    l2_latency_max = 80;
+    redirect_to(cold);
+    wait_fill();
+    snapshot_image();
+    mutate_region(cold, cold_last);
+    stale_window = 1'b1;
+    invalidate();
+    stale_window = 1'b0;
+    l2_latency_min = 3;
+    l2_latency_max = 8;
+    wait_correct(200);
+
+    // Code that has run before, changed and invalidated
+    snapshot_image();
+    for (int f = 0; f < function_first.size(); f++) mutate_region(function_first[f], function_first[f] + 3);
+    mutate_region(main_first, main_first + 30);
+    stale_window = 1'b1;
+    invalidate();
+    stale_window = 1'b0;
+    wait_correct(600);
+    print_redirect_figure();
+  endtask
+
+  // ==========================================================================
+  // Run: illegal
+  // ==========================================================================
+
+  task automatic run_illegal();
+    layout_t layout;
+    int      free;
+    int      first;
+    int      chain;
+    int      count;
+
+    layout = default_layout();
+    layout.illegal_pct = 25;
+    layout.overflow_pct = 10;
+    first = build_region({27'd256, 4'd3}, 90, layout, free);
+    layout = wide_layout(0);
+    layout.overflow_lead = 2;
+    chain = build_region({27'(free), 4'd8}, 10, layout, free);
+    set_site(pick_allowed_back(first + 80, first + 89), SITE_JUMP, chain);
+    set_site(pick_allowed_back(chain + 5, chain + 9), SITE_JUMP, first);
+    count = 0;
+    for (int e = first; e < first + 90; e++) begin
+      ep_t ep;
+      ep = decode_ep(ep_pc[e]);
+      if (ep.illegal) count++;
+    end
+    $display("illegal: %0d illegal EPs in the program", count + 2);
+
+    reset_all(first);
+    wait_started();
+    ready_stall_pct = 10;
+    ready_stall_max = 4;
+    wait_correct(1500, 30000);
+    if (illegal_eps < 20) fail($sformatf("only %0d illegal EPs dispatched", illegal_eps));
+    ready_stall_pct = 0;
+    for (int k = 0; k < 6; k++) begin
+      redirect_to(chain + k % 3);
+      wait_correct(30);
+    end
+    print_redirect_figure();
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+
+  task automatic run_random();
+    int free;
+    int handler_a;
+    int handler_b;
+    int loops [4];
+    int lasts [4];
+    int cold;
+
+    free = build_workload(256 + range(0, 64), range(150, 260), range(3, 8));
+    handler_a = build_handler(free, range(3, 6), free);
+    handler_b = build_handler(free, range(3, 6), free);
+    for (int k = 0; k < 4; k++) begin
+      layout_t layout;
+      layout = k == 3 ? wide_layout(range(1, 8)) : default_layout();
+      loops[k] = build_loop(free, range(0, 13), 1, range(3, 30), 2, layout, lasts[k], free);
+    end
+    cold = build_region({27'(free + 10), 4'(range(0, 13))}, 30, default_layout(), free);
+    set_site(pick_allowed_back(cold + 25, cold + 29), SITE_JUMP, main_first);
+    error_mark[int'(ep_pc[cold + 12][30:4]) % IMAGE_FPS] = 1'b1;
+    l2_latency_min = range(2, 6);
+    l2_latency_max = l2_latency_min + range(0, 30);
+    l2_arready_pct = range(50, 100);
+    l2_rvalid_pct = range(50, 100);
+    resolve_delay = range(2, 4);
+    reset_all(main_first);
+    wait_started();
+
+    for (int step = 0; step < 24; step++) begin
+      int choice;
+      ready_stall_pct = range(0, 3) * 8;
+      ready_stall_max = range(1, 10);
+      wait_correct(range(20, 120), 30000);
+      choice = range(0, 6);
+      case (choice)
+        0: interrupt(handler_a, range(0, 3));
+        1: interrupt(handler_b);
+        2: begin
+          int k;
+          int count;
+          k = range(0, 3);
+          count = range(2, 9);
+          iterations_at.delete();
+          redirect_to(loops[k], REDIRECT_LOOP, lasts[k], count);
+          if (chance(40)) begin
+            wait_correct(range(3, 20));
+            interrupt(handler_a);
+          end
+          wait_iterations(lasts[k], count);
+          check_iterations(lasts[k], count);
+          wait_correct(3);
+          redirect_to(main_first);
+        end
+        3: redirect_to(cold);
+        4: begin
+          logic [31:0] value;
+          reg_expect(REG_CTRL, 32'hf, 32'hf);
+          reg_read(REG_PERF_EP, value);
+        end
+        5: invalidate();
+        default: redirect_to(function_first.size() > 0 ? main_first + range(0, 20) : main_first);
+      endcase
+    end
+    ready_stall_pct = 0;
+    wait_correct(50);
+    print_redirect_figure();
+  endtask
+
+  // ==========================================================================
+  // Run selection and verdict
+  // ==========================================================================
+
+  initial begin
+    seed_random(seed * 7919 + test_name.len() * 131 + test_name[0]);
+    clear_program();
+    fork
+      begin
+        wait_cycles(150000);
+        fail("watchdog: run did not finish in 150000 cycles");
+        run_over = 1'b1;
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload":   run_workload();
+      "loop":       run_loop();
+      "virus":      run_virus();
+      "redirect":   run_redirect();
+      "miss":       run_miss();
+      "ahb":        run_ahb();
+      "stall":      run_stall();
+      "reset":      run_reset();
+      "invalidate": run_invalidate();
+      "illegal":    run_illegal();
+      "random":     run_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%s: %0d cycles, %0d EPs accepted (%0d on the correct path), %0d redirects, %0d mispredictions",
+             test_name, cycle, accepted_eps, correct_eps, count_redirect, mispredicts);
+    run_over = 1'b1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+endmodule
