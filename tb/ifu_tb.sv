@@ -67,12 +67,13 @@ package ifu_tb_pkg;
   longint count_stall;
 
   int error_count;
+  int fail_limit = 20;
   bit run_over;
 
   function automatic void fail(string message);
     if (run_over) return;
     error_count++;
-    if (error_count <= 20)
+    if (error_count <= fail_limit)
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
   endfunction
 
@@ -596,6 +597,7 @@ module ifu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("fail_limit=%d", fail_limit));
     #0.3;
     forever #(period_ns / 2.0) clk = ~clk;
   end
@@ -853,6 +855,8 @@ module ifu_tb;
   longint last_accept_cycle;
   int     redirect_worst;
   int     redirect_worst_two;
+  int     redirect_worst_recent = -1;
+  longint last_invalidate = -1;
   int     redirect_hits;
   int     bus_error_eps;
   int     illegal_eps;
@@ -862,7 +866,10 @@ module ifu_tb;
 
   longint iterations_at [logic [30:0]];
 
-  // Redirect latency measurement
+  // Redirect latency measurement. A line counts as cached once L2 returned it
+  // at least HIT_SETTLE cycles before the redirect, because a fill can wait
+  // in the line buffer while fetch reads win the arrays.
+  localparam int HIT_SETTLE = 32;
   bit          latency_active;
   bit          latency_clean;
   longint      latency_start;
@@ -1046,11 +1053,17 @@ module ifu_tb;
       ep_t old;
       old = decode_ep(s_pc, 1'b1);
       if (!(stale_window && contents_match(old))) begin
-        fail($sformatf("EP at %h: slot_valid %h illegal %b, expected %h %b", s_pc, s_slot_valid,
-                       s_illegal, m.slot_valid, m.illegal));
-        for (int s = 0; s < 8; s++)
-          if (s_instr[32*s +: 32] != m.instr[32*s +: 32])
-            $display("  slot %0d: instr %h, expected %h", s, s_instr[32*s +: 32], m.instr[32*s +: 32]);
+        fail($sformatf("EP at %h: slot_valid %h illegal %b, expected %h %b%s", s_pc, s_slot_valid,
+                       s_illegal, m.slot_valid, m.illegal,
+                       contents_match(old) ? $sformatf(" (the code before the last change; L2 last read of the FP at cycle %0d, invalidate complete at %0d)",
+                                                       l2_last_request[int'(s_pc[30:4]) % IMAGE_FPS], last_invalidate) : ""));
+        if (error_count <= 3) begin
+          for (int s = 0; s < 8; s++)
+            if (s_instr[32*s +: 32] != m.instr[32*s +: 32])
+              $display("  slot %0d: instr %h, expected %h", s, s_instr[32*s +: 32], m.instr[32*s +: 32]);
+          for (int f = 0; f < int'(m.fp_count); f++)
+            $display("  FP %h: %h", s_pc[30:4] + 27'(f), image[(int'(s_pc[30:4]) + f) % IMAGE_FPS]);
+        end
       end
     end
     if (!m.bus_error && !fallthrough_entries && s_pred_taken !== !same(s_next_pc, m.seq_pc))
@@ -1086,14 +1099,20 @@ module ifu_tb;
     if (latency_active) begin
       int  latency;
       bit  hit;
+      bit  recent;
       latency_active = 1'b0;
       latency = int'(cycle - latency_start);
       hit = 1'b1;
+      recent = 1'b0;
       for (int f = 0; f < int'(m.fp_count); f++) begin
         int fp;
         fp = (int'(s_pc[30:4]) + f) % IMAGE_FPS;
-        if (l2_last_request[fp] >= latency_start || l2_last_serve[fp] >= latency_start) hit = 1'b0;
+        if (l2_last_request[fp] < latency_start && l2_last_serve[fp] < latency_start &&
+            l2_last_serve[fp] + HIT_SETTLE >= latency_start) recent = 1'b1;
+        if (l2_last_request[fp] >= latency_start || l2_last_serve[fp] + HIT_SETTLE >= latency_start) hit = 1'b0;
       end
+      if (recent && latency_clean && !m.bus_error && s_pc == latency_target && latency > redirect_worst_recent)
+        redirect_worst_recent = latency;
       if (hit && latency_clean && !m.bus_error && s_pc == latency_target) begin
         redirect_hits++;
         if (latency > redirect_worst) redirect_worst = latency;
@@ -1767,7 +1786,8 @@ module ifu_tb;
       polls++;
     end
     if (value[0]) fail("invalidate never completed");
-    $display("invalidate complete at cycle %0d", cycle);
+    last_invalidate = cycle;
+    $display("invalidate complete at cycle %0d after %0d reads of INVALIDATE", cycle, polls);
   endtask
 
   task automatic interrupt(int handler, int delay = 0);
@@ -1919,6 +1939,9 @@ module ifu_tb;
     if (redirect_hits > 0) $display("FIGURE redirect_cycles %0d", redirect_worst);
     else $display("note: no redirect to a cache or loop-buffer hit was measured");
     if (redirect_worst_two >= 0) $display("note: worst hit redirect to a two-FP EP %0d cycles", redirect_worst_two);
+    if (redirect_worst_recent >= 0)
+      $display("note: worst redirect to a line returned by L2 less than %0d cycles before, %0d cycles", HIT_SETTLE,
+               redirect_worst_recent);
   endtask
 
   // ==========================================================================
@@ -1954,116 +1977,103 @@ module ifu_tb;
   task automatic run_loop();
     layout_t layout;
     int      free;
-    int      first;
-    int      last;
     int      spin;
+    int      first [11];
+    int      last [11];
     int      handler;
-    int      handler_loop;
+    int      resume_handler;
     int      handler_last;
-    int      branch;
-    int      outer_first;
     int      outer_last;
     int      inner_first;
     int      inner_last;
-    int      fp;
+    int      errors;
 
-    fp = 300;
-    spin = build_spin(fp, free);
+    // Every case is laid out before reset, so that no prefetch sees an
+    // unwritten FP
+    spin = build_spin(300, free);
+    layout = default_layout();
+    layout.compact_pct = 100;
+    layout.pair_pct = 100;
+    layout.fixed_length = 2;
+    first[0] = build_loop(free, 0, 1, 4, 2, layout, last[0], free);
+    first[1] = build_loop(free, 0, 1, 3, 2, wide_layout(3), last[1], free);
+    first[2] = build_loop(free, 0, 1, 6, 2, wide_layout(3), last[2], free);
+    first[3] = build_loop(free, 5, 2, 26, 3, default_layout(), last[3], free);
+    first[4] = build_loop(free, 8, 0, 64, 2, wide_layout(8), last[4], free);
+    first[5] = build_loop(free, 8, 0, 80, 2, wide_layout(8), last[5], free);
+    first[6] = build_loop(free, 0, 0, 8, 2, wide_layout(4), last[6], free);
+    set_site(first[6] + 3, SITE_COND, first[6] + 6, PATTERN_FIRST, 6);
+    handler = build_handler(free, 4, free);
+    first[7] = build_loop(free, 3, 1, 15, 2, default_layout(), last[7], free);
+    first[8] = build_loop(free, 0, 0, 20, 2, wide_layout(4), last[8], free);
+    error_mark[int'(ep_pc[first[8] + 6][30:4]) % IMAGE_FPS] = 1'b1;
+    resume_handler = build_region({27'(free), 4'd2}, 6, wide_layout(2), free);
+    handler_last = resume_handler + 3;
+    set_loop_site(resume_handler, resume_handler + 1, handler_last, 3);
+    set_site(resume_handler + 4, SITE_RTI);
+    void'(build_spin(free, free));
+    first[9] = build_loop(free, 6, 1, 12, 2, default_layout(), last[9], free);
+    first[10] = build_region({27'(free), 4'd4}, 14, default_layout(), free);
+    outer_last = pick_allowed_back(first[10] + 10, first[10] + 11);
+    inner_first = first[10] + 4;
+    inner_last = pick_allowed_back(inner_first + 2, inner_first + 3);
+    set_loop_site(pick_allowed_back(first[10], inner_first - 1), inner_first, inner_last, 4);
+    void'(build_spin(free, free));
 
     reset_all(spin);
     wait_started();
     wait_correct(4);
 
-    // One FP, mid-packet start and end
-    layout = default_layout();
-    layout.compact_pct = 100;
-    layout.pair_pct = 100;
-    layout.fixed_length = 2;
-    first = build_loop(free, 0, 1, 4, 2, layout, last, free);
-    wait_correct(2);
-    measured_loop("one FP", first, last, 12);
-
-    // Two and three FPs
-    first = build_loop(free, 0, 1, 3, 2, wide_layout(3), last, free);
-    measured_loop("two FPs", first, last, 12);
-    first = build_loop(free, 0, 1, 6, 2, wide_layout(3), last, free);
-    measured_loop("three FPs", first, last, 12);
-
-    // Mixed EPs from a mid-packet start
-    first = build_loop(free, 5, 2, 26, 3, default_layout(), last, free);
-    measured_loop("mixed", first, last, 6);
-
-    // Sixty-four full EPs from halfword 8, spanning 65 FPs
-    first = build_loop(free, 8, 0, 64, 2, wide_layout(8), last, free);
-    measured_loop("65 FPs", first, last, 4);
+    // Replay rate: one, two and three FPs, mixed, 65 FPs
+    measured_loop("one FP", first[0], last[0], 12);
+    measured_loop("two FPs", first[1], last[1], 12);
+    measured_loop("three FPs", first[2], last[2], 12);
+    measured_loop("mixed", first[3], last[3], 6);
+    measured_loop("65 FPs", first[4], last[4], 4);
     $display("FIGURE loop_ep_per_cycle %0.3f", loop_figure);
 
     // Longer than the loop buffer, runs from the cache
-    first = build_loop(free, 8, 0, 80, 2, wide_layout(8), last, free);
     iterations_at.delete();
-    redirect_to(first, REDIRECT_LOOP, last, 3);
-    wait_iterations(last, 3);
-    check_iterations(last, 3);
+    redirect_to(first[5], REDIRECT_LOOP, last[5], 3);
+    wait_iterations(last[5], 3);
+    check_iterations(last[5], 3);
 
     // Branch over FP k+2 for six iterations, then a resume into it
-    first = build_loop(free, 0, 0, 8, 2, wide_layout(4), last, free);
-    branch = first + 3;
-    set_site(branch, SITE_COND, first + 6, PATTERN_FIRST, 6);
     iterations_at.delete();
-    redirect_to(first, REDIRECT_LOOP, last, 10);
-    wait_iterations(last, 10);
-    check_iterations(last, 10);
+    redirect_to(first[6], REDIRECT_LOOP, last[6], 10);
+    wait_iterations(last[6], 10);
+    check_iterations(last[6], 10);
 
     // Interrupt in iteration 1
-    handler = build_handler(free, 4, free);
-    first = build_loop(free, 3, 1, 15, 2, default_layout(), last, free);
     iterations_at.delete();
-    redirect_to(first, REDIRECT_LOOP, last, 6);
+    redirect_to(first[7], REDIRECT_LOOP, last[7], 6);
     wait_correct(4);
     interrupt(handler);
-    wait_iterations(last, 6);
-    check_iterations(last, 6);
+    wait_iterations(last[7], 6);
+    check_iterations(last[7], 6);
 
     // AXI error on a captured FP in iteration 1
-    first = build_loop(free, 0, 0, 20, 2, wide_layout(4), last, free);
-    error_mark[int'(ep_pc[first + 6][30:4]) % IMAGE_FPS] = 1'b1;
     iterations_at.delete();
-    begin
-      int errors;
-      errors = bus_error_eps;
-      redirect_to(first, REDIRECT_LOOP, last, 5);
-      wait_iterations(last, 5);
-      check_iterations(last, 5);
-      if (bus_error_eps == errors) fail("no bus-error EP from the failing loop FP");
-    end
+    errors = bus_error_eps;
+    redirect_to(first[8], REDIRECT_LOOP, last[8], 5);
+    wait_iterations(last[8], 5);
+    check_iterations(last[8], 5);
+    if (bus_error_eps == errors) fail("no bus-error EP from the failing loop FP");
 
     // Interrupt in iteration 4, a handler with its own loop, then resume
-    handler = build_region({27'(free), 4'd2}, 6, wide_layout(2), free);
-    handler_loop = handler + 1;
-    handler_last = handler + 3;
-    set_loop_site(handler, handler_loop, handler_last, 3);
-    set_site(handler + 4, SITE_RTI);
-    void'(build_spin(free, free));
-    first = build_loop(free, 6, 1, 12, 2, default_layout(), last, free);
     iterations_at.delete();
-    redirect_to(first, REDIRECT_LOOP, last, 8);
-    wait_iterations(last, 3);
+    redirect_to(first[9], REDIRECT_LOOP, last[9], 8);
+    wait_iterations(last[9], 3);
     wait_correct(5);
-    interrupt(handler);
-    wait_iterations(last, 8);
+    interrupt(resume_handler);
+    wait_iterations(last[9], 8);
     wait_correct(4);
-    check_iterations(last, 8);
+    check_iterations(last[9], 8);
     check_iterations(handler_last, 3);
 
     // Nested loop requests
-    outer_first = build_region({27'(free), 4'd4}, 14, default_layout(), free);
-    outer_last = pick_allowed_back(outer_first + 10, outer_first + 11);
-    inner_first = outer_first + 4;
-    inner_last = pick_allowed_back(inner_first + 2, inner_first + 3);
-    set_loop_site(pick_allowed_back(outer_first, inner_first - 1), inner_first, inner_last, 4);
-    void'(build_spin(free, free));
     iterations_at.delete();
-    redirect_to(outer_first, REDIRECT_LOOP, outer_last, 3);
+    redirect_to(first[10], REDIRECT_LOOP, outer_last, 3);
     wait_iterations(outer_last, 3);
     wait_correct(4);
     check_iterations(outer_last, 3);
@@ -2130,6 +2140,10 @@ module ifu_tb;
     wait_cycles(20000);
     virus_resolves = 1'b0;
     $display("virus: %0d EPs in 20000 cycles", correct_eps - start_eps);
+    for (int k = 0; k < 3; k++) begin
+      redirect_to(first + 4 * k, REDIRECT_LOOP, first + 15, 2);
+      wait_correct(20);
+    end
     if (correct_eps - start_eps < 18000) fail("virus loop did not run at speed");
     print_redirect_figure();
   endtask
@@ -2147,6 +2161,11 @@ module ifu_tb;
     int stale_first;
     int stale_jump;
     int fresh_first;
+    int spares [4];
+    int fresh_wide;
+    int unused;
+    int next_first;
+    int jump;
     logic [30:0] old_exit;
 
     free = build_workload(256, 240, 6);
@@ -2155,6 +2174,19 @@ module ifu_tb;
     cold = build_region({27'(free + 40), 4'd6}, 24, default_layout(), free);
     cold_last = pick_allowed_back(cold + 20, cold + 23);
     set_site(cold_last, SITE_JUMP, main_first);
+    for (int round = 0; round < 4; round++) begin
+      spares[round] = build_region({27'(free + 60 + 4 * round), 4'd0}, 4, default_layout(), unused);
+      set_site(pick_allowed_back(spares[round] + 1, spares[round] + 3), SITE_JUMP, main_first);
+    end
+    stale_first = build_region({27'(free + 100), 4'd0}, 10, wide_layout(4), unused);
+    set_site(stale_first + 1, SITE_JUMP, stale_first + 4);
+    set_site(stale_first + 9, SITE_JUMP, stale_first);
+    fresh_wide = build_region({27'(free + 140), 4'd4}, 6, wide_layout(8), unused);
+    set_site(fresh_wide + 5, SITE_JUMP, fresh_wide);
+    next_first = build_region({27'(free + 120), 4'd4}, 8, default_layout(), unused);
+    jump = pick_allowed(next_first + 1, next_first + 3);
+    set_site(jump, SITE_JUMP, jump + 1);
+    set_site(pick_allowed_back(next_first + 5, next_first + 7), SITE_JUMP, next_first);
 
     // Boot redirect presented at the rise of rst_n and held
     reset_all(main_first);
@@ -2194,16 +2226,10 @@ module ifu_tb;
     l2_latency_max = 2;
     for (int round = 0; round < 4; round++) begin
       int target;
-      int cold_fp;
-      int spare;
-      int unused;
       target = main_first + 20 + 30 * round;
       while (ep_fps[target] != 2 && target < main_last) target++;
-      cold_fp = free + 60 + 4 * round;
-      spare = build_region({27'(cold_fp), 4'd0}, 4, default_layout(), unused);
-      set_site(pick_allowed_back(spare + 1, spare + 3), SITE_JUMP, main_first);
       l2_hold_beats = 1'b1;
-      redirect_to(spare);
+      redirect_to(spares[round]);
       wait_fill();
       wait_cycles(3 + round % 2);
       l2_hold_beats = 1'b0;
@@ -2216,11 +2242,24 @@ module ifu_tb;
     l2_latency_min = 3;
     l2_latency_max = 8;
 
+    // A target-buffer entry whose exit falls inside a full-width EP, from a
+    // resolve that names code the IFU never fetched
+    queue_resolve(KIND_JUMP, 1'b1, {ep_pc[fresh_wide][30:4] + 27'd1, 4'd0}, ep_pc[main_first], 1);
+    ready_force_low = 1'b1;
+    wait_cycles(30);
+    ready_force_low = 1'b0;
+    stale_exit = {ep_pc[fresh_wide][30:4] + 27'd1, 4'd0};
+    stale_checks = 0;
+    stale_armed = 1'b1;
+    redirect_to(fresh_wide);
+    wait_correct(40);
+    stale_armed = 1'b0;
+    if (stale_checks == 0) fail("no EP covered the injected exit");
+    redirect_to(main_first);
+    wait_correct(60);
+
     // Stale target-buffer entry inside a full-width EP after a code change
-    stale_first = build_region({27'(free + 100), 4'd0}, 10, wide_layout(4), free);
     stale_jump = stale_first + 1;
-    set_site(stale_jump, SITE_JUMP, stale_first + 4);
-    set_site(stale_first + 9, SITE_JUMP, stale_first);
     old_exit = ep_end[stale_jump];
     redirect_to(stale_first);
     wait_correct(120);
@@ -2244,6 +2283,7 @@ module ifu_tb;
     wait_cycles(30);
     ready_force_low = 1'b0;
     stale_exit = old_exit;
+    stale_checks = 0;
     stale_armed = 1'b1;
     redirect_to(fresh_first);
     wait_correct(60);
@@ -2253,18 +2293,10 @@ module ifu_tb;
     wait_correct(100);
 
     // A taken jump to its own fall-through is not a predicted discontinuity
-    begin
-      int next_first;
-      int jump;
-      next_first = build_region({27'(free + 120), 4'd4}, 8, default_layout(), free);
-      jump = pick_allowed(next_first + 1, next_first + 3);
-      set_site(jump, SITE_JUMP, jump + 1);
-      set_site(pick_allowed_back(next_first + 5, next_first + 7), SITE_JUMP, next_first);
-      redirect_to(next_first);
-      wait_correct(120);
-      redirect_to(main_first);
-      wait_correct(40);
-    end
+    redirect_to(next_first);
+    wait_correct(120);
+    redirect_to(main_first);
+    wait_correct(40);
 
     // Interrupts at random points with stalls
     ready_stall_pct = 10;
