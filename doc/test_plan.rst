@@ -187,8 +187,13 @@ Figure                   Measurement                                          Li
                          iteration 2 to the last EP over the cycles between
 ``redirect_cycles``      Worst latency from the edge that takes a redirect    <= 5
                          to the edge that accepts its target, over redirects
-                         with ``dispatch_ready`` high whose target FPs were
-                         neither requested nor returned by L2 in between
+                         to a cache or loop-buffer hit with
+                         ``dispatch_ready`` high
 =======================  ===================================================  =========
 
-Wrong-path EPs are not counted in the rates.
+Wrong-path EPs are not counted in the rates. The bench cannot see the tags,
+so a target counts as a hit when L2 returned its FPs at least 32 cycles
+before the redirect and was not asked for them again until the target EP
+was accepted. The wait covers a fill that is held in the line buffer while
+fetch reads win the arrays. Each run also prints, as a note, the worst
+latency to a target whose FPs arrived within those 32 cycles.

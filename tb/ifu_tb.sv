@@ -44,8 +44,8 @@ package ifu_tb_pkg;
 
   real    period_ns = 1.111;
   real    ahb_period_ns = 2.5;
-  longint cycle;
-  longint ahb_cycle;
+  longint cycle = '0;
+  longint ahb_cycle = '0;
 
   // L2 behaviour
   int  l2_latency_min   = 3;
@@ -54,21 +54,21 @@ package ifu_tb_pkg;
   int  l2_rvalid_pct    = 100;
   bit  l2_hold_beats    = 1'b0;
   bit  l2_error_beat1   = 1'b0;
-  int  l2_requests;
-  int  l2_beats_out;
-  int  l2_outstanding;
-  bit  l2_beat0_pending;          // beat 0 of the head burst sent, beat 1 not yet
+  int  l2_requests = '0;
+  int  l2_beats_out = '0;
+  int  l2_outstanding = '0;
+  bit  l2_beat0_pending = '0;          // beat 0 of the head burst sent, beat 1 not yet
   longint l2_last_serve   [IMAGE_FPS];
   longint l2_last_request [IMAGE_FPS];
 
   // Counts that the AHB run compares with the PERF registers
-  longint count_ep;
-  longint count_redirect;
-  longint count_stall;
+  longint count_ep = '0;
+  longint count_redirect = '0;
+  longint count_stall = '0;
 
-  int error_count;
+  int error_count = '0;
   int fail_limit = 20;
-  bit run_over;
+  bit run_over = '0;
 
   function automatic void fail(string message);
     if (run_over) return;
@@ -110,6 +110,19 @@ package ifu_tb_pkg;
   int          site_runs   [$];
   int          ep_index    [logic [30:0]];
 
+  // Gate-level runs start every variable at random, so the image and the
+  // L2 bookkeeping are cleared before any program is built
+  function automatic void clear_memory();
+    foreach (image[i]) begin
+      image[i]           = '0;
+      previous_image[i]  = '0;
+      error_mark[i]      = 1'b0;
+      error_served[i]    = 1'b0;
+      l2_last_serve[i]   = -1000;
+      l2_last_request[i] = -1000;
+    end
+  endfunction
+
   function automatic void clear_program();
     ep_pc.delete();
     ep_end.delete();
@@ -142,7 +155,7 @@ package ifu_tb_pkg;
   endfunction
 
   function automatic bit site_taken(int ep);
-    int n;
+    int n = '0;
     n = site_runs[ep];
     site_runs[ep] = n + 1;
     case (site_pattern[ep])
@@ -179,8 +192,8 @@ package ifu_tb_pkg;
   // New instruction bits in the same layout, so that every EP keeps its
   // address and length
   function automatic void mutate_fp(int fp);
-    logic [255:0] data;
-    bit           header;
+    logic [255:0] data = '0;
+    bit           header = '0;
     data = image[fp % IMAGE_FPS];
     header = is_header(data[255:224]);
     for (int w = 0; w < (header ? 7 : 8); w++) begin
@@ -220,7 +233,7 @@ package ifu_tb_pkg;
 
   // Mean near four instructions
   function automatic int draw_length();
-    int r;
+    int r = '0;
     r = range(0, 99);
     if (r < 10) return 1;
     if (r < 25) return 2;
@@ -234,18 +247,18 @@ package ifu_tb_pkg;
 
   // Fetch packet under construction
   logic [31:0] build_words [8];
-  logic [6:0]  build_layout;
-  logic [13:0] build_pbits;
-  logic [6:0]  build_fields;
-  bit          build_header;
-  int          build_fp;
+  logic [6:0]  build_layout = '0;
+  logic [13:0] build_pbits = '0;
+  logic [6:0]  build_fields = '0;
+  bit          build_header = '0;
+  int          build_fp = '0;
   int          build_hw [16];
   bit          build_compact [16];
-  int          build_positions;
-  int          build_next;
+  int          build_positions = '0;
+  int          build_next = '0;
 
   function automatic logic [31:0] filler_word(int word, bit header);
-    logic [31:0] value;
+    logic [31:0] value = '0;
     value = next_random();
     value[0] = 1'b0;
     if (!header && word == 7 && value[31:28] == 4'b1110) value[28] = 1'b1;
@@ -280,25 +293,25 @@ package ifu_tb_pkg;
   endfunction
 
   function automatic void close_fp();
-    logic [31:0] header;
+    logic [31:0] header = '0;
     header = {4'b1110, build_layout, build_fields, build_pbits};
     if (build_header) build_words[7] = header;
     for (int w = 0; w < 8; w++) image[build_fp % IMAGE_FPS][32*w +: 32] = build_words[w];
   endfunction
 
   function automatic int place(logic [2:0] slot, bit parallel);
-    int h;
-    int w;
+    int h = '0;
+    int w = '0;
     h = build_hw[build_next];
     w = h / 2;
     if (build_compact[build_next]) begin
-      logic [15:0] c;
+      logic [15:0] c = '0;
       c = 16'(next_random());
       c[2:0] = slot;
       build_words[w][16*(h % 2) +: 16] = c;
       build_pbits[h] = parallel;
     end else begin
-      logic [31:0] value;
+      logic [31:0] value = '0;
       value = next_random();
       value[3:1] = slot;
       value[0]   = parallel;
@@ -313,8 +326,8 @@ package ifu_tb_pkg;
   // returns the index of the first. next_free is the FP after the last one.
   function automatic int build_region(logic [30:0] start, int count, layout_t layout,
                                       output int next_free);
-    int first;
-    int fp;
+    int first = '0;
+    int fp = '0;
     first = ep_pc.size();
     fp = int'(start[30:4]);
     open_fp(fp, int'(start[3:0]), layout.compact_pct, layout.pair_pct);
@@ -325,17 +338,17 @@ package ifu_tb_pkg;
     end
 
     for (int e = 0; e < count; e++) begin
-      int          length;
+      int          length = '0;
       logic [2:0]  slots [8];
-      bit          overflow;
-      logic [30:0] pc;
+      bit          overflow = '0;
+      logic [30:0] pc = '0;
       length = layout.fixed_length != 0 ? layout.fixed_length : draw_length();
       overflow = chance(layout.overflow_pct) || e < layout.overflow_lead;
       if (overflow) length = 8;
       for (int i = 0; i < 8; i++) slots[i] = 3'(i);
       for (int i = 7; i > 0; i--) begin
-        int j;
-        logic [2:0] t;
+        int j = '0;
+        logic [2:0] t = '0;
         j = range(0, i);
         t = slots[i];
         slots[i] = slots[j];
@@ -344,7 +357,7 @@ package ifu_tb_pkg;
       if (length >= 2 && chance(layout.illegal_pct)) slots[length-1] = slots[range(0, length-2)];
 
       for (int k = 0; k < length; k++) begin
-        int h;
+        int h = '0;
         if (build_next >= build_positions) begin
           close_fp();
           fp++;
@@ -383,7 +396,7 @@ package ifu_tb_pkg;
   // runs past the code under test stays on known EPs.
   function automatic int build_spin(int fp, output int next_free);
     layout_t layout;
-    int      ep;
+    int      ep = '0;
     layout = default_layout();
     layout.compact_pct = 0;
     layout.fixed_length = 1;
@@ -425,25 +438,25 @@ module ifu_tb_l2 (
   } burst_t;
 
   burst_t bursts [$];
-  int     beat;
-  bit     beat_taken;
+  int     beat = '0;
+  bit     beat_taken = '0;
 
   // Sampled just before each rising edge
-  logic         s_rst_n;
-  logic         s_arvalid;
-  logic [31:0]  s_araddr;
-  logic [7:0]   s_arlen;
-  logic [2:0]   s_arsize;
-  logic [1:0]   s_arburst;
-  logic [3:0]   s_arid;
-  logic [3:0]   s_arcache;
-  logic [2:0]   s_arprot;
-  logic         s_rready;
-  logic         p_arvalid;
-  logic [31:0]  p_araddr;
-  logic [18:0]  p_arcontrol;
-  logic         p_accepted;
-  int           reset_cycles;
+  logic         s_rst_n = '0;
+  logic         s_arvalid = '0;
+  logic [31:0]  s_araddr = '0;
+  logic [7:0]   s_arlen = '0;
+  logic [2:0]   s_arsize = '0;
+  logic [1:0]   s_arburst = '0;
+  logic [3:0]   s_arid = '0;
+  logic [3:0]   s_arcache = '0;
+  logic [2:0]   s_arprot = '0;
+  logic         s_rready = '0;
+  logic         p_arvalid = '0;
+  logic [31:0]  p_araddr = '0;
+  logic [18:0]  p_arcontrol = '0;
+  logic         p_accepted = '0;
+  int           reset_cycles = '0;
 
   initial begin
     axi_arready = 1'b0;
@@ -483,7 +496,7 @@ module ifu_tb_l2 (
     beat_taken = 1'b0;
     if (!axi_rvalid) begin
       if (bursts.size() != 0 && bursts[0].due <= cycle + 1 && !l2_hold_beats && chance(l2_rvalid_pct)) begin
-        bit error_here;
+        bit error_here = '0;
         error_here = bursts[0].error && (beat == (l2_error_beat1 ? 1 : 0));
         axi_rvalid = 1'b1;
         axi_rlast  = beat == 1;
@@ -614,7 +627,7 @@ module ifu_tb;
 
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
-  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
   logic         redirect_valid;
@@ -816,52 +829,53 @@ module ifu_tb;
   bit        test_redirect_pending = 1'b0;
   redirect_t test_redirect;
   int        interrupt_ep      = -1;
-  longint    interrupt_cycle;
+  longint    interrupt_cycle = '0;
   bit        boot_pending      = 1'b0;
-  int        boot_ep;
+  int        boot_ep = '0;
   bit        release_core      = 1'b0;
 
   // Flow state
-  bit          started;
-  bit          wrong_path;
-  bit          quiet;                  // a bus-error EP was accepted
-  logic [30:0] expect_pc;
-  logic [30:0] true_pc;
+  bit          started = '0;
+  bit          wrong_path = '0;
+  bit          quiet = '0;                  // a bus-error EP was accepted
+  logic [30:0] expect_pc = '0;
+  logic [30:0] true_pc = '0;
   loop_t       true_loop;
-  bit          true_from_accept;
-  logic [15:0] last_remaining;
-  bit          last_wrapped;
+  bit          true_from_accept = '0;
+  logic [15:0] last_remaining = '0;
+  bit          last_wrapped = '0;
   logic [30:0] call_stack [$];
   loop_t       loop_stack [$];
   redirect_t   frames [$];
   int          frame_base [$];
   redirect_t   held;
-  bit          held_valid;
+  bit          held_valid = '0;
   redirect_t   scheduled;
-  bit          scheduled_valid;
+  bit          scheduled_valid = '0;
   resolve_t    resolves [$];
-  longint      since_reset;
-  longint      reset_low;
-  longint      boot_presented;
+  longint      since_reset = '0;
+  longint      reset_low = '0;
+  longint      boot_presented = '0;
 
   // Results
-  longint correct_eps;
-  longint accepted_eps;
-  longint mispredicts;
-  longint redirect_resolve_same;
-  longint loop_iterations;
-  bit     loop_finished;
-  longint last_redirect_cycle;
-  longint last_accept_cycle;
-  int     redirect_worst;
-  int     redirect_worst_two;
+  longint correct_eps = '0;
+  longint accepted_eps = '0;
+  longint mispredicts = '0;
+  longint redirect_resolve_same = '0;
+  longint loop_iterations = '0;
+  bit     loop_finished = '0;
+  longint last_redirect_cycle = '0;
+  longint last_accept_cycle = '0;
+  int     redirect_worst = '0;
+  int     redirect_worst_two = '0;
   int     redirect_worst_recent = -1;
+  logic [15:0] last_any_remaining = '0;
   longint last_invalidate = -1;
-  int     redirect_hits;
-  int     bus_error_eps;
-  int     illegal_eps;
-  int     stale_checks;
-  logic [30:0] stale_exit;
+  int     redirect_hits = '0;
+  int     bus_error_eps = '0;
+  int     illegal_eps = '0;
+  int     stale_checks = '0;
+  logic [30:0] stale_exit = '0;
   bit     stale_armed = 1'b0;
 
   longint iterations_at [logic [30:0]];
@@ -870,52 +884,52 @@ module ifu_tb;
   // at least HIT_SETTLE cycles before the redirect, because a fill can wait
   // in the line buffer while fetch reads win the arrays.
   localparam int HIT_SETTLE = 32;
-  bit          latency_active;
-  bit          latency_clean;
-  longint      latency_start;
-  logic [30:0] latency_target;
+  bit          latency_active = '0;
+  bit          latency_clean = '0;
+  longint      latency_start = '0;
+  logic [30:0] latency_target = '0;
 
   // Loop replay measurement
-  bit     loop_measure;
-  longint loop_measure_first;
-  longint loop_measure_last;
-  longint loop_measure_eps;
+  bit     loop_measure = '0;
+  longint loop_measure_first = '0;
+  longint loop_measure_last = '0;
+  longint loop_measure_eps = '0;
   real    loop_figure = 2.0;
-  int     loop_figures;
+  int     loop_figures = '0;
 
   // Drive values, as applied at the coming edge
-  logic         d_ready;
-  logic         d_redirect_valid;
-  logic         d_resolve_valid;
+  logic         d_ready = '0;
+  logic         d_redirect_valid = '0;
+  logic         d_resolve_valid = '0;
   resolve_t     d_resolve;
-  logic [511:0] d_lr_data;
-  logic [31:0]  d_lr_side;
-  int           stall_left;
+  logic [511:0] d_lr_data = '0;
+  logic [31:0]  d_lr_side = '0;
+  int           stall_left = '0;
 
   // Samples just before the edge, and those of the edge before
-  logic         s_rst_n;
-  logic         s_valid;
-  logic [7:0]   s_slot_valid;
-  logic [255:0] s_instr;
-  logic [30:0]  s_pc;
-  logic [30:0]  s_next_pc;
-  logic         s_pred_taken;
-  logic         s_pred_hit;
-  logic         s_pred_way;
-  logic [1:0]   s_pred_counter;
-  logic         s_loop_active;
-  logic [15:0]  s_loop_remaining;
-  logic         s_illegal;
-  logic         s_bus_error;
-  logic         s_redirect_ready;
-  logic [543:0] s_lr_in;
-  logic [543:0] s_lr_out;
-  logic [543:0] p_lr_in;
-  bit           p_lr_known;
-  logic [343:0] s_port;
-  logic [343:0] p_port;
-  logic [30:0]  p_pc;
-  bit           p_hold;
+  logic         s_rst_n = '0;
+  logic         s_valid = '0;
+  logic [7:0]   s_slot_valid = '0;
+  logic [255:0] s_instr = '0;
+  logic [30:0]  s_pc = '0;
+  logic [30:0]  s_next_pc = '0;
+  logic         s_pred_taken = '0;
+  logic         s_pred_hit = '0;
+  logic         s_pred_way = '0;
+  logic [1:0]   s_pred_counter = '0;
+  logic         s_loop_active = '0;
+  logic [15:0]  s_loop_remaining = '0;
+  logic         s_illegal = '0;
+  logic         s_bus_error = '0;
+  logic         s_redirect_ready = '0;
+  logic [543:0] s_lr_in = '0;
+  logic [543:0] s_lr_out = '0;
+  logic [543:0] p_lr_in = '0;
+  bit           p_lr_known = '0;
+  logic [343:0] s_port = '0;
+  logic [343:0] p_port = '0;
+  logic [30:0]  p_pc = '0;
+  bit           p_hold = '0;
 
   initial begin
     dispatch_ready          = 1'b0;
@@ -945,6 +959,10 @@ module ifu_tb;
     p_hold                  = 1'b0;
     redirect_worst          = -1;
     redirect_worst_two      = -1;
+    held                    = '0;
+    scheduled               = '0;
+    test_redirect           = '0;
+    d_resolve               = '0;
     core_clear();
   end
 
@@ -1080,14 +1098,15 @@ module ifu_tb;
   function automatic void accept_ep();
     ep_t         m;
     loop_t       loop;
-    bit          wrap;
-    logic [30:0] next;
-    int          index;
-    bit          forced;
+    bit          wrap = '0;
+    logic [30:0] next = '0;
+    int          index = '0;
+    bit          forced = '0;
     redirect_t   r;
 
     accepted_eps++;
     count_ep++;
+    last_any_remaining = s_loop_remaining;
     last_accept_cycle = cycle;
     if (!same(s_pc, expect_pc))
       fail($sformatf("EP at %h offered where %h was due", s_pc, expect_pc));
@@ -1097,15 +1116,15 @@ module ifu_tb;
 
     // Redirect latency on a hit
     if (latency_active) begin
-      int  latency;
-      bit  hit;
-      bit  recent;
+      int  latency = '0;
+      bit  hit = '0;
+      bit  recent = '0;
       latency_active = 1'b0;
       latency = int'(cycle - latency_start);
       hit = 1'b1;
       recent = 1'b0;
       for (int f = 0; f < int'(m.fp_count); f++) begin
-        int fp;
+        int fp = '0;
         fp = (int'(s_pc[30:4]) + f) % IMAGE_FPS;
         if (l2_last_request[fp] < latency_start && l2_last_serve[fp] < latency_start &&
             l2_last_serve[fp] + HIT_SETTLE >= latency_start) recent = 1'b1;
@@ -1174,8 +1193,8 @@ module ifu_tb;
         end
       end
     end else if (index >= 0 && site_kind[index] != SITE_NONE && !virus_resolves) begin
-      int  target;
-      bit  taken;
+      int  target = '0;
+      bit  taken = '0;
       target = site_target[index];
       if (site_kind[index] != SITE_COND) site_runs[index]++;
       case (site_kind[index])
@@ -1406,8 +1425,8 @@ module ifu_tb;
   // ==========================================================================
 
   task automatic core_edge();
-    bit accept;
-    bit taken;
+    bit accept = '0;
+    bit taken = '0;
 
     // Load return is registered once, with no reset and no enable
     if (p_lr_known && s_lr_out !== p_lr_in)
@@ -1491,20 +1510,20 @@ module ifu_tb;
   } ahb_request_t;
 
   ahb_request_t ahb_requests [$];
-  int           ahb_next_id;
+  int           ahb_next_id = '0;
   bit           ahb_done   [int];
   bit           ahb_error  [int];
   logic [31:0]  ahb_data   [int];
   bit           ahb_release = 1'b0;
-  bit           address_valid;
+  bit           address_valid = '0;
   ahb_request_t address_phase;
-  bit           data_valid;
+  bit           data_valid = '0;
   ahb_request_t data_phase;
-  logic         h_resetn;
-  logic         h_readyout;
-  logic         h_resp;
-  logic [31:0]  h_rdata;
-  bit           h_error_first;
+  logic         h_resetn = '0;
+  logic         h_readyout = '0;
+  logic         h_resp = '0;
+  logic [31:0]  h_rdata = '0;
+  bit           h_error_first = '0;
 
   initial begin
     ahb_hsel      = 1'b0;
@@ -1577,7 +1596,7 @@ module ifu_tb;
   task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output bit error);
     ahb_request_t request;
-    int           waited;
+    int           waited = '0;
     request.write = write;
     request.addr  = addr;
     request.size  = size;
@@ -1599,29 +1618,29 @@ module ifu_tb;
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] value);
-    bit error;
+    bit error = '0;
     ahb_access(1'b0, addr, '0, 3'd2, value, error);
     if (error) fail($sformatf("AHB read of %h answered ERROR", addr));
   endtask
 
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] value);
-    bit          error;
-    logic [31:0] unused;
+    bit          error = '0;
+    logic [31:0] unused = '0;
     ahb_access(1'b1, addr, value, 3'd2, unused, error);
     if (error) fail($sformatf("AHB write of %h answered ERROR", addr));
   endtask
 
   task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected,
                             input logic [31:0] mask = 32'hffff_ffff);
-    logic [31:0] value;
+    logic [31:0] value = '0;
     reg_read(addr, value);
     if ((value & mask) != (expected & mask))
       fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, value, expected, mask));
   endtask
 
   task automatic expect_error(input bit write, input logic [11:0] addr, input logic [2:0] size);
-    bit          error;
-    logic [31:0] value;
+    bit          error = '0;
+    logic [31:0] value = '0;
     ahb_access(write, addr, 32'h5a5a_0000, size, value, error);
     if (!error) fail($sformatf("AHB %s of %h size %0d answered OKAY, expected ERROR",
                                write ? "write" : "read", addr, size));
@@ -1642,9 +1661,9 @@ module ifu_tb;
 
   task automatic check_counter(input logic [11:0] addr, input longint clear_start, input longint clear_end,
                                input int slack);
-    longint      lower;
-    longint      upper;
-    logic [31:0] value;
+    longint      lower = '0;
+    longint      upper = '0;
+    logic [31:0] value = '0;
     lower = bench_count(addr);
     reg_read(addr, value);
     upper = bench_count(addr);
@@ -1666,7 +1685,7 @@ module ifu_tb;
   endtask
 
   task automatic wait_started(int limit = 2000);
-    int waited;
+    int waited = '0;
     waited = 0;
     while (!started) begin
       @(posedge clk);
@@ -1678,8 +1697,8 @@ module ifu_tb;
   endtask
 
   task automatic wait_correct(longint n, int limit = 20000);
-    longint target;
-    int     waited;
+    longint target = '0;
+    int     waited = '0;
     target = correct_eps + n;
     waited = 0;
     while (correct_eps < target) begin
@@ -1692,7 +1711,7 @@ module ifu_tb;
   endtask
 
   task automatic wait_loop_done(int limit = 20000);
-    int waited;
+    int waited = '0;
     waited = 0;
     while (!loop_finished) begin
       @(posedge clk);
@@ -1704,8 +1723,8 @@ module ifu_tb;
   endtask
 
   task automatic wait_redirect_taken(int limit = 2000);
-    longint mark;
-    int     waited;
+    longint mark = '0;
+    int     waited = '0;
     mark = count_redirect;
     waited = 0;
     while (count_redirect == mark) begin
@@ -1764,7 +1783,7 @@ module ifu_tb;
   endtask
 
   task automatic wait_fill(int limit = 500);
-    int waited;
+    int waited = '0;
     waited = 0;
     while (l2_outstanding == 0) begin
       @(posedge clk);
@@ -1776,8 +1795,8 @@ module ifu_tb;
   endtask
 
   task automatic invalidate();
-    logic [31:0] value;
-    int          polls;
+    logic [31:0] value = '0;
+    int          polls = '0;
     reg_write(REG_INVALIDATE, 32'h1);
     value = 32'h1;
     polls = 0;
@@ -1800,26 +1819,26 @@ module ifu_tb;
   // Programs
   // ==========================================================================
 
-  int main_first;
-  int main_last;
-  int main_jump;
+  int main_first = '0;
+  int main_last = '0;
+  int main_jump = '0;
   int function_first [$];
 
   // Main code with a taken discontinuity every 8 to 16 EPs and calls into
   // short functions, looping back to its start
   function automatic int build_workload(int base_fp, int main_eps, int functions);
     layout_t layout;
-    int      free;
-    int      i;
-    int      gap;
+    int      free = '0;
+    int      i = '0;
+    int      gap = '0;
     layout = default_layout();
     main_first = build_region({27'(base_fp), 4'(range(0, 13))}, main_eps, layout, free);
     main_last  = main_first + main_eps - 1;
     function_first.delete();
     for (int f = 0; f < functions; f++) begin
-      int first;
-      int count;
-      int back;
+      int first = '0;
+      int count = '0;
+      int back = '0;
       count = range(4, 9);
       first = build_region({27'(free), 4'(range(0, 13))}, count, layout, free);
       back = pick_allowed_back(first + 2, first + count - 1);
@@ -1834,8 +1853,8 @@ module ifu_tb;
     gap = range(8, 16);
     while (i < main_jump - 6) begin
       if (gap <= 0 && site_allowed(i)) begin
-        int r;
-        int target;
+        int r = '0;
+        int target = '0;
         r = range(0, 99);
         target = i + range(2, 4);
         if (r < 35) begin
@@ -1862,7 +1881,7 @@ module ifu_tb;
   endfunction
 
   function automatic int build_handler(int fp, int count, output int next_free);
-    int first;
+    int first = '0;
     first = build_region({27'(fp), 4'(range(0, 13))}, count, default_layout(), next_free);
     set_site(pick_allowed_back(first + 1, first + count - 1), SITE_RTI);
     return first;
@@ -1871,8 +1890,8 @@ module ifu_tb;
   // Loop body between pre and post EPs, followed by a spin EP
   function automatic int build_loop(int fp, int hw, int pre, int body, int post, layout_t layout,
                                     output int last, output int next_free);
-    int first;
-    int region;
+    int first = '0;
+    int region = '0;
     region = build_region({27'(fp), 4'(hw)}, pre + body + post, layout, next_free);
     first = region + pre;
     last = pick_allowed_back(first + body - 2, first + body - 1);
@@ -1901,7 +1920,7 @@ module ifu_tb;
   endfunction
 
   task automatic wait_iterations(int last, longint n, int limit = 30000);
-    int waited;
+    int waited = '0;
     waited = 0;
     while (iterations(last) < n) begin
       @(posedge clk);
@@ -1949,8 +1968,8 @@ module ifu_tb;
   // ==========================================================================
 
   task automatic run_workload();
-    longint start_eps;
-    longint start_cycle;
+    longint start_eps = '0;
+    longint start_cycle = '0;
     real    rate;
     void'(build_workload(256, 340, 8));
     l2_latency_min = 8;
@@ -1976,17 +1995,17 @@ module ifu_tb;
 
   task automatic run_loop();
     layout_t layout;
-    int      free;
-    int      spin;
+    int      free = '0;
+    int      spin = '0;
     int      first [11];
     int      last [11];
-    int      handler;
-    int      resume_handler;
-    int      handler_last;
-    int      outer_last;
-    int      inner_first;
-    int      inner_last;
-    int      errors;
+    int      handler = '0;
+    int      resume_handler = '0;
+    int      handler_last = '0;
+    int      outer_last = '0;
+    int      inner_first = '0;
+    int      inner_last = '0;
+    int      errors = '0;
 
     // Every case is laid out before reset, so that no prefetch sees an
     // unwritten FP
@@ -2087,13 +2106,13 @@ module ifu_tb;
   // ==========================================================================
 
   function automatic int build_virus(int fp, int count, output int next_free);
-    int first;
+    int first = '0;
     first = ep_pc.size();
     for (int k = 0; k < count; k++) begin
-      logic [27:0] bits;
+      logic [27:0] bits = '0;
       bits = k[0] ? 28'h5555555 : 28'haaaaaaa;
       for (int w = 0; w < 8; w++) begin
-        logic [2:0] slot;
+        logic [2:0] slot = '0;
         slot = k[0] ? 3'(7 - w) : 3'(w);
         image[(fp + k) % IMAGE_FPS][32*w +: 32] = {bits, slot, w != 7};
       end
@@ -2120,10 +2139,10 @@ module ifu_tb;
   endfunction
 
   task automatic run_virus();
-    int  free;
-    int  first;
-    int  spin;
-    longint start_eps;
+    int  free = '0;
+    int  first = '0;
+    int  spin = '0;
+    longint start_eps = '0;
     first = build_virus(400, 16, free);
     spin = build_spin(free, free);
     l2_latency_min = 2;
@@ -2153,20 +2172,20 @@ module ifu_tb;
   // ==========================================================================
 
   task automatic run_redirect();
-    int free;
-    int handler_a;
-    int handler_b;
-    int cold;
-    int cold_last;
-    int stale_first;
-    int stale_jump;
-    int fresh_first;
+    int free = '0;
+    int handler_a = '0;
+    int handler_b = '0;
+    int cold = '0;
+    int cold_last = '0;
+    int stale_first = '0;
+    int stale_jump = '0;
+    int fresh_first = '0;
     int spares [4];
-    int fresh_wide;
-    int unused;
-    int next_first;
-    int jump;
-    logic [30:0] old_exit;
+    int fresh_wide = '0;
+    int unused = '0;
+    int next_first = '0;
+    int jump = '0;
+    logic [30:0] old_exit = '0;
 
     free = build_workload(256, 240, 6);
     handler_a = build_handler(free, 4, free);
@@ -2225,7 +2244,7 @@ module ifu_tb;
     l2_latency_min = 2;
     l2_latency_max = 2;
     for (int round = 0; round < 4; round++) begin
-      int target;
+      int target = '0;
       target = main_first + 20 + 30 * round;
       while (ep_fps[target] != 2 && target < main_last) target++;
       l2_hold_beats = 1'b1;
@@ -2318,10 +2337,10 @@ module ifu_tb;
   // ==========================================================================
 
   task automatic run_miss();
-    int          free;
-    int          errors;
-    longint      reads;
-    logic [31:0] value;
+    int          free = '0;
+    int          errors = '0;
+    longint      reads = '0;
+    logic [31:0] value = '0;
 
     free = build_workload(1024, 260, 6);
     l2_latency_min = 5;
@@ -2369,14 +2388,14 @@ module ifu_tb;
   // ==========================================================================
 
   task automatic run_ahb();
-    int          free;
-    int          first;
-    int          last;
+    int          free = '0;
+    int          first = '0;
+    int          last = '0;
     logic [11:0] counters [4];
     longint      clear_start [4];
     longint      clear_end [4];
-    logic [31:0] value;
-    bit          error;
+    logic [31:0] value = '0;
+    bit          error = '0;
 
     free = build_workload(256, 240, 6);
     first = build_loop(free, 4, 1, 12, 2, default_layout(), last, free);
@@ -2456,7 +2475,7 @@ module ifu_tb;
     wait_iterations(last, 10);
     ready_force_low = 1'b1;
     wait_cycles(4);
-    reg_expect(REG_LOOP_COUNT, 32'(last_remaining), 32'hffff);
+    reg_expect(REG_LOOP_COUNT, 32'(last_any_remaining), 32'hffff);
     reg_expect(REG_STATUS, 32'h5, 32'h5);
     ready_force_low = 1'b0;
     wait_iterations(last, 30);
@@ -2481,7 +2500,7 @@ module ifu_tb;
     ready_stall_pct = 20;
     ready_stall_max = 6;
     for (int k = 0; k < 40; k++) begin
-      logic [3:0] control;
+      logic [3:0] control = '0;
       control = 4'(range(0, 15)) | 4'h1;
       reg_write(REG_CTRL, 32'(control));
       reg_expect(REG_CTRL, 32'(control), 32'hf);
@@ -2518,7 +2537,7 @@ module ifu_tb;
   // ==========================================================================
 
   task automatic run_stall();
-    int waited;
+    int waited = '0;
     void'(build_workload(256, 260, 6));
     reset_all(main_first);
     wait_started();
@@ -2556,18 +2575,18 @@ module ifu_tb;
   // ==========================================================================
 
   task automatic first_cycle_read(input logic [31:0] expected);
-    logic [31:0] value;
-    bit          error;
+    logic [31:0] value = '0;
+    bit          error = '0;
     ahb_access(1'b0, REG_CTRL, '0, 3'd2, value, error);
     if (!error && value[3:0] != expected[3:0])
       fail($sformatf("CTRL read in the first cycle after reset gives %h, expected %h or ERROR", value, expected));
   endtask
 
   task automatic run_reset();
-    int     free;
-    int     cold;
-    int     waited;
-    longint start_eps;
+    int     free = '0;
+    int     cold = '0;
+    int     waited = '0;
+    longint start_eps = '0;
 
     free = build_workload(256, 260, 6);
     cold = build_region({27'(free + 20), 4'd2}, 40, default_layout(), free);
@@ -2625,8 +2644,8 @@ module ifu_tb;
     fork
       begin
         for (int k = 0; k < 12; k++) begin
-          logic [31:0] value;
-          bit          error;
+          logic [31:0] value = '0;
+          bit          error = '0;
           ahb_access(1'b0, REG_CTRL, '0, 3'd2, value, error);
           if (!error && value[3:0] != 4'hf) fail($sformatf("CTRL reads %h around a core reset", value));
         end
@@ -2643,11 +2662,11 @@ module ifu_tb;
   // ==========================================================================
 
   task automatic run_invalidate();
-    int free;
-    int first;
-    int last;
-    int cold;
-    int cold_last;
+    int free = '0;
+    int first = '0;
+    int last = '0;
+    int cold = '0;
+    int cold_last = '0;
 
     free = build_workload(256, 240, 6);
     first = build_loop(free, 6, 1, 14, 2, default_layout(), last, free);
@@ -2702,10 +2721,10 @@ module ifu_tb;
 
   task automatic run_illegal();
     layout_t layout;
-    int      free;
-    int      first;
-    int      chain;
-    int      count;
+    int      free = '0;
+    int      first = '0;
+    int      chain = '0;
+    int      count = '0;
 
     layout = default_layout();
     layout.illegal_pct = 25;
@@ -2743,12 +2762,12 @@ module ifu_tb;
   // ==========================================================================
 
   task automatic run_random();
-    int free;
-    int handler_a;
-    int handler_b;
+    int free = '0;
+    int handler_a = '0;
+    int handler_b = '0;
     int loops [4];
     int lasts [4];
-    int cold;
+    int cold = '0;
 
     free = build_workload(256 + range(0, 64), range(150, 260), range(3, 8));
     handler_a = build_handler(free, range(3, 6), free);
@@ -2770,7 +2789,7 @@ module ifu_tb;
     wait_started();
 
     for (int step = 0; step < 24; step++) begin
-      int choice;
+      int choice = '0;
       ready_stall_pct = range(0, 3) * 8;
       ready_stall_max = range(1, 10);
       wait_correct(range(20, 120), 30000);
@@ -2779,8 +2798,8 @@ module ifu_tb;
         0: interrupt(handler_a, range(0, 3));
         1: interrupt(handler_b);
         2: begin
-          int k;
-          int count;
+          int k = '0;
+          int count = '0;
           k = range(0, 3);
           count = range(2, 9);
           iterations_at.delete();
@@ -2796,7 +2815,7 @@ module ifu_tb;
         end
         3: redirect_to(cold);
         4: begin
-          logic [31:0] value;
+          logic [31:0] value = '0;
           reg_expect(REG_CTRL, 32'hf, 32'hf);
           reg_read(REG_PERF_EP, value);
         end
@@ -2815,6 +2834,7 @@ module ifu_tb;
 
   initial begin
     seed_random(seed * 7919 + test_name.len() * 131 + test_name[0]);
+    clear_memory();
     clear_program();
     fork
       begin
