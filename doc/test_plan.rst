@@ -66,6 +66,12 @@ EP order                               Every accepted EP is at the previous
 Prediction flag                        ``dispatch_pred_taken`` is set exactly
                                        when ``dispatch_next_pc`` is not the EP
                                        end
+Direction counter                      ``dispatch_pred_counter`` is a value
+                                       that the counter of the FP holding the
+                                       EP's last halfword held since the last
+                                       redirect or invalidate, with the
+                                       counters modelled from the resolves and
+                                       set to 1 by the sweep
 Loop state                             On the correct path, loop active and
                                        remaining count equal the model's, and
                                        an EP ending at the loop end with

@@ -880,6 +880,59 @@ module ifu_tb;
 
   longint iterations_at [logic [30:0]];
 
+  // Direction counters, with the last four values of each and the cycle from
+  // which each was in the array
+  logic [1:0] counter_value [4096][4];
+  longint     counter_from  [4096][4];
+  bit         counter_check = 1'b1;
+  longint     last_flush = '0;
+
+  function automatic void counters_reset();
+    for (int i = 0; i < 4096; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        counter_value[i][k] = 2'd1;
+        counter_from[i][k]  = -1;
+      end
+      counter_from[i][3] = 0;
+    end
+  endfunction
+
+  function automatic void counter_write(logic [30:0] exit_pc, logic [1:0] value, bit taken);
+    int          index;
+    logic [30:0] last;
+    logic [1:0]  next_value;
+    last = exit_pc - 31'd1;
+    index = int'(last[15:4]);
+    next_value = taken ? (value == 2'd3 ? 2'd3 : value + 2'd1) : (value == 2'd0 ? 2'd0 : value - 2'd1);
+    for (int k = 0; k < 3; k++) begin
+      counter_value[index][k] = counter_value[index][k+1];
+      counter_from[index][k]  = counter_from[index][k+1];
+    end
+    counter_value[index][3] = next_value;
+    counter_from[index][3]  = cycle + 1;
+  endfunction
+
+  // The counter of an EP may be any value held since the last flush, since
+  // its FP can have been read at any time after that
+  function automatic void check_counter_of(ep_t m);
+    int          index;
+    logic [30:0] last;
+    bit          seen;
+    if (!counter_check) return;
+    last = m.end_pc - 31'd1;
+    index = int'(last[15:4]);
+    seen = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      longint valid_until;
+      valid_until = k == 3 ? cycle + 1 : counter_from[index][k+1];
+      if (counter_from[index][k] >= 0 && valid_until > last_flush && counter_value[index][k] == s_pred_counter) seen = 1'b1;
+    end
+    if (counter_from[index][0] >= 0 && counter_from[index][0] > last_flush) seen = 1'b1;
+    if (!seen)
+      fail($sformatf("EP at %h: pred_counter %0d, counter %h holds %0d since cycle %0d", s_pc, s_pred_counter,
+                     index, counter_value[index][3], counter_from[index][3]));
+  endfunction
+
   // Redirect latency measurement. A line counts as cached once L2 returned it
   // at least HIT_SETTLE cycles before the redirect, because a fill can wait
   // in the line buffer while fetch reads win the arrays.
@@ -1111,6 +1164,7 @@ module ifu_tb;
     if (!same(s_pc, expect_pc))
       fail($sformatf("EP at %h offered where %h was due", s_pc, expect_pc));
     check_contents(m);
+    if (!m.bus_error && !m.bad_start) check_counter_of(m);
     if (m.illegal && !m.bus_error) illegal_eps++;
     expect_pc = s_next_pc;
 
@@ -1271,6 +1325,7 @@ module ifu_tb;
 
   function automatic void redirect_taken();
     count_redirect++;
+    last_flush = cycle;
     last_redirect_cycle = cycle;
     if (d_resolve_valid) redirect_resolve_same++;
     if (held.reason == REASON_INTERRUPT) begin
@@ -1439,6 +1494,7 @@ module ifu_tb;
       if (reset_low > 4 && (s_valid !== 1'b0 || s_redirect_ready !== 1'b0))
         fail("dispatch_valid or dispatch_redirect_ready high in core reset");
       core_clear();
+      counters_reset();
       since_reset = 0;
       p_hold = 1'b0;
       return;
@@ -1459,6 +1515,8 @@ module ifu_tb;
 
     accept = s_valid && d_ready;
     taken  = d_redirect_valid && s_redirect_ready;
+    if (d_resolve_valid && d_resolve.kind == KIND_COND)
+      counter_write(d_resolve.exit_pc, d_resolve.counter, d_resolve.taken);
     if (s_valid && !d_ready) count_stall++;
     if (latency_active && !d_ready) latency_clean = 1'b0;
     if (accept) accept_ep();
@@ -2256,6 +2314,9 @@ module ifu_tb;
       test_redirect_pending = 1'b1;
       queue_resolve(KIND_COND, 1'b0, ep_end[main_first + 3], ep_pc[main_first + 5], round % 2);
       wait_redirect_taken();
+      wait_correct(1);
+      $display("two-FP target %h with a fill beat and a resolve: accepted %0d cycles after the redirect",
+               ep_pc[target], last_accept_cycle - last_redirect_cycle);
       wait_correct(60);
     end
     l2_latency_min = 3;
@@ -2436,6 +2497,7 @@ module ifu_tb;
     reg_expect(REG_LOOP_COUNT, 32'h0, 32'hffff);
 
     // Control bits read back, each applied under traffic
+    counter_check = 1'b0;
     ready_stall_pct = 10;
     ready_stall_max = 8;
     wait_correct(300);
@@ -2453,6 +2515,8 @@ module ifu_tb;
     wait_correct(200);
     expect_no_prediction = 1'b0;
     reg_write(REG_CTRL, 32'hf);
+    redirect_to(main_first);
+    counter_check = 1'b1;
 
     // Counters against the bench's own counts
     counters[0] = REG_PERF_EP;
