@@ -929,8 +929,20 @@ module ifu_tb;
     end
     if (counter_from[index][0] >= 0 && counter_from[index][0] > last_flush) seen = 1'b1;
     if (!seen)
-      fail($sformatf("EP at %h: pred_counter %0d, counter %h holds %0d since cycle %0d", s_pc, s_pred_counter,
-                     index, counter_value[index][3], counter_from[index][3]));
+      fail($sformatf("EP at %h: pred_counter %0d, counter %h holds %0d since cycle %0d (FP last returned by L2 at %0d, last invalidate from %0d)",
+                     s_pc, s_pred_counter, index, counter_value[index][3], counter_from[index][3],
+                     l2_last_serve[int'(last[30:4]) % IMAGE_FPS], last_flush));
+  endfunction
+
+  // Exits named by a taken resolve since reset. An entry can only hit at
+  // one of them, and every prediction outside a loop comes from an entry.
+  bit taken_exits [logic [30:0]];
+
+  function automatic void check_prediction_of(ep_t m);
+    if (s_pred_hit && !taken_exits.exists(normal(m.end_pc)))
+      fail($sformatf("EP at %h: pred_hit with no taken resolve at its end %h", s_pc, m.end_pc));
+    if (s_pred_taken && !s_loop_active && !s_pred_hit)
+      fail($sformatf("EP at %h: predicted taken to %h outside a loop without a target-buffer hit", s_pc, s_next_pc));
   endfunction
 
   // Redirect latency measurement. A line counts as cached once L2 returned it
@@ -1164,7 +1176,10 @@ module ifu_tb;
     if (!same(s_pc, expect_pc))
       fail($sformatf("EP at %h offered where %h was due", s_pc, expect_pc));
     check_contents(m);
-    if (!m.bus_error && !m.bad_start) check_counter_of(m);
+    if (!m.bus_error && !m.bad_start) begin
+      check_counter_of(m);
+      check_prediction_of(m);
+    end
     if (m.illegal && !m.bus_error) illegal_eps++;
     expect_pc = s_next_pc;
 
@@ -1495,6 +1510,7 @@ module ifu_tb;
         fail("dispatch_valid or dispatch_redirect_ready high in core reset");
       core_clear();
       counters_reset();
+      taken_exits.delete();
       since_reset = 0;
       p_hold = 1'b0;
       return;
@@ -1517,6 +1533,7 @@ module ifu_tb;
     taken  = d_redirect_valid && s_redirect_ready;
     if (d_resolve_valid && d_resolve.kind == KIND_COND)
       counter_write(d_resolve.exit_pc, d_resolve.counter, d_resolve.taken);
+    if (d_resolve_valid && d_resolve.taken) taken_exits[normal(d_resolve.exit_pc)] = 1'b1;
     if (s_valid && !d_ready) count_stall++;
     if (latency_active && !d_ready) latency_clean = 1'b0;
     if (accept) accept_ep();
@@ -1855,6 +1872,7 @@ module ifu_tb;
   task automatic invalidate();
     logic [31:0] value = '0;
     int          polls = '0;
+    last_flush = cycle;
     reg_write(REG_INVALIDATE, 32'h1);
     value = 32'h1;
     polls = 0;
@@ -2455,6 +2473,7 @@ module ifu_tb;
     logic [11:0] counters [4];
     longint      clear_start [4];
     longint      clear_end [4];
+    int          requests_at_clear = '0;
     logic [31:0] value = '0;
     bit          error = '0;
 
@@ -2524,10 +2543,14 @@ module ifu_tb;
     counters[2] = REG_PERF_STALL;
     counters[3] = REG_PERF_CYCLES;
     for (int k = 0; k < 4; k++) clear_start[k] = bench_count(counters[k]);
+    requests_at_clear = l2_requests;
     reg_write(REG_PERF_CTRL, 32'h1);
     for (int k = 0; k < 4; k++) clear_end[k] = bench_count(counters[k]);
     wait_correct(400);
     for (int k = 0; k < 4; k++) check_counter(counters[k], clear_start[k], clear_end[k], 4);
+    reg_read(REG_PERF_MISS, value);
+    if (longint'(value) > longint'(l2_requests - requests_at_clear) + 2)
+      fail($sformatf("PERF_MISS reads %0d with %0d L2 reads since the clear", value, l2_requests - requests_at_clear));
     reg_read(REG_PERF_HIT, value);
     if (value == 0) fail("PERF_HIT reads 0 while running from the cache");
 
