@@ -351,6 +351,17 @@ module ifu_aligner
                      : end_in_head1 ? head1_fp_next
                      :                head0_fp_next;
 
+  // Loop end inside head0
+  // After the final iteration the loop can end part way through head0, and
+  // a packet that starts beyond that halfword is no longer in the loop.
+  logic [15:0] loop_end_mask;
+  logic        after_loop;
+  logic        ep_loop_active;
+
+  assign loop_end_mask  = 16'hffff >> (4'd15 - head0.loop_end_hw);
+  assign after_loop     = head0.bus_error ? resume_hw > head0.loop_end_hw : ~|(starts[15:0] & loop_end_mask);
+  assign ep_loop_active = head0.loop_active && !(head0.loop_end_valid && after_loop);
+
   // Next packet register value
   logic       bus_error;
   ep_packet_t next_pkt;
@@ -371,7 +382,7 @@ module ifu_aligner
     next_pkt.pred_hit       = last_btb_hit && last_hw == last_btb_hw;
     next_pkt.pred_way       = last_btb_way;
     next_pkt.counter        = last_counter;
-    next_pkt.loop_active    = head0.loop_active;
+    next_pkt.loop_active    = ep_loop_active;
     next_pkt.loop_remaining = head0.loop_remaining;
     next_pkt.loop_wrap      = taken && !last_exit_is_btb;
     next_pkt.chain_error    = !bus_error && end_chained;
@@ -408,7 +419,7 @@ module ifu_aligner
       realign_fp_addr        <= bad0 ? head0.fp_addr : head1.fp_addr;
       realign_way            <= bad0 ? head0.btb_way : head1.btb_way;
       realign_is_btb         <= bad0 ? head0.exit_is_btb : head1.exit_is_btb;
-      realign_loop_active    <= head0.loop_active;
+      realign_loop_active    <= ep_loop_active;
       realign_loop_remaining <= head0.loop_remaining;
     end
   end

@@ -465,6 +465,8 @@ module ifu_fetch_addr
     wr_packet[0].counter        = decision.counter;
     wr_packet[0].loop_active    = f2.loop_active;
     wr_packet[0].loop_remaining = f2.loop_remaining;
+    wr_packet[0].loop_end_valid = decision.loop_over;
+    wr_packet[0].loop_end_hw    = loop_last_hw;
     wr_packet[0].bus_error      = bus_error;
   end
 

@@ -59,6 +59,8 @@ package ifu_pkg;
     logic [1:0]            counter;        // direction counter of this FP
     logic                  loop_active;
     logic [LOOP_CNT_W-1:0] loop_remaining; // iterations after the one this FP belongs to
+    logic                  loop_end_valid; // the loop ends in this FP after its final iteration
+    logic [3:0]            loop_end_hw;    // last halfword of that loop
     logic                  bus_error;
   } fetch_packet_t;
 
