@@ -346,6 +346,31 @@ module ifu_aligner
   assign head0_fp_next = increment(head0.fp_addr);
   assign head1_fp_next = increment(head1.fp_addr);
 
+  // Exit to the sequential address
+  // A target-buffer entry may name the address that follows its own exit,
+  // which is not a taken prediction. The check runs on the entry flops so
+  // that only the final select meets the end search.
+  function automatic logic exit_stays(input logic                 header,
+                                      input logic [FP_ADDR_W-1:0] fp_addr,
+                                      input logic [FP_ADDR_W-1:0] fp_next,
+                                      input logic [3:0]           exit_hw,
+                                      input logic [PC_W-1:0]      exit_target);
+    logic [PC_W-1:0] literal_end;
+    literal_end = exit_hw == 4'd15 ? {fp_next, 4'd0} : {fp_addr, exit_hw + 4'd1};
+    return exit_target == literal_end
+        || (header && exit_hw == 4'd13 && exit_target == {fp_next, 4'd0});
+  endfunction
+
+  logic head0_stays;
+  logic head1_stays;
+  logic stays;
+
+  assign head0_stays = exit_stays(head0.data[FP_BITS-1 -: 4] == HEADER_MARK, head0.fp_addr, head0_fp_next,
+                                  head0.exit_hw, head0.exit_target);
+  assign head1_stays = exit_stays(head1.data[FP_BITS-1 -: 4] == HEADER_MARK, head1.fp_addr, head1_fp_next,
+                                  head1.exit_hw, head1.exit_target);
+  assign stays       = end_in_head1 ? head1_stays : head0_stays;
+
   assign taken       = last_exit_valid && last_hw == last_exit_hw;
   assign end_fp_addr = !end_hw[4]   ? last_fp_addr
                      : end_in_head1 ? head1_fp_next
@@ -378,7 +403,7 @@ module ifu_aligner
     next_pkt.parallel       = parallel;
     next_pkt.pc             = {head0.fp_addr, head0.bus_error ? resume_hw : first_hw};
     next_pkt.next_pc        = taken ? last_exit_target : {end_fp_addr, end_hw[3:0]};
-    next_pkt.pred_taken     = taken;
+    next_pkt.pred_taken     = taken && !stays;
     next_pkt.pred_hit       = last_btb_hit && last_hw == last_btb_hw;
     next_pkt.pred_way       = last_btb_way;
     next_pkt.counter        = last_counter;
