@@ -119,6 +119,7 @@ module ifu
   logic                  array_free;
   logic                  sweep_active;
   logic [7:0]            sweep_index;
+  logic                  sweep_counters;
   logic                  f2_lookup;
   logic [FP_ADDR_W-1:0]  f2_fp_addr;
   logic [3:0]            f2_first_hw;
@@ -308,6 +309,7 @@ module ifu
     .array_free             (array_free),
     .sweep_active           (sweep_active),
     .sweep_index            (sweep_index),
+    .sweep_counters         (sweep_counters),
     .f2_lookup              (f2_lookup),
     .f2_fp_addr             (f2_fp_addr),
     .f2_first_hw            (f2_first_hw),
@@ -486,11 +488,11 @@ module ifu
     .redirect_row   (redirect_pc[16:10]),
     .f2_column      (f2_fp_addr[4:0]),
     .counter        (counter),
-    .update_valid   (resolve_q & (resolve_kind_q == KIND_COND) & ~sweep_active),
+    .update_valid   (resolve_q & (resolve_kind_q == KIND_COND) & ~sweep_counters),
     .update_index   (resolve_key[15:4]),
     .update_taken   (resolve_taken_q),
     .update_counter (resolve_counter_q),
-    .sweep_active   (sweep_active),
+    .sweep_active   (sweep_counters),
     .sweep_row      (sweep_index[6:0])
   );
 

@@ -60,6 +60,7 @@ module ifu_fetch_addr
   output logic                  array_free,
   output logic                  sweep_active,
   output logic [7:0]            sweep_index,
+  output logic                  sweep_counters,
 
   // F2 state seen by the arrays
   output logic                  f2_lookup,
@@ -259,13 +260,17 @@ module ifu_fetch_addr
 
   assign sweep_next = invalidate_start | (sweep_active & (sweep_index != 8'd255));
 
+  // Only the sweep after a core reset sets the direction counters. It stays
+  // marked when an invalidate restarts it, so every row is still written.
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweep_active <= 1'b1;
-      sweep_index  <= '0;
+      sweep_active   <= 1'b1;
+      sweep_counters <= 1'b1;
+      sweep_index    <= '0;
     end else begin
-      sweep_active <= sweep_next;
-      sweep_index  <= invalidate_start ? 8'd0 : sweep_index + 8'(sweep_active);
+      sweep_active   <= sweep_next;
+      sweep_counters <= sweep_counters & sweep_next;
+      sweep_index    <= invalidate_start ? 8'd0 : sweep_index + 8'(sweep_active);
     end
   end
 
