@@ -44,8 +44,13 @@ Core model         Accepts EPs, follows the true program flow, redirects after
 
 The L2 model takes a snapshot of the FP when the read address is accepted,
 so that a change of L2 content leaves the data in flight unchanged. Every
-program is generated inside the bench from the run's seed, and no input file
-is read.
+program is generated inside the bench from the run's seed and laid out before
+reset, and no input file is read.
+
+The platform's fake SRAM models OR the write data into the old contents. A
+simulation of the bench must use models that overwrite, as sign-off does,
+because otherwise an invalidate cannot clear a tag and old code is
+dispatched after it.
 
 2. Checks
 =========
@@ -66,6 +71,10 @@ EP order                               Every accepted EP is at the previous
 Prediction flag                        ``dispatch_pred_taken`` is set exactly
                                        when ``dispatch_next_pc`` is not the EP
                                        end
+Target-buffer hit                      ``dispatch_pred_hit`` is set only at an
+                                       EP end that a taken resolve has named
+                                       since reset, and every EP predicted
+                                       taken outside a loop has it set
 Direction counter                      ``dispatch_pred_counter`` is a value
                                        that the counter of the FP holding the
                                        EP's last halfword held since the last

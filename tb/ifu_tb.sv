@@ -929,7 +929,7 @@ module ifu_tb;
     end
     if (counter_from[index][0] >= 0 && counter_from[index][0] > last_flush) seen = 1'b1;
     if (!seen)
-      fail($sformatf("EP at %h: pred_counter %0d, counter %h holds %0d since cycle %0d (FP last returned by L2 at %0d, last invalidate from %0d)",
+      fail($sformatf("EP at %h: pred_counter %0d, counter %h holds %0d since cycle %0d (FP last returned by L2 at %0d, last redirect or invalidate at %0d)",
                      s_pc, s_pred_counter, index, counter_value[index][3], counter_from[index][3],
                      l2_last_serve[int'(last[30:4]) % IMAGE_FPS], last_flush));
   endfunction
@@ -2509,6 +2509,8 @@ module ifu_tb;
     expect_error(1'b0, REG_STATUS, 3'd3);
     reg_expect(REG_CTRL, 32'hf, 32'hf);
 
+    reg_read(REG_PERF_CTRL, value);
+
     // Read-only registers ignore writes
     reg_write(REG_STATUS, 32'hffff_ffff);
     reg_write(REG_LOOP_COUNT, 32'h1234);
@@ -2875,7 +2877,7 @@ module ifu_tb;
     reset_all(main_first);
     wait_started();
 
-    for (int step = 0; step < 24; step++) begin
+    for (int step = 0; step < 40; step++) begin
       int choice = '0;
       ready_stall_pct = range(0, 3) * 8;
       ready_stall_max = range(1, 10);
