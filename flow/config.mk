@@ -89,7 +89,8 @@ export REMOVE_ABC_BUFFERS = 1
 
 export POST_GLOBAL_PLACE_TCL = $(IFU_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(IFU_ROOT)/flow/repair_timing.tcl
-export POST_DETAIL_PLACE_TCL = $(IFU_ROOT)/flow/path_report.tcl
+export PRE_DETAIL_PLACE_TCL  = $(IFU_ROOT)/flow/legalize_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(IFU_ROOT)/flow/place_reports.tcl
 
 export PLACE_DENSITY      = 0.62
 export SETUP_SLACK_MARGIN = 0

@@ -43,7 +43,9 @@ SYNTH_SCRIPTS     = flow/config.mk flow/synth.tcl
 FLOORPLAN_SCRIPTS = flow/outline.tcl flow/floorplan.tcl flow/macro_place.tcl \
                     flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/bumps.tcl flow/units.tcl \
                     $(FLOW_SDC) constraints/ifu_common.sdc
-PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/repair_timing.tcl flow/path_report.tcl
+PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/repair_timing.tcl flow/legalize_setup.tcl \
+                    flow/path_report.tcl \
+                    flow/placement_map.tcl flow/place_reports.tcl
 
 $(FLOW_RESULTS)/synth.stamp: $(SYNTH_SCRIPTS)
 	mkdir -p $(FLOW_RESULTS)

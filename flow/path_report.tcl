@@ -77,7 +77,7 @@ foreach {name arguments} $classes {
     lappend summary [format "%-28s %10s  %s" $name - "no such objects in this netlist"]
     continue
   }
-  set worst [find_timing_paths -path_delay max -group_path_count 1 {*}$arguments]
+  set worst [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$arguments]
   if {![llength $worst]} {
     lappend summary [format "%-28s %10s  %s" $name - "unconstrained"]
     continue
