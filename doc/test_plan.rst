@@ -128,11 +128,20 @@ Run                   Cases                                      Covers
 ``workload``          Sustained workload of section 10 of the    R3, R4, R7, III.A
                       plan: a taken discontinuity every 8 to 16
                       EPs, calls and returns, biased branches,
-                      compact FPs and EPs over two FPs; measures
-                      the cache rate after two passes
+                      compact FPs and EPs over two FPs, half the
+                      functions in the cache sets of main; measures
+                      the cache rate after two passes, in which
+                      every EP without a branch and every branch
+                      with a fixed outcome alone in its FP,
+                      counter and target-buffer set must be
+                      predicted exactly
 ``loop``              1-, 2- and 3-FP loops, mid-packet starts   R1, R2, R11, S1,
-                      and ends, 64 full EPs from halfword 8      III.B
-                      (65 FPs), a loop longer than the buffer,
+                      and ends, loops of one and two whole FPs   III.B
+                      with code after them in the next FP, 64
+                      full EPs from halfword 8 (65 FPs), a loop
+                      longer than the buffer with code after it,
+                      branches in the first and last FP of a
+                      loop,
                       a branch over one FP for six iterations
                       then a resume into it, an interrupt in
                       iteration 1, an AXI error during capture,
@@ -154,9 +163,9 @@ Run                   Cases                                      Covers
                       its own fall-through, interrupts under
                       stalls
 ``miss``              Misses with 5 to 60 cycles of latency and  R9, III.C
-                      back-pressure, SLVERR in beat 0 and beat
-                      1, bus-error EPs and their retry, cache
-                      disabled
+                      back-pressure, three FPs in one cache set,
+                      SLVERR in beat 0 and beat 1, bus-error EPs
+                      and their retry, cache disabled
 ``ahb``               Reset values, ERROR on unmapped addresses  R8
                       and sizes, read-only writes, every
                       ``CTRL`` value, prediction and loop
@@ -197,7 +206,7 @@ Figure                   Measurement                                          Li
 =======================  ===================================================  =========
 ``cache_ep_per_cycle``   Correct-path EPs accepted over 4,000 cycles after    >= 0.9
                          two passes of the workload, ``dispatch_ready`` high
-``loop_ep_per_cycle``    Worst over the five replayed loops of the
+``loop_ep_per_cycle``    Worst over the seven replayed loops of the
                          ``loop`` run, correct-path EPs from the first EP of  >= 1.0
                          iteration 2 to the last EP over the cycles between
 ``redirect_cycles``      Worst latency from the edge that takes a redirect    <= 5

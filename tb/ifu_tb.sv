@@ -826,6 +826,7 @@ module ifu_tb;
   bit        virus_load_return = 1'b0;
   bit        fallthrough_entries = 1'b0;   // target-buffer entries whose target is the EP end
   bit        expect_no_prediction = 1'b0;
+  bit        predict_check = 1'b0;
   bit        test_redirect_pending = 1'b0;
   redirect_t test_redirect;
   int        interrupt_ep      = -1;
@@ -1324,6 +1325,13 @@ module ifu_tb;
     end
 
     if (forced) return;
+    if (predict_check && !same(s_next_pc, next)) begin
+      if (index < 0 || site_kind[index] == SITE_NONE)
+        fail($sformatf("EP at %h with no branch predicted to %h after warm-up", s_pc, s_next_pc));
+      else if (site_alone.exists(index) && site_alone[index])
+        fail($sformatf("EP at %h: branch site of kind %0d predicted to %h after warm-up, expected %h", s_pc,
+                       site_kind[index], s_next_pc, next));
+    end
     if (!same(s_next_pc, next)) begin
       mispredicts++;
       schedule(flow_redirect(next, loop, REASON_CORRECTION));
@@ -1902,21 +1910,62 @@ module ifu_tb;
 
   // Main code with a taken discontinuity every 8 to 16 EPs and calls into
   // short functions, looping back to its start
-  function automatic int build_workload(int base_fp, int main_eps, int functions);
+  // Sites whose key FP, counter and target-buffer set no other site uses,
+  // with an outcome that never changes. After warm-up the IFU must predict
+  // these exactly.
+  bit site_alone [int];
+
+  function automatic void mark_alone_sites();
+    int keys [int];
+    int indexes [int];
+    int sets [int];
+    site_alone.delete();
+    for (int e = 0; e < site_kind.size(); e++) begin
+      logic [30:0] last;
+      if (site_kind[e] == SITE_NONE) continue;
+      last = ep_end[e] - 31'd1;
+      keys[int'(last[30:4])] = (keys.exists(int'(last[30:4])) ? keys[int'(last[30:4])] : 0) + 1;
+      indexes[int'(last[15:4])] = (indexes.exists(int'(last[15:4])) ? indexes[int'(last[15:4])] : 0) + 1;
+      sets[int'(last[11:4])] = (sets.exists(int'(last[11:4])) ? sets[int'(last[11:4])] : 0) + 1;
+    end
+    for (int e = 0; e < site_kind.size(); e++) begin
+      logic [30:0] last;
+      bit          fixed;
+      if (site_kind[e] == SITE_NONE) continue;
+      last = ep_end[e] - 31'd1;
+      fixed = site_kind[e] != SITE_COND || site_pattern[e] == PATTERN_ALWAYS || site_pattern[e] == PATTERN_NEVER;
+      site_alone[e] = fixed && site_kind[e] <= SITE_RETURN && keys[int'(last[30:4])] == 1 &&
+                      indexes[int'(last[15:4])] == 1 && sets[int'(last[11:4])] <= 2;
+    end
+  endfunction
+
+  // Functions alternate between the FPs after main and regions 512 and 768
+  // FPs above it, which fall in the same cache and target-buffer sets, so
+  // that ways beyond the first are filled and, with three, replaced.
+  function automatic int build_workload(int base_fp, int main_eps, int functions, int ways = 2);
     layout_t layout;
+    int      far [2];
+    int      unused = '0;
     int      free = '0;
     int      i = '0;
     int      gap = '0;
     layout = default_layout();
     main_first = build_region({27'(base_fp), 4'(range(0, 13))}, main_eps, layout, free);
     main_last  = main_first + main_eps - 1;
+    far[0] = base_fp + 512;
+    far[1] = base_fp + 768;
     function_first.delete();
     for (int f = 0; f < functions; f++) begin
       int first = '0;
       int count = '0;
       int back = '0;
       count = range(4, 9);
-      first = build_region({27'(free), 4'(range(0, 13))}, count, layout, free);
+      if (f % ways == 0) begin
+        first = build_region({27'(free), 4'(range(0, 13))}, count, layout, free);
+      end else begin
+        first = build_region({27'(far[f % ways - 1]), 4'(range(0, 13))}, count, layout, unused);
+        far[f % ways - 1] = unused;
+      end
       back = pick_allowed_back(first + 2, first + count - 1);
       set_site(back, SITE_RETURN);
       if (f > 0 && chance(50)) set_site(pick_allowed(first, back - 1), SITE_CALL, function_first[0]);
@@ -1953,6 +2002,7 @@ module ifu_tb;
         gap--;
       end
     end
+    mark_alone_sites();
     return free;
   endfunction
 
@@ -2057,10 +2107,16 @@ module ifu_tb;
     while (site_runs[main_jump] < 2 && cycle < 30000) @(posedge clk);
     start_eps = correct_eps;
     start_cycle = cycle;
+    predict_check = 1'b1;
     wait_cycles(4000);
+    predict_check = 1'b0;
     rate = real'(correct_eps - start_eps) / real'(cycle - start_cycle);
-    $display("workload: %0d EPs in %0d cycles, %0d mispredictions, %0d AXI reads", correct_eps - start_eps,
-             cycle - start_cycle, mispredicts, l2_requests);
+    begin
+      int alone = '0;
+      foreach (site_alone[e]) if (site_alone[e]) alone++;
+      $display("workload: %0d EPs in %0d cycles, %0d mispredictions in all, %0d of %0d sites checked for prediction",
+               correct_eps - start_eps, cycle - start_cycle, mispredicts, alone, site_alone.size());
+    end
     $display("FIGURE cache_ep_per_cycle %0.3f", rate);
     print_redirect_figure();
   endtask
@@ -2073,8 +2129,8 @@ module ifu_tb;
     layout_t layout;
     int      free = '0;
     int      spin = '0;
-    int      first [11];
-    int      last [11];
+    int      first [14];
+    int      last [14];
     int      handler = '0;
     int      resume_handler = '0;
     int      handler_last = '0;
@@ -2094,8 +2150,13 @@ module ifu_tb;
     first[1] = build_loop(free, 0, 1, 3, 2, wide_layout(3), last[1], free);
     first[2] = build_loop(free, 0, 1, 6, 2, wide_layout(3), last[2], free);
     first[3] = build_loop(free, 5, 2, 26, 3, default_layout(), last[3], free);
-    first[4] = build_loop(free, 8, 0, 64, 2, wide_layout(8), last[4], free);
-    first[5] = build_loop(free, 8, 0, 80, 2, wide_layout(8), last[5], free);
+    first[4] = build_loop(free, 8, 0, 64, 12, wide_layout(8), last[4], free);
+    first[11] = build_loop(free, 0, 0, 2, 6, wide_layout(8), last[11], free);
+    first[12] = build_loop(free, 0, 0, 2, 6, wide_layout(4), last[12], free);
+    first[13] = build_loop(free, 2, 0, 20, 4, default_layout(), last[13], free);
+    set_site(pick_allowed(first[13] + 1, first[13] + 3), SITE_COND, first[13] + 5, PATTERN_AFTER, 3);
+    set_site(pick_allowed(last[13] - 4, last[13] - 2), SITE_JUMP, last[13]);
+    first[5] = build_loop(free, 8, 0, 80, 24, wide_layout(8), last[5], free);
     first[6] = build_loop(free, 0, 0, 8, 2, wide_layout(4), last[6], free);
     set_site(first[6] + 3, SITE_COND, first[6] + 6, PATTERN_FIRST, 6);
     handler = build_handler(free, 4, free);
@@ -2125,6 +2186,8 @@ module ifu_tb;
     measured_loop("three FPs", first[2], last[2], 12);
     measured_loop("mixed", first[3], last[3], 6);
     measured_loop("65 FPs", first[4], last[4], 4);
+    measured_loop("one full FP, aligned", first[12], last[12], 8);
+    measured_loop("two full FPs, aligned", first[11], last[11], 8);
     $display("FIGURE loop_ep_per_cycle %0.3f", loop_figure);
 
     // Longer than the loop buffer, runs from the cache
@@ -2138,6 +2201,12 @@ module ifu_tb;
     redirect_to(first[6], REDIRECT_LOOP, last[6], 10);
     wait_iterations(last[6], 10);
     check_iterations(last[6], 10);
+
+    // Branches in the first and last FP of a loop
+    iterations_at.delete();
+    redirect_to(first[13], REDIRECT_LOOP, last[13], 8);
+    wait_iterations(last[13], 8);
+    check_iterations(last[13], 8);
 
     // Interrupt in iteration 1
     iterations_at.delete();
@@ -2421,7 +2490,7 @@ module ifu_tb;
     longint      reads = '0;
     logic [31:0] value = '0;
 
-    free = build_workload(1024, 260, 6);
+    free = build_workload(1024, 260, 6, 3);
     l2_latency_min = 5;
     l2_latency_max = 40;
     l2_arready_pct = 60;
@@ -2858,7 +2927,7 @@ module ifu_tb;
     int lasts [4];
     int cold = '0;
 
-    free = build_workload(256 + range(0, 64), range(150, 260), range(3, 8));
+    free = build_workload(256 + range(0, 64), range(150, 260), range(3, 8), 3);
     handler_a = build_handler(free, range(3, 6), free);
     handler_b = build_handler(free, range(3, 6), free);
     for (int k = 0; k < 4; k++) begin
