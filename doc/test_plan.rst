@@ -73,7 +73,9 @@ Prediction flag                        ``dispatch_pred_taken`` is set exactly
                                        end
 Target-buffer hit                      ``dispatch_pred_hit`` is set only at an
                                        EP end that a taken resolve has named
-                                       since reset, and every EP predicted
+                                       since reset and since the last
+                                       invalidate (less 64 cycles for the
+                                       write queue), and every EP predicted
                                        taken outside a loop has it set
 Direction counter                      ``dispatch_pred_counter`` is a value
                                        that the counter of the FP holding the
@@ -141,7 +143,8 @@ Run                   Cases                                      Covers
                       full EPs from halfword 8 (65 FPs), a loop
                       longer than the buffer with code after it,
                       branches in the first and last FP of a
-                      loop,
+                      loop, predicted exactly once settled (and
+                      no prediction in the replayed loops),
                       a branch over one FP for six iterations
                       then a resume into it, an interrupt in
                       iteration 1, an AXI error during capture,

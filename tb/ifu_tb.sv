@@ -937,7 +937,15 @@ module ifu_tb;
 
   // Exits named by a taken resolve since reset. An entry can only hit at
   // one of them, and every prediction outside a loop comes from an entry.
-  bit taken_exits [logic [30:0]];
+  longint taken_exits [logic [30:0]];
+
+  // An invalidate clears the target buffer. Exits resolved shortly before it
+  // are kept, because their writes can still wait in the queue.
+  function automatic void forget_exits(longint invalidate_start);
+    logic [30:0] stale [$];
+    foreach (taken_exits[exit]) if (taken_exits[exit] + 64 < invalidate_start) stale.push_back(exit);
+    foreach (stale[k]) taken_exits.delete(stale[k]);
+  endfunction
 
   function automatic void check_prediction_of(ep_t m);
     if (s_pred_hit && !taken_exits.exists(normal(m.end_pc)))
@@ -1541,7 +1549,7 @@ module ifu_tb;
     taken  = d_redirect_valid && s_redirect_ready;
     if (d_resolve_valid && d_resolve.kind == KIND_COND)
       counter_write(d_resolve.exit_pc, d_resolve.counter, d_resolve.taken);
-    if (d_resolve_valid && d_resolve.taken) taken_exits[normal(d_resolve.exit_pc)] = 1'b1;
+    if (d_resolve_valid && d_resolve.taken) taken_exits[normal(d_resolve.exit_pc)] = cycle;
     if (s_valid && !d_ready) count_stall++;
     if (latency_active && !d_ready) latency_clean = 1'b0;
     if (accept) accept_ep();
@@ -1880,7 +1888,9 @@ module ifu_tb;
   task automatic invalidate();
     logic [31:0] value = '0;
     int          polls = '0;
+    longint      start = '0;
     last_flush = cycle;
+    start = cycle;
     reg_write(REG_INVALIDATE, 32'h1);
     value = 32'h1;
     polls = 0;
@@ -1889,6 +1899,7 @@ module ifu_tb;
       polls++;
     end
     if (value[0]) fail("invalidate never completed");
+    forget_exits(start);
     last_invalidate = cycle;
     $display("invalidate complete at cycle %0d after %0d reads of INVALIDATE", cycle, polls);
   endtask
@@ -2069,7 +2080,9 @@ module ifu_tb;
     loop_iterations = 0;
     loop_measure = 1'b1;
     redirect_to(first, REDIRECT_LOOP, last, count);
+    predict_check = 1'b1;
     wait_loop_done();
+    predict_check = 1'b0;
     loop_measure = 1'b0;
     check_iterations(last, count);
     rate = real'(loop_measure_eps) / real'(loop_measure_last - loop_measure_first + 1);
@@ -2176,6 +2189,7 @@ module ifu_tb;
     set_loop_site(pick_allowed_back(first[10], inner_first - 1), inner_first, inner_last, 4);
     void'(build_spin(free, free));
 
+    mark_alone_sites();
     reset_all(spin);
     wait_started();
     wait_correct(4);
@@ -2202,10 +2216,14 @@ module ifu_tb;
     wait_iterations(last[6], 10);
     check_iterations(last[6], 10);
 
-    // Branches in the first and last FP of a loop
+    // Branches in the first and last FP of a loop, predicted exactly once
+    // both have settled
     iterations_at.delete();
     redirect_to(first[13], REDIRECT_LOOP, last[13], 8);
+    wait_iterations(last[13], 5);
+    predict_check = 1'b1;
     wait_iterations(last[13], 8);
+    predict_check = 1'b0;
     check_iterations(last[13], 8);
 
     // Interrupt in iteration 1
@@ -2933,6 +2951,10 @@ module ifu_tb;
     for (int k = 0; k < 4; k++) begin
       layout_t layout;
       layout = k == 3 ? wide_layout(range(1, 8)) : default_layout();
+      if (k == 2) begin
+        layout.compact_pct = 90;
+        layout.pair_pct = 90;
+      end
       loops[k] = build_loop(free, range(0, 13), 1, range(3, 30), 2, layout, lasts[k], free);
     end
     cold = build_region({27'(free + 10), 4'(range(0, 13))}, 30, default_layout(), free);
