@@ -348,8 +348,9 @@ module ifu_aligner
 
   // Exit to the sequential address
   // A target-buffer entry may name the address that follows its own exit,
-  // which is not a taken prediction. The check runs on the entry flops so
-  // that only the final select meets the end search.
+  // which is not a taken prediction. The check runs on the entry flops and
+  // joins the exit valid ahead of the head select, so the end search sees no
+  // extra gate.
   function automatic logic exit_stays(input logic                 header,
                                       input logic [FP_ADDR_W-1:0] fp_addr,
                                       input logic [FP_ADDR_W-1:0] fp_next,
@@ -363,13 +364,13 @@ module ifu_aligner
 
   logic head0_stays;
   logic head1_stays;
-  logic stays;
+  logic last_exit_leaves;
 
   assign head0_stays = exit_stays(head0.data[FP_BITS-1 -: 4] == HEADER_MARK, head0.fp_addr, head0_fp_next,
                                   head0.exit_hw, head0.exit_target);
   assign head1_stays = exit_stays(head1.data[FP_BITS-1 -: 4] == HEADER_MARK, head1.fp_addr, head1_fp_next,
                                   head1.exit_hw, head1.exit_target);
-  assign stays       = end_in_head1 ? head1_stays : head0_stays;
+  assign last_exit_leaves = end_in_head1 ? head1.exit_valid && !head1_stays : head0.exit_valid && !head0_stays;
 
   assign taken       = last_exit_valid && last_hw == last_exit_hw;
   assign end_fp_addr = !end_hw[4]   ? last_fp_addr
@@ -403,7 +404,7 @@ module ifu_aligner
     next_pkt.parallel       = parallel;
     next_pkt.pc             = {head0.fp_addr, head0.bus_error ? resume_hw : first_hw};
     next_pkt.next_pc        = taken ? last_exit_target : {end_fp_addr, end_hw[3:0]};
-    next_pkt.pred_taken     = taken && !stays;
+    next_pkt.pred_taken     = last_exit_leaves && last_hw == last_exit_hw;
     next_pkt.pred_hit       = last_btb_hit && last_hw == last_btb_hw;
     next_pkt.pred_way       = last_btb_way;
     next_pkt.counter        = last_counter;
