@@ -218,7 +218,10 @@ Figure                   Measurement                                          Li
                          ``dispatch_ready`` high
 =======================  ===================================================  =========
 
-Wrong-path EPs are not counted in the rates. The bench cannot see the tags,
+Wrong-path EPs are not counted in the rates. A run also fails when its own
+measurement misses a limit: the workload rate, any replayed loop below one EP
+a cycle, or any redirect to a hit that takes longer than four cycles (five
+when the target EP spans two FPs). The bench cannot see the tags,
 so a target counts as a hit when L2 returned its FPs at least 32 cycles
 before the redirect and was not asked for them again until the target EP
 was accepted. The wait covers a fill that is held in the line buffer while

@@ -870,6 +870,7 @@ module ifu_tb;
   int     redirect_worst = '0;
   int     redirect_worst_two = '0;
   int     redirect_worst_recent = -1;
+  int     redirect_worst_one = -1;
   logic [15:0] last_any_remaining = '0;
   longint last_invalidate = -1;
   int     redirect_hits = '0;
@@ -1213,10 +1214,11 @@ module ifu_tb;
       if (hit && latency_clean && !m.bus_error && s_pc == latency_target) begin
         redirect_hits++;
         if (latency > redirect_worst) redirect_worst = latency;
+        if (m.fp_count == 1 && latency > redirect_worst_one) redirect_worst_one = latency;
         if (m.fp_count == 2 && latency > redirect_worst_two) redirect_worst_two = latency;
         if (latency > (m.fp_count == 2 ? 5 : 4))
-          $display("note: cycle %0d redirect to %h took %0d cycles on a hit (%0d FPs, last L2 read of its FP at %0d)",
-                   cycle, s_pc, latency, m.fp_count, l2_last_serve[int'(s_pc[30:4]) % IMAGE_FPS]);
+          fail($sformatf("redirect to %h took %0d cycles on a hit (%0d FPs, last L2 return of its FP at %0d)",
+                         s_pc, latency, m.fp_count, l2_last_serve[int'(s_pc[30:4]) % IMAGE_FPS]));
       end
     end
 
@@ -2089,6 +2091,7 @@ module ifu_tb;
     $display("loop %s: %0d EPs in %0d cycles after the first iteration", name, loop_measure_eps,
              loop_measure_last - loop_measure_first + 1);
     if (rate < loop_figure) loop_figure = rate;
+    if (rate < 1.0) fail($sformatf("loop %s replays at %0.3f EP a cycle", name, rate));
     loop_figures++;
     wait_correct(4);
   endtask
@@ -2097,6 +2100,7 @@ module ifu_tb;
     if (redirect_hits > 0) $display("FIGURE redirect_cycles %0d", redirect_worst);
     else $display("note: no redirect to a cache or loop-buffer hit was measured");
     if (redirect_worst_two >= 0) $display("note: worst hit redirect to a two-FP EP %0d cycles", redirect_worst_two);
+    if (redirect_worst_one >= 0) $display("note: worst hit redirect to a one-FP EP %0d cycles", redirect_worst_one);
     if (redirect_worst_recent >= 0)
       $display("note: worst redirect to a line returned by L2 less than %0d cycles before, %0d cycles", HIT_SETTLE,
                redirect_worst_recent);
@@ -2131,6 +2135,7 @@ module ifu_tb;
                correct_eps - start_eps, cycle - start_cycle, mispredicts, alone, site_alone.size());
     end
     $display("FIGURE cache_ep_per_cycle %0.3f", rate);
+    if (rate < 0.9) fail($sformatf("workload runs at %0.3f EP a cycle from the cache", rate));
     print_redirect_figure();
   endtask
 
