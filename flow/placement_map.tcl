@@ -102,7 +102,8 @@ foreach net [$block getNets] {
 # Pictures
 # ----------------------------------------------------------------------------
 
-# White at 0, yellow at half, red at 1 and above; macros grey.
+# White at 0, yellow at half, red at 1 and above; macros grey. Wire demand
+# is drawn at half scale, so yellow is demand equal to supply.
 proc colour {value} {
   set value [expr {max(0.0, min(1.0, $value))}]
   if {$value < 0.5} {
@@ -147,7 +148,7 @@ proc congestion_pixel {column row} {
   if {[info exists ::macro($column,$row)] && $value < 0.05} {
     return {128 128 128}
   }
-  return [colour $value]
+  return [colour [expr {$value / 2.0}]]
 }
 
 set folder $::env(REPORTS_DIR)

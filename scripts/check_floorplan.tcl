@@ -351,6 +351,12 @@ foreach inst [$block getInsts] {
 }
 result [expr {$unconnected == 0}] "supply pins connected" "$unconnected open"
 
+source flow/layer_rc.tcl
+foreach net {VDD VSS} {
+  set failed [catch {check_power_grid -net $net} message]
+  result [expr {!$failed}] "grid connectivity $net" [expr {$failed ? $message : "every pin reaches the grid"}]
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
