@@ -143,8 +143,10 @@ Run                   Cases                                      Covers
                       full EPs from halfword 8 (65 FPs), a loop
                       longer than the buffer with code after it,
                       branches in the first and last FP of a
-                      loop, predicted exactly once settled (and
-                      no prediction in the replayed loops),
+                      loop, a jump two EPs before the loop end
+                      in the same FP, all predicted exactly once
+                      settled (and no prediction in the replayed
+                      loops),
                       a branch over one FP for six iterations
                       then a resume into it, an interrupt in
                       iteration 1, an AXI error during capture,

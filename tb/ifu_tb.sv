@@ -2147,8 +2147,8 @@ module ifu_tb;
     layout_t layout;
     int      free = '0;
     int      spin = '0;
-    int      first [14];
-    int      last [14];
+    int      first [15];
+    int      last [15];
     int      handler = '0;
     int      resume_handler = '0;
     int      handler_last = '0;
@@ -2174,6 +2174,11 @@ module ifu_tb;
     first[13] = build_loop(free, 2, 0, 20, 4, default_layout(), last[13], free);
     set_site(pick_allowed(first[13] + 1, first[13] + 3), SITE_COND, first[13] + 5, PATTERN_AFTER, 3);
     set_site(pick_allowed(last[13] - 4, last[13] - 2), SITE_JUMP, last[13]);
+    layout.compact_pct = 100;
+    layout.pair_pct = 100;
+    layout.fixed_length = 2;
+    first[14] = build_loop(free, 0, 0, 14, 3, layout, last[14], free);
+    set_site(last[14] - 2, SITE_JUMP, last[14]);
     first[5] = build_loop(free, 8, 0, 80, 24, wide_layout(8), last[5], free);
     first[6] = build_loop(free, 0, 0, 8, 2, wide_layout(4), last[6], free);
     set_site(first[6] + 3, SITE_COND, first[6] + 6, PATTERN_FIRST, 6);
@@ -2230,6 +2235,17 @@ module ifu_tb;
     wait_iterations(last[13], 8);
     predict_check = 1'b0;
     check_iterations(last[13], 8);
+
+    // A jump two EPs before the loop end in the same FP, predicted from the
+    // third iteration on, since its target-buffer write can wait while the
+    // replay reads the array
+    iterations_at.delete();
+    redirect_to(first[14], REDIRECT_LOOP, last[14], 6);
+    wait_iterations(last[14], 2);
+    predict_check = 1'b1;
+    wait_iterations(last[14], 6);
+    predict_check = 1'b0;
+    check_iterations(last[14], 6);
 
     // Interrupt in iteration 1
     iterations_at.delete();
