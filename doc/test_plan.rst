@@ -210,7 +210,8 @@ specification given in the following table.
 Figure                   Measurement                                          Limit
 =======================  ===================================================  =========
 ``cache_ep_per_cycle``   Correct-path EPs accepted over 4,000 cycles after    >= 0.9
-                         two passes of the workload, ``dispatch_ready`` high
+                         two passes of the workload, ``dispatch_ready`` high,
+                         with no L2 read in that window
 ``loop_ep_per_cycle``    Worst over the seven replayed loops of the
                          ``loop`` run, correct-path EPs from the first EP of  >= 1.0
                          iteration 2 to the last EP over the cycles between

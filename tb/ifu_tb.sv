@@ -2111,6 +2111,7 @@ module ifu_tb;
   // ==========================================================================
 
   task automatic run_workload();
+    int     start_reads = '0;
     longint start_eps = '0;
     longint start_cycle = '0;
     real    rate;
@@ -2124,6 +2125,7 @@ module ifu_tb;
     while (site_runs[main_jump] < 2 && cycle < 30000) @(posedge clk);
     start_eps = correct_eps;
     start_cycle = cycle;
+    start_reads = l2_requests;
     predict_check = 1'b1;
     wait_cycles(4000);
     predict_check = 1'b0;
@@ -2131,11 +2133,17 @@ module ifu_tb;
     begin
       int alone = '0;
       foreach (site_alone[e]) if (site_alone[e]) alone++;
-      $display("workload: %0d EPs in %0d cycles, %0d mispredictions in all, %0d of %0d sites checked for prediction",
-               correct_eps - start_eps, cycle - start_cycle, mispredicts, alone, site_alone.size());
+      $display("workload: %0d EPs in %0d cycles, %0d L2 reads, %0d mispredictions in all, %0d of %0d sites checked for prediction",
+               correct_eps - start_eps, cycle - start_cycle, l2_requests - start_reads, mispredicts, alone,
+               site_alone.size());
     end
     $display("FIGURE cache_ep_per_cycle %0.3f", rate);
     if (rate < 0.9) fail($sformatf("workload runs at %0.3f EP a cycle from the cache", rate));
+
+    // The program holds at most two FPs in any cache set, so after warm-up
+    // it must run without reading L2
+    if (l2_requests != start_reads)
+      fail($sformatf("%0d L2 reads while the workload should run from the cache", l2_requests - start_reads));
     print_redirect_figure();
   endtask
 
