@@ -45,7 +45,8 @@ Core model         Accepts EPs, follows the true program flow, redirects after
 The L2 model takes a snapshot of the FP when the read address is accepted,
 so that a change of L2 content leaves the data in flight unchanged. Every
 program is generated inside the bench from the run's seed and laid out before
-reset, and no input file is read.
+reset, and no input file is read. Code is changed later only in the
+invalidate cases, each time followed by an invalidate.
 
 The platform's fake SRAM models OR the write data into the old contents. A
 simulation of the bench must use models that overwrite, as sign-off does,
