@@ -203,6 +203,7 @@ module ifu
   logic                  pkt_valid;
   ep_packet_t            pkt;
   logic                  pkt_ready;
+  logic                  drained;
   logic [7:0][31:0]      instr;
   logic                  realign_valid;
   logic [PC_W-1:0]       realign_pc;
@@ -574,6 +575,7 @@ module ifu
     .pkt_valid              (pkt_valid),
     .pkt                    (pkt),
     .pkt_ready              (pkt_ready),
+    .drained                (drained),
     .realign_valid          (realign_valid),
     .realign_pc             (realign_pc),
     .realign_fp_addr        (realign_fp_addr),
@@ -597,6 +599,7 @@ module ifu
     .pkt                     (pkt),
     .instr                   (instr),
     .pkt_ready               (pkt_ready),
+    .drained                 (drained),
     .dispatch_valid          (dispatch_valid),
     .dispatch_ready          (dispatch_ready),
     .dispatch_slot_valid     (dispatch_slot_valid),

@@ -21,6 +21,7 @@ module ifu_aligner
   output logic          pkt_valid,
   output ep_packet_t    pkt,
   input  logic          pkt_ready,
+  input  logic          drained,
   output logic          realign_valid,
   output logic [30:0]   realign_pc,
   output logic [26:0]   realign_fp_addr,
@@ -212,10 +213,9 @@ module ifu_aligner
   assign pop_good[0]  = end_in_head1 == end_has_rest;
   assign pointer_good = end_has_rest ? end_hw[3:0] : 4'd0;
 
-  // pkt_ready is late, so it only selects between finished results
   assign slot_free    = !pkt_valid || pkt_ready;
   assign load         = slot_free && (good || error0 || error1);
-  assign fire_realign = !pkt_valid && pkt_ready && (bad0 || bad1);
+  assign fire_realign = !pkt_valid && drained && (bad0 || bad1);
 
   always_comb begin
     if (skip) begin
@@ -434,9 +434,9 @@ module ifu_aligner
   // --------------------------------------------------------------------------
 
   // The request is registered to keep the packet search off the fetch address
-  // path. It is raised only when the packet register is empty and dispatch is
-  // empty or accepting, because the flush that answers it also empties the
-  // dispatch register, and an older packet still held there would be lost.
+  // path. It is raised only when the packet register is empty and dispatch
+  // drains at this edge, because the flush that answers it also empties the
+  // dispatch registers, and an older packet still held there would be lost.
   // The fields load in every cycle until the request and hold after it, which
   // keeps the late fire condition off their enables.
   always_ff @(posedge clk) begin
