@@ -142,6 +142,7 @@ module ifu
   logic                  fill_write_valid;
   logic [FP_ADDR_W-1:0]  fill_write_fp_addr;
   logic [FP_BITS-1:0]    fill_write_data;
+  logic                  fill_write_slot;
   logic                  fill_write_grant;
 
   // Prediction
@@ -356,6 +357,7 @@ module ifu
     .resp_data              (resp_data),
     .resp_error             (resp_error),
     .fill_write_valid       (fill_write_valid),
+    .fill_write_slot        (fill_write_slot),
     .fill_write_grant       (fill_write_grant),
     .ev_hit                 (ev_hit),
     .ev_miss                (ev_miss),
@@ -373,7 +375,7 @@ module ifu
     .read_index     (read_fp_addr[7:0]),
     .redirect_taken (redirect_taken),
     .redirect_index (redirect_pc[12:5]),
-    .write_enable   (fill_write_grant),
+    .write_enable   (fill_write_slot),
     .write_fp_addr  (fill_write_fp_addr),
     .write_data     (fill_write_data),
     .sweep_active   (sweep_active),

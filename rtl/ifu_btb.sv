@@ -82,6 +82,7 @@ module ifu_btb
   logic                             queue_full;
   logic                             queue_push;
   logic                             queue_pop;
+  logic                             queue_ready;
   request_t                         push_request;
   logic                             queue_clk;
   logic                             queue_enable;
@@ -185,7 +186,10 @@ module ifu_btb
     end
   end
 
-  assign queue_pop = (queue_count != 3'd0) & write_free & ~redirect_taken & ~sweep_active;
+  // The arrays are set up for the write before the redirect is known, and a
+  // redirect then turns it into its own read and keeps the entry queued.
+  assign queue_ready = (queue_count != 3'd0) & write_free & ~sweep_active;
+  assign queue_pop   = queue_ready & ~redirect_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -220,10 +224,9 @@ module ifu_btb
   // Arrays
   // ==========================================================================
 
-  assign array_write   = queue_pop;
-  assign internal_addr = sweep_active ? sweep_index
-                       : array_write  ? queue[queue_head].index
-                       :                read_index;
+  assign array_write   = queue_ready;
+  assign internal_addr = (sweep_active | array_write) ? (sweep_active ? sweep_index : queue[queue_head].index)
+                                                     : read_index;
   assign array_addr    = redirect_taken ? redirect_index : internal_addr;
 
   for (genvar w = 0; w < 2; w++) begin : g_way

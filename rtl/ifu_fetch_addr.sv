@@ -118,6 +118,7 @@ module ifu_fetch_addr
   input  logic [FP_BITS-1:0]    resp_data,
   input  logic                  resp_error,
   input  logic                  fill_write_valid,
+  output logic                  fill_write_slot,
   output logic                  fill_write_grant,
 
   // Events
@@ -228,7 +229,9 @@ module ifu_fetch_addr
   decision_t             decision;
   logic                  from_cache;
   logic                  miss;
+  logic                  resp_kept;
   logic                  deliver;
+  logic                  advance;
   logic                  bus_error;
   logic                  wrap_taken;
   logic                  pair;
@@ -429,7 +432,8 @@ module ifu_fetch_addr
 
   assign from_cache = f2.source == SOURCE_CACHE;
   assign miss       = f2_valid & ~f2_wait & from_cache & ~(cache_hit & f2_cache_on);
-  assign deliver    = f2_valid & (f2_wait ? resp_valid : ~miss);
+  assign resp_kept  = resp_valid & ~flush;
+  assign deliver    = f2_valid & (f2_wait ? resp_kept : ~miss);
   assign bus_error  = f2_wait & resp_error;
   assign wrap_taken = decision.exit_valid & ~decision.exit_is_btb;
   assign pair       = wrap_taken & f2_may_pair & ~bus_error;
@@ -604,12 +608,17 @@ module ifu_fetch_addr
       internal_valid = 1'b1;
     end else if (f2_valid) begin
       internal_slot  = next_slot;
-      internal_valid = deliver & ~bus_error;
+      internal_valid = advance & ~bus_error;
     end else begin
       internal_slot  = pending;
       internal_valid = pending_valid;
     end
   end
+
+  // The fetch path reads the fill reply without the flush. In a redirect
+  // cycle the redirect wins the arrays, and in the other flush cycles the
+  // reply is already held off or the F2 result is not used.
+  assign advance = f2_valid & (f2_wait ? resp_valid : ~miss);
 
   assign inflight  = f2_valid ? 2'd1 + 2'(f2_may_pair) : 2'd0;
   assign room      = free_count > 4'(inflight);
@@ -627,10 +636,12 @@ module ifu_fetch_addr
   assign row_read_index = internal_slot.row;
 
   // Writes take a cycle in which no fetch read can happen, never in the
-  // redirect cycle or the one after it.
+  // redirect cycle or the one after it. The arrays drop a write slot when a
+  // redirect takes their pins.
   assign may_read         = (event_valid | (f2_valid & (~f2_wait | resp_valid)) | pending_valid) & room;
   assign array_free       = ~may_read & ~redirect_taken_q & ~sweep_active;
-  assign fill_write_grant = fill_write_valid & array_free & ~redirect_taken;
+  assign fill_write_slot  = fill_write_valid & array_free;
+  assign fill_write_grant = fill_write_slot & ~redirect_taken;
 
   always_ff @(posedge clk) begin
     if (rst || invalidate_start) begin

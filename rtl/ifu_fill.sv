@@ -82,6 +82,7 @@ module ifu_fill
   logic [FP_ADDR_W-1:0] ar_fp;
   logic                 head;
   logic                 write_entry;
+  logic                 resp_taken;
 
   // ==========================================================================
   // Lookup and allocation
@@ -286,7 +287,7 @@ module ifu_fill
         end
 
         // Consumed by its demand
-        if (resp_valid & (demand_entry == k[0])) begin
+        if (resp_taken & (demand_entry == k[0])) begin
           line_full[k] <= 1'b0;
         end
 
@@ -360,8 +361,10 @@ module ifu_fill
   // Response and cache write
   // ==========================================================================
 
-  // A redirect or invalidate in the same cycle suppresses the response
-  assign resp_valid   = demand_valid & demand_known & ~line_reading[demand_entry] & ~cancel & ~discard;
+  // The response ignores a redirect in the same cycle, to keep the redirect
+  // pins off the fetch address. Fetch drops it, and the line stays full.
+  assign resp_valid   = demand_valid & demand_known & ~line_reading[demand_entry] & ~discard;
+  assign resp_taken   = resp_valid & ~cancel;
   assign resp_fp_addr = demand_fp;
   assign resp_data    = {line_upper[demand_entry], line_low[demand_entry]};
   assign resp_error   = line_error[demand_entry];

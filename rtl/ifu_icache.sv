@@ -15,7 +15,7 @@ module ifu_icache
   input  logic                 redirect_taken,
   input  logic [7:0]           redirect_index,
 
-  // Line from the fill unit
+  // Line from the fill unit, dropped when a redirect takes the arrays
   input  logic                 write_enable,
   input  logic [FP_ADDR_W-1:0] write_fp_addr,
   input  logic [FP_BITS-1:0]   write_data,
@@ -45,6 +45,7 @@ module ifu_icache
   logic [255:0]         lru;
   logic [7:0]           write_index;
   logic                 write_way;
+  logic                 write_taken;
   tag_entry_t           write_tag;
   logic [7:0]           internal_addr;
   logic [7:0]           array_addr;
@@ -75,6 +76,7 @@ module ifu_icache
   // Each set's bit names the way that the next fill replaces
   assign write_index = write_fp_addr[7:0];
   assign write_way   = lru[write_index];
+  assign write_taken = write_enable & ~redirect_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -83,7 +85,7 @@ module ifu_icache
       if (f2_lookup && hit) begin
         lru[f2_fp_addr[7:0]] <= ~way_hit[0];
       end
-      if (write_enable) begin
+      if (write_taken) begin
         lru[write_index] <= ~write_way;
       end
     end
@@ -98,9 +100,11 @@ module ifu_icache
   assign write_tag.valid  = 1'b1;
   assign write_tag.tag    = write_fp_addr[26:8];
 
-  assign internal_addr = sweep_active ? sweep_index
-                       : write_enable ? write_index
-                       :                read_index;
+  // The F1 read address is late, so it meets only the last two muxes, and
+  // the redirect pins only the last one. Reads never share a cycle with a
+  // sweep or a write.
+  assign internal_addr = (sweep_active | write_enable) ? (sweep_active ? sweep_index : write_index)
+                                                      : read_index;
   assign array_addr    = redirect_taken ? redirect_index : internal_addr;
 
   for (genvar w = 0; w < 2; w++) begin : g_way
