@@ -176,7 +176,8 @@ Run                   Cases                                      Covers
                       and sizes, read-only writes, every
                       ``CTRL`` value, prediction and loop
                       buffer disabled, counters against the
-                      bench's counts, ``LOOP_COUNT`` and
+                      bench's counts (with a miss under
+                      ``dispatch_ready`` low), ``LOOP_COUNT`` and
                       ``STATUS`` mid-loop, crossings under
                       traffic, ERROR during a core reset
 ``stall``             ``dispatch_ready`` low for random          R10, III.C

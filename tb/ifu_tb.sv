@@ -2589,12 +2589,15 @@ module ifu_tb;
     logic [11:0] counters [4];
     longint      clear_start [4];
     longint      clear_end [4];
+    int          cold = '0;
     int          requests_at_clear = '0;
     logic [31:0] value = '0;
     bit          error = '0;
 
     free = build_workload(256, 240, 6);
     first = build_loop(free, 4, 1, 12, 2, default_layout(), last, free);
+    cold = build_region({27'(free + 20), 4'd6}, 12, default_layout(), free);
+    set_site(pick_allowed_back(cold + 8, cold + 11), SITE_JUMP, main_first);
     reset_all(main_first);
 
     // Reset values during the sweep, before the first fetch
@@ -2664,7 +2667,19 @@ module ifu_tb;
     requests_at_clear = l2_requests;
     reg_write(REG_PERF_CTRL, 32'h1);
     for (int k = 0; k < 4; k++) clear_end[k] = bench_count(counters[k]);
-    wait_correct(400);
+    wait_correct(200);
+
+    // A miss with dispatch_ready low: no EP is offered for the latency, and
+    // only the cycles that offer one count as stalls
+    l2_latency_min = 40;
+    l2_latency_max = 50;
+    ready_force_low = 1'b1;
+    redirect_to(cold);
+    wait_cycles(80);
+    ready_force_low = 1'b0;
+    l2_latency_min = 3;
+    l2_latency_max = 8;
+    wait_correct(200);
     for (int k = 0; k < 4; k++) check_counter(counters[k], clear_start[k], clear_end[k], 4);
     reg_read(REG_PERF_MISS, value);
     if (longint'(value) > longint'(l2_requests - requests_at_clear) + 2)
