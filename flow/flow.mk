@@ -11,10 +11,8 @@ FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/ifu/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/ifu/$(FLOW_VARIANT)
 
 SYNTH_NETLIST = $(FLOW_RESULTS)/1_synth.v
-FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
 FLOW_SDC      = constraints/ifu_flow.sdc
-MODE_SDC      = constraints/ifu_func.sdc constraints/ifu_shift.sdc
 
 # The platform assigns DONT_USE_CELLS outright, so the list goes on the command
 # line. DFFHQx4 is barred because it has no scan twin.
