@@ -127,7 +127,8 @@ module ifu
 
   // Cache and fill
   logic                  cache_hit;
-  logic [FP_BITS-1:0]    cache_data;
+  logic                  cache_hit_way0;
+  logic [1:0][255:0]     cache_way_data;
   logic                  req_valid;
   logic [FP_ADDR_W-1:0]  req_fp_addr;
   logic                  req_ready;
@@ -146,7 +147,6 @@ module ifu
   logic                  fill_write_grant;
 
   // Prediction
-  logic                  btb_taken;
   logic [3:0]            btb_exit_hw;
   logic [PC_W-1:0]       btb_target;
   logic                  btb_is_call;
@@ -154,6 +154,9 @@ module ifu
   logic                  btb_hit;
   logic                  btb_hit_way;
   logic [3:0]            btb_hit_hw;
+  logic [1:0]            btb_pick;
+  logic [1:0][3:0]       btb_pick_exit_hw;
+  logic [1:0][PC_W-1:0]  btb_pick_target;
   logic                  btb_clear_valid;
   logic [7:0]            btb_clear_index;
   logic                  btb_clear_way;
@@ -194,6 +197,7 @@ module ifu
 
   // Back end
   logic [1:0]            wr_valid;
+  logic [1:0]            wr_possible;
   fetch_packet_t         wr_packet [2];
   logic [3:0]            free_count;
   logic                  head0_valid;
@@ -292,6 +296,7 @@ module ifu
     .free_count             (free_count),
     .flush                  (flush),
     .wr_valid               (wr_valid),
+    .wr_possible            (wr_possible),
     .wr_packet              (wr_packet),
     .realign_valid          (realign_valid),
     .realign_pc             (realign_pc),
@@ -317,8 +322,8 @@ module ifu
     .f2_first_hw            (f2_first_hw),
     .f2_predict             (f2_predict),
     .cache_hit              (cache_hit),
-    .cache_data             (cache_data),
-    .btb_taken              (btb_taken),
+    .cache_hit_way0         (cache_hit_way0),
+    .cache_way_data         (cache_way_data),
     .btb_exit_hw            (btb_exit_hw),
     .btb_target             (btb_target),
     .btb_is_call            (btb_is_call),
@@ -326,6 +331,9 @@ module ifu
     .btb_hit                (btb_hit),
     .btb_hit_way            (btb_hit_way),
     .btb_hit_hw             (btb_hit_hw),
+    .btb_pick               (btb_pick),
+    .btb_pick_exit_hw       (btb_pick_exit_hw),
+    .btb_pick_target        (btb_pick_target),
     .counter                (counter),
     .btb_clear_valid        (btb_clear_valid),
     .btb_clear_index        (btb_clear_index),
@@ -383,7 +391,8 @@ module ifu
     .f2_lookup      (f2_lookup),
     .f2_fp_addr     (f2_fp_addr),
     .hit            (cache_hit),
-    .data           (cache_data)
+    .hit_way0       (cache_hit_way0),
+    .way_data       (cache_way_data)
   );
 
   ifu_fill u_fill (
@@ -462,7 +471,6 @@ module ifu
     .counter_taken  (counter[1]),
     .return_top     (stack_top),
     .return_valid   (stack_top_valid),
-    .taken          (btb_taken),
     .exit_hw        (btb_exit_hw),
     .target         (btb_target),
     .is_call        (btb_is_call),
@@ -470,6 +478,9 @@ module ifu
     .hit            (btb_hit),
     .hit_way        (btb_hit_way),
     .hit_hw         (btb_hit_hw),
+    .pick           (btb_pick),
+    .pick_exit_hw   (btb_pick_exit_hw),
+    .pick_target    (btb_pick_target),
     .update_valid   (resolve_q & resolve_taken_q),
     .update_key     (resolve_key),
     .update_kind    (resolve_kind_q),
@@ -555,6 +566,7 @@ module ifu
     .scan_en     (scan_en),
     .flush       (flush),
     .wr_valid    (wr_valid),
+    .wr_possible (wr_possible),
     .wr_packet   (wr_packet),
     .free_count  (free_count),
     .head0_valid (head0_valid),

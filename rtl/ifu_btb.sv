@@ -24,7 +24,6 @@ module ifu_btb
   input  logic            counter_taken,
   input  logic [PC_W-1:0] return_top,
   input  logic            return_valid,
-  output logic            taken,
   output logic [3:0]      exit_hw,
   output logic [PC_W-1:0] target,
   output logic            is_call,
@@ -32,6 +31,9 @@ module ifu_btb
   output logic            hit,
   output logic            hit_way,
   output logic [3:0]      hit_hw,
+  output logic [1:0]      pick,
+  output logic [1:0][3:0] pick_exit_hw,
+  output logic [1:0][PC_W-1:0] pick_target,
 
   // Entry written from a registered resolve
   input  logic            update_valid,
@@ -74,6 +76,7 @@ module ifu_btb
   logic   [1:0]                     way_taken;
   logic   [1:0][PC_W-1:0]           way_target;
   logic                             select;
+  logic                             taken;
 
   request_t [QUEUE_DEPTH-1:0]       queue;
   logic     [1:0]                   queue_head;
@@ -130,6 +133,15 @@ module ifu_btb
   assign hit     = way_hit[0] | way_hit[1];
   assign hit_way = taken ? select : ~way_hit[0];
   assign hit_hw  = way_entry[hit_way].exit_hw;
+
+  // One-hot form of the select for the fetch address
+  assign pick[0] = way_taken[0] & ~select;
+  assign pick[1] = way_taken[1] & select;
+
+  for (genvar w = 0; w < 2; w++) begin : g_pick
+    assign pick_exit_hw[w] = way_entry[w].exit_hw;
+    assign pick_target[w]  = way_target[w];
+  end
 
   // ==========================================================================
   // Update queue

@@ -33,6 +33,7 @@ module ifu_fetch_addr
   input  logic [3:0]            free_count,
   output logic                  flush,
   output logic [1:0]            wr_valid,
+  output logic [1:0]            wr_possible,
   output fetch_packet_t         wr_packet [2],
 
   // Aligner
@@ -70,8 +71,8 @@ module ifu_fetch_addr
 
   // F2 results of the arrays
   input  logic                  cache_hit,
-  input  logic [FP_BITS-1:0]    cache_data,
-  input  logic                  btb_taken,
+  input  logic                  cache_hit_way0,
+  input  logic [1:0][255:0]     cache_way_data,
   input  logic [3:0]            btb_exit_hw,
   input  logic [PC_W-1:0]       btb_target,
   input  logic                  btb_is_call,
@@ -79,6 +80,9 @@ module ifu_fetch_addr
   input  logic                  btb_hit,
   input  logic                  btb_hit_way,
   input  logic [3:0]            btb_hit_hw,
+  input  logic [1:0]            btb_pick,
+  input  logic [1:0][3:0]       btb_pick_exit_hw,
+  input  logic [1:0][PC_W-1:0]  btb_pick_target,
   input  logic [1:0]            counter,
 
   // Target-buffer clear after a realign
@@ -223,10 +227,14 @@ module ifu_fetch_addr
   logic                  f2_may_pair;
 
   // F2 outcome
+  logic [1:0]            btb_first_way;
+  logic [1:0]            use_way;
   logic                  btb_first;
   logic                  use_btb;
   decision_t             live;
+  decision_t             live_quiet;
   decision_t             decision;
+  decision_t             quiet;
   logic                  from_cache;
   logic                  miss;
   logic                  resp_kept;
@@ -237,13 +245,23 @@ module ifu_fetch_addr
   logic                  pair;
   logic [FP_BITS-1:0]    f2_data;
   predecode_t            f2_pre;
+  logic [2:0][FP_BITS-1:0] source_data;
+  predecode_t [2:0]      source_pre;
+  logic [3:0]            take_source;
   logic [PC_W-1:0]       exit_end;
 
   // F1
   slot_t                 redirect_slot;
   slot_t                 event_slot;
   slot_t                 next_slot;
+  slot_t                 quiet_slot;
   slot_t                 internal_slot;
+  // Only the index bits of the quiet address reach the arrays
+  // verilator lint_off UNUSEDSIGNAL
+  slot_t                 internal_quiet;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [1:0]            jump;
+  logic                  read_go;
   slot_t                 cand;
   logic                  internal_valid;
   logic                  fetch_go;
@@ -409,8 +427,15 @@ module ifu_fetch_addr
   // F2 exit decision
   // ==========================================================================
 
-  assign btb_first = btb_taken & (btb_exit_hw < loop_last_hw);
-  assign use_btb   = btb_taken & (~wrap_here | btb_first);
+  // Each way's exit is compared with the loop end straight from the array,
+  // so the late taken bits meet only an AND-OR.
+  for (genvar w = 0; w < 2; w++) begin : g_use
+    assign btb_first_way[w] = btb_pick_exit_hw[w] < loop_last_hw;
+    assign use_way[w]       = btb_pick[w] & (~wrap_here | btb_first_way[w]);
+  end
+
+  assign btb_first = |(btb_pick & btb_first_way);
+  assign use_btb   = |use_way;
 
   assign live.exit_valid  = use_btb | wrap_here;
   assign live.exit_is_btb = use_btb;
@@ -426,6 +451,20 @@ module ifu_fetch_addr
 
   assign decision = f2_wait ? saved : live;
 
+  // The same decision with no live target-buffer exit, for the array reads
+  always_comb begin
+    live_quiet             = live;
+    live_quiet.exit_valid  = wrap_here;
+    live_quiet.exit_is_btb = 1'b0;
+    live_quiet.exit_hw     = loop_last_hw;
+    live_quiet.exit_target = loop_start;
+    live_quiet.push        = 1'b0;
+    live_quiet.pop         = 1'b0;
+    live_quiet.loop_over   = end_here;
+  end
+
+  assign quiet = f2_wait ? saved : live_quiet;
+
   // ==========================================================================
   // F2 data and delivery
   // ==========================================================================
@@ -438,25 +477,39 @@ module ifu_fetch_addr
   assign wrap_taken = decision.exit_valid & ~decision.exit_is_btb;
   assign pair       = wrap_taken & f2_may_pair & ~bus_error;
 
-  always_comb begin
-    if (f2_wait) begin
-      f2_data = resp_data;
-    end else begin
-      case (f2.source)
-        SOURCE_ROWS: f2_data = row_data;
-        SOURCE_HEAD: f2_data = head_data;
-        default:     f2_data = cache_data;
-      endcase
-    end
+  // Every source is predecoded ahead of the select, and the way hit only
+  // meets the last AND-OR. The head register keeps its own predecode.
+  assign source_data[0] = cache_way_data[0];
+  assign source_data[1] = cache_way_data[1];
+  assign source_data[2] = f2_wait ? resp_data : row_data;
+
+  for (genvar v = 0; v < 3; v++) begin : g_predecode
+    ifu_predecode u_predecode (
+      .data (source_data[v]),
+      .pre  (source_pre[v])
+    );
   end
 
-  ifu_predecode u_predecode (
-    .data (f2_data),
-    .pre  (f2_pre)
-  );
+  assign take_source[0] = ~f2_wait & from_cache & cache_hit_way0;
+  assign take_source[1] = ~f2_wait & from_cache & ~cache_hit_way0;
+  assign take_source[2] = f2_wait | (f2.source == SOURCE_ROWS);
+  assign take_source[3] = ~f2_wait & (f2.source == SOURCE_HEAD);
 
-  assign wr_valid[0] = deliver & ~flush;
-  assign wr_valid[1] = deliver & pair & ~flush;
+  always_comb begin
+    f2_data = '0;
+    f2_pre  = '0;
+    for (int v = 0; v < 3; v++) begin
+      f2_data = f2_data | (source_data[v] & {FP_BITS{take_source[v]}});
+      f2_pre  = f2_pre | (source_pre[v] & {$bits(predecode_t){take_source[v]}});
+    end
+    f2_data = f2_data | (head_data & {FP_BITS{take_source[3]}});
+    f2_pre  = f2_pre | (head_pre & {$bits(predecode_t){take_source[3]}});
+  end
+
+  assign wr_valid[0]    = deliver & ~flush;
+  assign wr_valid[1]    = deliver & pair & ~flush;
+  assign wr_possible[0] = f2_valid;
+  assign wr_possible[1] = f2_valid & f2_may_pair;
 
   always_comb begin
     wr_packet[0]                = '0;
@@ -564,39 +617,57 @@ module ifu_fetch_addr
     end
   end
 
-  // Next FP after the one delivered in F2
-  always_comb begin
-    next_slot                = '0;
-    next_slot.source         = SOURCE_CACHE;
-    next_slot.predict        = 1'b1;
-    next_slot.loop_active    = f2.loop_active & ~decision.loop_over;
-    next_slot.loop_remaining = decision.loop_over ? '0 : f2.loop_remaining;
-    if (wrap_taken) begin
-      next_slot.loop_active    = 1'b1;
-      next_slot.loop_remaining = f2.loop_remaining - LOOP_CNT_W'(1);
-      if (pair) begin
-        next_slot.fp_addr = loop_start_fp + FP_ADDR_W'(1);
-        if (row_valid[0] && !row_write && loop_fits) begin
-          next_slot.source = SOURCE_ROWS;
+  // Next FP after the one delivered in F2, once with the full decision for
+  // the F2 flops and once without a live target-buffer exit for the arrays
+  decision_t view_decision [2];
+  slot_t     view_slot [2];
+
+  assign view_decision[0] = decision;
+  assign view_decision[1] = quiet;
+
+  for (genvar v = 0; v < 2; v++) begin : g_next
+    logic view_wrap;
+    logic view_pair;
+
+    assign view_wrap = view_decision[v].exit_valid & ~view_decision[v].exit_is_btb;
+    assign view_pair = view_wrap & f2_may_pair & ~bus_error;
+
+    always_comb begin
+      view_slot[v]                = '0;
+      view_slot[v].source         = SOURCE_CACHE;
+      view_slot[v].predict        = 1'b1;
+      view_slot[v].loop_active    = f2.loop_active & ~view_decision[v].loop_over;
+      view_slot[v].loop_remaining = view_decision[v].loop_over ? '0 : f2.loop_remaining;
+      if (view_wrap) begin
+        view_slot[v].loop_active    = 1'b1;
+        view_slot[v].loop_remaining = f2.loop_remaining - LOOP_CNT_W'(1);
+        if (view_pair) begin
+          view_slot[v].fp_addr = loop_start_fp + FP_ADDR_W'(1);
+          if (row_valid[0] && !row_write && loop_fits) begin
+            view_slot[v].source = SOURCE_ROWS;
+          end
+        end else begin
+          view_slot[v].fp_addr  = loop_start_fp;
+          view_slot[v].first_hw = loop_start[3:0];
+          if (head_valid && loop_enable) begin
+            view_slot[v].source = SOURCE_HEAD;
+          end
         end
+      end else if (view_decision[v].exit_valid) begin
+        view_slot[v].fp_addr  = view_decision[v].exit_target[PC_W-1:4];
+        view_slot[v].first_hw = view_decision[v].exit_target[3:0];
       end else begin
-        next_slot.fp_addr  = loop_start_fp;
-        next_slot.first_hw = loop_start[3:0];
-        if (head_valid && loop_enable) begin
-          next_slot.source = SOURCE_HEAD;
+        view_slot[v].fp_addr = f2.fp_addr + FP_ADDR_W'(1);
+        view_slot[v].row     = f2_offset[5:0];
+        if (next_in_rows && row_valid[f2_offset[5:0]] && !row_write && loop_enable) begin
+          view_slot[v].source = SOURCE_ROWS;
         end
-      end
-    end else if (decision.exit_valid) begin
-      next_slot.fp_addr  = decision.exit_target[PC_W-1:4];
-      next_slot.first_hw = decision.exit_target[3:0];
-    end else begin
-      next_slot.fp_addr = f2.fp_addr + FP_ADDR_W'(1);
-      next_slot.row     = f2_offset[5:0];
-      if (next_in_rows && row_valid[f2_offset[5:0]] && !row_write && loop_enable) begin
-        next_slot.source = SOURCE_ROWS;
       end
     end
   end
+
+  assign next_slot  = view_slot[0];
+  assign quiet_slot = view_slot[1];
 
   // ==========================================================================
   // F1 select and issue
@@ -605,12 +676,15 @@ module ifu_fetch_addr
   always_comb begin
     if (event_valid) begin
       internal_slot  = event_slot;
+      internal_quiet = event_slot;
       internal_valid = 1'b1;
     end else if (f2_valid) begin
       internal_slot  = next_slot;
+      internal_quiet = quiet_slot;
       internal_valid = advance & ~bus_error;
     end else begin
       internal_slot  = pending;
+      internal_quiet = pending;
       internal_valid = pending_valid;
     end
   end
@@ -627,18 +701,29 @@ module ifu_fetch_addr
   assign fetch_go    = redirect_taken | internal_go;
   assign cand        = redirect_taken ? redirect_slot : internal_slot;
 
-  // Array reads use the internal address, and the arrays put the redirect
-  // pins through their last mux.
-  assign read_cache     = internal_go & (internal_slot.source == SOURCE_CACHE) & cache_enable;
-  assign read_predict   = internal_go;
-  assign read_fp_addr   = internal_slot.fp_addr;
-  assign row_read       = internal_go & (internal_slot.source == SOURCE_ROWS);
-  assign row_read_index = internal_slot.row;
+  // Array reads are formed without the cache hit and the live target-buffer
+  // exit, which then pick a target at the last AND-OR. A read is issued
+  // while F2 may still miss, because its result is used only after a go.
+  // The arrays put the redirect pins through their last mux.
+  assign read_go = event_valid
+                 | ((f2_valid ? (~f2_wait | (resp_valid & ~resp_error)) : pending_valid) & room);
+
+  for (genvar w = 0; w < 2; w++) begin : g_jump
+    assign jump[w] = ~event_valid & f2_valid & ~f2_wait & use_way[w];
+  end
+
+  assign read_fp_addr   = (btb_pick_target[0][PC_W-1:4] & {FP_ADDR_W{jump[0]}})
+                        | (btb_pick_target[1][PC_W-1:4] & {FP_ADDR_W{jump[1]}})
+                        | (internal_quiet.fp_addr & {FP_ADDR_W{~|jump}});
+  assign read_cache     = read_go & cache_enable & ((|jump) | (internal_quiet.source == SOURCE_CACHE));
+  assign read_predict   = read_go;
+  assign row_read       = read_go & ~|jump & (internal_quiet.source == SOURCE_ROWS);
+  assign row_read_index = internal_quiet.row;
 
   // Writes take a cycle in which no fetch read can happen, never in the
   // redirect cycle or the one after it. The arrays drop a write slot when a
   // redirect takes their pins.
-  assign may_read         = (event_valid | (f2_valid & (~f2_wait | resp_valid)) | pending_valid) & room;
+  assign may_read         = event_valid | ((f2_valid & (~f2_wait | resp_valid)) | pending_valid) & room;
   assign array_free       = ~may_read & ~redirect_taken_q & ~sweep_active;
   assign fill_write_slot  = fill_write_valid & array_free;
   assign fill_write_grant = fill_write_slot & ~redirect_taken;

@@ -13,6 +13,7 @@ module ifu_ibuf
   input  logic          scan_en,
   input  logic          flush,
   input  logic [1:0]    wr_valid,
+  input  logic [1:0]    wr_possible,
   input  fetch_packet_t wr_packet [2],
   output logic [3:0]    free_count,
   output logic          head0_valid,
@@ -44,6 +45,9 @@ module ifu_ibuf
   // Entry i takes entry i+pop while it stays valid, else the write that lands
   // on it. The selects are exclusive, so the next value is a plain AND-OR and
   // the late pop only meets the last gate level. Reset loads zeros.
+  // The first free places load the write packets whether or not they are
+  // valid, which keeps the cache hit off the selects. An entry beyond count
+  // is never read, and wr_possible covers every wr_valid on the gates.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic          shift_one;
     logic          shift_two;
@@ -60,8 +64,8 @@ module ifu_ibuf
     fetch_packet_t next_entry;
     fetch_packet_t stored;
 
-    assign take_first  = !rst && wr_valid[0] && 4'(i) + 4'(pop) == count;
-    assign take_second = !rst && wr_valid[1] && 4'(i) + 4'(pop) == count + 4'd1;
+    assign take_first  = !rst && 4'(i) + 4'(pop) == count;
+    assign take_second = !rst && 4'(i) + 4'(pop) == count + 4'd1;
 
     if (i + 1 < DEPTH) begin : g_one
       assign shift_one = !rst && pop == 2'd1 && 4'(i + 1) < count;
@@ -92,8 +96,8 @@ module ifu_ibuf
     // Clock gate
     assign enable = rst
                   || (pop != 2'd0 && 4'(i) < count)
-                  || (wr_valid[0] && 4'(i) == count)
-                  || (wr_valid[1] && 4'(i) == count + 4'd1);
+                  || (wr_possible[0] && 4'(i) == count)
+                  || (wr_possible[1] && 4'(i) == count + 4'd1);
 
     ifu_clock_gate u_gate (
       .clk         (clk),

@@ -28,7 +28,8 @@ module ifu_icache
   input  logic                 f2_lookup,
   input  logic [FP_ADDR_W-1:0] f2_fp_addr,
   output logic                 hit,
-  output logic [FP_BITS-1:0]   data
+  output logic                 hit_way0,
+  output logic [1:0][255:0]    way_data
 );
 
   typedef struct packed {
@@ -42,6 +43,7 @@ module ifu_icache
   logic [1:0][31:0]     tag_rdata_raw;
   logic [1:0][255:0]    data_rdata;
   logic [1:0]           way_hit;
+  logic                 f2_parity;
   logic [255:0]         lru;
   logic [7:0]           write_index;
   logic                 write_way;
@@ -58,16 +60,20 @@ module ifu_icache
   // Compare and way select
   // ==========================================================================
 
-  // A tag with bad parity does not hit, so the FP is fetched again from L2
+  // A tag with bad parity does not hit, so the FP is fetched again from L2.
+  // A matching tag has the parity of the F2 address, which is formed from
+  // the F2 flops while the arrays are read.
+  assign f2_parity = ^f2_fp_addr[26:8];
+
   for (genvar w = 0; w < 2; w++) begin : g_compare
     assign tag_rdata[w] = tag_rdata_raw[w];
     assign way_hit[w]   = tag_rdata[w].valid
-                        & (tag_rdata[w].tag == f2_fp_addr[26:8])
-                        & (tag_rdata[w].parity == ^tag_rdata[w].tag);
+                        & ({tag_rdata[w].parity, tag_rdata[w].tag} == {f2_parity, f2_fp_addr[26:8]});
   end
 
-  assign hit  = way_hit[0] | way_hit[1];
-  assign data = way_hit[0] ? data_rdata[0] : data_rdata[1];
+  assign hit      = way_hit[0] | way_hit[1];
+  assign hit_way0 = way_hit[0];
+  assign way_data = data_rdata;
 
   // ==========================================================================
   // Replacement
