@@ -3,28 +3,53 @@
 # Build, test and sign-off targets of the IFU
 # ============================================================================
 
-SHELL        := /bin/bash
-FLOW_HOME    ?= /opt/orfs/flow
-CONFIG       := signoff/ifu.toml
-CORES        ?= 8
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+CONFIG    := signoff/ifu.toml
+CORES     ?= 6
 export FLOW_HOME
 
-.PHONY: all ci bench mutants depth early check-floorplan signoff clean
+.PHONY: all ci bench function depth reset-4state scan-shift \
+        place-global early early-global check-global check-floorplan signoff clean
 
 all: place
 
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
 # Function
+# ----------------------------------------------------------------------------
+
 bench:
 	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,goals --out build/signoff/bench
 
-mutants:
-	signoff run $(CONFIG) -j $(CORES) --only mutants --out build/signoff/mutants
+function:
+	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,mutants,goals --out build/signoff/function
 
 depth:
 	scripts/ibuf_depth.sh
 
-# Physical flow
-include flow/flow.mk
+reset-4state:
+	scripts/reset_4state.sh
+
+scan-shift: place
+	scripts/scan_shift.sh
+
+# ----------------------------------------------------------------------------
+# Placement checks
+# ----------------------------------------------------------------------------
+
+GLOBAL_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+place-global: floorplan
+	$(ORFS) $(CURDIR)/$(GLOBAL_ODB)
+
+early-global: place-global
+	signoff run $(CONFIG) -j $(CORES) --early $(GLOBAL_ODB) --out build/signoff/early_global
+
+check-global: place-global
+	IFU_CHECK_ODB=$(GLOBAL_ODB) IFU_CHECK_REPORT=$(FLOW_REPORTS)/ifu_floorplan_check_global.rpt \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 early: place
 	signoff run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out build/signoff/early
@@ -32,12 +57,30 @@ early: place
 check-floorplan: place
 	$(FLOOR_CHECK)
 
+# ----------------------------------------------------------------------------
 # Continuous integration
-ci: bench early check-floorplan
+# ----------------------------------------------------------------------------
 
+# The bench and mutants share the machine with the flow: six cores for the
+# simulations and eight for the flow.
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_job=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory early-global check-global || status=1; \
+	wait $$function_job || status=1; \
+	cat build/ci_function.log; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
-signoff: final
-	signoff run $(CONFIG) -j $(CORES)
+# ----------------------------------------------------------------------------
+
+# The clock tree, routing and GDS stages are not written yet, so the whole
+# sign-off cannot run and this target fails.
+signoff:
+	@echo "make signoff: the flow ends at placement; clock tree, routing and GDS stages are not written yet" >&2
+	@exit 1
 
 clean:
 	rm -rf build/*
