@@ -25,6 +25,7 @@ module ifu_ibuf
 
   logic [3:0]    count;
   fetch_packet_t entry [DEPTH];
+  logic [2:0]    pop_is;
 
   // Occupancy
   always_ff @(posedge clk) begin
@@ -40,6 +41,10 @@ module ifu_ibuf
   assign head1_valid = count > 4'd1;
   assign head0       = entry[0];
   assign head1       = entry[1];
+
+  assign pop_is[0] = pop == 2'd0;
+  assign pop_is[1] = pop == 2'd1;
+  assign pop_is[2] = pop == 2'd2;
 
   // Entries
   // Entry i takes entry i+pop while it stays valid, else the write that lands
@@ -63,9 +68,18 @@ module ifu_ibuf
     fetch_packet_t from_two;
     fetch_packet_t next_entry;
     fetch_packet_t stored;
+    logic [2:0]    first_at;
+    logic [2:0]    second_at;
 
-    assign take_first  = !rst && 4'(i) + 4'(pop) == count;
-    assign take_second = !rst && 4'(i) + 4'(pop) == count + 4'd1;
+    // Places are decoded from count for each pop value, so the late pop
+    // does not pass through an adder.
+    for (genvar p = 0; p < 3; p++) begin : g_place
+      assign first_at[p]  = count == 4'(i + p);
+      assign second_at[p] = count + 4'd1 == 4'(i + p);
+    end
+
+    assign take_first  = !rst && |(pop_is & first_at);
+    assign take_second = !rst && |(pop_is & second_at);
 
     if (i + 1 < DEPTH) begin : g_one
       assign shift_one = !rst && pop == 2'd1 && 4'(i + 1) < count;
