@@ -90,7 +90,11 @@ clear, and the stream continues after its last instruction. The core is
 expected to take an exception on it.
 
 The address of an EP is the halfword address of its first instruction. The
-end of an EP is the halfword address after its last instruction.
+end of an EP is the halfword address after its last instruction. An end at
+halfword 14 of an FP with a header is the same stream position as halfword 0
+of the next FP, because halfwords 14 and 15 hold no instruction. The IFU
+reports such an end as halfword 14, and the core may give either form in
+``redirect_loop_end`` and ``resolve_exit_pc``.
 
 2. Ports
 ========
@@ -159,7 +163,8 @@ Kind   Name       Meaning
 The dispatch port offers one EP a cycle. An EP is accepted at a rising edge
 of ``clk`` at which ``dispatch_valid`` and ``dispatch_ready`` are both high.
 While ``dispatch_valid`` is high and ``dispatch_ready`` low, every output of
-the port holds its value. ``dispatch_ready`` may change in any cycle.
+the port holds its value, until the EP is accepted or a redirect or an
+invalidate withdraws it. ``dispatch_ready`` may change in any cycle.
 
 ===========================  ===  =====  ======================================
 Port                         Dir  Width  Description
