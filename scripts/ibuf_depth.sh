@@ -37,7 +37,8 @@ for depth in 4 5 6 7 8; do
   grep -q "IBUF_DEPTH *= *$depth" "$work/rtl/ifu.sv" || { echo "depth $depth: IBUF_DEPTH not found in ifu.sv"; exit 1; }
 
   (cd "$root" && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ifu_tb \
-      --timescale 1ns/1ps -O2 --Mdir "$work/obj" -o ifu_tb \
+      --timescale 1ns/1ps --output-groups 4 --output-split-cfuncs 1000 --build-jobs 4 \
+      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$work/obj" -o ifu_tb \
       "${sources[@]}" macros/*.sv tests/models/*.sv \
       "$out/kit/fakeram_256x128.v" "$out/kit/fakeram_256x64.v" "$out/kit/fakeram7_256x32.v" \
       $bench >"$work/build.log" 2>&1) || { echo "depth $depth: build failed, see $work/build.log"; exit 1; }
