@@ -1,0 +1,57 @@
+// ============================================================================
+// macro_stubs.v
+// Empty SRAM macros for the scan shift simulation
+// ============================================================================
+
+module fakeram_256x128 (
+  output [127:0] rd_out,
+  input  [7:0]   addr_in,
+  input          we_in,
+  input  [127:0] wd_in,
+  input          clk,
+  input          ce_in
+);
+endmodule
+
+module fakeram_256x64 (
+  output [63:0] rd_out,
+  input  [7:0]  addr_in,
+  input         we_in,
+  input  [63:0] wd_in,
+  input         clk,
+  input         ce_in
+);
+endmodule
+
+module fakeram7_256x32 (
+  output [31:0] rd_out,
+  input  [7:0]  addr_in,
+  input         we_in,
+  input  [31:0] wd_in,
+  input         clk,
+  input         ce_in
+);
+endmodule
+
+module fakeram7_64x256 (
+  output [255:0] rd_out,
+  input  [5:0]   addr_in,
+  input          we_in,
+  input  [255:0] wd_in,
+  input          clk,
+  input          ce_in
+);
+endmodule
+
+module fakeregfile_128x64 (
+  input         rclk,
+  input         ren_in,
+  input  [6:0]  raddr_in,
+  output [63:0] rdata_out,
+  input         wclk,
+  input         wen_in,
+  input  [6:0]  waddr_in,
+  input  [63:0] wdata_in,
+  input  [63:0] wmask_in
+);
+endmodule
