@@ -378,7 +378,9 @@ registers and goes on fetching and dispatching.
 An AHB access whose address phase falls in the cycles in which the slave's
 synchronized reset is still asserted after ``ahb_hresetn`` has risen is not
 lost. Its address phase is captured, ``ahb_hreadyout`` is held low, and it
-completes once the slave is out of reset.
+completes once the slave is out of reset. This relies on the fabric driving
+``ahb_htrans`` IDLE and ``ahb_hready`` high while ``ahb_hresetn`` is low, as
+the protocol requires.
 
 4.2 Crossings
 -------------

@@ -28,6 +28,8 @@ for depth in 4 5 6 7 8; do
   mkdir -p "$work/rtl"
 
   # The bench may not override parameters, so each depth gets its own copy of the top.
+  # The bench inlines its test tasks into one long process, which the compiler
+  # takes many minutes to optimize, so the build is left unoptimized.
   sources=()
   for file in $rtl; do
     cp "$root/$file" "$work/rtl/"
@@ -38,7 +40,7 @@ for depth in 4 5 6 7 8; do
 
   (cd "$root" && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ifu_tb \
       --timescale 1ns/1ps --output-groups 4 --output-split-cfuncs 1000 --build-jobs 4 \
-      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$work/obj" -o ifu_tb \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$work/obj" -o ifu_tb \
       "${sources[@]}" macros/*.sv tests/models/*.sv \
       "$out/kit/fakeram_256x128.v" "$out/kit/fakeram_256x64.v" "$out/kit/fakeram7_256x32.v" \
       $bench >"$work/build.log" 2>&1) || { echo "depth $depth: build failed, see $work/build.log"; exit 1; }
