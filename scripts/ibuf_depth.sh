@@ -47,8 +47,10 @@ for depth in 4 5 6 7 8; do
 
   (cd "$root" && "$work/obj/ifu_tb" +test=workload +period_ns=1.111 >"$work/run.log" 2>&1) || true
   figure=$(awk '$1 == "FIGURE" && $2 == "cache_ep_per_cycle" {print $3}' "$work/run.log" | tail -1)
-  passed=$(tail -1 "$work/run.log" | grep -c '^BENCH PASS' || true)
-  if [[ -z "$figure" || "$passed" != 1 ]]; then
+  # Verilator prints its own report after the bench's last line.
+  passed=$(grep -v '^- ' "$work/run.log" | grep -v '^$' | tail -1 | grep -c '^BENCH PASS' || true)
+  failed=$(grep -c 'BENCH FAIL' "$work/run.log" || true)
+  if [[ -z "$figure" || "$passed" != 1 || "$failed" != 0 ]]; then
     printf '%-6s %-10s %s\n' "$depth" "-" "FAIL (no figure or no BENCH PASS, see $work/run.log)"
     status=1
     continue
