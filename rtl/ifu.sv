@@ -6,7 +6,7 @@
 module ifu
   import ifu_pkg::*;
 #(
-  parameter int IBUF_DEPTH = 6
+  parameter int IBUF_DEPTH = 8
 ) (
   // Clocks, resets and test
   input  logic         clk,
