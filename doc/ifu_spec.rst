@@ -77,8 +77,8 @@ D      Decodes the header fields, expands compact instructions,    dispatch regi
        eight slots.
 =====  ==========================================================  ========================
 
-The instruction buffer holds ``IBUF_DEPTH`` FPs (4 to 8, default 6) with their
-pre-decode bits and decouples fetch from dispatch. Header decode, expansion and
+The instruction buffer holds ``IBUF_DEPTH`` FPs (4 to 8 accepted, 8 in this
+implementation) with their pre-decode bits and decouples fetch from dispatch. Header decode, expansion and
 the crossbar stay in the single D cycle, because the core decodes the
 operations in the cycle after it accepts them. The dispatch register drives the
 dispatch port directly and holds its value while ``dispatch_valid`` is high and
@@ -423,6 +423,14 @@ recomputed from the first synthesized area and fixed at RTL freeze.
 The two stacked data macros and the band between them need about 180 um of
 height (2 x 84 um and the band), so a smaller outline changes the macro
 arrangement rather than the utilization.
+
+The first synthesis of the full RTL set ``IBUF_DEPTH``. Each buffer entry
+costs about 1,600 placed cells, and the placed design came to 44,623 cells at
+depth 6 and 47,750 at depth 8 (run r02), so the depth is 8, nearest the
+48,000-cell estimate. At depth 8 the scan netlist has 6,849 um2 of standard
+cells, which gives a core of 9,562 + 6,849 / 0.48 = 23,830 um2, placed as
+122.04 x 195.48 um in a die of 124.20 x 197.64 um. These figures are
+recomputed by the floorplan script at every synthesis until RTL freeze.
 
 Two definitions of utilization are in use, and the project's floorplan script
 reports both, as in the following table for the 120 x 192 um outline.
