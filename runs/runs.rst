@@ -1,0 +1,22 @@
+..
+   ==========================================================================
+   runs.rst
+   Table of the flow runs
+   ==========================================================================
+
+=================
+KARLOVAC-IFU Runs
+=================
+
+Every run that decided something is listed below, with its record. Slack is
+setup at SS with 5% OCV and 30 ps of uncertainty, hold at FF. A dash means that
+the stage was not reached. Area is the placed standard-cell area without
+macros and taps.
+
+=====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
+Run    RTL commit    Depth       Stage      WNS (ps)  TNS (ns)  Hold (ps)  GR ovf  DRC    Area um2   Record
+=====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
+r01    6ac7f96       6           placement  -256.0    -668.9    -          -       -      6,247      r01_trial_placement.rst
+r02a   adff465       6           placement  -32.9     -34.2     -          -       -      6,235      r02_depth_choice.rst
+r02b   adff465       8           placement  -57.9     -123.2    -          -       -      7,133      r02_depth_choice.rst
+=====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
