@@ -1,6 +1,6 @@
 // ============================================================================
 // ifu_ibuf.sv
-// Shifting instruction buffer of fetch packets
+// Instruction buffer of fetch packets
 // ============================================================================
 
 module ifu_ibuf
@@ -23,108 +23,167 @@ module ifu_ibuf
   input  logic [1:0]    pop
 );
 
-  logic [3:0]    count;
-  fetch_packet_t entry [DEPTH];
-  logic [2:0]    pop_is;
+  localparam int RING   = DEPTH - 2;
+  localparam int SLOT_W = RING > 1 ? $clog2(RING) : 1;
 
-  // Occupancy
+  typedef logic [SLOT_W-1:0] slot_t;
+
+  localparam slot_t RING_START = slot_t'((2 * RING - 2) % RING);
+
+  function automatic slot_t ring_step(input slot_t slot, input logic [1:0] amount);
+    logic [SLOT_W+1:0] sum;
+    sum = (SLOT_W+2)'(slot) + (SLOT_W+2)'(amount);
+    if (sum >= (SLOT_W+2)'(RING)) begin
+      sum = sum - (SLOT_W+2)'(RING);
+    end
+    if (sum >= (SLOT_W+2)'(RING)) begin
+      sum = sum - (SLOT_W+2)'(RING);
+    end
+    return sum[SLOT_W-1:0];
+  endfunction
+
+  logic [3:0]    count;
+  slot_t         read_slot;
+  slot_t         write_slot;
+  slot_t         write_slot_second;
+  logic [1:0]    write_count;
+  logic [2:0]    pop_is;
+  fetch_packet_t ring [RING];
+  fetch_packet_t ring_first;
+  fetch_packet_t ring_second;
+
+  // --------------------------------------------------------------------------
+  // Occupancy and ring pointers
+  // --------------------------------------------------------------------------
+
+  // Packets past the two heads sit in a ring. Packet k of the queue (k >= 2)
+  // is held in slot read_slot + k - 2, so writes follow write_count alone and
+  // the late pop only moves read_slot and the two head registers.
+  assign write_count       = 2'(wr_valid[0]) + 2'(wr_valid[1]);
+  assign write_slot_second = ring_step(write_slot, 2'd1);
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      count <= '0;
+      count      <= '0;
+      read_slot  <= '0;
+      write_slot <= RING_START;
     end else begin
-      count <= count - 4'(pop) + 4'(wr_valid[0]) + 4'(wr_valid[1]);
+      count      <= count - 4'(pop) + 4'(write_count);
+      read_slot  <= ring_step(read_slot, pop);
+      write_slot <= ring_step(write_slot, write_count);
     end
   end
 
   assign free_count  = 4'(DEPTH) - count;
   assign head0_valid = count != 4'd0;
   assign head1_valid = count > 4'd1;
-  assign head0       = entry[0];
-  assign head1       = entry[1];
 
-  assign pop_is[0] = pop == 2'd0;
-  assign pop_is[1] = pop == 2'd1;
-  assign pop_is[2] = pop == 2'd2;
+  // --------------------------------------------------------------------------
+  // Ring
+  // --------------------------------------------------------------------------
 
-  // Entries
-  // Entry i takes entry i+pop while it stays valid, else the write that lands
-  // on it. The selects are exclusive, so the next value is a plain AND-OR and
-  // the late pop only meets the last gate level. Reset loads zeros.
-  // The first free places load the write packets whether or not they are
-  // valid, which keeps the cache hit off the selects. An entry beyond count
-  // is never read, and wr_possible covers every wr_valid on the gates.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic          shift_one;
-    logic          shift_two;
+  // Every write lands in the ring, also one that goes straight to a head.
+  // Its slot is then behind read_slot and is never read.
+  for (genvar j = 0; j < RING; j++) begin : g_ring
     logic          take_first;
     logic          take_second;
-    logic          enable;
-    logic          entry_clk;
-    fetch_packet_t mask_one;
-    fetch_packet_t mask_two;
-    fetch_packet_t mask_first;
-    fetch_packet_t mask_second;
-    fetch_packet_t from_one;
-    fetch_packet_t from_two;
-    fetch_packet_t next_entry;
+    logic          slot_clk;
     fetch_packet_t stored;
-    logic [2:0]    first_at;
-    logic [2:0]    second_at;
 
-    // Places are decoded from count for each pop value, so the late pop
-    // does not pass through an adder.
-    for (genvar p = 0; p < 3; p++) begin : g_place
-      assign first_at[p]  = count == 4'(i + p);
-      assign second_at[p] = count + 4'd1 == 4'(i + p);
-    end
-
-    assign take_first  = !rst && |(pop_is & first_at);
-    assign take_second = !rst && |(pop_is & second_at);
-
-    if (i + 1 < DEPTH) begin : g_one
-      assign shift_one = !rst && pop == 2'd1 && 4'(i + 1) < count;
-      assign from_one  = entry[i+1];
-    end else begin : g_one_none
-      assign shift_one = 1'b0;
-      assign from_one  = '0;
-    end
-
-    if (i + 2 < DEPTH) begin : g_two
-      assign shift_two = !rst && pop == 2'd2 && 4'(i + 2) < count;
-      assign from_two  = entry[i+2];
-    end else begin : g_two_none
-      assign shift_two = 1'b0;
-      assign from_two  = '0;
-    end
-
-    assign mask_one    = shift_one ? '1 : '0;
-    assign mask_two    = shift_two ? '1 : '0;
-    assign mask_first  = take_first ? '1 : '0;
-    assign mask_second = take_second ? '1 : '0;
-
-    assign next_entry = (from_one & mask_one)
-                      | (from_two & mask_two)
-                      | (wr_packet[0] & mask_first)
-                      | (wr_packet[1] & mask_second);
-
-    // Clock gate
-    assign enable = rst
-                  || (pop != 2'd0 && 4'(i) < count)
-                  || (wr_possible[0] && 4'(i) == count)
-                  || (wr_possible[1] && 4'(i) == count + 4'd1);
+    assign take_first  = wr_possible[0] && write_slot == slot_t'(j) && count < 4'(DEPTH);
+    assign take_second = wr_possible[1] && write_slot_second == slot_t'(j) && count + 4'd1 < 4'(DEPTH);
 
     ifu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (enable),
+      .enable      (take_first || take_second),
       .test_enable (scan_en),
-      .gclk        (entry_clk)
+      .gclk        (slot_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      stored <= next_entry;
+    always_ff @(posedge slot_clk) begin
+      stored <= take_first ? wr_packet[0] : wr_packet[1];
     end
 
-    assign entry[i] = stored;
+    assign ring[j] = stored;
   end
+
+  assign ring_first  = ring[read_slot];
+  assign ring_second = ring[ring_step(read_slot, 2'd1)];
+
+  // --------------------------------------------------------------------------
+  // Heads
+  // --------------------------------------------------------------------------
+
+  // The next value of each head is formed for every pop value from count,
+  // and the pop picks one of the three at the last AND-OR. Reset loads zeros.
+  // The write packets are loaded whether or not they are valid, which keeps
+  // the cache hit off the selects, and wr_possible opens the gates.
+  assign pop_is[0] = !rst && pop == 2'd0;
+  assign pop_is[1] = !rst && pop == 2'd1;
+  assign pop_is[2] = !rst && pop == 2'd2;
+
+  fetch_packet_t head0_for [3];
+  fetch_packet_t head1_for [3];
+  fetch_packet_t head0_next;
+  fetch_packet_t head1_next;
+  fetch_packet_t head0_stored;
+  fetch_packet_t head1_stored;
+  logic          head0_enable;
+  logic          head1_enable;
+  logic          head0_clk;
+  logic          head1_clk;
+
+  assign head0_for[0] = wr_packet[0];
+  assign head0_for[1] = count > 4'd1 ? head1 : wr_packet[0];
+  assign head0_for[2] = count > 4'd2 ? ring_first : wr_packet[0];
+
+  assign head1_for[0] = count == 4'd0 ? wr_packet[1] : wr_packet[0];
+  assign head1_for[1] = count > 4'd2 ? ring_first
+                      : count == 4'd2 ? wr_packet[0] : wr_packet[1];
+  assign head1_for[2] = count > 4'd3 ? ring_second
+                      : count == 4'd3 ? wr_packet[0] : wr_packet[1];
+
+  always_comb begin
+    head0_next = '0;
+    head1_next = '0;
+    for (int p = 0; p < 3; p++) begin
+      head0_next = head0_next | (head0_for[p] & {$bits(fetch_packet_t){pop_is[p]}});
+      head1_next = head1_next | (head1_for[p] & {$bits(fetch_packet_t){pop_is[p]}});
+    end
+  end
+
+  // A head that stays in place keeps its clock off
+  assign head0_enable = rst
+                     || (pop != 2'd0 && count != 4'd0)
+                     || (wr_possible[0] && count == 4'd0);
+  assign head1_enable = rst
+                     || (pop != 2'd0 && count > 4'd1)
+                     || (wr_possible[0] && count == 4'd1)
+                     || (wr_possible[1] && count == 4'd0);
+
+  ifu_clock_gate u_head0_gate (
+    .clk         (clk),
+    .enable      (head0_enable),
+    .test_enable (scan_en),
+    .gclk        (head0_clk)
+  );
+
+  ifu_clock_gate u_head1_gate (
+    .clk         (clk),
+    .enable      (head1_enable),
+    .test_enable (scan_en),
+    .gclk        (head1_clk)
+  );
+
+  always_ff @(posedge head0_clk) begin
+    head0_stored <= head0_next;
+  end
+
+  always_ff @(posedge head1_clk) begin
+    head1_stored <= head1_next;
+  end
+
+  assign head0 = head0_stored;
+  assign head1 = head1_stored;
 
 endmodule
