@@ -181,6 +181,7 @@ module ifu
 
   // Loop buffer
   logic                  loop_clear;
+  logic                  loop_clear_late;
   logic                  head_capture;
   logic                  row_write;
   logic [5:0]            row_write_index;
@@ -343,6 +344,7 @@ module ifu
     .stack_pop              (stack_pop),
     .stack_value            (stack_value),
     .loop_clear             (loop_clear),
+    .loop_clear_late        (loop_clear_late),
     .head_capture           (head_capture),
     .row_write              (row_write),
     .row_write_index        (row_write_index),
@@ -534,6 +536,7 @@ module ifu
     .rst             (core_rst),
     .scan_en         (scan_en),
     .clear           (loop_clear),
+    .clear_late      (loop_clear_late),
     .head_capture    (head_capture),
     .head_data_in    (wr_packet[0].data),
     .head_pre_in     (wr_packet[0].pre),

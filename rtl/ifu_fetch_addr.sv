@@ -98,6 +98,7 @@ module ifu_fetch_addr
 
   // Loop buffer
   output logic                  loop_clear,
+  output logic                  loop_clear_late,
   output logic                  head_capture,
   output logic                  row_write,
   output logic [5:0]            row_write_index,
@@ -131,6 +132,10 @@ module ifu_fetch_addr
   output logic                  ev_loop
 );
 
+  function automatic logic [LOOP_CNT_W-1:0] count_less(input logic [LOOP_CNT_W-1:0] count);
+    return count == '0 ? '0 : count - LOOP_CNT_W'(1);
+  endfunction
+
   typedef enum logic [1:0] {
     SOURCE_CACHE = 2'd0,
     SOURCE_ROWS  = 2'd1,
@@ -147,6 +152,7 @@ module ifu_fetch_addr
     logic                  first;
     logic                  loop_active;
     logic [LOOP_CNT_W-1:0] loop_remaining;
+    logic                  loop_count_raw;  // loop_remaining holds a redirect count, one too high
   } slot_t;
 
   // Exit decision of the FP in F2, kept while a miss is outstanding
@@ -182,6 +188,8 @@ module ifu_fetch_addr
   logic                  loop_fits;
   logic                  redirect_loop;
   logic                  new_loop;
+  logic [63:0]           rows_valid;
+  logic                  head_kept;
 
   // Events
   logic                  realign_q;
@@ -199,6 +207,7 @@ module ifu_fetch_addr
   logic [PC_W-1:0]       commit_pc;
   logic                  commit_loop_active;
   logic [LOOP_CNT_W-1:0] commit_loop_remaining;
+  logic                  commit_count_raw;
   logic                  accept_loop_done;
 
   // Stages
@@ -225,6 +234,9 @@ module ifu_fetch_addr
   logic                  wrap_here;
   logic                  end_here;
   logic                  f2_may_pair;
+  logic                  f2_remaining_nonzero;
+  logic [LOOP_CNT_W-1:0] f2_remaining;
+  logic [LOOP_CNT_W-1:0] f2_remaining_less;
 
   // F2 outcome
   logic [1:0]            btb_first_way;
@@ -321,12 +333,24 @@ module ifu_fetch_addr
 
   assign redirect_loop = (redirect_kind == REDIRECT_LOOP) | (redirect_kind == REDIRECT_RESUME);
 
-  // Rows and head are kept for a resume of the same loop
-  assign new_loop = redirect_taken
-                  & ((redirect_kind == REDIRECT_LOOP)
-                   | ((redirect_kind == REDIRECT_RESUME)
-                    & ((redirect_loop_start != loop_start) | (redirect_loop_end != loop_end))));
+  // Rows and head are kept for a resume of the same loop. The compare of a
+  // resume is registered and clears the buffer one cycle later, because the
+  // loop pins arrive too late to fan out to every row. In that cycle the old
+  // rows and head are masked here, and a capture for the new loop wins.
+  assign new_loop   = redirect_taken & (redirect_kind == REDIRECT_LOOP);
   assign loop_clear = new_loop | invalidate_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loop_clear_late <= 1'b0;
+    end else begin
+      loop_clear_late <= redirect_taken & (redirect_kind == REDIRECT_RESUME)
+                       & ((redirect_loop_start != loop_start) | (redirect_loop_end != loop_end));
+    end
+  end
+
+  assign rows_valid = row_valid & ~{64{loop_clear_late}};
+  assign head_kept  = head_valid & ~loop_clear_late;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -378,6 +402,17 @@ module ifu_fetch_addr
   // The last EP of the final iteration ends the loop
   assign accept_loop_done = (accept_loop_remaining == '0) & ~accept_loop_wrap & (accept_next_pc == loop_end);
 
+  // A redirect loads its raw loop count, which is decremented in the next
+  // cycle. No accept or event can fall in that cycle, because the redirect
+  // flushed the dispatch register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_count_raw <= 1'b0;
+    end else begin
+      commit_count_raw <= redirect_taken;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_valid          <= 1'b0;
@@ -388,6 +423,8 @@ module ifu_fetch_addr
       commit_valid          <= 1'b1;
       commit_loop_active    <= redirect_loop;
       commit_loop_remaining <= redirect_slot.loop_remaining;
+    end else if (commit_count_raw) begin
+      commit_loop_remaining <= count_less(commit_loop_remaining);
     end else if (accept_valid) begin
       commit_loop_active    <= accept_loop_active & ~accept_loop_done;
       commit_loop_remaining <= accept_loop_wrap ? accept_loop_remaining - LOOP_CNT_W'(1) : accept_loop_remaining;
@@ -416,12 +453,18 @@ module ifu_fetch_addr
   assign f2_row          = 6'(f2_offset - FP_ADDR_W'(1));
   assign next_in_rows    = f2.loop_active & loop_fits & (f2_offset < loop_span);
   assign loop_hw_reached = loop_last_hw >= f2.first_hw;
-  assign wrap_here       = f2.loop_active & f2_is_last & loop_hw_reached & (f2.loop_remaining != '0);
-  assign end_here        = f2.loop_active & f2_is_last & loop_hw_reached & (f2.loop_remaining == '0);
+
+  // Remaining iterations of the F2 stream, from a raw redirect count too
+  assign f2_remaining_nonzero = f2.loop_count_raw ? |f2.loop_remaining[LOOP_CNT_W-1:1] : |f2.loop_remaining;
+  assign f2_remaining         = f2.loop_count_raw ? count_less(f2.loop_remaining) : f2.loop_remaining;
+  assign f2_remaining_less    = f2.loop_remaining - (f2.loop_count_raw ? LOOP_CNT_W'(2) : LOOP_CNT_W'(1));
+
+  assign wrap_here       = f2.loop_active & f2_is_last & loop_hw_reached & f2_remaining_nonzero;
+  assign end_here        = f2.loop_active & f2_is_last & loop_hw_reached & ~f2_remaining_nonzero;
 
   // F2 is the only writer of the buffer, so its free count now is exact
-  assign f2_may_pair = (free_count >= 4'd2) & f2.loop_active & f2_is_last & (f2.loop_remaining != '0)
-                     & head_valid & ~head_btb_hit & ~loop_single & loop_enable;
+  assign f2_may_pair = (free_count >= 4'd2) & f2.loop_active & f2_is_last & f2_remaining_nonzero
+                     & head_kept & ~head_btb_hit & ~loop_single & loop_enable;
 
   // ==========================================================================
   // F2 exit decision
@@ -526,7 +569,7 @@ module ifu_fetch_addr
     wr_packet[0].btb_hw         = decision.btb_hw;
     wr_packet[0].counter        = decision.counter;
     wr_packet[0].loop_active    = f2.loop_active;
-    wr_packet[0].loop_remaining = f2.loop_remaining;
+    wr_packet[0].loop_remaining = f2_remaining;
     wr_packet[0].loop_end_valid = decision.loop_over;
     wr_packet[0].loop_end_hw    = loop_last_hw;
     wr_packet[0].bus_error      = bus_error;
@@ -542,7 +585,7 @@ module ifu_fetch_addr
     wr_packet[1].first_hw       = loop_start[3:0];
     wr_packet[1].counter        = head_counter;
     wr_packet[1].loop_active    = 1'b1;
-    wr_packet[1].loop_remaining = f2.loop_remaining - LOOP_CNT_W'(1);
+    wr_packet[1].loop_remaining = f2_remaining_less;
   end
 
   // ==========================================================================
@@ -565,11 +608,11 @@ module ifu_fetch_addr
   // A row is written whenever a cache read or a fill reply passes it, and
   // only an error-free delivery marks it valid.
   assign row_write       = f2_valid & (~f2_wait | resp_valid) & from_cache & f2_in_rows
-                         & ~row_valid[f2_row] & loop_enable;
+                         & ~rows_valid[f2_row] & loop_enable;
   assign row_write_index = f2_row;
   assign row_set_valid   = row_write & deliver & ~bus_error;
 
-  assign head_capture = deliver & from_cache & f2.loop_active & f2_is_head & ~head_valid
+  assign head_capture = deliver & from_cache & f2.loop_active & f2_is_head & ~head_kept
                       & loop_enable & ~bus_error;
 
   // ==========================================================================
@@ -594,8 +637,8 @@ module ifu_fetch_addr
     redirect_slot.predict        = 1'b1;
     redirect_slot.first          = 1'b1;
     redirect_slot.loop_active    = redirect_loop;
-    redirect_slot.loop_remaining = (redirect_loop && redirect_loop_count != '0)
-                                 ? redirect_loop_count - LOOP_CNT_W'(1) : '0;
+    redirect_slot.loop_remaining = redirect_loop ? redirect_loop_count : '0;
+    redirect_slot.loop_count_raw = 1'b1;
   end
 
   // Prediction is dropped on the first FP after a realign
@@ -637,19 +680,19 @@ module ifu_fetch_addr
       view_slot[v].source         = SOURCE_CACHE;
       view_slot[v].predict        = 1'b1;
       view_slot[v].loop_active    = f2.loop_active & ~view_decision[v].loop_over;
-      view_slot[v].loop_remaining = view_decision[v].loop_over ? '0 : f2.loop_remaining;
+      view_slot[v].loop_remaining = view_decision[v].loop_over ? '0 : f2_remaining;
       if (view_wrap) begin
         view_slot[v].loop_active    = 1'b1;
-        view_slot[v].loop_remaining = f2.loop_remaining - LOOP_CNT_W'(1);
+        view_slot[v].loop_remaining = f2_remaining_less;
         if (view_pair) begin
           view_slot[v].fp_addr = loop_start_fp + FP_ADDR_W'(1);
-          if (row_valid[0] && !row_write && loop_fits) begin
+          if (rows_valid[0] && !row_write && loop_fits) begin
             view_slot[v].source = SOURCE_ROWS;
           end
         end else begin
           view_slot[v].fp_addr  = loop_start_fp;
           view_slot[v].first_hw = loop_start[3:0];
-          if (head_valid && loop_enable) begin
+          if (head_kept && loop_enable) begin
             view_slot[v].source = SOURCE_HEAD;
           end
         end
@@ -659,7 +702,7 @@ module ifu_fetch_addr
       end else begin
         view_slot[v].fp_addr = f2.fp_addr + FP_ADDR_W'(1);
         view_slot[v].row     = f2_offset[5:0];
-        if (next_in_rows && row_valid[f2_offset[5:0]] && !row_write && loop_enable) begin
+        if (next_in_rows && rows_valid[f2_offset[5:0]] && !row_write && loop_enable) begin
           view_slot[v].source = SOURCE_ROWS;
         end
       end

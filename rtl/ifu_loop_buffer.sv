@@ -10,6 +10,7 @@ module ifu_loop_buffer
   input  logic               rst,
   input  logic               scan_en,
   input  logic               clear,
+  input  logic               clear_late,
 
   // Head register
   input  logic               head_capture,
@@ -46,6 +47,8 @@ module ifu_loop_buffer
       head_valid <= 1'b0;
     end else if (head_capture) begin
       head_valid <= 1'b1;
+    end else if (clear_late) begin
+      head_valid <= 1'b0;
     end
   end
 
@@ -70,12 +73,18 @@ module ifu_loop_buffer
   // ==========================================================================
 
   // A clear in the same cycle as a capture wins, because the capture
-  // belongs to the loop being replaced.
+  // belongs to the loop being replaced. A late clear comes a cycle after the
+  // redirect, so a capture with it belongs to the new loop and wins.
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       row_valid <= '0;
-    end else if (row_set_valid) begin
-      row_valid[row_write_index] <= 1'b1;
+    end else begin
+      if (clear_late) begin
+        row_valid <= '0;
+      end
+      if (row_set_valid) begin
+        row_valid[row_write_index] <= 1'b1;
+      end
     end
   end
 
