@@ -11,7 +11,8 @@ module ifu_bimodal
   // F1 read
   input  logic                 read_enable,
   input  logic [6:0]           read_row,
-  input  logic                 redirect_taken,
+  input  logic                 redirect_valid,
+  input  logic                 redirect_ready,
   input  logic [6:0]           redirect_row,
 
   // F2 select
@@ -29,6 +30,7 @@ module ifu_bimodal
   input  logic [6:0]           sweep_row
 );
 
+  logic        redirect_taken;
   logic        array_read_enable;
   logic [6:0]  array_read_addr;
   logic [63:0] row_data;
@@ -37,6 +39,10 @@ module ifu_bimodal
   logic [63:0] array_write_data;
   logic [63:0] array_write_mask;
   logic [1:0]  new_counter;
+
+  // The redirect is taken here and not in the fetch address unit, so the
+  // pin sees a small local fan-out on its way to the array address.
+  assign redirect_taken = redirect_valid & redirect_ready;
 
   // Read port, redirect pins through the last mux
   assign array_read_enable = redirect_taken | read_enable;

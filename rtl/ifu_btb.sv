@@ -13,7 +13,8 @@ module ifu_btb
   // F1 read
   input  logic            read_enable,
   input  logic [7:0]      read_index,
-  input  logic            redirect_taken,
+  input  logic            redirect_valid,
+  input  logic            redirect_ready,
   input  logic [7:0]      redirect_index,
   input  logic            write_free,
 
@@ -99,6 +100,7 @@ module ifu_btb
   logic                             update_way_chosen;
   logic     [255:0]                 replace;
 
+  logic                             redirect_taken;
   logic                             array_write;
   logic                             array_ce [2];
   logic                             array_we [2];
@@ -197,6 +199,10 @@ module ifu_btb
       replace[update_index] <= ~replace[update_index];
     end
   end
+
+  // The redirect is taken here and not in the fetch address unit, so the
+  // pin sees a small local fan-out on its way to the array address.
+  assign redirect_taken = redirect_valid & redirect_ready;
 
   // The arrays are set up for the write before the redirect is known, and a
   // redirect then turns it into its own read and keeps the entry queued.

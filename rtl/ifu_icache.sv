@@ -12,7 +12,8 @@ module ifu_icache
   // F1 read
   input  logic                 read_enable,
   input  logic [7:0]           read_index,
-  input  logic                 redirect_taken,
+  input  logic                 redirect_valid,
+  input  logic                 redirect_ready,
   input  logic [7:0]           redirect_index,
 
   // Line from the fill unit, dropped when a redirect takes the arrays
@@ -49,6 +50,7 @@ module ifu_icache
   logic                 write_way;
   logic                 write_taken;
   tag_entry_t           write_tag;
+  logic                 redirect_taken;
   logic [7:0]           internal_addr;
   logic [7:0]           array_addr;
   logic [1:0]           tag_ce;
@@ -109,6 +111,10 @@ module ifu_icache
   // The F1 read address is late, so it meets only the last two muxes, and
   // the redirect pins only the last one. Reads never share a cycle with a
   // sweep or a write.
+  // The redirect is taken here and not in the fetch address unit, so the
+  // pin sees a small local fan-out on its way to the array address.
+  assign redirect_taken = redirect_valid & redirect_ready;
+
   assign internal_addr = (sweep_active | write_enable) ? (sweep_active ? sweep_index : write_index)
                                                       : read_index;
   assign array_addr    = redirect_taken ? redirect_index : internal_addr;
