@@ -62,12 +62,14 @@ check-floorplan: place
 # ----------------------------------------------------------------------------
 
 # The bench and mutants share the machine with the flow: six cores for the
-# simulations and eight for the flow.
+# simulations and eight for the flow. The floorplan check needs legal
+# placement and connected supplies, so the flow runs through detailed
+# placement.
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_job=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory early-global check-global || status=1; \
+	$(MAKE) --no-print-directory early check-floorplan || status=1; \
 	wait $$function_job || status=1; \
 	cat build/ci_function.log; \
 	exit $$status
