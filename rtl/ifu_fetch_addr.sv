@@ -280,6 +280,7 @@ module ifu_fetch_addr
   logic                  internal_go;
   logic [1:0]            inflight;
   logic                  room;
+  logic                  row_wait;
   logic                  may_read;
 
   // ==========================================================================
@@ -686,7 +687,7 @@ module ifu_fetch_addr
         view_slot[v].loop_remaining = f2_remaining_less;
         if (view_pair) begin
           view_slot[v].fp_addr = loop_start_fp + FP_ADDR_W'(1);
-          if (rows_valid[0] && !row_write && loop_fits) begin
+          if ((rows_valid[0] || (row_write && f2_row == 6'd0)) && loop_fits) begin
             view_slot[v].source = SOURCE_ROWS;
           end
         end else begin
@@ -740,7 +741,11 @@ module ifu_fetch_addr
   assign inflight  = f2_valid ? 2'd1 + 2'(f2_may_pair) : 2'd0;
   assign room      = free_count > 4'(inflight);
 
-  assign internal_go = event_valid | (internal_valid & room);
+  // A wrap that pairs reads row 0 next, but the single-port rows are busy
+  // while F2 writes its own row. The slot then waits a cycle in pending
+  // rather than going to the cache, whose fill write may not have landed.
+  assign row_wait    = row_write & wrap_here & f2_may_pair;
+  assign internal_go = event_valid | (internal_valid & room & ~row_wait);
   assign fetch_go    = redirect_taken | internal_go;
   assign cand        = redirect_taken ? redirect_slot : internal_slot;
 
