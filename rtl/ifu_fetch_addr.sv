@@ -281,6 +281,7 @@ module ifu_fetch_addr
   logic [1:0]            inflight;
   logic                  room;
   logic                  row_wait;
+  logic                  row_filling;
   logic                  may_read;
 
   // ==========================================================================
@@ -687,7 +688,7 @@ module ifu_fetch_addr
         view_slot[v].loop_remaining = f2_remaining_less;
         if (view_pair) begin
           view_slot[v].fp_addr = loop_start_fp + FP_ADDR_W'(1);
-          if ((rows_valid[0] || (row_write && f2_row == 6'd0)) && loop_fits) begin
+          if ((rows_valid[0] || (row_filling && f2_row == 6'd0)) && loop_fits) begin
             view_slot[v].source = SOURCE_ROWS;
           end
         end else begin
@@ -744,7 +745,10 @@ module ifu_fetch_addr
   // A wrap that pairs reads row 0 next, but the single-port rows are busy
   // while F2 writes its own row. The slot then waits a cycle in pending
   // rather than going to the cache, whose fill write may not have landed.
-  assign row_wait    = row_write & wrap_here & f2_may_pair;
+  // The wait is decided from F2's registers alone, without the tag compare
+  // or the fill reply, to keep the SRAM read off the enable path.
+  assign row_filling = f2_valid & from_cache & f2_in_rows & ~row_valid[f2_row] & loop_enable;
+  assign row_wait    = row_filling & wrap_here & f2_may_pair;
   assign internal_go = event_valid | (internal_valid & room & ~row_wait);
   assign fetch_go    = redirect_taken | internal_go;
   assign cand        = redirect_taken ? redirect_slot : internal_slot;
