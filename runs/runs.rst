@@ -20,4 +20,5 @@ r01    6ac7f96       6           placement  -256.0    -668.9    -          -    
 r02a   adff465       6           placement  -32.9     -34.2     -          -       -      6,235      r02_depth_choice.rst
 r02b   adff465       8           placement  -57.9     -123.2    -          -       -      7,133      r02_depth_choice.rst
 r03    94763c6       8           placement  -29.9     -3.9      -          -       -      7,661      r03_second_timing_round.rst
+r04    8a34d16       8           placement  -89.8     -31.9     -          -       -      7,545      r04_ci_placement.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================

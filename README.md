@@ -11,9 +11,9 @@ an asynchronous 400 MHz fabric clock, and carries the vector unit's 544-bit
 load-return bus through one register stage. It is built flat in ASAP7 for
 900 MHz at the slow corner, with ten SRAM macros, full scan and clock gating.
 
-<img src="runs/pictures/r03_density.png" width="160" alt="Placed IFU, cell density with the ten macros in grey (run r03)">
+<img src="runs/pictures/r04_density.png" width="160" alt="Placed IFU, cell density with the ten macros in grey (run r04)">
 
-*Placed design, cell density with the ten macros in grey (run r03).*
+*Placed design, cell density with the ten macros in grey (run r04, commit 8a34d16).*
 
 ## Status
 
@@ -23,24 +23,26 @@ the hand-off views and the whole sign-off run do not exist yet, so
 `make signoff` stops with a message. RTL freeze has not been declared.
 
 The table gives each target of the specification against the latest measured
-figure, with the run and commit that produced it. Bench figures come from the
+figure, with the run and commit that produced it. The RTL, flow and
+constraints are those of commit 8a34d16; later commits change only documents
+and records. Open items stand in `signoff/pending`. Bench figures come from the
 sign-off command's bench check on the RTL; placement figures from the flow's
 own reports (run records under `runs/`).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 12 of 12 | sign-off `bench`, 52cf3a7 | met |
-| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | `+test=workload`, 52cf3a7 | met |
-| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 | `+test=loop`, 52cf3a7 | met |
-| Redirect to first dispatch on a hit (`redirect_cycles`) | <= 5 | 5 (4 to a one-FP target) | all runs, 52cf3a7 | met |
+| Bench, twelve runs on the RTL | all pass | 12 of 12 | sign-off `bench`, 8a34d16 | met |
+| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | `+test=workload`, 8a34d16 | met |
+| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 | `+test=loop`, 8a34d16 | met |
+| Redirect to first dispatch on a hit (`redirect_cycles`) | <= 5 | 5 (4 to a one-FP target) | all runs, 8a34d16 | met |
 | Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 each | 0.997 at each of 4, 5, 6, 7 and 8 | `make depth`, 2c113c2 | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 14 of 20 (70%) | sign-off `mutants`, 52cf3a7 | met, ten survivors still want sharper tests |
+| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 14 of 20 (70%) | sign-off `mutants`, 8a34d16 | met, ten survivors still want sharper tests |
 | Line and branch coverage | 90% | passed | sign-off `coverage`, 6ac7f96 (not repeated since) | met then |
-| Placed setup WNS at SS, `func`, ideal clocks | >= -55 ps for the trial netlist | -29.9 ps (TNS -3.9 ns) | r03, 94763c6 | met |
+| Placed setup WNS at SS, `func`, ideal clocks | >= -55 ps for the trial netlist | -89.8 ps (TNS -31.9 ns); -29.9 ps at 94763c6 (r03) | r04, 8a34d16 | open |
 | Setup and hold in both modes, routed | >= 0 | not run | | open |
-| SLVT share of cells | <= 28% | 16.9% | r03, 94763c6 | met at placement |
-| Utilization, cells over core less macros | 48% at the floorplan | 49.8% placed | r03, 94763c6 | met |
-| Placed cells | about 48,000 | 54,036 at depth 8 | r03, 94763c6 | open, see below |
+| SLVT share of cells | <= 28% | 20.2% | r04, 8a34d16 | met at placement |
+| Utilization, cells over core less macros | 48% at the floorplan | 49.9% placed (69.8% by sign-off's definition) | r04, 8a34d16 | met |
+| Placed cells | about 48,000 | 53,602 at depth 8 | r04, 8a34d16 | open, see below |
 | Static IR drop per rail at virus power | <= 2.4% | not run | | open |
 | No unknown control output after each reset (own script) | none | none | `make reset-4state`, c41bf2e | met then |
 | Scan shift through all eight chains (own script) | all match | 8 of 8 | `make scan-shift`, c41bf2e | met then |
@@ -53,14 +55,17 @@ ideal clocks, before the clock tree and hold repair.
 cells at depth 8 and 44,623 at depth 6 (run r02), and depth 8 was nearest the
 48,000-cell estimate. The second timing round split the buffer into two head
 registers and a ring, which added read selects, and the placed design is now
-54,036 cells (run r03), 12.6% over the estimate. The depth is to be chosen
+53,602 cells (run r04), 11.7% over the estimate. The depth is to be chosen
 again at RTL freeze; no logic was added or removed to reach a size.
 
 Open work, in order: the clock tree with the SRAM clock pins on the register
 tree, hold repair, routing, GDS and the whole sign-off run in both modes; the
 virus power on the placed design and the grid sized from it, with the IR maps;
-the last 30 ps of setup at the instruction-buffer heads and the return-stack
-pointer; the hand-off views; CI takes about 30 minutes against the 20 aimed at.
+the placed setup miss of run r04 (-89.8 ps from the loop-end register
+through the wrap decision into the next fetch address, and `redirect_valid`
+into the return stack, both with a fix named in the run record), which
+also puts the trial-netlist bound of -55 ps out of reach at this commit;
+the hand-off views; CI takes about 30 minutes against the 20 aimed at.
 
 ## Using it
 
