@@ -354,17 +354,22 @@ module ifu_fetch_addr
   assign rows_valid = row_valid & ~{64{loop_clear_late}};
   assign head_kept  = head_valid & ~loop_clear_late;
 
+  // The last halfword of the body is registered beside the loop end rather
+  // than decremented from it, which put a borrow chain in series with the
+  // loop-end compare and the next fetch address (r04: -89.8 ps at a tag
+  // macro's address). It always equals loop_end - 1.
   always_ff @(posedge clk) begin
     if (rst) begin
       loop_start <= '0;
       loop_end   <= '0;
+      loop_last  <= '1;
     end else if (redirect_taken && redirect_loop) begin
       loop_start <= (redirect_kind == REDIRECT_LOOP) ? redirect_pc : redirect_loop_start;
       loop_end   <= redirect_loop_end;
+      loop_last  <= redirect_loop_end - PC_W'(1);
     end
   end
 
-  assign loop_last     = loop_end - PC_W'(1);
   assign loop_start_fp = loop_start[PC_W-1:4];
   assign loop_last_fp  = loop_last[PC_W-1:4];
   assign loop_last_hw  = loop_last[3:0];
@@ -623,8 +628,13 @@ module ifu_fetch_addr
 
   assign exit_end      = {f2.fp_addr, decision.exit_hw} + PC_W'(1);
   assign stack_restore = f2_valid & f2.first;
-  assign stack_push    = deliver & decision.push & ~flush;
-  assign stack_pop     = deliver & decision.pop & ~flush;
+  // Push and pop are not gated by the flush, which put redirect_valid in
+  // front of the stack's pointer and count (r04: -40.3 ps). A push or pop in
+  // a flush cycle is undone: every flush is followed by a slot marked first
+  // (redirect, realign, resume or the refetch after an invalidate) before
+  // the next delivery, and its restore replaces the whole predicted stack.
+  assign stack_push    = advance & decision.push;
+  assign stack_pop     = advance & decision.pop;
   assign stack_value   = exit_end;
 
   // ==========================================================================
