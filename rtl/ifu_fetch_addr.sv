@@ -136,6 +136,18 @@ module ifu_fetch_addr
     return count == '0 ? '0 : count - LOOP_CNT_W'(1);
   endfunction
 
+  // Decrement as a prefix AND of the zero bits, in log2(PC_W) levels. The
+  // loop end arrives late from its port, and synthesis turned a plain
+  // subtraction into a borrow chain of 30 gates (-139 ps at loop_last).
+  function automatic logic [PC_W-1:0] decrement(input logic [PC_W-1:0] value);
+    logic [PC_W-1:0] borrow;
+    borrow = {~value[PC_W-2:0], 1'b1};
+    for (int step = 1; step < PC_W; step = step * 2) begin
+      borrow = borrow & ((borrow << step) | PC_W'((1 << step) - 1));
+    end
+    return value ^ borrow;
+  endfunction
+
   typedef enum logic [1:0] {
     SOURCE_CACHE = 2'd0,
     SOURCE_ROWS  = 2'd1,
@@ -366,7 +378,7 @@ module ifu_fetch_addr
     end else if (redirect_taken && redirect_loop) begin
       loop_start <= (redirect_kind == REDIRECT_LOOP) ? redirect_pc : redirect_loop_start;
       loop_end   <= redirect_loop_end;
-      loop_last  <= redirect_loop_end - PC_W'(1);
+      loop_last  <= decrement(redirect_loop_end);
     end
   end
 
