@@ -401,7 +401,8 @@ if {$tree_built} {
 set pins 0
 set worst 0.0
 set worst_pin ""
-set bad {}
+set beyond 0
+set unclocked 0
 foreach cell $macros {
   foreach pin [get_pins -of $cell -filter "direction == input"] {
     if {[active_edge $pin] eq ""} {
@@ -415,14 +416,14 @@ foreach cell $macros {
     set measured [pin_latency $pin]
     if {![llength $measured] || ![dict exists $means [lindex $measured 0]]} {
       line [format "  %-44s %-9s %8s" $label - "no clock arrival"]
-      lappend bad $label
+      incr unclocked
       continue
     }
     lassign $measured clock latency
     set offset [expr {$latency - [dict get $means $clock]}]
     line [format "  %-44s %-9s %8.1f %8.1f %8.1f" $label $clock $latency [dict get $means $clock] $offset]
     if {abs($offset) > 30.0} {
-      lappend bad $label
+      incr beyond
     }
     if {abs($offset) >= abs($worst)} {
       set worst $offset
@@ -437,9 +438,12 @@ if {!$tree_built} {
 } elseif {$pins == 0} {
   result 0 "SRAM clock pins, $corner" "no SRAM clock pin found ([llength $macros] macros)"
 } else {
-  result [expr {![llength $bad]}] "SRAM clock pins, $corner" \
-    [format "%d pins of %d macros, worst offset %+.1f ps at %s, %d beyond 30 ps or unclocked, at most 30 ps" \
-      $pins [llength $macros] $worst $worst_pin [llength $bad]]
+  set detail [format "%d pins of %d macros, %d beyond 30 ps, %d without clock arrival" \
+    $pins [llength $macros] $beyond $unclocked]
+  if {$worst_pin ne ""} {
+    append detail [format ", worst %+.1f ps at %s" $worst $worst_pin]
+  }
+  result [expr {$beyond == 0 && $unclocked == 0}] "SRAM clock pins, $corner" "$detail, at most 30 ps"
 }
 
 finish
