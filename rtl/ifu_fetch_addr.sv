@@ -136,16 +136,19 @@ module ifu_fetch_addr
     return count == '0 ? '0 : count - LOOP_CNT_W'(1);
   endfunction
 
-  // Decrement as a prefix AND of the zero bits, in log2(PC_W) levels. The
-  // loop end arrives late from its port, and synthesis turned a plain
-  // subtraction into a borrow chain of 30 gates (-139 ps at loop_last).
-  function automatic logic [PC_W-1:0] decrement(input logic [PC_W-1:0] value);
-    logic [PC_W-1:0] borrow;
-    borrow = {~value[PC_W-2:0], 1'b1};
-    for (int step = 1; step < PC_W; step = step * 2) begin
-      borrow = borrow & ((borrow << step) | PC_W'((1 << step) - 1));
+  // True when value + 1 equals target, without a carry chain: the carry into
+  // each bit that the sum needs follows from that bit alone, and each carry
+  // must be the one that the bit below produces.
+  function automatic logic plus_one_equal(input logic [FP_ADDR_W-1:0] value,
+                                          input logic [FP_ADDR_W-1:0] target);
+    logic [FP_ADDR_W-1:0] carry;
+    logic                 equal;
+    carry = value ^ target;
+    equal = carry[0];
+    for (int bit_index = 0; bit_index < FP_ADDR_W - 1; bit_index++) begin
+      equal = equal & (carry[bit_index + 1] == (value[bit_index] & carry[bit_index]));
     end
-    return value ^ borrow;
+    return equal;
   endfunction
 
   typedef enum logic [1:0] {
@@ -191,9 +194,9 @@ module ifu_fetch_addr
   // Loop registers
   logic [PC_W-1:0]       loop_start;
   logic [PC_W-1:0]       loop_end;
-  logic [PC_W-1:0]       loop_last;
+  logic [FP_ADDR_W-1:0]  loop_end_fp;
+  logic                  loop_end_aligned;
   logic [FP_ADDR_W-1:0]  loop_start_fp;
-  logic [FP_ADDR_W-1:0]  loop_last_fp;
   logic [3:0]            loop_last_hw;
   logic [FP_ADDR_W-1:0]  loop_span;
   logic                  loop_single;
@@ -366,26 +369,25 @@ module ifu_fetch_addr
   assign rows_valid = row_valid & ~{64{loop_clear_late}};
   assign head_kept  = head_valid & ~loop_clear_late;
 
-  // The last halfword of the body is registered beside the loop end rather
-  // than decremented from it, which put a borrow chain in series with the
-  // loop-end compare and the next fetch address (r04: -89.8 ps at a tag
-  // macro's address). It always equals loop_end - 1.
   always_ff @(posedge clk) begin
     if (rst) begin
       loop_start <= '0;
       loop_end   <= '0;
-      loop_last  <= '1;
     end else if (redirect_taken && redirect_loop) begin
       loop_start <= (redirect_kind == REDIRECT_LOOP) ? redirect_pc : redirect_loop_start;
       loop_end   <= redirect_loop_end;
-      loop_last  <= decrement(redirect_loop_end);
     end
   end
 
+  // The last halfword of the body is loop_end - 1. Its FP is found without
+  // subtracting, since a borrow chain there sat in series with the loop-end
+  // compare and the next fetch address (r04: -89.8 ps at a tag macro), and
+  // from the redirect_loop_end port it missed by 139 ps.
+  assign loop_end_fp      = loop_end[PC_W-1:4];
+  assign loop_end_aligned = loop_end[3:0] == 4'd0;
+  assign loop_last_hw     = loop_end[3:0] - 4'd1;
   assign loop_start_fp = loop_start[PC_W-1:4];
-  assign loop_last_fp  = loop_last[PC_W-1:4];
-  assign loop_last_hw  = loop_last[3:0];
-  assign loop_span     = loop_last_fp - loop_start_fp;
+  assign loop_span     = loop_end_fp - loop_start_fp - FP_ADDR_W'(loop_end_aligned);
   assign loop_single   = loop_span == '0;
   assign loop_fits     = loop_span <= FP_ADDR_W'(64);
 
@@ -467,7 +469,8 @@ module ifu_fetch_addr
 
   assign f2_offset       = f2.fp_addr - loop_start_fp;
   assign f2_is_head      = f2_offset == '0;
-  assign f2_is_last      = f2.fp_addr == loop_last_fp;
+  assign f2_is_last      = loop_end_aligned ? plus_one_equal(f2.fp_addr, loop_end_fp)
+                                          : (f2.fp_addr == loop_end_fp);
   assign f2_in_rows      = f2.loop_active & loop_fits & ~f2_is_head & (f2_offset <= loop_span);
   assign f2_row          = 6'(f2_offset - FP_ADDR_W'(1));
   assign next_in_rows    = f2.loop_active & loop_fits & (f2_offset < loop_span);
