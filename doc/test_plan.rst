@@ -78,6 +78,19 @@ Target-buffer hit                      ``dispatch_pred_hit`` is set only at an
                                        invalidate (less 64 cycles for the
                                        write queue), and every EP predicted
                                        taken outside a loop has it set
+Target-buffer way                      ``dispatch_pred_way`` of an EP with
+                                       ``dispatch_pred_hit`` stays the way in
+                                       which its entry was last seen, unless a
+                                       taken resolve into the same set came
+                                       since (from 64 cycles before that
+                                       sighting, for the write queue)
+Directed entries                       Where a case names an EP end, the EP
+                                       has no hit, or a hit in the named way
+                                       that predicts the named next address
+Return stack                           While armed, a return whose EP hits in
+                                       the target buffer and whose call is
+                                       among the entries that the stack still
+                                       holds is predicted to that call's end
 Direction counter                      ``dispatch_pred_counter`` is a value
                                        that the counter of the FP holding the
                                        EP's last halfword held since the last
@@ -92,19 +105,24 @@ Loop state                             On the correct path, loop active and
 Dispatch hold                          Every dispatch output holds while
                                        ``dispatch_valid`` is high and
                                        ``dispatch_ready`` low, unless a
-                                       redirect is taken
+                                       redirect is taken or an invalidate
+                                       withdraws the EP
 Bus error                              No EP is offered after a bus-error EP
                                        until the next redirect
 Reset                                  No EP, no AXI read and no
-                                       ``dispatch_redirect_ready`` in reset,
-                                       no EP before the first redirect, and
+                                       ``dispatch_redirect_ready`` in reset
+                                       (from the first edge with ``rst_n`` low
+                                       in scan mode), no EP before the first
+                                       redirect, and
                                        ``dispatch_redirect_ready`` low for 256
                                        cycles after ``rst_n`` rises
 AXI master                             ``arlen`` 1, ``arsize`` 4, INCR, ID 0,
                                        32-byte aligned, ``arcache`` 0010,
                                        ``arprot`` 100, address held until
                                        ``arready``, at most two reads
-                                       outstanding
+                                       outstanding, and no read of an FP
+                                       whose own read is outstanding, unless
+                                       an invalidate dropped that read
 AHB slave                              ERROR in two cycles, data and response
                                        of every access
 Load return                            Output equals the input of the cycle
@@ -116,6 +134,14 @@ Unknown values                         No X on dispatch, AXI and AHB control
 The literal end of an EP that stops at word 6 of a header FP is halfword 14,
 while the next EP starts at halfword 0 of the following FP. The bench takes
 both as the same address wherever it compares addresses.
+
+The return stack has eight entries and every predicted call pushes, so a push
+onto a full stack loses the oldest entry and the eight most recent calls are
+kept. The model counts the entries that still match the open calls, and only
+those returns are checked. A return beyond them is a hint that the
+specification leaves free. The check is armed only in the nested-call case of
+the ``redirect`` run, because elsewhere the core model can present a redirect
+ahead of the resolve of an older call.
 
 3. Runs
 =======
@@ -166,8 +192,13 @@ Run                   Cases                                      Covers
                       beat arrives with a resolve in the same
                       cycle, a stale target-buffer entry inside
                       a full EP after a code change, a jump to
-                      its own fall-through, interrupts under
-                      stalls
+                      its own fall-through, entries written in
+                      a named way (both ways of one set, then
+                      cleared by an invalidate), a predicted
+                      exit after the first instruction of an
+                      FP, calls nested sixteen deep with the
+                      committed stack copied back at the
+                      deepest call, interrupts under stalls
 ``miss``              Misses with 5 to 60 cycles of latency and  R9, III.C
                       back-pressure, three FPs in one cache set,
                       SLVERR in beat 0 and beat 1, bus-error EPs
@@ -189,8 +220,12 @@ Run                   Cases                                      Covers
                       traffic, an AHB access in the first
                       cycle after each reset, a completed
                       write not repeated after a core reset,
-                      resets of the minimum length
-``invalidate``        Invalidate under traffic, during a loop    S2
+                      resets of the minimum length, a write
+                      still crossing when ``rst_n`` falls,
+                      ``rst_n`` in scan mode
+``invalidate``        Invalidate under traffic, with             S2
+                      ``dispatch_ready`` low on an offered EP
+                      whose code changes, during a loop
                       replay, with a fill in flight whose L2
                       copy changes, and after code that ran
                       before is changed

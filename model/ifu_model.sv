@@ -207,4 +207,17 @@ package ifu_model;
     return loop;
   endfunction
 
+  // ==========================================================================
+  // Return stack
+  // ==========================================================================
+
+  localparam int RETURN_ENTRIES = 8;
+
+  // Entries of the eight-entry stack that still match the true call stack.
+  // Every call pushes, so a push onto a full stack loses the oldest entry.
+  function automatic int return_entries_after(int entries, bit push);
+    if (push) return entries < RETURN_ENTRIES ? entries + 1 : RETURN_ENTRIES;
+    return entries > 0 ? entries - 1 : 0;
+  endfunction
+
 endpackage

@@ -58,6 +58,7 @@ package ifu_tb_pkg;
   int  l2_beats_out = '0;
   int  l2_outstanding = '0;
   bit  l2_beat0_pending = '0;          // beat 0 of the head burst sent, beat 1 not yet
+  longint l2_epoch = '0;               // reads asked for before this cycle may be dropped
   longint l2_last_serve   [IMAGE_FPS];
   longint l2_last_request [IMAGE_FPS];
 
@@ -435,6 +436,7 @@ module ifu_tb_l2 (
     logic [255:0] data;
     logic         error;
     longint       due;
+    longint       asked;
   } burst_t;
 
   burst_t bursts [$];
@@ -546,6 +548,15 @@ module ifu_tb_l2 (
       b.data  = image[b.fp];
       b.error = error_mark[b.fp];
       b.due   = cycle + longint'(range(l2_latency_min, l2_latency_max));
+      b.asked = cycle;
+
+      // The two reads in flight are a demand and its next line, so an FP
+      // is never asked for while its own read is outstanding. A read that
+      // an invalidate dropped may still drain.
+      foreach (bursts[k])
+        if (bursts[k].fp == b.fp && bursts[k].asked >= l2_epoch)
+          fail($sformatf("AXI read of FP %h while its read from cycle %0d is outstanding", b.fp,
+                         bursts[k].asked));
       bursts.push_back(b);
       l2_requests++;
       l2_last_request[b.fp] = cycle;
@@ -846,6 +857,9 @@ module ifu_tb;
   logic [15:0] last_remaining = '0;
   bit          last_wrapped = '0;
   logic [30:0] call_stack [$];
+  int          return_entries = '0;      // entries of the IFU's stack that match call_stack
+  bit          return_check = '0;
+  int          return_checks = '0;
   loop_t       loop_stack [$];
   redirect_t   frames [$];
   int          frame_base [$];
@@ -953,6 +967,68 @@ module ifu_tb;
       fail($sformatf("EP at %h: pred_hit with no taken resolve at its end %h", s_pc, m.end_pc));
     if (s_pred_taken && !s_loop_active && !s_pred_hit)
       fail($sformatf("EP at %h: predicted taken to %h outside a loop without a target-buffer hit", s_pc, s_next_pc));
+    if (s_pred_hit) check_way_of(m);
+    if (expect_entry.exists(normal(m.end_pc))) check_expected_entry(m);
+  endfunction
+
+  // An entry stays in its way until a write reaches its set. The write of a
+  // resolve can wait in the queue, so writes up to 64 cycles before the
+  // previous sighting count too.
+  bit          way_seen  [logic [30:0]];
+  longint      way_since [logic [30:0]];
+  longint      set_written [256];
+
+  function automatic void forget_ways();
+    way_seen.delete();
+    way_since.delete();
+    foreach (set_written[i]) set_written[i] = -1000;
+  endfunction
+
+  function automatic void note_set_write(logic [30:0] exit_pc);
+    logic [30:0] last;
+    last = exit_pc - 31'd1;
+    set_written[int'(last[11:4])] = cycle;
+  endfunction
+
+  function automatic void check_way_of(ep_t m);
+    logic [30:0] last;
+    last = m.end_pc - 31'd1;
+    if (way_seen.exists(m.end_pc) && way_seen[m.end_pc] != s_pred_way &&
+        set_written[int'(last[11:4])] + 64 < way_since[m.end_pc])
+      fail($sformatf("EP at %h: pred_way %0d, but its entry was seen in way %0d at cycle %0d and no write reached set %h since",
+                     s_pc, s_pred_way, way_seen[m.end_pc], way_since[m.end_pc], last[11:4]));
+    way_seen[m.end_pc]  = s_pred_way;
+    way_since[m.end_pc] = cycle;
+  endfunction
+
+  // Directed expectations by EP end: no hit (-1), a hit in way 0 or 1, or a
+  // hit in either way (2), each with the predicted next address
+  typedef struct packed {
+    int          way;
+    logic [30:0] target;
+  } expect_entry_t;
+
+  expect_entry_t expect_entry [logic [30:0]];
+  int            expect_checks = '0;
+
+  function automatic void check_expected_entry(ep_t m);
+    expect_entry_t e;
+    e = expect_entry[normal(m.end_pc)];
+    expect_checks++;
+    if (e.way < 0) begin
+      if (s_pred_hit)
+        fail($sformatf("EP at %h: pred_hit in way %0d, expected no entry", s_pc, s_pred_way));
+    end else if (!s_pred_hit || !s_pred_taken || !same(s_next_pc, e.target) || (e.way < 2 && s_pred_way != e.way[0])) begin
+      fail($sformatf("EP at %h: pred_hit %b way %0d taken %b next %h, expected a hit%s to %h", s_pc, s_pred_hit,
+                     s_pred_way, s_pred_taken, s_next_pc, e.way < 2 ? $sformatf(" in way %0d", e.way) : "", e.target));
+    end
+  endfunction
+
+  function automatic void expect_hit(logic [30:0] exit_pc, int way, logic [30:0] target = '0);
+    expect_entry_t e;
+    e.way    = way;
+    e.target = target;
+    expect_entry[normal(exit_pc)] = e;
   endfunction
 
   // Redirect latency measurement. A line counts as cached once L2 returned it
@@ -1050,6 +1126,7 @@ module ifu_tb;
     true_loop        = '0;
     true_from_accept = 1'b0;
     latency_active   = 1'b0;
+    return_entries   = 0;
     call_stack.delete();
     loop_stack.delete();
     frames.delete();
@@ -1123,6 +1200,23 @@ module ifu_tb;
     resolves.push_back(r);
   endfunction
 
+  // A resolve as if its EP had hit in the given way, which names the way
+  // that the entry is written in
+  function automatic void inject_resolve(logic [1:0] kind, logic [30:0] exit_pc, logic [30:0] target,
+                                         bit way);
+    resolve_t r;
+    r.kind    = kind;
+    r.taken   = 1'b1;
+    r.exit_pc = exit_pc;
+    r.target  = target;
+    r.counter = 2'd3;
+    r.way     = way;
+    r.hit     = 1'b1;
+    r.due     = cycle + 1;
+    if (resolves.size() != 0 && resolves[$].due >= r.due) r.due = resolves[$].due + 1;
+    resolves.push_back(r);
+  endfunction
+
   // ==========================================================================
   // Core model: EP checks
   // ==========================================================================
@@ -1165,6 +1259,7 @@ module ifu_tb;
   endfunction
 
   bit stale_window = 1'b0;
+  bit invalidating = 1'b0;
 
   // ==========================================================================
   // Core model: accepted EP
@@ -1290,11 +1385,19 @@ module ifu_tb;
         SITE_CALL: begin
           next = ep_pc[target];
           call_stack.push_back(m.seq_pc);
+          return_entries = return_entries_after(return_entries, 1'b1);
           queue_resolve(KIND_CALL, 1'b1, m.end_pc, next, resolve_delay);
         end
         SITE_RETURN: begin
           if (call_stack.size() == 0) fail($sformatf("return at %h with no call", s_pc));
           else next = call_stack.pop_back();
+          if (return_check && return_entries > 0 && s_pred_hit) begin
+            return_checks++;
+            if (!same(s_next_pc, next))
+              fail($sformatf("return at %h with %0d calls open predicted to %h, expected %h from the return stack",
+                             s_pc, call_stack.size() + 1, s_next_pc, next));
+          end
+          return_entries = return_entries_after(return_entries, 1'b0);
           queue_resolve(KIND_RETURN, 1'b1, m.end_pc, next, resolve_delay);
         end
         SITE_RTI: begin
@@ -1379,6 +1482,7 @@ module ifu_tb;
       frame_base.push_back(loop_stack.size());
     end
     if (held.reason == REASON_TEST || held.reason == REASON_BOOT) begin
+      return_entries = 0;
       call_stack.delete();
       loop_stack.delete();
       frames.delete();
@@ -1524,11 +1628,13 @@ module ifu_tb;
 
     if (!s_rst_n) begin
       reset_low++;
-      if (reset_low > 4 && (s_valid !== 1'b0 || s_redirect_ready !== 1'b0))
-        fail("dispatch_valid or dispatch_redirect_ready high in core reset");
+      if (reset_low > (scan_mode ? 1 : 4) && (s_valid !== 1'b0 || s_redirect_ready !== 1'b0))
+        fail($sformatf("dispatch_valid or dispatch_redirect_ready high in core reset%s",
+                       scan_mode ? " in scan mode" : ""));
       core_clear();
       counters_reset();
       taken_exits.delete();
+      forget_ways();
       since_reset = 0;
       p_hold = 1'b0;
       return;
@@ -1543,15 +1649,19 @@ module ifu_tb;
     if (!started && s_valid) fail("EP offered before the first redirect after reset");
     if (quiet && s_valid) fail($sformatf("EP at %h offered after a bus-error EP", s_pc));
 
-    // Outputs hold while valid and not ready
-    if (p_hold && s_port !== p_port)
+    // Outputs hold while valid and not ready, unless an invalidate withdraws
+    // the EP
+    if (p_hold && s_port !== p_port && !invalidating)
       fail($sformatf("dispatch outputs changed while the EP at %h was not accepted", p_pc));
 
     accept = s_valid && d_ready;
     taken  = d_redirect_valid && s_redirect_ready;
     if (d_resolve_valid && d_resolve.kind == KIND_COND)
       counter_write(d_resolve.exit_pc, d_resolve.counter, d_resolve.taken);
-    if (d_resolve_valid && d_resolve.taken) taken_exits[normal(d_resolve.exit_pc)] = cycle;
+    if (d_resolve_valid && d_resolve.taken) begin
+      taken_exits[normal(d_resolve.exit_pc)] = cycle;
+      note_set_write(d_resolve.exit_pc);
+    end
     if (s_valid && !d_ready) count_stall++;
     if (latency_active && !d_ready) latency_clean = 1'b0;
     if (accept) accept_ep();
@@ -1893,6 +2003,7 @@ module ifu_tb;
     longint      start = '0;
     last_flush = cycle;
     start = cycle;
+    invalidating = 1'b1;
     reg_write(REG_INVALIDATE, 32'h1);
     value = 32'h1;
     polls = 0;
@@ -1902,7 +2013,10 @@ module ifu_tb;
     end
     if (value[0]) fail("invalidate never completed");
     forget_exits(start);
+    forget_ways();
     last_invalidate = cycle;
+    l2_epoch = cycle;
+    invalidating = 1'b0;
     $display("invalidate complete at cycle %0d after %0d reads of INVALIDATE", cycle, polls);
   endtask
 
@@ -2155,8 +2269,8 @@ module ifu_tb;
     layout_t layout;
     int      free = '0;
     int      spin = '0;
-    int      first [15];
-    int      last [15];
+    int      first [16];
+    int      last [16];
     int      handler = '0;
     int      resume_handler = '0;
     int      handler_last = '0;
@@ -2187,6 +2301,7 @@ module ifu_tb;
     layout.fixed_length = 2;
     first[14] = build_loop(free, 0, 0, 14, 3, layout, last[14], free);
     set_site(last[14] - 2, SITE_JUMP, last[14]);
+    first[15] = build_loop(free, 0, 0, 9, 2, wide_layout(1), last[15], free);
     first[5] = build_loop(free, 8, 0, 80, 24, wide_layout(8), last[5], free);
     first[6] = build_loop(free, 0, 0, 8, 2, wide_layout(4), last[6], free);
     set_site(first[6] + 3, SITE_COND, first[6] + 6, PATTERN_FIRST, 6);
@@ -2220,6 +2335,7 @@ module ifu_tb;
     measured_loop("65 FPs", first[4], last[4], 4);
     measured_loop("one full FP, aligned", first[12], last[12], 8);
     measured_loop("two full FPs, aligned", first[11], last[11], 8);
+    measured_loop("last EP alone in word 0", first[15], last[15], 8);
     $display("FIGURE loop_ep_per_cycle %0.3f", loop_figure);
 
     // Longer than the loop buffer, runs from the cache
@@ -2363,6 +2479,24 @@ module ifu_tb;
   // Run: redirect
   // ==========================================================================
 
+  // Two FPs of four EPs at the first FP from fp whose target-buffer set
+  // holds no other site. EP 1 jumps to EP 4 and EP 7 jumps back to main.
+  function automatic int build_way_region(int fp, bit search);
+    int first = '0;
+    int unused = '0;
+    bit taken [256];
+    for (int e = 0; e < site_kind.size(); e++) begin
+      logic [30:0] last;
+      last = ep_end[e] - 31'd1;
+      if (site_kind[e] != SITE_NONE) taken[int'(last[11:4])] = 1'b1;
+    end
+    while (search && (taken[fp % 256] || taken[(fp + 1) % 256])) fp++;
+    first = build_region({27'(fp), 4'd0}, 8, wide_layout(2), unused);
+    set_site(first + 1, SITE_JUMP, first + 4);
+    set_site(first + 7, SITE_JUMP, main_first);
+    return first;
+  endfunction
+
   task automatic run_redirect();
     int free = '0;
     int handler_a = '0;
@@ -2378,6 +2512,14 @@ module ifu_tb;
     int next_first = '0;
     int jump = '0;
     logic [30:0] old_exit = '0;
+    int way_first [2];
+    int early_first = '0;
+    int early_jump = '0;
+    int chain [16];
+    int chain_root = '0;
+    int chain_jump = '0;
+    int extra = '0;
+    longint chain_start = '0;
 
     free = build_workload(256, 240, 6);
     handler_a = build_handler(free, 4, free);
@@ -2399,11 +2541,53 @@ module ifu_tb;
     set_site(jump, SITE_JUMP, jump + 1);
     set_site(pick_allowed_back(next_first + 5, next_first + 7), SITE_JUMP, next_first);
 
+    // Single-instruction EPs, so that the jump is the only instruction of
+    // its FP that is not dropped after the exit
+    extra = free + 200;
+    early_first = build_region({27'(extra), 4'd0}, 10, wide_layout(1), extra);
+    early_jump = early_first + 8;
+    set_site(early_jump, SITE_JUMP, early_first);
+
+    // A root that calls the innermost function alone and then the chain of
+    // sixteen, so that the innermost return has an entry with another target
+    chain_root = build_region({27'(extra), 4'd0}, 8, default_layout(), extra);
+    for (int k = 0; k < 16; k++)
+      chain[k] = build_region({27'(extra), 4'd0}, k == 15 ? 3 : 4, default_layout(), extra);
+    for (int k = 0; k < 15; k++) begin
+      set_site(pick_allowed(chain[k], chain[k] + 1), SITE_CALL, chain[k + 1]);
+      set_site(pick_allowed_back(chain[k] + 2, chain[k] + 3), SITE_RETURN);
+    end
+    set_site(pick_allowed_back(chain[15] + 1, chain[15] + 2), SITE_RETURN);
+    set_site(pick_allowed(chain_root + 1, chain_root + 2), SITE_CALL, chain[15]);
+    set_site(pick_allowed(chain_root + 3, chain_root + 4), SITE_CALL, chain[0]);
+    chain_jump = pick_allowed_back(chain_root + 6, chain_root + 7);
+    set_site(chain_jump, SITE_JUMP, chain_root);
+
+    // Laid out last, in a target-buffer set that no other site uses
+    way_first[0] = build_way_region(extra, 1'b1);
+    way_first[1] = build_way_region(int'(ep_pc[way_first[0]][30:4]) + 1024, 1'b0);
+
     // Boot redirect presented at the rise of rst_n and held
-    reset_all(main_first);
+    reset_all(chain_root);
     wait_started();
     if (last_redirect_cycle - boot_presented < 256)
       fail($sformatf("first redirect taken %0d cycles after reset", last_redirect_cycle - boot_presented));
+
+    // Calls nested sixteen deep, three times, from an empty stack. In the
+    // first pass the committed stack is copied back after the mispredicted
+    // sixteenth call, and the innermost return must still find its caller
+    // there. The stalls give the target-buffer queue free cycles, which
+    // fetch would otherwise take in every cycle of these short functions.
+    return_check = 1'b1;
+    return_checks = 0;
+    ready_stall_pct = 30;
+    ready_stall_max = 3;
+    chain_start = cycle;
+    while (site_runs[chain_jump] < 3 && cycle < chain_start + 5000) wait_correct(1);
+    ready_stall_pct = 0;
+    return_check = 1'b0;
+    if (return_checks < 17) fail($sformatf("only %0d returns were checked against the return stack", return_checks));
+    redirect_to(main_first);
     wait_correct(800);
 
     // An interrupt in each cycle of an earlier redirect's shadow
@@ -2511,6 +2695,40 @@ module ifu_tb;
     wait_correct(120);
     redirect_to(main_first);
     wait_correct(40);
+
+    // Entries written in a named way are found in that way, and both ways of
+    // one set are kept. The invalidate then clears both.
+    for (int w = 0; w < 2; w++)
+      inject_resolve(KIND_JUMP, ep_end[way_first[w] + 1], ep_pc[way_first[w] + 4], 1'(1 - w));
+    ready_force_low = 1'b1;
+    wait_cycles(30);
+    ready_force_low = 1'b0;
+    for (int w = 0; w < 2; w++) expect_hit(ep_end[way_first[w] + 1], 1 - w, ep_pc[way_first[w] + 4]);
+    for (int k = 0; k < 3; k++) begin
+      redirect_to(way_first[k % 2]);
+      wait_correct(6);
+    end
+    ready_force_low = 1'b1;
+    wait_cycles(30);
+    ready_force_low = 1'b0;
+    invalidate();
+    for (int w = 0; w < 2; w++) expect_hit(ep_end[way_first[w] + 1], -1);
+    for (int w = 0; w < 2; w++) begin
+      redirect_to(way_first[w]);
+      wait_correct(6);
+    end
+    if (expect_checks != 5) fail($sformatf("%0d of 5 EPs with an expected entry were seen", expect_checks));
+    expect_entry.delete();
+
+    // A predicted exit after the first instruction of an FP
+    redirect_to(early_first);
+    wait_correct(30);
+    expect_checks = 0;
+    expect_hit(ep_end[early_jump], 2, ep_pc[early_first]);
+    wait_correct(40);
+    expect_entry.delete();
+    if (expect_checks < 3) fail($sformatf("the jump at %h was seen %0d times after training", ep_pc[early_jump],
+                                          expect_checks));
 
     // Interrupts at random points with stalls
     ready_stall_pct = 10;
@@ -2874,6 +3092,39 @@ module ifu_tb;
     join
     wait_started();
     wait_correct(300);
+
+    // A write still crossing when rst_n falls is abandoned, so CTRL keeps
+    // its reset value
+    fork
+      begin
+        logic [31:0] value = '0;
+        bit          error = '0;
+        ahb_access(1'b1, REG_CTRL, 32'h5, 3'd2, value, error);
+      end
+      begin
+        @(posedge ahb_hclk iff address_valid);
+        rst_n = 1'b0;
+        #(8.0 * ahb_period_ns + 0.1);
+        @(posedge clk);
+        boot_ep = main_first;
+        boot_pending = 1'b1;
+        release_core = 1'b1;
+        @(posedge clk);
+      end
+    join
+    wait_started();
+    reg_expect(REG_CTRL, 32'hf, 32'hf);
+    wait_correct(100);
+
+    // In scan mode the resets follow their pins: the IFU runs with rst_n
+    // high and is reset from the first edge with rst_n low
+    scan_mode = 1'b1;
+    wait_correct(100);
+    core_reset(main_first);
+    wait_started();
+    wait_correct(100);
+    scan_mode = 1'b0;
+    wait_correct(50);
     print_redirect_figure();
   endtask
 
@@ -2887,6 +3138,8 @@ module ifu_tb;
     int last = '0;
     int cold = '0;
     int cold_last = '0;
+    int waited = '0;
+    logic [30:0] held_pc = '0;
 
     free = build_workload(256, 240, 6);
     first = build_loop(free, 6, 1, 14, 2, default_layout(), last, free);
@@ -2900,6 +3153,29 @@ module ifu_tb;
     // Under traffic
     invalidate();
     wait_correct(300);
+
+    // With dispatch_ready low on an offered EP whose code then changes. The
+    // invalidate withdraws the EP, and the one offered after it is the same
+    // EP read again.
+    ready_force_low = 1'b1;
+    waited = 0;
+    while (!dispatch_valid && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    held_pc = dispatch_pc;
+    snapshot_image();
+    for (int f = 0; f < 3; f++) mutate_fp(int'(held_pc[30:4]) + f);
+    stale_window = 1'b1;
+    invalidate();
+    stale_window = 1'b0;
+    wait_cycles(30);
+    if (dispatch_valid !== 1'b1 || !same(dispatch_pc, expect_pc))
+      fail($sformatf("after the invalidate, dispatch_valid %b at %h, expected the EP at %h again", dispatch_valid,
+                     dispatch_pc, expect_pc));
+    ready_force_low = 1'b0;
+    wait_correct(100);
 
     // During a loop replay
     iterations_at.delete();
