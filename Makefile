@@ -78,11 +78,21 @@ ci:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# The clock tree, routing and GDS stages are not written yet, so the whole
-# sign-off cannot run and this target fails.
+# Rebuilds every stage to GDS at a fixed thread count, then runs the command
+# and the project's own scripts. Every step runs, and the target fails if any
+# of them does.
+FINAL_RESULTS = build/flow/results/asap7/ifu/base
+
 signoff:
-	@echo "make signoff: the flow ends at placement; clock tree, routing and GDS stages are not written yet" >&2
-	@exit 1
+	$(MAKE) --no-print-directory final FLOW_WORK=build/flow FLOW_CORES=$(FLOW_CORES)
+	status=0; \
+	signoff run $(CONFIG) -j $(CORES) --out build/signoff/ifu || status=1; \
+	IFU_REPORT_ODB=$(FINAL_RESULTS)/6_final.odb IFU_REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	  IFU_REPORT_OUT=build/signoff/clock_report.txt scripts/clock_report.sh || status=1; \
+	scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.v || status=1; \
+	scripts/reset_4state.sh || status=1; \
+	scripts/ibuf_depth.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

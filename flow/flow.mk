@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Synthesis, floorplan and placement targets of the IFU
+# Flow stages of the IFU, synthesis to GDS
 # ============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -29,48 +29,105 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOOR_CHECK = IFU_CHECK_ODB=$(PLACED_ODB) IFU_CHECK_REPORT=$(FLOW_REPORTS)/ifu_floorplan_check.rpt \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place floorplan-check flow-clean
+.PHONY: synth floorplan place cts grt route final floorplan-check flow-clean
 
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-# The flow tracks the RTL and libraries but not the hook scripts, so a change
-# to a script removes the results of its stage and of every later one.
-SYNTH_SCRIPTS     = flow/config.mk flow/synth.tcl
-FLOORPLAN_SCRIPTS = flow/outline.tcl flow/floorplan.tcl flow/macro_place.tcl \
+# Each stamp holds a hash of its stage's inputs and of the stamp before it.
+# A stage reruns when the content of an input changes, not its date: a stale
+# stamp removes the results of its stage and of every later one, and the
+# results that remain are then dated alike so that the flow keeps them.
+RTL_FILES         = $(sort $(wildcard rtl/*.sv))
+SYNTH_INPUTS      = $(RTL_FILES) flow/config.mk flow/synth.mk flow/synth.tcl
+FLOORPLAN_INPUTS  = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/macro_place.tcl \
                     flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/bumps.tcl flow/units.tcl \
                     $(FLOW_SDC) constraints/ifu_common.sdc
-PLACE_SCRIPTS     = flow/scan_stitch.tcl flow/repair_timing.tcl flow/legalize_setup.tcl \
-                    flow/path_report.tcl \
-                    flow/placement_map.tcl flow/place_reports.tcl
+PLACE_INPUTS      = flow/place.mk flow/scan_stitch.tcl flow/repair_timing.tcl flow/legalize_setup.tcl \
+                    flow/path_report.tcl flow/placement_map.tcl flow/place_reports.tcl
+CTS_INPUTS        = flow/cts.mk flow/cts_setup.tcl flow/cts_finish.tcl
+GRT_INPUTS        = flow/route.mk flow/route_reports.tcl
+ROUTE_INPUTS      =
+FINAL_INPUTS      = flow/final.mk flow/layer_rc.tcl
 
-$(FLOW_RESULTS)/synth.stamp: $(SYNTH_SCRIPTS)
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/[123]_*
-	touch $@
+FLOW_SETTINGS = $(FLOW_DONT_USE) $(VERILOG_TOP_PARAMS)
+STAMP_REMOVE ?= rm -f
 
-$(FLOW_RESULTS)/floorplan.stamp: $(FLOORPLAN_SCRIPTS) $(FLOW_RESULTS)/synth.stamp
-	rm -f $(FLOW_RESULTS)/[23]_*
-	touch $@
+# $(call stage_stamp,STAGE,PREVIOUS,INPUTS,SETTINGS,RESULTS)
+define stage_stamp
+	@mkdir -p $(FLOW_RESULTS)
+	@hash=$$( { cat $(FLOW_RESULTS)/$(2).stamp 2>/dev/null; echo '$(4)'; cat $(3) /dev/null; } | sha1sum | cut -d' ' -f1); \
+	if [ "$$(cat $(FLOW_RESULTS)/$(1).stamp 2>/dev/null)" != "$$hash" ]; then \
+	  echo "flow: $(1) inputs changed, removing its results"; \
+	  $(STAMP_REMOVE) $(5); \
+	  echo "$$hash" > $(FLOW_RESULTS)/$(1).stamp; \
+	fi; \
+	now=$$(date +%s); find $(FLOW_WORK) -type f -exec touch -h -d "@$$now" {} +
+endef
 
-$(FLOW_RESULTS)/place.stamp: $(PLACE_SCRIPTS) $(FLOW_RESULTS)/floorplan.stamp
-	rm -f $(FLOW_RESULTS)/3_*
-	touch $@
+.PHONY: synth-stamp floorplan-stamp place-stamp cts-stamp grt-stamp route-stamp final-stamp flow-restamp
+
+synth-stamp:
+	$(call stage_stamp,synth,,$(SYNTH_INPUTS),$(FLOW_SETTINGS),$(FLOW_RESULTS)/[1-6]_*)
+
+floorplan-stamp:
+	$(call stage_stamp,floorplan,synth,$(FLOORPLAN_INPUTS),,$(FLOW_RESULTS)/[2-6]_*)
+
+place-stamp:
+	$(call stage_stamp,place,floorplan,$(PLACE_INPUTS),,$(FLOW_RESULTS)/[3-6]_*)
+
+cts-stamp:
+	$(call stage_stamp,cts,place,$(CTS_INPUTS),,$(FLOW_RESULTS)/[4-6]_*)
+
+grt-stamp:
+	$(call stage_stamp,grt,cts,$(GRT_INPUTS),,$(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*)
+
+route-stamp:
+	$(call stage_stamp,route,grt,$(ROUTE_INPUTS),,$(FLOW_RESULTS)/5_[2-9]* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_*)
+
+final-stamp:
+	$(call stage_stamp,final,route,$(FINAL_INPUTS),,$(FLOW_RESULTS)/6_*)
+
+# Writes every stamp anew and keeps the results as they stand, for a change
+# that is known to leave them alone, such as a comment or a later stage's
+# setting moved between files.
+flow-restamp:
+	$(MAKE) --no-print-directory STAMP_REMOVE=: synth-stamp floorplan-stamp place-stamp \
+	  cts-stamp grt-stamp route-stamp final-stamp
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-synth: $(FLOW_RESULTS)/synth.stamp
+synth:
+	$(MAKE) --no-print-directory synth-stamp
 	$(ORFS) synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST)
 
-floorplan: synth $(FLOW_RESULTS)/floorplan.stamp
+floorplan: synth
+	$(MAKE) --no-print-directory floorplan-stamp
 	$(ORFS) floorplan
 
-place: floorplan $(FLOW_RESULTS)/place.stamp
+place: floorplan
+	$(MAKE) --no-print-directory place-stamp
 	$(ORFS) place
+
+cts: place
+	$(MAKE) --no-print-directory cts-stamp
+	$(ORFS) cts
+
+grt: cts
+	$(MAKE) --no-print-directory grt-stamp
+	$(ORFS) grt
+
+route: grt
+	$(MAKE) --no-print-directory route-stamp
+	$(ORFS) route
+
+final: route
+	$(MAKE) --no-print-directory final-stamp
+	$(ORFS) finish
 
 floorplan-check: place
 	$(FLOOR_CHECK)

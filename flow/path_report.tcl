@@ -63,7 +63,13 @@ set classes [list \
 # Report
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
+# Placement parasitics unless a later stage names its own
+if {![info exists ::ifu_parasitics]} {
+  set ::ifu_parasitics -placement
+  set ::ifu_path_report ifu_paths.rpt
+  set ::ifu_path_stage placed
+}
+estimate_parasitics $::ifu_parasitics
 
 set summary {}
 foreach {name arguments} $classes {
@@ -87,9 +93,9 @@ foreach {name arguments} $classes {
     [get_full_name [$path_end pin]]]
 }
 
-set report $::env(REPORTS_DIR)/ifu_paths.rpt
+set report $::env(REPORTS_DIR)/$::ifu_path_report
 set file [open $report w]
-puts $file "Worst setup slack (ps) by path class, placed, both corners loaded"
+puts $file "Worst setup slack (ps) by path class, $::ifu_path_stage, both corners loaded"
 puts $file [format "%-28s %10s  %s" class slack endpoint]
 foreach line $summary {
   puts $file $line
@@ -100,6 +106,7 @@ close $file
 sta::redirect_file_append_begin $report
 report_tns -digits 1
 report_wns -digits 1
+report_worst_slack -min -digits 1
 foreach {name arguments} $classes {
   puts "\n==== $name"
   if {[catch {report_checks -path_delay max -digits 1 -fields {fanout cap slew} {*}$arguments}]} {

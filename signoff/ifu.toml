@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat IFU
 # ============================================================================
 
-include = "signoff/ifu.limits.toml"
+include = ["signoff/ifu.limits.toml", "signoff/ifu_power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -11,6 +11,21 @@ patience = 4
 synth = "build/flow/results/asap7/ifu/base/1_synth.v"
 odb   = "build/flow/results/asap7/ifu/base/6_final.odb"
 gds   = "build/flow/results/asap7/ifu/base/6_final.gds"
+
+# The bump feed points are written by the floorplan (flow/bumps.tcl) and
+# committed, so that the sign-off reads them without the flow.
+[[rebuilt]]
+committed = "signoff/ifu_power_sources.toml"
+built     = "build/flow/reports/asap7/ifu/base/ifu_power_sources.toml"
+
+# Each SRAM counts at no less than its specified power at one access a cycle,
+# the counter file at two. This comes on top of the fake Liberty's own.
+[power.macro_mw]
+fakeram_256x128    = 3.0
+fakeram7_64x256    = 3.0
+fakeram_256x64     = 1.5
+fakeram7_256x32    = 1.0
+fakeregfile_128x64 = 2.0
 
 # Modes
 [[mode]]

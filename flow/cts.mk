@@ -1,0 +1,18 @@
+# ============================================================================
+# cts.mk
+# Clock tree settings of the IFU
+# ============================================================================
+
+# The SRAM clock pins leave the net before the tree and join a register leaf
+# after it. Timing is repaired in the hook, after the constraints are read
+# again with the tree's mean arrival.
+export PRE_CTS_TCL            = $(IFU_ROOT)/flow/cts_setup.tcl
+export POST_CTS_TCL           = $(IFU_ROOT)/flow/cts_finish.tcl
+export IFU_FLOW_SDC           = $(IFU_ROOT)/constraints/ifu_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Two levels of sink clusters of 16 took the tree from 1,197 buffers to 773
+# and placed TNS after the tree from -88.9 to -68.8 ns, with the same spread
+# of register arrivals (about 70 ps). Flags replace the flow's own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+                  -sink_clustering_levels 2 -sink_clustering_size 16
