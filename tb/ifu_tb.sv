@@ -2280,8 +2280,9 @@ module ifu_tb;
     int      errors = '0;
 
     // Every case is laid out before reset, so that no prefetch sees an
-    // unwritten FP
-    spin = build_spin(300, free);
+    // unwritten FP. The FPs from 2800 (0xAF0) put high address bits into
+    // the loop registers and compares.
+    spin = build_spin(2800, free);
     layout = default_layout();
     layout.compact_pct = 100;
     layout.pair_pct = 100;
@@ -2810,10 +2811,12 @@ module ifu_tb;
     int          cold = '0;
     int          requests_at_clear = '0;
     logic [31:0] value = '0;
+    logic [31:0] hits = '0;
     bit          error = '0;
+    int          unused = '0;
 
     free = build_workload(256, 240, 6);
-    first = build_loop(free, 4, 1, 12, 2, default_layout(), last, free);
+    first = build_loop(2800, 4, 1, 12, 2, default_layout(), last, unused);
     cold = build_region({27'(free + 20), 4'd6}, 12, default_layout(), free);
     set_site(pick_allowed_back(cold + 8, cold + 11), SITE_JUMP, main_first);
     reset_all(main_first);
@@ -2916,6 +2919,13 @@ module ifu_tb;
     reg_expect(REG_LOOP_COUNT, 32'(last_any_remaining), 32'hffff);
     reg_expect(REG_STATUS, 32'h5, 32'h5);
     ready_force_low = 1'b0;
+
+    // The cache idles while the loop buffer replays
+    wait_iterations(last, 12);
+    reg_read(REG_PERF_HIT, hits);
+    wait_iterations(last, 26);
+    reg_read(REG_PERF_HIT, value);
+    if (value - hits > 2) fail($sformatf("%0d FPs read from the cache during a loop replay", value - hits));
     wait_iterations(last, 30);
     check_iterations(last, 30);
     reg_read(REG_PERF_LOOP, value);
