@@ -157,31 +157,32 @@ Run                   Cases                                      Covers
 ``workload``          Sustained workload of section 10 of the    R3, R4, R7, III.A
                       plan: a taken discontinuity every 8 to 16
                       EPs, calls and returns, biased branches,
-                      compact FPs and EPs over two FPs, half the
-                      functions in the cache sets of main; measures
-                      the cache rate after two passes, in which
-                      every EP without a branch and every branch
-                      with a fixed outcome alone in its FP,
-                      counter and target-buffer set must be
-                      predicted exactly
+                      compact FPs and EPs over two FPs, half
+                      the functions in the cache sets of main;
+                      measures the cache rate after two passes,
+                      in which every EP without a branch and
+                      every branch with a fixed outcome alone
+                      in its FP, counter and target-buffer set
+                      must be predicted exactly
 ``loop``              1-, 2- and 3-FP loops, mid-packet starts   R1, R2, R11, S1,
                       and ends, loops of one and two whole FPs   III.B
-                      with code after them in the next FP, 64
-                      full EPs from halfword 8 (65 FPs), a loop
-                      longer than the buffer with code after it,
-                      branches in the first and last FP of a
-                      loop, a jump two EPs before the loop end
-                      in the same FP, all predicted exactly once
-                      settled (and no prediction in the replayed
-                      loops),
-                      a branch over one FP for six iterations
+                      with code after them in the next FP, a
+                      loop whose last EP is alone in word 0 of
+                      its FP, 64 full EPs from halfword 8 (65
+                      FPs), a loop longer than the buffer with
+                      code after it, branches in the first and
+                      last FP of a loop, a jump two EPs before
+                      the loop end in the same FP, all
+                      predicted exactly once settled (and no
+                      prediction in the replayed loops), a
+                      branch over one FP for six iterations
                       then a resume into it, an interrupt in
                       iteration 1, an AXI error during capture,
                       an interrupt in iteration 4 to a handler
                       with its own loop then a resume, nested
                       loop requests
-``virus``             20,000 cycles of a 16-FP loop of full      R18
-                      EPs whose instruction bits alternate, a
+``virus``             20,000 cycles of a 16-FP loop of full EPs  R18
+                      whose instruction bits alternate, a
                       resolve in every cycle, fills at the
                       shortest latency, every load-return bit
                       toggling
@@ -200,35 +201,38 @@ Run                   Cases                                      Covers
                       committed stack copied back at the
                       deepest call, interrupts under stalls
 ``miss``              Misses with 5 to 60 cycles of latency and  R9, III.C
-                      back-pressure, three FPs in one cache set,
-                      SLVERR in beat 0 and beat 1, bus-error EPs
-                      and their retry, cache disabled
+                      back-pressure, three FPs in one cache
+                      set, SLVERR in beat 0 and beat 1,
+                      bus-error EPs and their retry, cache
+                      disabled
 ``ahb``               Reset values, ERROR on unmapped addresses  R8
                       and sizes, read-only writes, every
                       ``CTRL`` value, prediction and loop
                       buffer disabled, counters against the
                       bench's counts (with a miss under
-                      ``dispatch_ready`` low), ``LOOP_COUNT`` and
-                      ``STATUS`` mid-loop, crossings under
-                      traffic, ERROR during a core reset
+                      ``dispatch_ready`` low), ``LOOP_COUNT``
+                      and ``STATUS`` mid-loop, at most 2 FPs in
+                      ``PERF_HIT`` over 14 replayed iterations,
+                      crossings under traffic, ERROR during a
+                      core reset
 ``stall``             ``dispatch_ready`` low for random          R10, III.C
                       stretches and for 200 cycles, a core
                       reset with ``dispatch_ready`` low on an
                       offered EP
 ``reset``             ``rst_n`` alone with a burst half          R8, R9, S4, S5
                       delivered, ``ahb_hresetn`` alone under
-                      traffic, an AHB access in the first
-                      cycle after each reset, a completed
-                      write not repeated after a core reset,
-                      resets of the minimum length, a write
-                      still crossing when ``rst_n`` falls,
-                      ``rst_n`` in scan mode
+                      traffic, an AHB access in the first cycle
+                      after each reset, a completed write not
+                      repeated after a core reset, resets of
+                      the minimum length, a write still
+                      crossing when ``rst_n`` falls, ``rst_n``
+                      in scan mode
 ``invalidate``        Invalidate under traffic, with             S2
                       ``dispatch_ready`` low on an offered EP
-                      whose code changes, during a loop
-                      replay, with a fill in flight whose L2
-                      copy changes, and after code that ran
-                      before is changed
+                      whose code changes, during a loop replay,
+                      with a fill in flight whose L2 copy
+                      changes, and after code that ran before
+                      is changed
 ``illegal``           Duplicate slots, EPs of eight with the     S6
                       last parallel bit set, sixteen chained
                       words
@@ -247,9 +251,9 @@ specification given in the following table.
 Figure                   Measurement                                          Limit
 =======================  ===================================================  =========
 ``cache_ep_per_cycle``   Correct-path EPs accepted over 4,000 cycles after    >= 0.9
-                         two passes of the workload, ``dispatch_ready`` high,
-                         with no L2 read in that window
-``loop_ep_per_cycle``    Worst over the seven replayed loops of the
+                         two passes of the workload, ``dispatch_ready``
+                         high, with no L2 read in that window
+``loop_ep_per_cycle``    Worst over the eight replayed loops of the
                          ``loop`` run, correct-path EPs from the first EP of  >= 1.0
                          iteration 2 to the last EP over the cycles between
 ``redirect_cycles``      Worst latency from the edge that takes a redirect    <= 5
@@ -267,3 +271,101 @@ before the redirect and was not asked for them again until the target EP
 was accepted. The wait covers a fill that is held in the line buffer while
 fetch reads win the arrays. Each run also prints, as a note, the worst
 latency to a target whose FPs arrived within those 32 cycles.
+
+5. Mutants
+==========
+
+Sign-off draws 30 mutants over the whole RTL and 20 more in the control
+logic, and a mutant is caught when a run fails or hangs. The bars are 26 of 30
+and 14 of 20. The draw comes from the text of each expression, so it moves
+only where the RTL changes. The scores of the draws before and after the
+checks of sections 2 and 3 for the mutants below are given in the following
+table. The RTL of the fetch-address unit changed between the two draws (the
+loop's last halfword and the return-stack push and pop), which replaced one
+mutant of the draw over all modules.
+
+====================  ===================  ===================
+Draw                  Before               After
+====================  ===================  ===================
+All modules (30)      26 caught (86.7%)    27 caught (90.0%)
+Control logic (20)    14 caught (70.0%)    19 caught (95.0%)
+====================  ===================  ===================
+
+Each mutant that survived a draw is listed in the following table with its
+number in that draw and its outcome now.
+
+======  ================================  =====================================
+Number  Module and change                 Outcome
+======  ================================  =====================================
+20      ``ifu_bimodal``: counter read     Equivalent at the ports. Every fetch
+        enable stuck at 1                 that puts an FP into F2 already reads
+                                          the counters, and an FP that waits
+                                          for a fill takes the counter saved
+                                          at its miss, also into the loop
+                                          head. The extra reads fall in
+                                          cycles whose data no stage uses.
+25      ``ifu_aligner``: start after      Caught by the ``loop`` run. The entry
+        halfword 0 stuck at 1             of an EP that ends at the first
+                                          instruction of its FP is kept a
+                                          cycle longer, so the loop whose last
+                                          EP is alone in word 0 replays at
+                                          0.913 EP a cycle.
+28      ``ifu_icache``: replacement bit   Not caught. It changes only the way
+        of set 40 written 0 on a hit      that a fill replaces in set 40, so
+                                          only the L2 reads of a set that
+                                          three FPs share differ. The
+                                          specification states no replacement
+                                          rule for the cache, and a check
+                                          needs one.
+31      ``ifu_fetch_addr``: bit 11 of     Not caught. Only a loop that spans
+        the loop span stuck at 0 (draw    2,048 to 2,112 FPs changes, whose
+        after)                            first FPs are then replayed from the
+                                          loop buffer instead of the cache.
+                                          The EPs are the same, and only
+                                          ``PERF_LOOP`` and ``PERF_HIT`` show
+                                          it. Such a check must first settle
+                                          whether the head register of a loop
+                                          too long for the buffer may serve
+                                          its wraps.
+32      ``ifu_reset_sync`` (core reset):  Caught by the ``reset`` run with
+        scan-mode path gives the pin      ``rst_n`` in scan mode, in which the
+        uninverted                        IFU stays in reset with ``rst_n``
+                                          high and the stream stops.
+92      ``ifu_btb``: way-1 write enable   Caught by the ``redirect`` run. The
+        takes the redirect instead of     entry written in way 1 is not found.
+        its inverse
+96      ``ifu_reset_sync`` (core reset):  Caught by the ``reset`` run. The
+        scan-mode path stuck at 0         dispatch outputs stay up with
+                                          ``rst_n`` low in scan mode.
+101     ``ifu_fill``: line address of     Caught by the ``workload`` run. The
+        one line-buffer entry never       demand misses the next-line prefetch
+        loaded                            in that entry and reads the FP again
+                                          while the prefetch is outstanding.
+103     ``ifu_fetch_addr``: fetch goes    Not caught. The aligner offers
+        on after a bus-error FP           nothing after the bus-error EP
+                                          either way, so only further cache
+                                          reads, L2 reads and the counts in
+                                          ``PERF_HIT`` and ``PERF_MISS``
+                                          differ until the next redirect. The
+                                          specification does not say whether
+                                          fetch stops at a bus-error FP.
+104     ``ifu_reset_sync`` (core reset    Caught by the ``reset`` run. The
+        into ``ahb_hclk``): first stage   write still crossing when ``rst_n``
+        stuck at 0                        falls is carried out after the
+                                          reset, and ``CTRL`` reads 5.
+105     ``ifu_return_stack``: compare of  Caught by the ``redirect`` run.
+        the committed count with 8 stuck  Sixteen committed pushes wrap the
+        at 0                              count to 0, and the innermost return
+                                          is predicted from the target buffer
+                                          instead of the stack.
+======  ================================  =====================================
+
+The scan-mode paths of the reset synchronizers are not covered by the scan
+shift simulation, which holds ``rst_n`` and ``ahb_hresetn`` high and checks
+only the chains. They are covered by the ``reset`` run alone. Mutants 28 and
+103 can be caught once the specification states the cache's replacement rule
+and what fetch does after a bus error.
+
+The number of each mutant is its place in the draw that it survived. The
+draw before is that of the RTL before the change to the fetch-address unit,
+and mutant 31 belongs to the draw after it.
