@@ -281,7 +281,7 @@ and 14 of 20. The draw comes from the text of each expression, so it moves
 only where the RTL changes. The scores of the draws before and after the
 checks of sections 2 and 3 for the mutants below are given in the following
 table. The RTL of the fetch-address unit changed between the two draws (the
-loop's last halfword and the return-stack push and pop), which replaced one
+loop's last halfword, found without a subtraction), which replaced one
 mutant of the draw over all modules.
 
 ====================  ===================  ===================
