@@ -10,7 +10,7 @@ CORES     ?= 6
 export FLOW_HOME
 
 .PHONY: all ci bench function depth reset-4state scan-shift \
-        place-global early early-global check-global check-floorplan signoff clean
+        place-global early early-global check-global check-floorplan signoff clock-report views clean
 
 all: place
 
@@ -24,7 +24,7 @@ bench:
 	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,goals --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,mutants,goals --out build/signoff/function
+	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
 
 depth:
 	scripts/ibuf_depth.sh
@@ -87,12 +87,21 @@ signoff:
 	$(MAKE) --no-print-directory final FLOW_WORK=build/flow FLOW_CORES=$(FLOW_CORES)
 	status=0; \
 	signoff run $(CONFIG) -j $(CORES) --out build/signoff/ifu || status=1; \
-	IFU_REPORT_ODB=$(FINAL_RESULTS)/6_final.odb IFU_REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef \
-	  IFU_REPORT_OUT=build/signoff/clock_report.txt scripts/clock_report.sh || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
 	scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.v || status=1; \
 	scripts/reset_4state.sh || status=1; \
 	scripts/ibuf_depth.sh || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
+
+# Utilization, SLVT share, clock latency and skew, SRAM clock pins
+clock-report:
+	IFU_REPORT_ODB=$(FINAL_RESULTS)/6_final.odb IFU_REPORT_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	  IFU_REPORT_OUT=build/signoff/ifu_clock_report.rpt scripts/clock_report.sh
+
+# GDS, abstract LEF, Liberty by corner, netlist, parasitics and constraints
+views:
+	IFU_VIEWS_RESULTS=$(FINAL_RESULTS) IFU_VIEWS_OUT=build/views scripts/views.sh
 
 clean:
 	rm -rf build/*

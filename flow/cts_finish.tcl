@@ -102,6 +102,187 @@ foreach entry $::ifu_sram_clocks {
     $inst_name $pin_name $best $best_time $mean_time $best_distance]
 }
 
+# ----------------------------------------------------------------------------
+# Scan chains in clock order
+# ----------------------------------------------------------------------------
+
+# Chains stitched by placement alone joined flops whose clocks differ by up to
+# 130 ps, and hold repair on the shift paths ran out of buffers at 11,801
+# (RSZ-0060). Each chain keeps its flops and is stitched again by clock net,
+# nets in falling order of arrival, so that a hop never launches on an
+# earlier edge than it captures. The chain starts at the net nearest below
+# its clock's mean, which the scan_in budget counts from, and no chain ends
+# on a synchronizer's first stage.
+source $::env(IFU_ROOT)/flow/units.tcl
+set module_paths [ifu_module_paths $::env(RESULTS_DIR)/1_2_yosys.v]
+set sync_paths {}
+foreach module {ifu_sync ifu_reset_sync} {
+  if {[dict exists $module_paths $module]} {
+    lappend sync_paths {*}[dict get $module_paths $module]
+  }
+}
+
+set chain_file $::env(REPORTS_DIR)/ifu_scan_chains.txt
+set chains [dict create]
+set file [open $chain_file r]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\d+)\s+(\d+)\s+(\S+)$} $line -> chain position name]} {
+    dict lappend chains $chain [$block findInst $name]
+  } elseif {[regexp {^(\d+)\s+(\S+)\s+\d+\s} $line -> chain port]} {
+    dict set chain_ports $chain $port
+  }
+}
+close $file
+
+proc ifu_output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [$inst getBlock] [$inst getName]_scan]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# True when the net reaches the port, through buffers up to the given depth.
+proc ifu_reaches {net port_name {depth 4}} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port_name} {
+      return 1
+    }
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
+        && [ifu_reaches [[$inst findITerm Y] getNet] $port_name [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A buffer left without a load is removed with its output net.
+proc ifu_prune {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    ifu_prune $input
+  }
+}
+
+set report [open $chain_file w]
+puts $report [format "%-5s %-9s %6s  %-44s %s" chain clock length first last]
+set orders [dict create]
+dict for {chain members} $chains {
+  set port [dict get $chain_ports $chain]
+  set clock [expr {$port eq "clk" ? "core_clk" : "ahb_clk"}]
+  set mean_time [mean_clock_arrival $clock slow]
+
+  # Source of the first stage and load of the last
+  set head_net [[[lindex $members 0] findITerm SI] getNet]
+  set last_net [[[lindex $members end] findITerm QN] getNet]
+  set tail_terms {}
+  foreach iterm [$last_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
+        && [ifu_reaches [[$inst findITerm Y] getNet] "scan_out\[$chain\]"]} {
+      lappend tail_terms $iterm
+    }
+  }
+  set tail_port [ifu_reaches $last_net "scan_out\[$chain\]" 0]
+  if {!$tail_port && ![llength $tail_terms]} {
+    utl::error FLW 976 "Chain $chain: no path from [[lindex $members end] getName] to scan_out."
+  }
+
+  # Order by clock net, then north to south
+  set groups [dict create]
+  foreach inst $members {
+    set time [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    lassign [$inst getLocation] x y
+    dict lappend groups [[$inst findITerm CLK] getNet] [list $y $time $inst]
+  }
+  set ranked {}
+  dict for {net entries} $groups {
+    set times [lmap entry $entries {lindex $entry 1}]
+    lappend ranked [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 2}]]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set start 0
+  while {$start < [llength $ranked] - 1 && [lindex $ranked $start 0] > $mean_time} {
+    incr start
+  }
+  set order {}
+  foreach entry [concat [lrange $ranked $start end] [lrange $ranked 0 [expr {$start - 1}]]] {
+    lappend order {*}[lindex $entry 1]
+  }
+  set end [llength $order]
+  while {$end > 0 && [ifu_under [[lindex $order [expr {$end - 1}]] getName] $sync_paths]} {
+    incr end -1
+  }
+  set tail [lindex $order [expr {$end - 1}]]
+  set order [concat [lreplace $order [expr {$end - 1}] [expr {$end - 1}]] [list $tail]]
+
+  # Stitching
+  set old_nets {}
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    lappend old_nets [$si getNet]
+    $si disconnect
+  }
+  set previous $head_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [ifu_output_net $inst]
+  }
+  if {$tail_port} {
+    set bterm [lindex [$last_net getBTerms] 0]
+    $bterm disconnect
+    $bterm connect $previous
+  }
+  foreach iterm $tail_terms {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  foreach net [lsort -unique $old_nets] {
+    ifu_prune $net
+  }
+  dict set orders $chain $order
+  puts $report [format "%-5d %-9s %6d  %-44s %s" $chain $port [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+puts $report ""
+puts $report "Every SDFH stage shifts its inverted QN, so scan_out shows the bit that entered"
+puts $report "scan_in inverted once per flop of the chain."
+puts $report ""
+dict for {chain order} $orders {
+  set position 0
+  foreach inst $order {
+    puts $report [format "%d %5d %s" $chain $position [$inst getName]]
+    incr position
+  }
+}
+close $report
+utl::info FLW 977 "Stitched [dict size $orders] scan chains again in clock order."
+
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

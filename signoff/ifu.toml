@@ -7,16 +7,20 @@ include = ["signoff/ifu.limits.toml", "signoff/ifu_power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's results; -D flow=FOLDER reads another flow work folder
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/ifu/base/1_synth.v"
-odb   = "build/flow/results/asap7/ifu/base/6_final.odb"
-gds   = "build/flow/results/asap7/ifu/base/6_final.gds"
+synth = "$flow/results/asap7/ifu/base/1_synth.v"
+odb   = "$flow/results/asap7/ifu/base/6_final.odb"
+gds   = "$flow/results/asap7/ifu/base/6_final.gds"
 
 # The bump feed points are written by the floorplan (flow/bumps.tcl) and
 # committed, so that the sign-off reads them without the flow.
 [[rebuilt]]
 committed = "signoff/ifu_power_sources.toml"
-built     = "build/flow/reports/asap7/ifu/base/ifu_power_sources.toml"
+built     = "$flow/reports/asap7/ifu/base/ifu_power_sources.toml"
 
 # Each SRAM counts at no less than its specified power at one access a cycle,
 # the counter file at two. This comes on top of the fake Liberty's own.
