@@ -32,8 +32,10 @@ depth:
 reset-4state:
 	scripts/reset_4state.sh
 
-scan-shift: place
-	scripts/scan_shift.sh
+# The chains are stitched again after the clock tree, so the shift runs on
+# the final netlist.
+scan-shift: final
+	scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.v $(FLOW_REPORTS)/ifu_scan_chains_cts.txt
 
 # ----------------------------------------------------------------------------
 # Placement checks
@@ -88,7 +90,7 @@ signoff:
 	status=0; \
 	signoff run $(CONFIG) -j $(CORES) --out build/signoff/ifu || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.v || status=1; \
+	scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.v build/flow/reports/asap7/ifu/base/ifu_scan_chains_cts.txt || status=1; \
 	scripts/reset_4state.sh || status=1; \
 	scripts/ibuf_depth.sh || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \

@@ -122,9 +122,10 @@ foreach module {ifu_sync ifu_reset_sync} {
   }
 }
 
-set chain_file $::env(REPORTS_DIR)/ifu_scan_chains.txt
+# The placement's chain report is read and left as it is, so that the stage
+# can run again on the same placement.
 set chains [dict create]
-set file [open $chain_file r]
+set file [open $::env(REPORTS_DIR)/ifu_scan_chains.txt r]
 while {[gets $file line] >= 0} {
   if {[regexp {^(\d+)\s+(\d+)\s+(\S+)$} $line -> chain position name]} {
     dict lappend chains $chain [$block findInst $name]
@@ -188,7 +189,7 @@ proc ifu_prune {net} {
   }
 }
 
-set report [open $chain_file w]
+set report [open $::env(REPORTS_DIR)/ifu_scan_chains_cts.txt w]
 puts $report [format "%-5s %-9s %6s  %-44s %s" chain clock length first last]
 set orders [dict create]
 dict for {chain members} $chains {
@@ -289,8 +290,9 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup at the slow corner and hold at the fast one, every failing endpoint.
-set ::env(TNS_END_PERCENT) 100
+# Setup at the slow corner and hold at the fast one. Setup repair takes the
+# worst 5% of failing endpoints, as at placement: with all 2,756 after the tree
+# of e47d729 it made 70 passes in ten minutes.
 repair_timing_helper
 detailed_placement
 check_placement -verbose

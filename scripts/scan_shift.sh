@@ -11,7 +11,7 @@ cd "$root"
 
 work=build/scan_shift
 results=build/flow/results/asap7/ifu/base
-chain_report=build/flow/reports/asap7/ifu/base/ifu_scan_chains.txt
+chain_report=${2:-build/flow/reports/asap7/ifu/base/ifu_scan_chains.txt}
 mkdir -p "$work"
 
 fail() {
