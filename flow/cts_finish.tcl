@@ -290,10 +290,11 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup at the slow corner and hold at the fast one. Setup repair takes the
-# worst 5% of failing endpoints, as at placement: with all 2,756 after the tree
-# of e47d729 it made 70 passes in ten minutes.
-repair_timing_helper
+# Setup at the slow corner, then hold at the fast one. Setup repair takes the
+# worst 5% of failing endpoints, as at placement, and at most 300 passes:
+# after the tree of e47d729 it held -89.2 ps from pass 300 to pass 660.
+repair_timing_helper -setup -max_passes 300
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 

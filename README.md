@@ -11,61 +11,65 @@ an asynchronous 400 MHz fabric clock, and carries the vector unit's 544-bit
 load-return bus through one register stage. It is built flat in ASAP7 for
 900 MHz at the slow corner, with ten SRAM macros, full scan and clock gating.
 
-<img src="runs/pictures/r04_density.png" width="160" alt="Placed IFU, cell density with the ten macros in grey (run r04)">
+<img src="runs/pictures/r05_density.png" width="160" alt="Placed IFU, cell density with the ten macros in grey (run r05)">
 
-*Placed design, cell density with the ten macros in grey (run r04, commit 8a34d16).*
+*Placed design, cell density with the ten macros in grey (run r05, commit e47d729).*
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow
-through placement exist and are exercised by CI; the clock tree, routing, GDS,
-the hand-off views and the whole sign-off run do not exist yet, so
-`make signoff` stops with a message. RTL freeze has not been declared.
+The design is **not signed off**, and RTL freeze has not been declared. The
+RTL is that of commit e47d729. The flow now has every stage to GDS (clock
+tree with the SRAM clock pins on the register tree, scan chains stitched
+again in clock order, repair, global and detailed routing, fill, GDS), but no
+routed database has been completed and the whole sign-off run has not been
+made, so `make signoff` has not yet run to its end. The first pass through
+the clock tree is recorded in run r05; its setup repair after the tree left
+-89 ps (see below).
 
 The table gives each target of the specification against the latest measured
-figure, with the run and commit that produced it. The RTL, flow and
-constraints are those of commit 8a34d16; later commits change only documents
-and records. Open items stand in `signoff/pending`. Bench figures come from the
-sign-off command's bench check on the RTL; placement figures from the flow's
-own reports (run records under `runs/`).
+figure, with the run and commit that produced it. Open items stand in
+`signoff/pending`. Bench, coverage and mutant figures come from the sign-off
+command on the RTL; placement figures from the flow's own reports and the
+project's clock report (run records under `runs/`).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 12 of 12 | sign-off `bench`, 8a34d16 | met |
-| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | `+test=workload`, 8a34d16 | met |
-| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 | `+test=loop`, 8a34d16 | met |
-| Redirect to first dispatch on a hit (`redirect_cycles`) | <= 5 | 5 (4 to a one-FP target) | all runs, 8a34d16 | met |
-| Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 each | 0.997 at each of 4, 5, 6, 7 and 8 | `make depth`, 2c113c2 | met |
-| Mutants caught | 85% of 30, 70% of 20 | 26 of 30 (86.7%), 14 of 20 (70%) | sign-off `mutants`, 8a34d16 | met, ten survivors still want sharper tests |
-| Line and branch coverage | 90% | passed | sign-off `coverage`, 6ac7f96 (not repeated since) | met then |
-| Placed setup WNS at SS, `func`, ideal clocks | >= -55 ps for the trial netlist | -89.8 ps (TNS -31.9 ns); -29.9 ps at 94763c6 (r03) | r04, 8a34d16 | open |
+| Bench, twelve runs on the RTL | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, e47d729 with the bench of c3409f2 | met |
+| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | `+test=workload`, same | met |
+| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 | `+test=loop`, same | met |
+| Redirect to first dispatch on a hit (`redirect_cycles`) | <= 5 | 4 | all runs, same | met |
+| Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 each | 0.997 at each of 4, 5, 6, 7 and 8 | `make depth`, 2c113c2 | met then, not repeated on e47d729 |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 19 of 20 (95%) | sign-off `mutants`, same | met; 20 equivalent, 28, 31 and 103 want a stated rule |
+| Line and branch coverage | 90% | 99.4% of lines, 98.9% of branches | sign-off `coverage`, same | met |
+| Placed setup WNS at SS, `func`, ideal clocks | >= -55 ps for the trial netlist | -17.3 ps (TNS -3.4 ns) | r05, e47d729 | met |
+| Setup after the clock tree and repair, SS | >= 0 | -89 ps | r05 flow, e47d729 | open |
 | Setup and hold in both modes, routed | >= 0 | not run | | open |
-| SLVT share of cells | <= 28% | 20.2% | r04, 8a34d16 | met at placement |
-| Utilization, cells over core less macros | 48% at the floorplan | 49.9% placed (69.8% by sign-off's definition) | r04, 8a34d16 | met |
-| Placed cells | about 48,000 | 53,602 at depth 8 | r04, 8a34d16 | open, see below |
+| SLVT share of cells (own script) | <= 28% | 16.7% | clock report, placed e47d729 | met at placement |
+| Utilization, cells over core less macros | 48% at the floorplan | 49.9% placed (69.8% with macros and taps) | clock report, placed e47d729 | met |
+| Placed cells | about 48,000 | 54,706 at depth 8 | r05, e47d729 | open, see below |
+| SRAM clock pins within 30 ps of the register mean | <= 30 ps | 0.5 to 14.8 ps at the tree's estimate | flow log of the tree stage, e47d729 | met at the tree, not measured routed |
 | Static IR drop per rail at virus power | <= 2.4% | not run | | open |
 | No unknown control output after each reset (own script) | none | none | `make reset-4state`, c41bf2e | met then |
-| Scan shift through all eight chains (own script) | all match | 8 of 8 | `make scan-shift`, c41bf2e | met then |
+| Scan shift through all eight chains (own script) | all match | 8 of 8 | `make scan-shift`, c41bf2e | met then, chains since stitched again |
 
 Every timing and power figure rests on the platform's fake SRAM views, which
-have a typical corner only, so each is an estimate. The placed slack is with
-ideal clocks, before the clock tree and hold repair.
+have a typical corner only, so each is an estimate.
 
-`IBUF_DEPTH` is 8. At the first synthesis the placed design came to 47,750
-cells at depth 8 and 44,623 at depth 6 (run r02), and depth 8 was nearest the
-48,000-cell estimate. The second timing round split the buffer into two head
-registers and a ring, which added read selects, and the placed design is now
-53,602 cells (run r04), 11.7% over the estimate. The depth is to be chosen
-again at RTL freeze; no logic was added or removed to reach a size.
+The outline that the 48% rule gives for commit e47d729 is a core of
+125.064 x 200.340 um inside a die of 127.224 x 202.500 um (25,763 um2), from
+7,436 um2 of standard cells in the scan netlist and 9,562 um2 of macros.
+It becomes a locked goal at RTL freeze.
 
-Open work, in order: the clock tree with the SRAM clock pins on the register
-tree, hold repair, routing, GDS and the whole sign-off run in both modes; the
-virus power on the placed design and the grid sized from it, with the IR maps;
-the placed setup miss of run r04 (-89.8 ps from the loop-end register
-through the wrap decision into the next fetch address, and `redirect_valid`
-into the return stack, both with a fix named in the run record), which
-also puts the trial-netlist bound of -55 ps out of reach at this commit;
-the hand-off views; CI takes about 30 minutes against the 20 aimed at.
+`IBUF_DEPTH` is 8. The placed design is 54,706 cells (run r05), 14% over the
+48,000-cell estimate, after the second timing round split the buffer into two
+head registers and a ring. No logic was added or removed to reach a size.
+
+Open work, in order: the routed database and GDS of e47d729 and the whole
+sign-off run in both modes; setup after the tree (about 70 ps of spread in
+register clock arrival, which comes from the clock gates' deep subtrees, and
+-89 ps left at a head register of the instruction buffer); the virus power
+and the IR maps; RTL freeze with the outline as a locked goal; the hand-off
+views (`make views`); CI takes about 30 minutes against the 20 aimed at.
 
 ## Using it
 
@@ -76,12 +80,15 @@ packages it uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench with mutants, flow to global placement, early sign-off and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants, flow through detailed placement, early sign-off and the floorplan check |
 | `make bench` | the twelve bench runs and the goals on the RTL |
-| `make place` | synthesis, floorplan and placement under `build/flow` |
+| `make place`, `make final` | the flow under `build/flow`, to placement or to GDS; a stage reruns when the content of its inputs changes |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own scripts |
+| `make clock-report` | utilization, SLVT share, clock latency and skew, SRAM clock pins on the final database |
+| `make views` | GDS, abstract LEF, Liberty at each corner, netlist, parasitics and constraints under `build/views` |
 | `make depth` | the sustained workload at `IBUF_DEPTH` 4 to 8 |
 | `make reset-4state` | four-state reset simulation in Icarus |
-| `make scan-shift` | shift simulation through every scan chain of the placed netlist |
+| `make scan-shift` | shift simulation through every scan chain of the final netlist |
 
 ## Layout of the repository
 
