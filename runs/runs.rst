@@ -21,4 +21,7 @@ r02a   adff465       6           placement  -32.9     -34.2     -          -    
 r02b   adff465       8           placement  -57.9     -123.2    -          -       -      7,133      r02_depth_choice.rst
 r03    94763c6       8           placement  -29.9     -3.9      -          -       -      7,661      r03_second_timing_round.rst
 r04    8a34d16       8           placement  -89.8     -31.9     -          -       -      7,545      r04_ci_placement.rst
+r05a   111c68b       8           placement  -139.4    -4.3      -          -       -      -          r05_loop_end_and_tree.rst
+r05b   d2935cd       8           placement  -100.8    -47.1     -          -       -      -          r05_loop_end_and_tree.rst
+r05c   e47d729       8           placement  -17.3     -3.4      -          -       -      7,730      r05_loop_end_and_tree.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================

@@ -10,11 +10,11 @@ set report    [expr {[info exists ::env(IFU_CHECK_REPORT)] ? $::env(IFU_CHECK_RE
 source flow/units.tcl
 
 proc setting {name} {
-  set file [open flow/config.mk r]
+  set file [open flow/floorplan.mk r]
   set text [read $file]
   close $file
   if {![regexp -line "^export\\s+$name\\s*\\??=\\s*(.*)\$" $text -> value]} {
-    error "flow/config.mk sets no $name"
+    error "flow/floorplan.mk sets no $name"
   }
   return [string trim $value]
 }
