@@ -291,9 +291,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Setup at the slow corner, then hold at the fast one. Setup repair takes the
-# worst 5% of failing endpoints, as at placement, and at most 300 passes:
-# after the tree of e47d729 it held -89.2 ps from pass 300 to pass 660.
-repair_timing_helper -setup -max_passes 300
+# worst 5% of failing endpoints, as at placement, for at most 300 iterations
+# (-max_passes did not bound it): after the tree of e47d729 it held -89 ps
+# from iteration 300 to iteration 1,000.
+repair_timing_helper -setup -max_iterations 300
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
