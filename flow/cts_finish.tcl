@@ -295,7 +295,14 @@ estimate_parasitics -placement
 # (-max_passes did not bound it): after the tree of e47d729 it held -89 ps
 # from iteration 300 to iteration 1,000.
 repair_timing_helper -setup -max_iterations 300
-repair_timing_helper -hold
+
+# Hold repair on e47d729 found 7,256 endpoints, held one scan input at
+# -107 ps through 4,600 passes while it buffered the others, and would have
+# stopped the stage at the buffer limit (RSZ-0060). The stage keeps what the
+# repair reached, with at most 10% more cells, and sign-off judges the rest.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+  utl::warn FLW 978 "Hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 
