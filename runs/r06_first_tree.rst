@@ -1,0 +1,100 @@
+..
+   ==========================================================================
+   r06_first_tree.rst
+   First pass of commit e47d729 through the clock tree stage
+   ==========================================================================
+
+=====================================================
+Run r06: Commit e47d729 Through the Clock Tree Stage
+=====================================================
+
+1. Run
+======
+
+The placement of run r05c (commit e47d729, eight threads) was taken through
+the clock tree stage of ``make final`` with two cluster levels of 16, the SRAM
+clock pins on the ungated register tree, the scan chains stitched again in
+clock order, and setup then hold repair. The stage was started four times,
+each time stopped by a flow fault that the next start removes. The pass did
+not reach global routing within the session.
+
+2. SRAM clock pins
+==================
+
+Each SRAM clock pin joined the ungated net whose loads arrive nearest the
+register mean of 400 ps (SS, placement parasitics, tree of the last start)::
+
+    u_icache/g_way\[0\].u_tag/u_macro/clk on clknet_3_3__leaf_clk_regs:
+        loads at 400.6 ps against mean 399.7 ps, 13.0 um away
+    u_icache/g_way\[0\].u_data_high/u_macro/clk on clknet_3_5__leaf_clk_regs:
+        loads at 385.0 ps against mean 399.8 ps, 49.3 um away
+
+The eleven pins lie 0.5 to 14.8 ps from the mean, against the 30 ps that the
+review asks for. This is the arrival at the net's loads, not at the pins
+themselves, and before routing.
+
+3. Repair
+=========
+
+==========================================  ==================  ==================
+Step                                        Setup WNS, TNS      Hold
+==========================================  ==================  ==================
+after the tree, before repair               -281.8 ps, -54.1 ns 7,256 endpoints
+setup, worst 5% of 2,756 endpoints          -120.2 ps, -39.5 ns
+==========================================  ==================  ==================
+
+The setup figures are from the flow's own repair report (SS, placement
+parasitics, the flow SDC with ``scan_en`` free). The first worst endpoint,
+``u_ahb_regs/ahb_hrdata[15]``'s scan enable, is a path that only the flow SDC
+has: it counts the ``scan_en`` input delay from the core clock's mean arrival
+but bounds the crossing into ``ahb_clk`` without clock latency. Sign-off
+holds ``scan_en`` constant in both modes, so the path does not exist there.
+
+The worst remaining setup paths end at the instruction buffer's head
+registers. One, read on the clock tree of commit 111c68b, runs from the
+buffer's count through the aligner's select into ``head1``::
+
+    414.6 ^ u_ibuf/count[2]$_SDFF_PP0_/CLK       (four delay buffers at the root)
+    ...     (26 gates through u_aligner)
+   1484.2 v u_ibuf/head1[403]$_DFF_P_/D
+   1462.9 ^ u_ibuf/head1[403]$_DFF_P_/CLK       (gate u_head1_gate, four levels)
+    -70.0   slack (VIOLATED)
+
+The data path is about 1,070 ps. The tree builder balances the register tree
+against the gated subtrees by four delay buffers at the register root, and
+the ``head1`` registers still capture 62 ps before the counter launches.
+
+Hold repair at FF then found 7,256 endpoints. It held one scan input,
+``u_load_return/out_data[477]``'s, at -107.4 ps through 4,600 passes while it
+inserted 4,597 buffers elsewhere, as the placement of d2935cd had done before
+its chains were stitched in clock order (run r05). That start was stopped; the
+stage now caps hold repair at 10% more cells and keeps the result.
+
+4. Flow faults found
+====================
+
+* The chain report was overwritten by the stage, so a second start read its
+  own output (FLW-0976). The stage now writes ``ifu_scan_chains_cts.txt``.
+* ``repair_timing -max_passes 300`` did not bound setup repair, which held
+  -89 ps from iteration 300 to 1,000; ``-max_iterations 300`` does.
+* Stopping ``make`` left its OpenROAD session running, and two such sessions
+  wrote into the results of a later start until they were ended by hand.
+
+5. Next
+=======
+
+* Find why hold repair leaves ``out_data[477]``'s scan input: the hop where
+  each chain's clock order wraps round, or a port on the net.
+* Give the ``head0`` and ``head1`` gates a later clock (a buffer ahead of each
+  gate's clock pin after the tree), since the paths launched from the head
+  registers had 100 to 160 ps to spare at placement, or shorten the
+  count-to-head path in the RTL.
+* Bound the flow SDC's ``scan_en`` crossing into ``ahb_clk`` like its input
+  delay, so that repair does not spend passes on a path that sign-off does
+  not time.
+
+6. Not checked
+==============
+
+No global or detailed routing, GDS, power, IR or sign-off run was made on
+this pass. The clock figures are from placement parasitics.
