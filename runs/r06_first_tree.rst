@@ -14,9 +14,10 @@ Run r06: Commit e47d729 Through the Clock Tree Stage
 The placement of run r05c (commit e47d729, eight threads) was taken through
 the clock tree stage of ``make final`` with two cluster levels of 16, the SRAM
 clock pins on the ungated register tree, the scan chains stitched again in
-clock order, and setup then hold repair. The stage was started four times,
-each time stopped by a flow fault that the next start removes. The pass did
-not reach global routing within the session.
+clock order, and setup then hold repair. The stage was started five times,
+four of them stopped by a flow fault that the next start removes. Global
+routing of the last start was still running when the session's work was
+committed.
 
 2. SRAM clock pins
 ==================
@@ -29,19 +30,33 @@ register mean of 400 ps (SS, placement parasitics, tree of the last start)::
     u_icache/g_way\[0\].u_data_high/u_macro/clk on clknet_3_5__leaf_clk_regs:
         loads at 385.0 ps against mean 399.8 ps, 49.3 um away
 
-The eleven pins lie 0.5 to 14.8 ps from the mean, against the 30 ps that the
-review asks for. This is the arrival at the net's loads, not at the pins
-themselves, and before routing.
+By that measure the eleven pins lie 0.5 to 14.8 ps from the mean, against
+the 30 ps that the review asks for. It is the arrival at the net's loads, not
+at the pins, and the nets chosen run up to 57.5 um to the pin. On the
+finished stage the project's clock report, which estimates wires with the
+platform's resistance rather than M5's, puts the pins -34 to +81 ps from the
+register mean at SS and -40 to +61 ps at FF, so seven of eleven miss the
+30 ps. The reach must be shorter, or the distance counted in the choice.
+
+The registers of ``core_clk`` arrive between 363 and 526 ps at SS (mean
+405 ps, 760 tree buffers, 44 clock gates) and between 233 and 343 ps at FF.
+The SLVT share is 15.1% of cells, and the cells take 55.3% of the core less
+the macros after the tree and 6,026 hold buffers. The report's lines are in
+``runs/excerpts/r06_clock_report.txt``.
 
 3. Repair
 =========
 
-==========================================  ==================  ==================
-Step                                        Setup WNS, TNS      Hold
-==========================================  ==================  ==================
-after the tree, before repair               -281.8 ps, -54.1 ns 7,256 endpoints
-setup, worst 5% of 2,756 endpoints          -120.2 ps, -39.5 ns
-==========================================  ==================  ==================
+The repair steps compare as follows (SS for setup, FF for hold).
+
+===========================================  ====================  ===================
+Step                                         Setup WNS, TNS        Hold
+===========================================  ====================  ===================
+after the tree, before repair                -281.8 ps, -54.1 ns   7,256 endpoints
+setup, worst 5% of 2,756 endpoints           -120.2 ps, -39.5 ns
+hold, stopped at 6,026 buffers (RSZ-0060)                          -107.3 ps
+end of stage, every endpoint                 -122.7 ps, -96.5 ns   -107.3 ps
+===========================================  ====================  ===================
 
 The setup figures are from the flow's own repair report (SS, placement
 parasitics, the flow SDC with ``scan_en`` free). The first worst endpoint,
@@ -68,7 +83,8 @@ Hold repair at FF then found 7,256 endpoints. It held one scan input,
 ``u_load_return/out_data[477]``'s, at -107.4 ps through 4,600 passes while it
 inserted 4,597 buffers elsewhere, as the placement of d2935cd had done before
 its chains were stitched in clock order (run r05). That start was stopped; the
-stage now caps hold repair at 10% more cells and keeps the result.
+stage now caps hold repair at 10% more cells and keeps the result. The last
+start stopped there after 6,026 buffers, with -107.3 ps left.
 
 4. Flow faults found
 ====================
@@ -83,8 +99,10 @@ stage now caps hold repair at 10% more cells and keeps the result.
 5. Next
 =======
 
-* Find why hold repair leaves ``out_data[477]``'s scan input: the hop where
-  each chain's clock order wraps round, or a port on the net.
+* Find why hold repair leaves ``out_data[477]``'s scan input. It is position
+  58 of chain 1, fed from ``u_loop_buffer/head_data[224]`` where the chain
+  passes from one clock net to the next. The order was taken from arrivals at
+  SS, and the hold check at FF may see the two nets the other way round.
 * Give the ``head0`` and ``head1`` gates a later clock (a buffer ahead of each
   gate's clock pin after the tree), since the paths launched from the head
   registers had 100 to 160 ps to spare at placement, or shorten the

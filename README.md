@@ -23,9 +23,10 @@ tree with the SRAM clock pins on the register tree, scan chains stitched
 again in clock order, repair, global and detailed routing, fill, GDS), but the
 first pass of e47d729 has reached only the clock tree stage (run r06): no
 routed database or GDS exists, the whole sign-off run has not been made, and
-`make signoff` has not run to its end. After the tree, setup repair left
--120.2 ps at the instruction buffer's head registers (flow SDC, placement
-parasitics), and hold repair at FF found 7,256 endpoints.
+`make signoff` has not run to its end. After the tree and repair, setup is
+-122.7 ps at the instruction buffer's head registers (flow SDC, placement
+parasitics), hold -107.3 ps at a scan input, and seven of the eleven SRAM
+clock pins lie more than 30 ps from the register mean.
 
 The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Open items stand in
@@ -43,12 +44,14 @@ project's clock report (run records under `runs/`).
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 19 of 20 (95%) | sign-off `mutants`, same | met; 20 equivalent, 28, 31 and 103 want a stated rule |
 | Line and branch coverage | 90% | 99.4% of lines, 98.9% of branches | sign-off `coverage`, same | met |
 | Placed setup WNS at SS, `func`, ideal clocks | >= -55 ps for the trial netlist | -17.3 ps (TNS -3.4 ns) | r05, e47d729 | met |
-| Setup after the clock tree and repair, SS | >= 0 | -120.2 ps (TNS -39.5 ns), flow SDC, placement parasitics | r06, e47d729 | open |
+| Setup after the clock tree and repair, SS | >= 0 | -122.7 ps (TNS -96.5 ns), flow SDC, placement parasitics | r06, e47d729 | open |
+| Hold after the clock tree and repair, FF | >= 0 | -107.3 ps, repair stopped at 6,026 buffers | r06, e47d729 | open |
+| Clock skew at the registers, `core_clk` (own script) | reported | 163 ps at SS (363 to 526 ps), 110 ps at FF | clock report, r06, e47d729 | reported |
 | Setup and hold in both modes, routed | >= 0 | not run | | open |
-| SLVT share of cells (own script) | <= 28% | 16.7% | clock report, placed e47d729 | met at placement |
+| SLVT share of cells (own script) | <= 28% | 15.1% | clock report, r06, e47d729 | met after the tree |
 | Utilization, cells over core less macros | 48% at the floorplan | 49.9% placed (69.8% with macros and taps) | clock report, placed e47d729 | met |
 | Placed cells | about 48,000 | 54,706 at depth 8 | r05, e47d729 | open, see below |
-| SRAM clock pins within 30 ps of the register mean | <= 30 ps | 0.5 to 14.8 ps at the loads of their nets | r06, e47d729 | met at the tree, not measured routed |
+| SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | -34 to +81 ps at SS, -40 to +61 ps at FF; 7 of 11 beyond | clock report, r06, e47d729 | open |
 | Static IR drop per rail at virus power | <= 2.4% | not run | | open |
 | No unknown control output after each reset (own script) | none | none | `make reset-4state`, c41bf2e | met then |
 | Scan shift through all eight chains (own script) | all match | 8 of 8 | `make scan-shift`, c41bf2e | met then, chains since stitched again |
@@ -67,10 +70,11 @@ head registers and a ring. No logic was added or removed to reach a size.
 
 Open work, in order: the routed database and GDS of e47d729 and the whole
 sign-off run in both modes; setup after the tree, where the clock gates'
-four-level subtrees leave about 70 ps of spread in register arrival and the
+four-level subtrees leave register arrivals 163 ps apart at SS and the
 count-to-head path of the instruction buffer is about 1,070 ps long (run r06
 names a later clock for the head gates or a shorter path in the RTL); hold
-repair, which leaves one scan input at -107 ps; the virus power and the IR
+repair, which leaves one scan input at -107 ps; the SRAM clock pins, hung on
+nets up to 57 um away; the virus power and the IR
 maps; RTL freeze with the outline as a locked goal; the hand-off views
 (`make views`, written and not yet run); CI took 46 minutes in a dry run on a
 loaded machine, against the 20 aimed at.
