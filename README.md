@@ -53,7 +53,7 @@ project's clock report (run records under `runs/`).
 | Placed cells | about 48,000 | 54,706 at depth 8 | r05, e47d729 | open, see below |
 | SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | -34 to +81 ps at SS, -40 to +61 ps at FF; 7 of 11 beyond | clock report, r06, e47d729 | open |
 | Static IR drop per rail at virus power | <= 2.4% | not run | | open |
-| No unknown control output after each reset (own script) | none | none | `make reset-4state`, c41bf2e | met then |
+| No unknown control output after each reset (own script) | none | none in 4,305 core and 1,902 AHB samples | `make reset-4state`, e47d729 | met |
 | Scan shift through all eight chains (own script) | all match | 8 of 8 | `make scan-shift`, c41bf2e | met then, chains since stitched again |
 
 Every timing and power figure rests on the platform's fake SRAM views, which
