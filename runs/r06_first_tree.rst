@@ -110,6 +110,10 @@ start stopped there after 6,026 buffers, with -107.3 ps left.
 * Bound the flow SDC's ``scan_en`` crossing into ``ahb_clk`` like its input
   delay, so that repair does not spend passes on a path that sign-off does
   not time.
+* Hang each SRAM clock pin on a net near the pin, or count the wire in the
+  choice, so that the pins stay within 30 ps once the wires are routed.
+* Share the scan net helper that the stage repeats from the placement's
+  stitching script, when the placement stage next changes.
 
 6. Not checked
 ==============
