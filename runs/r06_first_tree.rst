@@ -16,8 +16,7 @@ the clock tree stage of ``make final`` with two cluster levels of 16, the SRAM
 clock pins on the ungated register tree, the scan chains stitched again in
 clock order, and setup then hold repair. The stage was started five times,
 four of them stopped by a flow fault that the next start removes. Global
-routing of the last start was still running when the session's work was
-committed.
+routing of the last start did not converge and was stopped (section 5).
 
 2. SRAM clock pins
 ==================
@@ -96,7 +95,19 @@ start stopped there after 6,026 buffers, with -107.3 ps left.
 * Stopping ``make`` left its OpenROAD session running, and two such sessions
   wrote into the results of a later start until they were ended by hand.
 
-5. Next
+5. Global route
+===============
+
+Global routing of the tree database (no repair at this stage) ran its 30
+extra iterations to remove overflow without clearing it, then dropped the
+non-default rule of a clock net (GRT-0273) and began a second round, 40
+minutes in. It was stopped there, so no overflow figure or congestion map
+was written. The tree stage had added 760 clock buffers and 6,026 hold
+buffers, taking the cells to 55.3% of the core less the macros, and the
+chains stitched in clock order lengthened the placed wire by about 4% in a
+scratch trial on the same placement.
+
+6. Next
 =======
 
 * Find why hold repair leaves ``out_data[477]``'s scan input. It is position
@@ -115,7 +126,10 @@ start stopped there after 6,026 buffers, with -107.3 ps left.
 * Share the scan net helper that the stage repeats from the placement's
   stitching script, when the placement stage next changes.
 
-6. Not checked
+* Read global routing's congestion map at a bounded iteration count, and
+  judge the hold buffers and the clock-order chains against it.
+
+7. Not checked
 ==============
 
 No global or detailed routing, GDS, power, IR or sign-off run was made on

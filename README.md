@@ -21,8 +21,9 @@ The design is **not signed off**, and RTL freeze has not been declared. The
 RTL is that of commit e47d729. The flow now has every stage to GDS (clock
 tree with the SRAM clock pins on the register tree, scan chains stitched
 again in clock order, repair, global and detailed routing, fill, GDS), but the
-first pass of e47d729 has reached only the clock tree stage (run r06): no
-routed database or GDS exists, the whole sign-off run has not been made, and
+first pass of e47d729 has reached only the clock tree stage (run r06), and
+its global routing did not clear overflow in 30 iterations and was stopped:
+no routed database or GDS exists, the whole sign-off run has not been made, and
 `make signoff` has not run to its end. After the tree and repair, setup is
 -122.7 ps at the instruction buffer's head registers (flow SDC, placement
 parasitics), hold -107.3 ps at a scan input, and seven of the eleven SRAM
@@ -68,8 +69,8 @@ It becomes a locked goal at RTL freeze.
 48,000-cell estimate, after the second timing round split the buffer into two
 head registers and a ring. No logic was added or removed to reach a size.
 
-Open work, in order: the routed database and GDS of e47d729 and the whole
-sign-off run in both modes; setup after the tree, where the clock gates'
+Open work, in order: global routing without overflow, the routed database
+and GDS of e47d729 and the whole sign-off run in both modes; setup after the tree, where the clock gates'
 four-level subtrees leave register arrivals 163 ps apart at SS and the
 count-to-head path of the instruction buffer is about 1,070 ps long (run r06
 names a later clock for the head gates or a shorter path in the RTL); hold
