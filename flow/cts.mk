@@ -16,3 +16,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # of register arrivals (about 70 ps). Flags replace the flow's own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
                   -sink_clustering_levels 2 -sink_clustering_size 16
+
+# Hold margin of the repair after the tree (ps), and the clock gates whose
+# registers (all matching IFU_LATE_REGISTERS) get a later clock, with the
+# most buffers ahead of each gate.
+export IFU_CTS_HOLD_MARGIN    = 5
+export IFU_LATE_REGISTERS     = u_ibuf/head*
+export IFU_LATE_GATE_BUFFERS  = 4

@@ -14,15 +14,23 @@ set dbu   [$block getDbUnitsPerMicron]
 # only now. The flow has unset SDC_FILE by this stage.
 set ::clock_tree_built 1
 source $::env(IFU_FLOW_SDC)
+
+# Flow only: the flow SDC counts the scan_en input delay from the core
+# clock's mean arrival but bounds its crossing into ahb_clk without clock
+# latency, and in run r06 setup repair spent its first passes on that path.
+# Sign-off holds scan_en constant by case analysis in both modes, so none of
+# its paths is timed there; it changes only between shift and capture, at
+# the 10 ns shift clock. Its hold paths stay timed.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the net of the ungated tree, leaf or trunk, whose
-# loads arrive closest to its clock's register mean, among nets within reach.
-# The ungated leaves alone arrive 13 to 25 ps after that mean.
+# Each SRAM clock pin joins a net of the ungated tree, leaf or trunk, chosen
+# below by the arrival at the pin itself. The ungated leaves alone arrive 13
+# to 25 ps after the register mean.
 proc ifu_ungated_nets {port_name} {
   set block [ord::get_db_block]
   set found {}
@@ -58,7 +66,19 @@ proc ifu_ungated_nets {port_name} {
   return $found
 }
 
-set reach 60.0
+# The candidates are ranked by how far their loads arrive from the mean plus
+# 0.5 ps for each micrometre from the net's driver to the pin. In run r06 the
+# choice by load arrival alone took nets up to 57 um away, and seven of the
+# eleven pins then arrived more than 30 ps from the mean. Up to four candidates
+# are now hung in turn, and the one whose pin arrives nearest the mean after
+# the parasitics are estimated again is kept.
+proc ifu_pin_arrival {inst_name pin_name} {
+  estimate_parasitics -placement
+  return [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]
+}
+
+set sram_report [open $::env(REPORTS_DIR)/ifu_sram_clocks.txt w]
+puts $sram_report [format "%-44s %-5s %-40s %9s %9s %9s" instance pin net mean_ps pin_ps dist_um]
 foreach entry $::ifu_sram_clocks {
   lassign $entry inst_name pin_name port_name
   set inst  [$block findInst $inst_name]
@@ -75,8 +95,7 @@ foreach entry $::ifu_sram_clocks {
   }
   set mean_time [mean_clock_arrival $clock slow]
 
-  set best ""
-  set best_cost 1e9
+  set ranked {}
   dict for {name leaf_time} [ifu_ungated_nets $port_name] {
     set net [$block findNet $name]
     set distance 1e9
@@ -86,21 +105,114 @@ foreach entry $::ifu_sram_clocks {
         set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
       }
     }
-    set cost [expr {abs($leaf_time - $mean_time) + ($distance > $reach ? $distance : 0)}]
-    if {$cost < $best_cost} {
+    lappend ranked [list [expr {abs($leaf_time - $mean_time) + 0.5 * $distance}] $name $distance]
+  }
+  if {![llength $ranked]} {
+    utl::error FLW 972 "No net of the ungated $clock tree found for $inst_name/$pin_name."
+  }
+  set best ""
+  set best_error 1e9
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
+    lassign $candidate cost name distance
+    $iterm connect [$block findNet $name]
+    set error [expr {abs([ifu_pin_arrival $inst_name $pin_name] - $mean_time)}]
+    $iterm disconnect
+    if {$error < $best_error} {
       set best $name
-      set best_cost $cost
-      set best_time $leaf_time
+      set best_error $error
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 972 "No net of the ungated $clock tree found for $inst_name/$pin_name."
-  }
   $iterm connect [$block findNet $best]
-  utl::info FLW 973 [format "%s/%s on %s: loads at %.1f ps against mean %.1f ps, %.1f um away" \
-    $inst_name $pin_name $best $best_time $mean_time $best_distance]
+  set pin_time [ifu_pin_arrival $inst_name $pin_name]
+  puts $sram_report [format "%-44s %-5s %-40s %9.1f %9.1f %9.1f" $inst_name $pin_name $best \
+    $mean_time $pin_time $best_distance]
+  utl::info FLW 973 [format "%s/%s on %s: pin at %.1f ps against mean %.1f ps, %.1f um away" \
+    $inst_name $pin_name $best $pin_time $mean_time $best_distance]
 }
+close $sram_report
+
+# ----------------------------------------------------------------------------
+# Later clock for the instruction buffer's head registers
+# ----------------------------------------------------------------------------
+
+# In run r06 the head registers' gated subtree captured 62 ps before the
+# count that launches their worst path, while the paths that the head
+# registers launch had 100 to 160 ps to spare at placement. A buffer goes
+# ahead of the gate's clock pin while paths into its registers fail and the
+# paths out of them keep 60 ps, at most IFU_LATE_GATE_BUFFERS a gate.
+proc ifu_gated_registers {gate} {
+  set found {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CLKBUF)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc ifu_worst_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set late_report [open $::env(REPORTS_DIR)/ifu_late_gates.txt w]
+foreach gate [$block getInsts] {
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+    continue
+  }
+  # Synthesis does not keep the gates' names, so a gate is picked by the
+  # registers that it clocks.
+  set registers [ifu_gated_registers $gate]
+  if {![llength $registers]
+      || [llength [lsearch -all -inline -not -glob $registers $::env(IFU_LATE_REGISTERS)]]} {
+    continue
+  }
+  set d_pins  {}
+  set qn_pins {}
+  foreach name $registers {
+    lappend d_pins  [get_pins "$name/D"]
+    lappend qn_pins [get_pins "$name/QN"]
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  for {set count 0} {$count <= $::env(IFU_LATE_GATE_BUFFERS)} {incr count} {
+    set into [ifu_worst_slack $d_pins]
+    set from [ifu_worst_slack $qn_pins]
+    puts $late_report [format "%-12s %4d registers, %d buffers: into %.1f ps, from %.1f ps" \
+      [$gate getName] [llength $registers] $count $into $from]
+    if {$count == $::env(IFU_LATE_GATE_BUFFERS) || $into >= 0 || $from < 60} {
+      break
+    }
+    set clock_pin [get_pins "[$gate getName]/CLK"]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+      -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+      -buffer_name "[$gate getName]_late$count" -net_name "[$gate getName]_late_net$count"
+    estimate_parasitics -placement
+  }
+}
+close $late_report
 
 # ----------------------------------------------------------------------------
 # Scan chains in clock order
@@ -300,6 +412,15 @@ repair_timing_helper -setup -max_iterations 300
 # -107 ps through 4,600 passes while it buffered the others, and would have
 # stopped the stage at the buffer limit (RSZ-0060). The stage keeps what the
 # repair reached, with at most 10% more cells, and sign-off judges the rest.
+#
+# Hold is repaired with a margin of IFU_CTS_HOLD_MARGIN in place of the
+# placement's 20 ps: in run r06, 4,052 of 5,837 hold buffers went to scan
+# inputs, whose hold slack at FF on the placement was 20.3 ps at the median
+# of 401 with ideal clocks, so the 20 ps margin buffered nearly every
+# shift hop. The delay cells (HB*), which the platform bars with its *xp*
+# pattern, are freed for this repair: one gives the delay of several buffers.
+set ::env(HOLD_SLACK_MARGIN) $::env(IFU_CTS_HOLD_MARGIN)
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
   utl::warn FLW 978 "Hold repair stopped: $message"
 }

@@ -4,11 +4,13 @@
 # ============================================================================
 
 # Plan utilization: standard cells of the scan netlist over the core less the
-# macros. Pin IFU_CORE_WIDTH and IFU_CORE_HEIGHT (um) to freeze the outline.
+# macros. The core is pinned at the outline that this rule gave for the
+# frozen RTL (7,436 um2 of cells, 9,562 um2 of macros); empty values size it
+# from the rule again.
 export IFU_UTILIZATION  = 0.48
 export IFU_ASPECT       = 1.6
-export IFU_CORE_WIDTH  ?=
-export IFU_CORE_HEIGHT ?=
+export IFU_CORE_WIDTH  ?= 125.064
+export IFU_CORE_HEIGHT ?= 200.340
 export IFU_CORE_MARGIN  = 1.08
 
 # Macros and pins are placed by script in the floorplan step. Placing the pins

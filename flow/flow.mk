@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS  = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/m
 PLACE_INPUTS      = flow/place.mk flow/scan_stitch.tcl flow/repair_timing.tcl flow/legalize_setup.tcl \
                     flow/path_report.tcl flow/placement_map.tcl flow/place_reports.tcl
 CTS_INPUTS        = flow/cts.mk flow/cts_setup.tcl flow/cts_finish.tcl
-GRT_INPUTS        = flow/route.mk flow/route_reports.tcl
+GRT_INPUTS        = flow/route.mk flow/route_reports.tcl flow/grt_setup.tcl
 ROUTE_INPUTS      =
 FINAL_INPUTS      = flow/final.mk flow/layer_rc.tcl
 

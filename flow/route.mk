@@ -11,3 +11,9 @@ export POST_GLOBAL_ROUTE_TCL = $(IFU_ROOT)/flow/route_reports.tcl
 # whole pass to GDS fits in one session. Setup at global route is reported
 # by path class.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Capacity held back per layer at global routing (flow/grt_setup.tcl). Set
+# here, not in FASTROUTE_TCL, so that the placer's routability estimate keeps
+# the platform's values.
+export PRE_GLOBAL_ROUTE_TCL = $(IFU_ROOT)/flow/grt_setup.tcl
+export IFU_GRT_ADJUSTMENT   = M2 0.20 M3 0.15 M4 0.05 M5 0.10 M6 0.0 M7 0.10
