@@ -21,7 +21,8 @@ export POST_FLOORPLAN_TCL  = $(IFU_ROOT)/flow/scan_replace.tcl
 export PDN_TCL             = $(IFU_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL        = $(IFU_ROOT)/flow/bumps.tcl
 
-export IFU_WAY_CHANNEL    = 10.0
+export IFU_WAY_CHANNEL     = 10.0
+export IFU_COUNTER_CHANNEL = 6.0
 export IFU_CAPPED_DENSITY = 0.52
 export MACRO_PLACE_HALO   = 1.0 1.0
 export MACRO_ROWS_HALO_X  = 1.0

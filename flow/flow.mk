@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOOR_CHECK = IFU_CHECK_ODB=$(PLACED_ODB) IFU_CHECK_REPORT=$(FLOW_REPORTS)/ifu_floorplan_check.rpt \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts grt route final floorplan-check flow-clean
+.PHONY: synth floorplan place cts grt route final eco floorplan-check flow-clean
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -44,9 +44,9 @@ SYNTH_INPUTS      = $(RTL_FILES) flow/config.mk flow/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS  = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/macro_place.tcl \
                     flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/bumps.tcl flow/units.tcl \
                     $(FLOW_SDC) constraints/ifu_common.sdc
-PLACE_INPUTS      = flow/place.mk flow/scan_stitch.tcl flow/repair_timing.tcl flow/legalize_setup.tcl \
+PLACE_INPUTS      = flow/place.mk flow/scan_stitch.tcl flow/scan_nets.tcl flow/repair_timing.tcl flow/legalize_setup.tcl \
                     flow/path_report.tcl flow/placement_map.tcl flow/place_reports.tcl
-CTS_INPUTS        = flow/cts.mk flow/cts_setup.tcl flow/cts_finish.tcl
+CTS_INPUTS        = flow/cts.mk flow/cts_setup.tcl flow/cts_finish.tcl flow/scan_nets.tcl
 GRT_INPUTS        = flow/route.mk flow/route_reports.tcl flow/grt_setup.tcl
 ROUTE_INPUTS      =
 FINAL_INPUTS      = flow/final.mk flow/layer_rc.tcl
@@ -128,6 +128,18 @@ route: grt
 final: route
 	$(MAKE) --no-print-directory final-stamp
 	$(ORFS) finish
+
+# Each ECO starts again from the final results, in a variant of its own.
+ECO_VARIANT ?= eco
+export IFU_ECO_HOLD_MARGIN ?= 3
+
+eco: final
+	for folder in results reports logs objects; do \
+	  rm -rf $(FLOW_WORK)/$$folder/asap7/ifu/$(ECO_VARIANT); \
+	  cp -a $(FLOW_WORK)/$$folder/asap7/ifu/$(FLOW_VARIANT) $(FLOW_WORK)/$$folder/asap7/ifu/$(ECO_VARIANT); \
+	done
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 floorplan-check: place
 	$(FLOOR_CHECK)

@@ -5,7 +5,7 @@
 
 source $::env(IFU_ROOT)/flow/units.tcl
 
-global dbu site_width row_height core_ly
+global dbu site_width row_height core_ly m4_offset m4_pitch
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -28,10 +28,46 @@ set core_height [expr {$core_uy - $core_ly}]
 set site_width 0.054
 set row_height 0.27
 
-proc place {inst x y orient {snap ceil}} {
+# The SRAM pins are small M4 squares at the macro's edge. Off the M4 tracks
+# (DRT-0418, DRT-0419), the detailed router of run r07 found no path to the
+# tag and counter pins (DRT-0255) and stopped. The origin therefore also
+# steps by row pairs, away from the edge it was measured from, until the
+# first signal pin's centre lies on an M4 track.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_offset [expr {double([lindex $m4_tracks 0]) / $dbu}]
+set m4_pitch  [expr {double([lindex $m4_tracks 1] - [lindex $m4_tracks 0]) / $dbu}]
+
+proc pin_offset {inst} {
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        return [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]
+      }
+    }
+  }
+  utl::error FLW 915 "[$master getName] has no signal pin."
+}
+
+proc place {inst x y orient {snap ceil} {step 1}} {
   set sites [expr {$x / $::site_width + ($snap eq "ceil" ? -1e-6 : 1e-6)}]
   set x [expr {[tcl::mathfunc::$snap $sites] * $::site_width}]
   set y [expr {$::core_ly + floor(($y - $::core_ly) / (2 * $::row_height) + 1e-6) * 2 * $::row_height}]
+  set pin_y [pin_offset $inst]
+  for {set pairs 0} {$pairs < 16} {incr pairs} {
+    set phase [expr {fmod($y + $pin_y - $::m4_offset, $::m4_pitch)}]
+    if {$phase < 1e-4 || $::m4_pitch - $phase < 1e-4} {
+      break
+    }
+    set y [expr {$y + $step * 2 * $::row_height}]
+  }
+  if {$pairs == 16} {
+    utl::error FLW 916 "No row pair puts the pins of [$inst getName] on the M4 tracks."
+  }
   $inst setOrient $orient
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus FIRM
@@ -107,7 +143,7 @@ foreach inst $data {
   set half [ifu_half_of $inst]
   set x [expr {$way == 0 ? $core_lx : $way1_x}]
   set y [expr {$half eq "lo" ? $core_ly : $core_uy - $data_height}]
-  place $inst $x $y [expr {$way == 0 ? "MY" : "R0"}]
+  place $inst $x $y [expr {$way == 0 ? "MY" : "R0"}] ceil [expr {$half eq "lo" ? 1 : -1}]
 }
 
 set way1_ux 0.0
@@ -118,7 +154,7 @@ foreach inst $data {
 lassign [size_of [lindex $tags 0]] tag_width tag_height
 foreach inst $tags {
   set y [expr {[ifu_way_of $inst] == 0 ? $core_ly : $core_uy - $tag_height}]
-  place $inst $way1_ux $y MY
+  place $inst $way1_ux $y MY ceil [expr {[ifu_way_of $inst] == 0 ? 1 : -1}]
 }
 set west_x [right_of [lindex $tags 0]]
 
@@ -136,19 +172,23 @@ if {[llength $targets] != 2 || [llength $counters] != 1 || [llength $loops] != 1
 }
 
 lassign [size_of [lindex $targets 0]] target_width target_height
-foreach inst $targets {
-  set y [expr {$core_uy - (1 + [ifu_way_of $inst]) * $target_height}]
-  place $inst [expr {$east_x - $target_width}] $y R0 floor
+set target_top $core_uy
+foreach inst [lsort -command {apply {{a b} {expr {[ifu_way_of $a] - [ifu_way_of $b]}}}} $targets] {
+  place $inst [expr {$east_x - $target_width}] [expr {$target_top - $target_height}] R0 floor -1
+  set target_top [expr {double([[$inst getBBox] yMin]) / $dbu}]
 }
 set target_x [left_of [lindex $targets 0]]
 
+# The target buffer's pins face west, so the counters stand off by a channel
+# that takes those pins' wires. Abutting, they covered 110 of way 0's 139.
 set counter [lindex $counters 0]
 lassign [size_of $counter] counter_width counter_height
-place $counter [expr {$target_x - $counter_width}] [expr {$core_uy - $counter_height}] R0 floor
+place $counter [expr {$target_x - $::env(IFU_COUNTER_CHANNEL) - $counter_width}] \
+  [expr {$core_uy - $counter_height}] R0 floor -1
 
 set loop [lindex $loops 0]
 lassign [size_of $loop] loop_width loop_height
-place $loop [expr {$target_x + $target_width - $loop_width}] $core_ly R0 floor
+place $loop [expr {$target_x + $target_width - $loop_width}] $core_ly R0 floor 1
 
 # ----------------------------------------------------------------------------
 # Channel blockages

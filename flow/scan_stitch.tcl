@@ -117,54 +117,7 @@ dict for {port chain_ids} $chain_clocks {
 # Stitching
 # ----------------------------------------------------------------------------
 
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [$inst getBlock] [$inst getName]_scan]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# Port buffers were added before global placement, while scan_in drove
-# nothing and scan_out was tied low. A buffer or tie left without a load is
-# removed together with its nets.
-proc prune {net} {
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return
-  }
-  set loads 0
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads} {
-    return
-  }
-  if {$driver eq "NULL"} {
-    odb::dbNet_destroy $net
-    return
-  }
-  if {![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
-    return
-  }
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  foreach input $inputs {
-    prune $input
-  }
-}
+source $::env(IFU_ROOT)/flow/scan_nets.tcl
 
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
@@ -187,7 +140,7 @@ proc port_net {block name} {
     }
   }
   foreach output $buffered {
-    prune $output
+    ifu_scan_prune $output
   }
   return $net
 }
@@ -196,7 +149,7 @@ proc reconnect_output {block name net} {
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   $bterm disconnect
-  prune $old
+  ifu_scan_prune $old
   $bterm connect $net
 }
 
@@ -207,7 +160,7 @@ dict for {chain entry} [lsort -integer -stride 2 -index 0 $chains] {
   set previous [port_net $block scan_in\[$chain\]]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
-    set previous [output_net $inst]
+    set previous [ifu_scan_output_net $inst]
   }
   reconnect_output $block scan_out\[$chain\] $previous
   puts $report [format "%-5d %-9s %6d  %-44s %s" $chain $port [llength $order] \

@@ -144,6 +144,29 @@ foreach inst $macros {
   }
 }
 
+# Macro signal pins with an M4 track through their centre (DRT-0419 otherwise)
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_offset [lindex $m4_tracks 0]
+set m4_pitch  [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+foreach inst $macros {
+  set on 0
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set track [expr {$m4_offset + round(($centre - $m4_offset) / $m4_pitch) * $m4_pitch}]
+    if {abs($track - $centre) <= ([$box yMax] - [$box yMin]) / 4.0} {
+      incr on
+    } else {
+      incr off
+    }
+  }
+  result [expr {$on > 0 && $on >= 2 * $off}] "macro pins on M4 tracks [$inst getName]" "$on on, $off off"
+}
+
 set core_cx [expr {($core_lx + $core_ux) / 2}]
 set core_cy [expr {($core_ly + $core_uy) / 2}]
 set way_x [dict create]
@@ -152,7 +175,8 @@ foreach inst [ifu_macros_of $block fakeram_256x128] {
   set way [ifu_way_of $inst]
   set half [ifu_half_of $inst]
   set facing [expr {$way == 0 ? "east" : "west"}]
-  set south [expr {$half eq "lo" ? abs($ly - $core_ly) < 1e-3 : abs($uy - $core_uy) < 0.6}]
+  set edge_gap [expr {$half eq "lo" ? $ly - $core_ly : $core_uy - $uy}]
+  set south [expr {$edge_gap > -1e-3 && $edge_gap < 2.2}]
   set west [expr {$way == 1 || abs($lx - $core_lx) < 1e-3}]
   result [expr {[pin_side $inst] eq $facing && $south && $west}] "data way $way $half" \
     [format "pins %s, x %.2f, y %.2f" [pin_side $inst] $lx $ly]
