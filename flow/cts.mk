@@ -23,3 +23,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export IFU_CTS_HOLD_MARGIN    = 5
 export IFU_LATE_REGISTERS     = u_ibuf/head*
 export IFU_LATE_GATE_BUFFERS  = 4
+
+# Delay of an SRAM clock pin's own buffer (ps), counted when its source net
+# is chosen. Counting 25 ps on the r07 tree put the pins 0 to 21 ps after the
+# mean, the buffer and its wire taking 39 to 59 ps.
+export IFU_SRAM_BUFFER_PS     = 45

@@ -66,19 +66,17 @@ proc ifu_ungated_nets {port_name} {
   return $found
 }
 
-# The candidates are ranked by how far their loads arrive from the mean plus
-# 0.5 ps for each micrometre from the net's driver to the pin. In run r06 the
-# choice by load arrival alone took nets up to 57 um away, and seven of the
-# eleven pins then arrived more than 30 ps from the mean. Up to four candidates
-# are now hung in turn, and the one whose pin arrives nearest the mean after
-# the parasitics are estimated again is kept.
-proc ifu_pin_arrival {inst_name pin_name} {
-  estimate_parasitics -placement
-  return [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]
-}
-
+# A fake SRAM's clock pin is 25 fF, about fifty register clock pins, and in
+# run r07 every leaf that took one arrived 30 to 54 ps late. Each pin now gets
+# a BUFx12 of its own at the pin, driven from the ungated tree net whose loads
+# arrive IFU_SRAM_BUFFER_PS before the register mean, so that the pin arrives
+# near the mean. A net costs its arrival error plus 0.5 ps for each
+# micrometre from its driver to the pin. Copies of the leaf buffers on the
+# leaves' own trunks arrived 54 to 70 ps late in a trial on the r07 tree.
+set db [ord::get_db]
 set sram_report [open $::env(REPORTS_DIR)/ifu_sram_clocks.txt w]
-puts $sram_report [format "%-44s %-5s %-40s %9s %9s %9s" instance pin net mean_ps pin_ps dist_um]
+puts $sram_report [format "%-44s %-5s %-36s %9s %9s %9s" instance pin source mean_ps source_ps dist_um]
+set sram_count 0
 foreach entry $::ifu_sram_clocks {
   lassign $entry inst_name pin_name port_name
   set inst  [$block findInst $inst_name]
@@ -94,41 +92,53 @@ foreach entry $::ifu_sram_clocks {
     utl::error FLW 974 "$inst_name/$pin_name: no clock on port $port_name."
   }
   set mean_time [mean_clock_arrival $clock slow]
+  dict set sram_clock_of "$inst_name/$pin_name" $clock
 
-  set ranked {}
-  dict for {name leaf_time} [ifu_ungated_nets $port_name] {
+  set best ""
+  set best_cost 1e9
+  dict for {name source_time} [ifu_ungated_nets $port_name] {
     set net [$block findNet $name]
     set distance 1e9
-    foreach leaf_iterm [$net getITerms] {
-      if {[$leaf_iterm isOutputSignal]} {
-        lassign [$leaf_iterm getAvgXY] found driver_x driver_y
+    foreach source_iterm [$net getITerms] {
+      if {[$source_iterm isOutputSignal]} {
+        lassign [$source_iterm getAvgXY] found driver_x driver_y
         set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
       }
     }
-    lappend ranked [list [expr {abs($leaf_time - $mean_time) + 0.5 * $distance}] $name $distance]
-  }
-  if {![llength $ranked]} {
-    utl::error FLW 972 "No net of the ungated $clock tree found for $inst_name/$pin_name."
-  }
-  set best ""
-  set best_error 1e9
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
-    lassign $candidate cost name distance
-    $iterm connect [$block findNet $name]
-    set error [expr {abs([ifu_pin_arrival $inst_name $pin_name] - $mean_time)}]
-    $iterm disconnect
-    if {$error < $best_error} {
-      set best $name
-      set best_error $error
+    set cost [expr {abs($source_time + $::env(IFU_SRAM_BUFFER_PS) - $mean_time) + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_time $source_time
       set best_distance $distance
     }
   }
-  $iterm connect [$block findNet $best]
-  set pin_time [ifu_pin_arrival $inst_name $pin_name]
-  puts $sram_report [format "%-44s %-5s %-40s %9.1f %9.1f %9.1f" $inst_name $pin_name $best \
-    $mean_time $pin_time $best_distance]
-  utl::info FLW 973 [format "%s/%s on %s: pin at %.1f ps against mean %.1f ps, %.1f um away" \
-    $inst_name $pin_name $best $pin_time $mean_time $best_distance]
+  if {$best eq ""} {
+    utl::error FLW 972 "No net of the ungated $clock tree found for $inst_name/$pin_name."
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] "ifu_sram_clock_$sram_count"]
+  set net [odb::dbNet_create $block "ifu_sram_clock_net_$sram_count"]
+  $net setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr sram_count
+  puts $sram_report [format "%-44s %-5s %-36s %9.1f %9.1f %9.1f" $inst_name $pin_name \
+    [$best getName] $mean_time $best_time $best_distance]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts $sram_report ""
+puts $sram_report [format "%-44s %-5s %9s %9s" instance pin pin_ps offset_ps]
+foreach entry $::ifu_sram_clocks {
+  lassign $entry inst_name pin_name port_name
+  set pin_time [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]
+  set mean_time [mean_clock_arrival [dict get $sram_clock_of "$inst_name/$pin_name"] slow]
+  puts $sram_report [format "%-44s %-5s %9.1f %9.1f" $inst_name $pin_name $pin_time [expr {$pin_time - $mean_time}]]
+  utl::info FLW 973 [format "%s/%s: pin at %.1f ps against mean %.1f ps" $inst_name $pin_name $pin_time $mean_time]
 }
 close $sram_report
 
@@ -226,6 +236,7 @@ close $late_report
 # its clock's mean, which the scan_in budget counts from, and no chain ends
 # on a synchronizer's first stage.
 source $::env(IFU_ROOT)/flow/units.tcl
+source $::env(IFU_ROOT)/flow/scan_nets.tcl
 set module_paths [ifu_module_paths $::env(RESULTS_DIR)/1_2_yosys.v]
 set sync_paths {}
 foreach module {ifu_sync ifu_reset_sync} {
@@ -246,16 +257,6 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
-
-proc ifu_output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [$inst getBlock] [$inst getName]_scan]
-    $iterm connect $net
-  }
-  return $net
-}
 
 # True when the net reaches the port, through buffers up to the given depth.
 proc ifu_reaches {net port_name {depth 4}} {
@@ -278,27 +279,6 @@ proc ifu_reaches {net port_name {depth 4}} {
     }
   }
   return 0
-}
-
-# A buffer left without a load is removed with its output net.
-proc ifu_prune {net} {
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return
-  }
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      return
-    }
-  }
-  if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    ifu_prune $input
-  }
 }
 
 set report [open $::env(REPORTS_DIR)/ifu_scan_chains_cts.txt w]
@@ -364,7 +344,7 @@ dict for {chain members} $chains {
   set previous $head_net
   foreach inst $order {
     [$inst findITerm SI] connect $previous
-    set previous [ifu_output_net $inst]
+    set previous [ifu_scan_output_net $inst]
   }
   if {$tail_port} {
     set bterm [lindex [$last_net getBTerms] 0]
@@ -376,7 +356,7 @@ dict for {chain members} $chains {
     $iterm connect $previous
   }
   foreach net [lsort -unique $old_nets] {
-    ifu_prune $net
+    ifu_scan_prune $net
   }
   dict set orders $chain $order
   puts $report [format "%-5d %-9s %6d  %-44s %s" $chain $port [llength $order] \
