@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Clock and hold ECO on the routed database
+# Hold ECO on the routed database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -37,52 +37,6 @@ set before [ifu_net_signatures $block]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
-# ----------------------------------------------------------------------------
-
-# A fake SRAM's clock pin is 25 fF, so the leaf that carries it arrives late.
-# Each SRAM clock pin gets a buffer of its own, driven by the trunk net that
-# drives its leaf, so that it arrives with the other leaves.
-set sram_report [open $::env(REPORTS_DIR)/ifu_eco_sram_clocks.txt w]
-set count 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set leaf [$iterm getNet]
-    set driver NULL
-    foreach leaf_iterm [$leaf getITerms] {
-      if {[$leaf_iterm isOutputSignal]} {
-        set driver [$leaf_iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} {
-      utl::error FLW 990 "[$inst getName]/[[$iterm getMTerm] getName]: leaf net [$leaf getName] has no buffer driver."
-    }
-    set trunk [[$driver findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$driver getMaster] "ifu_sram_clock_$count"]
-    set net [odb::dbNet_create $block "ifu_sram_clock_net_$count"]
-    $net setSigType CLOCK
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $trunk
-    [$buffer findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
-    puts $sram_report [format "%-44s %-5s from %-36s via %s" [$inst getName] \
-      [[$iterm getMTerm] getName] [$trunk getName] [$buffer getName]]
-    incr count
-  }
-}
-close $sram_report
-global_connect
-
-# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 
@@ -100,7 +54,7 @@ set new_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
     set name [$inst getName]
-    if {[string match "ifu_sram_clock_*" $name] || [string match "hold*" $name]} {
+    if {[string match "hold*" $name]} {
       lappend new_cells $inst
     } else {
       $inst setPlacementStatus LOCKED
@@ -125,7 +79,7 @@ dict for {name pins} $after {
     incr changed
   }
 }
-utl::info FLW 991 "ECO: [llength $new_cells] new cells, $count SRAM clock buffers, $changed nets to route again."
+utl::info FLW 991 "ECO: [llength $new_cells] new cells, $changed nets to route again."
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
