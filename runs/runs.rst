@@ -25,4 +25,5 @@ r05a   111c68b       8           placement  -139.4    -4.3      -          -    
 r05b   d2935cd       8           placement  -100.8    -47.1     -          -       -      -          r05_loop_end_and_tree.rst
 r05c   e47d729       8           placement  -17.3     -3.4      -          -       -      7,730      r05_loop_end_and_tree.rst
 r06    e47d729       8           tree       -120.2    -39.5     -107.4     -       -      -          r06_first_tree.rst
+r07    e47d729       8           glob. rt.  -181.4    -138.6    -48.0      0       -      -          r07_first_route.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================

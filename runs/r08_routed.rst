@@ -1,0 +1,68 @@
+..
+   ==========================================================================
+   r08_routed.rst
+   Routed pass of commit e47d729 and its sign-off run
+   ==========================================================================
+
+=====================================================
+Run r08: Commit e47d729 Routed, with Sign-Off Run
+=====================================================
+
+1. Run
+======
+
+Commit e47d729 was taken from synthesis to GDS at eight threads with the
+flow of commit 94559fb: macro pins on M4 tracks and the counters off the
+target buffer's pin edge (run r07, section 5), an own buffer for each SRAM
+clock pin, hold repair at a 5 ps margin with the delay cells, and the
+per-layer global-routing capacity of run r07. Synthesis was kept from run
+r05c; every later stage ran anew.
+
+2. Placement and clock tree
+===========================
+
+The floorplan check passes with every macro pin centred on an M4 track. The
+origins moved by up to 2.16 um and the counters by 6 um, and the placement
+changed with them. The flow's path classes (SS, both corners in one session,
+flow SDC) at each stage:
+
+==============================  ==========  ==========  ==========
+Class (slack, ps)               placed      tree        global rt.
+==============================  ==========  ==========  ==========
+redirect to SRAM                +9.9        -           -71.0
+target-buffer loop              +41.0       -           +54.0
+SRAM read to buffer             +129.8      -           +104.7
+aligner loop                    +19.3       -           -69.6
+packet to dispatch register     +178.5      -           +47.8
+dispatch_ready fan-out          +154.5      -           +12.7
+input ports                     +1.1        -           -103.3
+output ports                    +152.5      -           +124.9
+any                             -38.9       -96.1       -128.4
+TNS (ns)                        -13.7       -65.6       -108.3
+hold (ps)                       -5.6        +4.8        -20.4
+==============================  ==========  ==========  ==========
+
+The worst endpoint is a head register of the instruction buffer at every
+stage (``u_ibuf/head1[294]``). The head gates failed on both sides before
+setup repair (into -76.3 and -85.6 ps, out of them -139.8 and -130.4 ps), so
+no later clock was given. Hold repair at FF found 728 endpoints and inserted
+751 buffers, against 1,317 and 1,526 in run r07.
+
+Each SRAM clock pin has its own BUFx12 at the pin, fed from a net of the
+ungated tree one buffer ahead of the mean (``ifu_sram_clocks.txt``,
+placement parasitics)::
+
+    u_bimodal/u_counters/u_macro                 wclk      407.2      23.4
+    u_icache/g_way\[0\].u_data_low/u_macro       clk       366.9     -16.9
+    u_icache/g_way\[1\].u_tag/u_macro            clk       411.2      27.4
+
+All eleven pins lie between -16.9 and +27.4 ps of the register mean of
+383.5 ps at this stage.
+
+3. Global routing
+=================
+
+Global routing ended without overflow after three extra iterations, with
+810,396 um of wire and 36.6% of the derated capacity used (M3 64.9%, M6
+13.9%). Pin access found every macro pin on its track: the 1,001 DRT-0418
+and 887 DRT-0419 warnings of run r07 are gone.

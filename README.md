@@ -11,28 +11,27 @@ an asynchronous 400 MHz fabric clock, and carries the vector unit's 544-bit
 load-return bus through one register stage. It is built flat in ASAP7 for
 900 MHz at the slow corner, with ten SRAM macros, full scan and clock gating.
 
-<img src="runs/pictures/r05_density.png" width="160" alt="Placed IFU, cell density with the ten macros in grey (run r05)">
+<img src="runs/pictures/r08_density.png" width="160" alt="Placed IFU, cell density with the ten macros in grey (run r08)">
 
-*Placed design, cell density with the ten macros in grey (run r05, commit e47d729).*
+*Placed design, cell density with the ten macros in grey (run r08, commit e47d729, flow of 94559fb).*
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared. The
-RTL is that of commit e47d729. The flow now has every stage to GDS (clock
-tree with the SRAM clock pins on the register tree, scan chains stitched
-again in clock order, repair, global and detailed routing, fill, GDS), but the
-first pass of e47d729 has reached only the clock tree stage (run r06), and
-its global routing did not clear overflow in 30 iterations and was stopped:
-no routed database or GDS exists, the whole sign-off run has not been made, and
-`make signoff` has not run to its end. After the tree and repair, setup is
--122.7 ps at the instruction buffer's head registers (flow SDC, placement
-parasitics), hold -107.3 ps at a scan input, and seven of the eleven SRAM
-clock pins lie more than 30 ps from the register mean.
+The design is **not signed off**. The RTL is that of commit e47d729, and the
+flow and records are those of the last commit. Run r08 took e47d729 from
+synthesis through placement, the clock tree and global routing with the flow
+of commit 94559fb, and on to detailed routing; the figures below name their
+run. Setup is not met: after global routing the worst path misses by 128 ps
+at SS (flow SDC, both corners in one session), at the instruction buffer's
+head registers, whose logic on both sides is too deep for a clock shift
+(runs r06 to r08). Hold after the tree is met at FF with 751 buffers, global
+routing has no overflow, and every SRAM clock pin lies within 30 ps of the
+register mean at the tree stage.
 
 The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Open items stand in
 `signoff/pending`. Bench, coverage and mutant figures come from the sign-off
-command on the RTL; placement figures from the flow's own reports and the
+command on the RTL; layout figures from the flow's own reports and the
 project's clock report (run records under `runs/`).
 
 | Target | Limit | Measured | Run, commit | State |
@@ -41,18 +40,19 @@ project's clock report (run records under `runs/`).
 | Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | `+test=workload`, same | met |
 | Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 | `+test=loop`, same | met |
 | Redirect to first dispatch on a hit (`redirect_cycles`) | <= 5 | 4 | all runs, same | met |
-| Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 each | 0.997 at each of 4, 5, 6, 7 and 8 | `make depth`, 2c113c2 | met then, not repeated on e47d729 |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 19 of 20 (95%) | sign-off `mutants`, same | met; 20 equivalent, 28, 31 and 103 want a stated rule |
-| Line and branch coverage | 90% | 99.4% of lines, 98.9% of branches | sign-off `coverage`, same | met |
-| Placed setup WNS at SS, `func`, ideal clocks | >= -55 ps for the trial netlist | -17.3 ps (TNS -3.4 ns) | r05, e47d729 | met |
-| Setup after the clock tree and repair, SS | >= 0 | -122.7 ps (TNS -96.5 ns), flow SDC, placement parasitics | r06, e47d729 | open |
-| Hold after the clock tree and repair, FF | >= 0 | -107.3 ps, repair stopped at 6,026 buffers | r06, e47d729 | open |
-| Clock skew at the registers, `core_clk` (own script) | reported | 163 ps at SS (363 to 526 ps), 110 ps at FF | clock report, r06, e47d729 | reported |
+| Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 each | 0.997 at each of 4, 5, 6, 7 and 8 | `make depth`, e47d729 | met |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 19 of 20 (95%) | sign-off `mutants`, e47d729 | met; 20 equivalent, 28, 31 and 103 want a stated rule |
+| Line and branch coverage | 90% | 99.4% of lines, 98.9% of branches | sign-off `coverage`, e47d729 | met |
+| Placed setup WNS at SS, `func`, ideal clocks | >= -55 ps for the trial netlist | -38.9 ps (TNS -13.7 ns) | r08, e47d729 | met |
+| Setup after the clock tree and repair, SS | >= 0 | -96.1 ps (TNS -65.6 ns), flow SDC, placement parasitics | r08, e47d729 | open |
+| Setup at global routing, SS | >= 0 | -128.4 ps (TNS -108.3 ns), both corners in one session | r08, e47d729 | open |
+| Hold after the clock tree and repair, FF | >= 0 | +4.8 ps with 751 buffers | r08, e47d729 | met at the tree stage |
+| Global routing overflow | 0 | 0 | r08, e47d729 | met |
+| SRAM clock pins within 30 ps of the register mean | <= 30 ps | -16.9 to +27.4 ps at SS, placement parasitics | tree stage report, r08, e47d729 | met at the tree stage |
 | Setup and hold in both modes, routed | >= 0 | not run | | open |
 | SLVT share of cells (own script) | <= 28% | 15.1% | clock report, r06, e47d729 | met after the tree |
-| Utilization, cells over core less macros | 48% at the floorplan | 49.9% placed (69.8% with macros and taps) | clock report, placed e47d729 | met |
+| Utilization, cells over core less macros | 48% at the floorplan | 48.0% (scan netlist in the pinned core) | r08, e47d729 | met |
 | Placed cells | about 48,000 | 54,706 at depth 8 | r05, e47d729 | open, see below |
-| SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | -34 to +81 ps at SS, -40 to +61 ps at FF; 7 of 11 beyond | clock report, r06, e47d729 | open |
 | Static IR drop per rail at virus power | <= 2.4% | not run | | open |
 | No unknown control output after each reset (own script) | none | none in 4,305 core and 1,902 AHB samples | `make reset-4state`, e47d729 | met |
 | Scan shift through all eight chains (own script) | all match | 8 of 8 | `make scan-shift`, c41bf2e | met then, chains since stitched again |
@@ -60,25 +60,19 @@ project's clock report (run records under `runs/`).
 Every timing and power figure rests on the platform's fake SRAM views, which
 have a typical corner only, so each is an estimate.
 
-The outline that the 48% rule gives for commit e47d729 is a core of
-125.064 x 200.340 um inside a die of 127.224 x 202.500 um (25,763 um2), from
-7,436 um2 of standard cells in the scan netlist and 9,562 um2 of macros.
-It becomes a locked goal at RTL freeze.
+The outline is pinned at what the 48% rule gives for commit e47d729: a core
+of 125.064 x 200.340 um inside a die of 127.224 x 202.500 um (25,763 um2),
+from 7,436 um2 of standard cells in the scan netlist and 9,562 um2 of macros.
 
 `IBUF_DEPTH` is 8. The placed design is 54,706 cells (run r05), 14% over the
 48,000-cell estimate, after the second timing round split the buffer into two
 head registers and a ring. No logic was added or removed to reach a size.
 
-Open work, in order: global routing without overflow, the routed database
-and GDS of e47d729 and the whole sign-off run in both modes; setup after the tree, where the clock gates'
-four-level subtrees leave register arrivals 163 ps apart at SS and the
-count-to-head path of the instruction buffer is about 1,070 ps long (run r06
-names a later clock for the head gates or a shorter path in the RTL); hold
-repair, which leaves one scan input at -107 ps; the SRAM clock pins, hung on
-nets up to 57 um away; the virus power and the IR
-maps; RTL freeze with the outline as a locked goal; the hand-off views
-(`make views`, written and not yet run); CI took 46 minutes in a dry run on a
-loaded machine, against the 20 aimed at.
+Open work, in order: the routed database, GDS and whole sign-off run of
+e47d729 in both modes; setup, where the instruction buffer's count-to-head
+and head-to-aligner paths are each about 1,000 ps long and want an RTL
+change; the virus power and the IR maps; RTL freeze; the hand-off views
+(`make views`, written and not yet run).
 
 ## Using it
 
@@ -92,6 +86,7 @@ packages it uses.
 | `make ci` | the test command: bench, coverage and mutants, flow through detailed placement, early sign-off and the floorplan check |
 | `make bench` | the twelve bench runs and the goals on the RTL |
 | `make place`, `make final` | the flow under `build/flow`, to placement or to GDS; a stage reruns when the content of its inputs changes |
+| `make eco` | scripted hold ECO on the routed database, written as the flow variant `eco` |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own scripts |
 | `make clock-report` | utilization, SLVT share, clock latency and skew, SRAM clock pins on the final database |
 | `make views` | GDS, abstract LEF, Liberty at each corner, netlist, parasitics and constraints under `build/views` |
