@@ -7,10 +7,11 @@ SHELL     := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 CONFIG    := signoff/ifu.toml
 CORES     ?= 6
+PYTHON_EXE ?= python3
 export FLOW_HOME
 
 .PHONY: all ci bench function depth reset-4state scan-shift \
-        place-global early early-global check-global check-floorplan signoff clock-report views clean
+        place-global early early-global check-global check-floorplan signoff clock-report views ir-maps layout-picture clean
 
 all: place
 
@@ -94,7 +95,20 @@ signoff:
 	scripts/reset_4state.sh || status=1; \
 	scripts/ibuf_depth.sh || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory ir-maps layout-picture || status=1; \
 	exit $$status
+
+# Drop maps of both rails from the sign-off run's IR check, and the layout
+IR_SUPPLY ?= 0.63
+ir-maps:
+	for net in VDD VSS; do \
+	  $(PYTHON_EXE) scripts/ir_map.py build/signoff/ifu/ir/$$net.voltage.csv build/signoff/ifu_ir_$$net.png \
+	    $$net $(IR_SUPPLY) --die 127.224 202.500 || exit 1; \
+	done
+
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_RESULTS)/6_final.gds build/signoff/ifu_layout.png \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 # Utilization, SLVT share, clock latency and skew, SRAM clock pins
 clock-report:

@@ -16,4 +16,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # here, not in FASTROUTE_TCL, so that the placer's routability estimate keeps
 # the platform's values.
 export PRE_GLOBAL_ROUTE_TCL = $(IFU_ROOT)/flow/grt_setup.tcl
-export IFU_GRT_ADJUSTMENT   = M2 0.20 M3 0.15 M4 0.05 M5 0.10 M6 0.0 M7 0.10
+export IFU_GRT_ADJUSTMENT   = M2 0.55 M3 0.40 M4 0.15 M5 0.20 M6 0.05 M7 0.10

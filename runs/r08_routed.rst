@@ -66,3 +66,28 @@ Global routing ended without overflow after three extra iterations, with
 810,396 um of wire and 36.6% of the derated capacity used (M3 64.9%, M6
 13.9%). Pin access found every macro pin on its track: the 1,001 DRT-0418
 and 887 DRT-0419 warnings of run r07 are gone.
+
+4. Detailed routing
+===================
+
+Detailed routing started from this database at 20:02 and found an access
+point for every pin. Its first pass took 41 minutes and left 34,600
+violations, most of them on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    350      0    425      0
+    EOL                  0   2176      0    636      0    206      0     34
+    Metal Spacing       47    814      0   2048      0    237      0    234
+    Recheck             14   2572      0   1868      0    972      0    134
+    Short                0   2803    135   1292     33    341     43    464
+    eolKeepOut           0  12726      0   1992      0   1215      0    510
+
+Its second pass reached 10% in 4.5 minutes. At that rate the routing could
+not end, and the sign-off run follow it, before this pass had to stop, so
+no routed database, GDS, power, IR or sign-off figure exists for it.
+
+Global routing had held back 20% of M2 and 15% of M3, against the platform's
+25%, to clear the hotspot at the way-select channel (run r07), and left the
+upper layers nearly empty (M6 13.9%, M7 24.7%). The detailed router then met
+M2 at 47% and M3 at 65% of their derated capacity, under cell pins, rails
+and via stacks.

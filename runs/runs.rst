@@ -26,4 +26,5 @@ r05b   d2935cd       8           placement  -100.8    -47.1     -          -    
 r05c   e47d729       8           placement  -17.3     -3.4      -          -       -      7,730      r05_loop_end_and_tree.rst
 r06    e47d729       8           tree       -120.2    -39.5     -107.4     -       -      -          r06_first_tree.rst
 r07    e47d729       8           glob. rt.  -181.4    -138.6    -48.0      0       -      -          r07_first_route.rst
+r08    e47d729       8           glob. rt.  -128.4    -108.3    -20.4      0       -      -          r08_routed.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
