@@ -91,3 +91,40 @@ Global routing had held back 20% of M2 and 15% of M3, against the platform's
 upper layers nearly empty (M6 13.9%, M7 24.7%). The detailed router then met
 M2 at 47% and M3 at 65% of their derated capacity, under cell pins, rails
 and via stacks.
+
+The global-routing reserve was read again on this run's tree database, three
+sets side by side (overflow cleared in each):
+
+==========================================  ========  ========  ========  ==========
+Reserve (M2, M3, M4, M5, M6, M7)            M2 demand M3 demand M6+M7     Wire (um)
+==========================================  ========  ========  ========  ==========
+0.20, 0.15, 0.05, 0.10, 0, 0.10 (r08)       190,299   382,904   227,610   807,472
+0.45, 0.30, 0.10, 0.15, 0.05, 0.10          150,250   340,652   265,525   818,570
+0.55, 0.40, 0.15, 0.20, 0.05, 0.10          126,803   299,562   339,030   839,943
+==========================================  ========  ========  ========  ==========
+
+Demand is in global-routing track units. The last set is now the flow's
+(commit 361a464): it takes a third of the M2 demand and a fifth of the M3
+demand to the upper layers, for 4% more wire.
+
+5. Next
+=======
+
+* Detailed routing with the new reserve, judged by the first pass's
+  violation count against this run's 34,600.
+* Setup at the instruction buffer's head registers, which both the
+  count-to-head path and the paths out of the heads fail by about 100 ps
+  after the tree: the head registers sit inside the aligner's pop loop, and
+  an RTL change that takes pop out of the heads' data inputs is the remedy
+  named here. Gated head registers add the gate's early clock to that.
+* The whole sign-off run in both modes, the clock report, scan shift on the
+  final netlist, the IR maps and the layout picture on the routed database.
+
+6. Not checked
+==============
+
+No routed database, GDS, power, IR or sign-off run on the layout came from
+this pass. The sign-off command's function and size checks were run on
+commit e47d729 (``--only lock,design,bench,coverage,mutants,goals,size``):
+all passed, with the figures of the README. The SRAM clock figures are from
+placement parasitics.

@@ -20,8 +20,14 @@ load-return bus through one register stage. It is built flat in ASAP7 for
 The design is **not signed off**. The RTL is that of commit e47d729, and the
 flow and records are those of the last commit. Run r08 took e47d729 from
 synthesis through placement, the clock tree and global routing with the flow
-of commit 94559fb, and on to detailed routing; the figures below name their
-run. Setup is not met: after global routing the worst path misses by 128 ps
+of commit 94559fb, and on to detailed routing, whose first pass left 34,600
+violations, most on M2, and which was stopped in its second pass. No routed
+database, GDS or whole sign-off run exists yet, and RTL freeze has not been
+declared. Global routing now holds more of M2 and M3 in reserve (commit
+361a464), which on the same tree database moved a third of the M2 demand and
+a fifth of the M3 demand to the upper layers without overflow; detailed
+routing has not yet run on it. The figures below name their run. Setup is
+not met: after global routing the worst path misses by 128 ps
 at SS (flow SDC, both corners in one session), at the instruction buffer's
 head registers, whose logic on both sides is too deep for a clock shift
 (runs r06 to r08). Hold after the tree is met at FF with 751 buffers, global
@@ -68,8 +74,8 @@ from 7,436 um2 of standard cells in the scan netlist and 9,562 um2 of macros.
 48,000-cell estimate, after the second timing round split the buffer into two
 head registers and a ring. No logic was added or removed to reach a size.
 
-Open work, in order: the routed database, GDS and whole sign-off run of
-e47d729 in both modes; setup, where the instruction buffer's count-to-head
+Open work, in order: detailed routing with the new reserve, then the routed
+database, GDS and whole sign-off run of e47d729 in both modes; setup, where the instruction buffer's count-to-head
 and head-to-aligner paths are each about 1,000 ps long and want an RTL
 change; the virus power and the IR maps; RTL freeze; the hand-off views
 (`make views`, written and not yet run).
