@@ -56,8 +56,15 @@ placement parasitics)::
     u_icache/g_way\[0\].u_data_low/u_macro       clk       366.9     -16.9
     u_icache/g_way\[1\].u_tag/u_macro            clk       411.2      27.4
 
-All eleven pins lie between -16.9 and +27.4 ps of the register mean of
-383.5 ps at this stage.
+By the stage's own estimate (clock wires at M5) all eleven pins lie between
+-16.9 and +27.4 ps of the register mean of 383.5 ps. The project's clock
+report on the same database, with the platform's wire estimate, puts the
+mean at 406.6 ps and the pins at -38.0 to -1.1 ps, the two low data macros
+beyond 30 ps (``runs/excerpts/r08_clock_report.txt``). The report also gives
+105.6 ps of register skew at SS (366.2 to 471.9 ps, 783 tree buffers, 44
+gates), 17.9% SLVT cells and 51.9% of the core less the macros in cells.
+The shift simulation (``scripts/scan_shift.sh``) on the tree database's
+netlist passes: 8 chains, 8,145 flops, as the stage's chain report states.
 
 3. Global routing
 =================

@@ -31,8 +31,8 @@ not met: after global routing the worst path misses by 128 ps
 at SS (flow SDC, both corners in one session), at the instruction buffer's
 head registers, whose logic on both sides is too deep for a clock shift
 (runs r06 to r08). Hold after the tree is met at FF with 751 buffers, global
-routing has no overflow, and every SRAM clock pin lies within 30 ps of the
-register mean at the tree stage.
+routing has no overflow, and nine of the eleven SRAM clock pins lie within
+30 ps of the register mean by the project's clock report.
 
 The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Open items stand in
@@ -54,14 +54,15 @@ project's clock report (run records under `runs/`).
 | Setup at global routing, SS | >= 0 | -128.4 ps (TNS -108.3 ns), both corners in one session | r08, e47d729 | open |
 | Hold after the clock tree and repair, FF | >= 0 | +4.8 ps with 751 buffers | r08, e47d729 | met at the tree stage |
 | Global routing overflow | 0 | 0 | r08, e47d729 | met |
-| SRAM clock pins within 30 ps of the register mean | <= 30 ps | -16.9 to +27.4 ps at SS, placement parasitics | tree stage report, r08, e47d729 | met at the tree stage |
+| SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | -38.0 to -1.1 ps at SS, 2 of 11 beyond (both low data macros); -27.4 ps worst at FF; the tree stage's own estimate was -16.9 to +27.4 ps | clock report on the tree database, r08, e47d729 | open |
+| Clock skew at the registers, `core_clk` (own script) | reported | 105.6 ps at SS (366.2 to 471.9 ps), 94.8 ps at FF | clock report, r08, e47d729 | reported |
 | Setup and hold in both modes, routed | >= 0 | not run | | open |
-| SLVT share of cells (own script) | <= 28% | 15.1% | clock report, r06, e47d729 | met after the tree |
-| Utilization, cells over core less macros | 48% at the floorplan | 48.0% (scan netlist in the pinned core) | r08, e47d729 | met |
+| SLVT share of cells (own script) | <= 28% | 17.9% of 56,709 cells | clock report, r08, e47d729 | met after the tree |
+| Utilization, cells over core less macros | 48% at the floorplan | 48.0% (scan netlist in the pinned core), 51.9% after the tree | r08, e47d729 | met |
 | Placed cells | about 48,000 | 54,706 at depth 8 | r05, e47d729 | open, see below |
 | Static IR drop per rail at virus power | <= 2.4% | not run | | open |
 | No unknown control output after each reset (own script) | none | none in 4,305 core and 1,902 AHB samples | `make reset-4state`, e47d729 | met |
-| Scan shift through all eight chains (own script) | all match | 8 of 8 | `make scan-shift`, c41bf2e | met then, chains since stitched again |
+| Scan shift through all eight chains (own script) | all match | 8 of 8 chains, 8,145 flops, stitched again in clock order | `scripts/scan_shift.sh` on the r08 tree netlist, e47d729 | met on the tree netlist; final netlist not yet built |
 
 Every timing and power figure rests on the platform's fake SRAM views, which
 have a typical corner only, so each is an estimate.
