@@ -112,7 +112,11 @@ Reserve (M2, M3, M4, M5, M6, M7)            M2 demand M3 demand M6+M7     Wire (
 
 Demand is in global-routing track units. The last set is now the flow's
 (commit 361a464): it takes a third of the M2 demand and a fifth of the M3
-demand to the upper layers, for 4% more wire.
+demand to the upper layers, for 4% more wire. The flow's global routing stage
+with it (run r08b, same tree database) cleared overflow in 18 extra
+iterations with 842,810 um of wire; setup read -142.9 ps and TNS -102.8 ns
+(against -128.4 ps and -108.3 ns), the worst endpoint again a head register
+(``u_ibuf/head1[358]``), and redirect to SRAM -85.3 ps.
 
 5. Next
 =======

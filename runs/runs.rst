@@ -27,4 +27,5 @@ r05c   e47d729       8           placement  -17.3     -3.4      -          -    
 r06    e47d729       8           tree       -120.2    -39.5     -107.4     -       -      -          r06_first_tree.rst
 r07    e47d729       8           glob. rt.  -181.4    -138.6    -48.0      0       -      -          r07_first_route.rst
 r08    e47d729       8           glob. rt.  -128.4    -108.3    -20.4      0       -      -          r08_routed.rst
+r08b   e47d729       8           glob. rt.  -142.9    -102.8    -32.0      0       -      -          r08_routed.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
