@@ -118,11 +118,31 @@ iterations with 842,810 um of wire; setup read -142.9 ps and TNS -102.8 ns
 (against -128.4 ps and -108.3 ns), the worst endpoint again a head register
 (``u_ibuf/head1[358]``), and redirect to SRAM -85.3 ps.
 
+Detailed routing from that database (run r08b) found every pin access point
+again and ended its first pass after 32 minutes with 27,113 violations,
+against 34,600 in 41 minutes::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    226      0    511      0
+    EOL                  0   1391      0    167      0    137      0     38
+    Metal Spacing       54    416      0    993      0    277      0    265
+    Recheck             10   2910      0   2042      0   1072      0    219
+    Short                0   1135     50    426     20    390     61    650
+    eolKeepOut           0  10245      0    588      0    984      0   1175
+
+Shorts on M2 and M3 fell by 60% and 67%, but M2 end-of-line keep-out stays
+the largest class (10,245 against 12,726). It arises where M2 wires end next
+to cell pins, so it follows the local cell density more than the global
+routing, and the next remedy is in placement (lower density where M2 is
+crowded, or padding for the cells with many M2 pins). The pass was stopped
+there, in its second pass, so that this session could end between runs.
+
 5. Next
 =======
 
-* Detailed routing with the new reserve, judged by the first pass's
-  violation count against this run's 34,600.
+* Detailed routing to the end with the new reserve (27,113 violations after
+  the first pass), with the M2 end-of-line keep-out traced to its cells and
+  placement density, and judged by the first pass's count.
 * Setup at the instruction buffer's head registers, which both the
   count-to-head path and the paths out of the heads fail by about 100 ps
   after the tree: the head registers sit inside the aligner's pop loop, and

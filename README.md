@@ -26,7 +26,8 @@ database, GDS or whole sign-off run exists yet, and RTL freeze has not been
 declared. Global routing now holds more of M2 and M3 in reserve (commit
 361a464), which on the same tree database moved a third of the M2 demand and
 a fifth of the M3 demand to the upper layers without overflow; detailed
-routing has not yet run on it. The figures below name their run. Setup is
+routing from it left 27,113 violations after its first pass (run r08b), M2
+end-of-line keep-out still the largest class, and was stopped there. The figures below name their run. Setup is
 not met: after global routing the worst path misses by 128 ps
 at SS (flow SDC, both corners in one session), at the instruction buffer's
 head registers, whose logic on both sides is too deep for a clock shift
@@ -75,8 +76,9 @@ from 7,436 um2 of standard cells in the scan netlist and 9,562 um2 of macros.
 48,000-cell estimate, after the second timing round split the buffer into two
 head registers and a ring. No logic was added or removed to reach a size.
 
-Open work, in order: detailed routing with the new reserve, then the routed
-database, GDS and whole sign-off run of e47d729 in both modes; setup, where the instruction buffer's count-to-head
+Open work, in order: detailed routing to the end (the M2 end-of-line
+keep-out follows the cell density), then the routed database, GDS and whole
+sign-off run of e47d729 in both modes; setup, where the instruction buffer's count-to-head
 and head-to-aligner paths are each about 1,000 ps long and want an RTL
 change; the virus power and the IR maps; RTL freeze; the hand-off views
 (`make views`, written and not yet run).
