@@ -95,10 +95,11 @@ packages it uses.
 | `make ci` | the test command: bench, coverage and mutants, flow through detailed placement, early sign-off and the floorplan check |
 | `make bench` | the twelve bench runs and the goals on the RTL |
 | `make place`, `make final` | the flow under `build/flow`, to placement or to GDS; a stage reruns when the content of its inputs changes |
-| `make eco` | scripted hold ECO on the routed database, written as the flow variant `eco` |
+| `make eco` | scripted hold ECO on the routed database, written as the flow variant `eco` (not yet run) |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own scripts |
 | `make clock-report` | utilization, SLVT share, clock latency and skew, SRAM clock pins on the final database |
 | `make views` | GDS, abstract LEF, Liberty at each corner, netlist, parasitics and constraints under `build/views` |
+| `make ir-maps`, `make layout-picture` | drop maps of both rails from the sign-off run's IR check, and a picture of the GDS (not yet run on a routed database) |
 | `make depth` | the sustained workload at `IBUF_DEPTH` 4 to 8 |
 | `make reset-4state` | four-state reset simulation in Icarus |
 | `make scan-shift` | shift simulation through every scan chain of the final netlist |
