@@ -27,9 +27,10 @@ declared. Global routing now holds more of M2 and M3 in reserve (commit
 361a464), which on the same tree database moved a third of the M2 demand and
 a fifth of the M3 demand to the upper layers without overflow; detailed
 routing from it left 27,113 violations after its first pass (run r08b), M2
-end-of-line keep-out still the largest class, and was stopped there. The figures below name their run. Setup is
-not met: after global routing the worst path misses by 128 ps
-at SS (flow SDC, both corners in one session), at the instruction buffer's
+end-of-line keep-out still the largest class, and was stopped there. The
+figures below name their run. Setup is not met: after global routing the
+worst path misses by 128 ps (r08) or 143 ps (r08b) at SS (flow SDC, both
+corners in one session), at the instruction buffer's
 head registers, whose logic on both sides is too deep for a clock shift
 (runs r06 to r08). Hold after the tree is met at FF with 751 buffers, global
 routing has no overflow, and nine of the eleven SRAM clock pins lie within
@@ -52,7 +53,7 @@ project's clock report (run records under `runs/`).
 | Line and branch coverage | 90% | 99.4% of lines, 98.9% of branches | sign-off `coverage`, e47d729 | met |
 | Placed setup WNS at SS, `func`, ideal clocks | >= -55 ps for the trial netlist | -38.9 ps (TNS -13.7 ns) | r08, e47d729 | met |
 | Setup after the clock tree and repair, SS | >= 0 | -96.1 ps (TNS -65.6 ns), flow SDC, placement parasitics | r08, e47d729 | open |
-| Setup at global routing, SS | >= 0 | -128.4 ps (TNS -108.3 ns), both corners in one session | r08, e47d729 | open |
+| Setup at global routing, SS | >= 0 | -128.4 ps (TNS -108.3 ns); -142.9 ps (TNS -102.8 ns) with the new reserve; both corners in one session | r08 and r08b, e47d729 | open |
 | Hold after the clock tree and repair, FF | >= 0 | +4.8 ps with 751 buffers | r08, e47d729 | met at the tree stage |
 | Global routing overflow | 0 | 0 | r08, e47d729 | met |
 | SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | -38.0 to -1.1 ps at SS, 2 of 11 beyond (both low data macros); -27.4 ps worst at FF; the tree stage's own estimate was -16.9 to +27.4 ps | clock report on the tree database, r08, e47d729 | open |
