@@ -369,3 +369,35 @@ and what fetch does after a bus error.
 The number of each mutant is its place in the draw that it survived. The
 draw before is that of the RTL before the change to the fetch-address unit,
 and mutant 31 belongs to the draw after it.
+
+The instruction buffer's heads and the aligner's end search were changed
+after that (the head registers no longer exchange data, and the end is
+matched against each entry's exit at one AND-OR). The draw of the changed
+RTL was made by the sign-off command's ``mutants`` check, with the bench
+unchanged: 27 of 30 caught over all modules and 19 of 20 in control logic,
+99.4% of lines and 99.0% of branches covered. Its survivors:
+
+======  ================================  =====================================
+Number  Module and change                 Outcome
+======  ================================  =====================================
+20      ``ifu_bimodal``: counter read     Equivalent at the ports, as mutant
+        enable stuck at 1                 20 above.
+25      ``ifu_aligner``: the test of      Not caught. The term counts only
+        exit halfword 0 when no EP end    when neither head holds an EP end,
+        is found stuck at 0               which leaves a bus-error EP as the
+                                          one EP that is offered. By the
+                                          aligner's code it changes only the
+                                          next address, the taken prediction
+                                          and the loop wrap of a bus-error
+                                          EP whose FP holds an exit at
+                                          halfword 0. The specification does
+                                          not state those fields for a
+                                          bus-error EP.
+30      ``ifu_icache``: replacement bit   Not caught; the same change as
+        of set 40 written 0 on a hit      mutant 28 above.
+102     ``ifu_fetch_addr``: fetch goes    Not caught; the same change as
+        on after a bus-error FP           mutant 103 above.
+======  ================================  =====================================
+
+Mutant 25 can be caught once the specification states the prediction
+fields of a bus-error EP.

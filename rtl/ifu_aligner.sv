@@ -146,20 +146,37 @@ module ifu_aligner
     assign packet_end[h] = in_packet[h] && (!parallel_bits[h] || count_before[h][6]);
   end
 
-  // End position, encoded
-  logic       end_in_head0;
-  logic       end_in_head1;
-  logic       end_has_rest;
-  logic       end_chained;
-  logic [3:0] last_hw;
-  logic [4:0] end_hw;
+  // End position
+  // The end is one-hot, so the compares of each halfword with exit_hw and
+  // btb_hw are made on the head flops, ahead of the end search, and the end
+  // selects the result at one AND-OR. With no end the last halfword reads 0.
+  function automatic logic [15:0] ends_on(input logic [15:0] compact, input logic [3:0] hw);
+    logic [15:0] found;
+    for (int h = 0; h < 16; h++) begin
+      found[h] = (4'(h) | {3'd0, !compact[h]}) == hw;
+    end
+    return found;
+  endfunction
+
+  logic        end_in_head0;
+  logic        end_in_head1;
+  logic        end_none;
+  logic        end_has_rest;
+  logic        end_chained;
+  logic [4:0]  end_hw;
+  logic [31:0] exit_match;
+  logic [31:0] btb_match;
+  logic        exit_hit0;
+  logic        exit_hit1;
+  logic        btb_hit0;
+  logic        btb_hit1;
 
   always_comb begin
-    last_hw     = '0;
+    end_hw      = {4'd0, end_none};
     end_chained = 1'b0;
     for (int h = 0; h < 32; h++) begin
       if (packet_end[h]) begin
-        last_hw     = last_hw | 4'(h) | {3'd0, !compact_bits[h]};
+        end_hw      = end_hw | (5'(4'(h) | {3'd0, !compact_bits[h]}) + 5'd1);
         end_chained = end_chained | parallel_bits[h];
       end
     end
@@ -167,8 +184,15 @@ module ifu_aligner
 
   assign end_in_head0 = |packet_end[15:0];
   assign end_in_head1 = |packet_end[31:16];
+  assign end_none     = ~|packet_end;
   assign end_has_rest = |(packet_end & starts_after);
-  assign end_hw       = 5'(last_hw) + 5'd1;
+
+  assign exit_match = {ends_on(compact_bits[31:16], head1.exit_hw), ends_on(compact_bits[15:0], head0.exit_hw)};
+  assign btb_match  = {ends_on(compact_bits[31:16], head1.btb_hw), ends_on(compact_bits[15:0], head0.btb_hw)};
+  assign exit_hit0  = |(packet_end[15:0] & exit_match[15:0]);
+  assign exit_hit1  = |(packet_end[31:16] & exit_match[31:16]);
+  assign btb_hit0   = |(packet_end[15:0] & btb_match[15:0]);
+  assign btb_hit1   = |(packet_end[31:16] & btb_match[31:16]);
 
   // --------------------------------------------------------------------------
   // Outcome
@@ -194,8 +218,8 @@ module ifu_aligner
   logic [1:0] pop_good;
   logic [3:0] pointer_good;
 
-  assign mismatch0 = head0.exit_valid && !(end_in_head0 && (end_has_rest || last_hw == head0.exit_hw));
-  assign mismatch1 = head1.exit_valid && !(end_in_head1 && (end_has_rest || last_hw == head1.exit_hw));
+  assign mismatch0 = head0.exit_valid && !(exit_hit0 || (end_in_head0 && end_has_rest));
+  assign mismatch1 = head1.exit_valid && !(exit_hit1 || (end_in_head1 && end_has_rest));
   assign empty0     = ~|starts[15:0];
   assign need_head1 = !end_in_head0;
 
@@ -307,24 +331,22 @@ module ifu_aligner
 
   // Entry holding the last halfword
   logic                  last_exit_valid;
-  logic [3:0]            last_exit_hw;
+  logic                  last_exit_hit;
   logic [PC_W-1:0]       last_exit_target;
   logic                  last_exit_is_btb;
   logic                  last_btb_hit;
   logic                  last_btb_way;
-  logic [3:0]            last_btb_hw;
+  logic                  last_btb_end;
   logic [1:0]            last_counter;
   logic [FP_ADDR_W-1:0]  last_fp_addr;
   logic [FP_ADDR_W-1:0]  end_fp_addr;
   logic                  taken;
 
   assign last_exit_valid  = end_in_head1 ? head1.exit_valid  : head0.exit_valid;
-  assign last_exit_hw     = end_in_head1 ? head1.exit_hw     : head0.exit_hw;
   assign last_exit_target = end_in_head1 ? head1.exit_target : head0.exit_target;
   assign last_exit_is_btb = end_in_head1 ? head1.exit_is_btb : head0.exit_is_btb;
   assign last_btb_hit     = end_in_head1 ? head1.btb_hit     : head0.btb_hit;
   assign last_btb_way     = end_in_head1 ? head1.btb_way     : head0.btb_way;
-  assign last_btb_hw      = end_in_head1 ? head1.btb_hw      : head0.btb_hw;
   assign last_counter     = end_in_head1 ? head1.counter     : head0.counter;
   assign last_fp_addr     = end_in_head1 ? head1.fp_addr     : head0.fp_addr;
 
@@ -372,7 +394,10 @@ module ifu_aligner
                                   head1.exit_hw, head1.exit_target);
   assign last_exit_leaves = end_in_head1 ? head1.exit_valid && !head1_stays : head0.exit_valid && !head0_stays;
 
-  assign taken       = last_exit_valid && last_hw == last_exit_hw;
+  assign last_exit_hit = end_in_head1 ? exit_hit1 : exit_hit0 || (end_none && head0.exit_hw == 4'd0);
+  assign last_btb_end  = end_in_head1 ? btb_hit1 : btb_hit0 || (end_none && head0.btb_hw == 4'd0);
+
+  assign taken       = last_exit_valid && last_exit_hit;
   assign end_fp_addr = !end_hw[4]   ? last_fp_addr
                      : end_in_head1 ? head1_fp_next
                      :                head0_fp_next;
@@ -404,8 +429,8 @@ module ifu_aligner
     next_pkt.parallel       = parallel;
     next_pkt.pc             = {head0.fp_addr, head0.bus_error ? resume_hw : first_hw};
     next_pkt.next_pc        = taken ? last_exit_target : {end_fp_addr, end_hw[3:0]};
-    next_pkt.pred_taken     = last_exit_leaves && last_hw == last_exit_hw;
-    next_pkt.pred_hit       = last_btb_hit && last_hw == last_btb_hw;
+    next_pkt.pred_taken     = last_exit_leaves && last_exit_hit;
+    next_pkt.pred_hit       = last_btb_hit && last_btb_end;
     next_pkt.pred_way       = last_btb_way;
     next_pkt.counter        = last_counter;
     next_pkt.loop_active    = ep_loop_active;
