@@ -378,6 +378,14 @@ utl::info FLW 977 "Stitched [dict size $orders] scan chains again in clock order
 
 estimate_parasitics -placement
 
+# The chains stitched again in clock order join flops that can lie far apart,
+# and their scan inputs had no buffer: the sign-off run of r08b found 491
+# pins over the slew limit at SS, the worst a scan input at 1,055 ps, and
+# three outputs over their capacitance limit. Slew and capacitance are
+# repaired here with a margin for the routed wires, ahead of timing.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

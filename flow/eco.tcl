@@ -34,6 +34,10 @@ proc ifu_net_signatures {block} {
 
 remove_fillers
 set before [ifu_net_signatures $block]
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] 1
+}
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -49,12 +53,13 @@ repair_timing -hold -hold_margin $::env(IFU_ECO_HOLD_MARGIN) -max_buffer_percent
 # Legalisation and routing
 # ----------------------------------------------------------------------------
 
-# Cells that were there before stay where they are.
+# Cells that were there before stay where they are. The earlier stages'
+# hold buffers share the name prefix of the new ones, so new cells are told
+# by name from the list taken before the repair.
 set new_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-    set name [$inst getName]
-    if {[string match "hold*" $name]} {
+    if {![dict exists $old_cells [$inst getName]]} {
       lappend new_cells $inst
     } else {
       $inst setPlacementStatus LOCKED
