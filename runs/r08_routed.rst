@@ -137,25 +137,169 @@ routing, and the next remedy is in placement (lower density where M2 is
 crowded, or padding for the cells with many M2 pins). The pass was stopped
 there, in its second pass, so that this session could end between runs.
 
-5. Next
+5. Detailed routing to the end (r08b)
+=====================================
+
+The r08b routing was started again from the same global-routing database at
+eight threads and ran to the end in 3 h 02 min (21 h 44 min of CPU), while
+other runs shared the machine. Violations after each pass
+(``runs/excerpts/r08b_detailed_route.txt``):
+
+======  ===========  ==========
+Pass    Violations   Time (min)
+======  ===========  ==========
+0       27,113       43
+1       4,448        65
+2       3,778        43
+3       115          27
+4       2            3
+5       0            0.4
+======  ===========  ==========
+
+The third pass cleared most of the M2 end-of-line keep-out (1,992 after pass
+2, 60 after pass 3). The routed design has 716,043 um of wire (M2 68,182,
+M3 180,550, M4 108,938, M5 167,335, M6 72,377, M7 118,659) and no antenna
+violation by the router's own check. The final stage filled the rows (67,119
+fill cells), extracted the parasitics and wrote the GDS in 5 minutes.
+
+6. Sign-off run
+===============
+
+``signoff run signoff/ifu.toml -j 14 --record`` ran on this database and GDS
+in a checkout of commit 18eade9, so that the RTL, constraints and
+configuration are those of the layout. The tool's lines:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 70 s
+    PASS  grid         7 of 7 items passed, 81 s
+    PASS  size         2 of 2 items passed, 97 s
+    PASS  design       14 of 14 items passed, 99 s
+    FAIL  structure    4 of 6 items passed, 126 s
+    FAIL  crossings    1 of 2 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 315 s
+    PASS  bench        16 of 16 items passed, 326 s
+    PASS  macros       23 of 23 items passed, 377 s
+    PASS  coverage     3 of 3 items passed, 386 s
+    PASS  parasitics   3 of 3 items passed, 400 s
+    FAIL  electrical   0 of 13 items passed, 407 s
+    PASS  corners      11 of 11 items passed, 417 s
+    FAIL  slack        29 of 36 items passed, 417 s
+    PASS  lvs          7 of 7 items passed, 603 s
+    PASS  routing      5 of 5 items passed, 1050 s
+    PASS  gatesim      24 of 24 items passed, 1277 s
+    PASS  drc          3 of 3 items passed, 1369 s
+    PASS  power        4 of 4 items passed, 1419 s
+    PASS  mutants      2 of 2 items passed, 1464 s
+    FAIL  ir           0 of 2 items passed, 1565 s
+    PASS  rtl          7 of 7 items passed, 1712 s
+    PASS  exceptions   3 of 3 items passed, 2745 s
+    FAIL  clocks       14 of 16 items passed, 2747 s
+    PASS  constrained  19 of 19 items passed, 2747 s
+    PASS  sdc          21 of 21 items passed, 2751 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_cache_ep_per_cycle=0.997 bench_redirect_cycles=4
+       bench_loop_ep_per_cycle=1 synth_cells=53026 die_area_um2=25763
+       core_area_um2=25055 cell_area_um2=8042.1 wire_length_um=7.1604e+05
+       power_mw=81.713 period_ns=1.111 setup_slack_ns=-0.15055
+       hold_slack_ns=-0.040745 timed_endpoints=36945 exceptions=8
+       excepted_endpoints=5210 max_delays_ns=11.111
+    SIGNOFF FAIL ifu (not signed off): 23 passed; failed: structure,
+       crossings, ir, slack, clocks, electrical; not applicable: frozen,
+       antenna, levels, faults, record
+
+The configuration listed neither the constant and unread ports nor the
+crossings, so structure and crossings failed on the listing alone. Commit
+a2717e9 lists them with the interface's reasons (29 constant AXI address
+and attribute outputs, 34 unread inputs, five crossings: two reset
+synchronisers, the handshake synchronisers and the held data on both
+sides). With those entries both checks pass on this netlist
+(``--only structure,crossings``: 7 of 7 items each).
+
+The power check found 81.7 mW at the workload's activity (an estimate: the
+SRAMs count only their Liberty and the configuration's figures). The
+faults check was not applicable, since the project lists no fault of its
+own. The remaining misses:
+
+* clocks: 24 of 8,145 register clock pins over the 60 ps clock slew limit
+  at TT, the worst 128.2 ps at a leaf of the first head register's subtree.
+
+* slack: setup at SS in ``func`` misses by 150.6 ps at 2,202 endpoints
+  (TNS -103 ns), worst from a head register to a head register of the
+  instruction buffer through the aligner (``runs/excerpts/
+  r08b_signoff_paths.txt``); setup passes at TT and FF and in ``shift``.
+  Hold misses by 25.1, 33.9 and 40.7 ps at SS, TT and FF (18, 31 and 90
+  endpoints), all scan inputs between ring slots of the buffer, whose gated
+  clocks arrive up to 78 ps apart.
+* electrical: 491 pins over the slew limit at SS (82 at FF), the worst the
+  scan inputs of the load-return register at up to 1,055 ps, and three
+  outputs over their capacitance limit (up to 64.2 fF against 46.1). The
+  chains stitched again after the tree join distant flops with unbuffered
+  scan inputs, and no slew repair followed the stitch.
+* ir: static drop at the workload's power 4.49% on VDD (28.3 mV at 46.1,
+  201.2 um) and 2.75% on VSS (17.3 mV at 19.5, 200.3 um), against 2.4%.
+  The maps (``runs/pictures/r08b_ir_VDD.png``, ``r08b_ir_VSS.png``) show the
+  body of the core at 5 to 10 mV. Of 128,675 VDD points, 587 lie above
+  2.4%, all in rows at y = 1 to 6 um, 87 um and 197 to 201 um, next to the
+  macros' top and bottom edges and the core edge; the worst are the top two
+  rows right of x = 45.6 um, above the way-1 tag macro. Read from the maps
+  and the grid script, and not yet checked in the database: such rows lie
+  in slivers lower than the 5.4 um pitch of the M6 straps, between a
+  macro's 1 um grid halo and the core edge or the next macro, so their M5
+  strap pieces reach no M6 strap and their rails are fed only from their
+  ends.
+
+7. Own scripts on the final database
+====================================
+
+* Clock report (``scripts/clock_report.sh`` on 6_final with its SPEF): at SS
+  ``core_clk`` registers arrive at 335.5 to 429.6 ps (mean 371.0, skew
+  94.1 ps), ``ahb_clk`` 129.9 to 132.8 ps; SLVT 17.9% of 56,709 cells;
+  51.9% of the core less the macros in cells. The SRAM clock pins lie at
+  -33.6 to +0.3 ps from the register mean, the two low data macros beyond
+  30 ps (-32.9 and -33.6 ps); at FF all within 30 ps (worst -20.8 ps). The
+  script fails on that row.
+* Scan shift (``scripts/scan_shift.sh`` on 6_final.v): 8 chains with 8,145
+  flops shift as the chain report states.
+* IR maps (``scripts/ir_map.py`` on the sign-off run's voltage files): the
+  two pictures named above.
+* Layout picture: ``runs/pictures/r08b_final_layout.png``, the flow's own
+  picture of the final database, scaled to half.
+
+8. Hold ECO
+===========
+
+The scripted hold ECO (``make eco``, flow/eco.tcl of commit 18eade9) was run
+once on this database at six threads, with the routed parasitics read at
+both corners. Hold repair found 146 endpoints and inserted 137 buffers. The
+script then took every placed cell whose name begins with ``hold`` as new,
+which also freed 376 earlier cells of that name to move (513 cells, 379
+nets to route again); commit 1f5668d tells new cells from the list taken
+before the repair. Its detailed routing went back through the whole design: the first
+pass had reached 60% with 1,271 violations after 33 minutes, and the ECO
+had not ended when this record was written, so no sign-off figure exists
+for it.
+
+9. Next
 =======
 
-* Detailed routing to the end with the new reserve (27,113 violations after
-  the first pass), with the M2 end-of-line keep-out traced to its cells and
-  placement density, and judged by the first pass's count.
-* Setup at the instruction buffer's head registers, which both the
-  count-to-head path and the paths out of the heads fail by about 100 ps
-  after the tree: the head registers sit inside the aligner's pop loop, and
-  an RTL change that takes pop out of the heads' data inputs is the remedy
-  named here. Gated head registers add the gate's early clock to that.
-* The whole sign-off run in both modes, the clock report, scan shift on the
-  final netlist, the IR maps and the layout picture on the routed database.
+* The same pass on commit 08df33d (run r09), with the slew repair after the
+  stitch (commit 1f5668d), the ECO for hold, and the slivers of rows next
+  to the macros kept free of cells or given straps.
+* Setup: the head and ring registers of the buffer, and the early clock of
+  the gated branches (94 ps of register skew at SS after routing).
+* The SRAM clock pins of the low data macros (-33 ps).
 
-6. Not checked
-==============
+10. Not checked
+===============
 
-No routed database, GDS, power, IR or sign-off run on the layout came from
-this pass. The sign-off command's function and size checks were run on
-commit e47d729 (``--only lock,design,bench,coverage,mutants,goals,size``):
-all passed, with the figures of the README. The SRAM clock figures are from
-placement parasitics.
+The figures of this run are of commit e47d729, whose RTL is no longer the
+repository's. Timing and power rest on the fake SRAM views, which are
+typical only, so they are estimates.

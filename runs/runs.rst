@@ -11,7 +11,10 @@ KARLOVAC-IFU Runs
 Every run that decided something is listed below, with its record. Slack is
 setup at SS with 5% OCV and 30 ps of uncertainty, hold at FF. A dash means that
 the stage was not reached. Area is the placed standard-cell area without
-macros and taps.
+macros and taps. A sign-off row gives the sign-off command's figures on the
+routed layout with extracted parasitics. The global-routing row of r09b is
+from a separate global routing of its tree database with congestion
+allowed, since the flow's own stage stopped on overflow.
 
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
 Run    RTL commit    Depth       Stage      WNS (ps)  TNS (ns)  Hold (ps)  GR ovf  DRC    Area um2   Record
@@ -28,4 +31,8 @@ r06    e47d729       8           tree       -120.2    -39.5     -107.4     -    
 r07    e47d729       8           glob. rt.  -181.4    -138.6    -48.0      0       -      -          r07_first_route.rst
 r08    e47d729       8           glob. rt.  -128.4    -108.3    -20.4      0       -      -          r08_routed.rst
 r08b   e47d729       8           glob. rt.  -142.9    -102.8    -32.0      0       -      -          r08_routed.rst
+r08b   e47d729       8           sign-off   -150.6    -103.0    -40.7      0       0      8,042      r08_routed.rst
+r09a   uncommitted   8           placement  +2.7      0.0       -          -       -      -          r09_head_path.rst
+r09b   08df33d       8           tree       -69.3     -30.6     +5.0       -       -      -          r09_head_path.rst
+r09b   08df33d       8           glob. rt.  -111.6    -64.3     -29.1      7       -      -          r09_head_path.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
