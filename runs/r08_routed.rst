@@ -223,8 +223,9 @@ synchronisers, the handshake synchronisers and the held data on both
 sides). With those entries both checks pass on this netlist
 (``--only structure,crossings``: 7 of 7 items each).
 
-The power check found 81.7 mW at the workload's activity (an estimate: the
-SRAMs count only their Liberty and the configuration's figures). The
+The power check found 81.7 mW for the power virus (``+test=virus``) at SS,
+an estimate, since the SRAMs count only their Liberty and the
+configuration's figures. The
 faults check was not applicable, since the project lists no fault of its
 own. The remaining misses:
 
@@ -243,7 +244,7 @@ own. The remaining misses:
   outputs over their capacitance limit (up to 64.2 fF against 46.1). The
   chains stitched again after the tree join distant flops with unbuffered
   scan inputs, and no slew repair followed the stitch.
-* ir: static drop at the workload's power 4.49% on VDD (28.3 mV at 46.1,
+* ir: static drop at the virus power 4.49% on VDD (28.3 mV at 46.1,
   201.2 um) and 2.75% on VSS (17.3 mV at 19.5, 200.3 um), against 2.4%.
   The maps (``runs/pictures/r08b_ir_VDD.png``, ``r08b_ir_VSS.png``) show the
   body of the core at 5 to 10 mV. Of 128,675 VDD points, 587 lie above
