@@ -16,4 +16,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # here, not in FASTROUTE_TCL, so that the placer's routability estimate keeps
 # the platform's values.
 export PRE_GLOBAL_ROUTE_TCL = $(IFU_ROOT)/flow/grt_setup.tcl
-export IFU_GRT_ADJUSTMENT   = M2 0.55 M3 0.40 M4 0.15 M5 0.20 M6 0.05 M7 0.10
+# Run r09b left 7 horizontal overflows (M4 1, M6 6) at the mouth of the
+# way-select channel with M4 at 0.15 and M6 at 0.05, while M6 carried 26% of
+# its capacity; its tree database routed globally without congestion with
+# M4 at 0.10 and M6 at 0.
+export IFU_GRT_ADJUSTMENT   = M2 0.55 M3 0.40 M4 0.10 M5 0.20 M6 0.0 M7 0.10

@@ -132,11 +132,20 @@ cache 0.997 EP a cycle, loop 1.000, redirect 4 cycles; 99.4% of lines and
 99.0% of branches; 27 of 30 and 19 of 20 mutants. The survivors are in the
 test plan; one is new (mutant 25, the prediction fields of a bus-error EP).
 
+The same tree database was routed globally once more outside the flow with
+less held back on the two horizontal layers of the overflow (M4 0.10 in
+place of 0.15, M6 0 in place of 0.05) and congestion allowed: it ended
+without the congestion warning (GRT-0115) that the first routing gave, with
+the same worst slack (-111.6 ps) and TNS -63.3 ns. The router's own lines
+on overflow were not written to that session's log, so the figure of 0
+rests on the missing warning. The flow's settings (flow/route.mk) now hold
+these values.
+
 5. Next
 =======
 
-* The 7 overflows at the mouth of the channel by x = 28 um, whose nets are
-  the head and cache-way data.
+* Global routing in the flow with the new reserve, to confirm the overflow
+  figure from the router's own report.
 * The gates' lead on their registers, which every enable path still loses
   (the loop buffer's head gate and the fetch-address gates among them), and
   which the paths into gated registers lose as well.
