@@ -250,12 +250,15 @@ own. The remaining misses:
   body of the core at 5 to 10 mV. Of 128,675 VDD points, 587 lie above
   2.4%, all in rows at y = 1 to 6 um, 87 um and 197 to 201 um, next to the
   macros' top and bottom edges and the core edge; the worst are the top two
-  rows right of x = 45.6 um, above the way-1 tag macro. Read from the maps
-  and the grid script, and not yet checked in the database: such rows lie
-  in slivers lower than the 5.4 um pitch of the M6 straps, between a
-  macro's 1 um grid halo and the core edge or the next macro, so their M5
-  strap pieces reach no M6 strap and their rails are fed only from their
-  ends.
+  rows right of x = 45.6 um, above the way-1 tag macro (44.55 to 52.91 um,
+  top at 199.68 um). Its rows lie between the macro's 1 um grid halo and
+  the core edge (200.68 to 201.42 um), lower than the 5.4 um pitch of the
+  M6 straps. A query of the final database over x = 44 to 60 um,
+  y = 199 to 201.5 um found VDD shapes on M1, M2, M3, M5, M7, M8 and M9
+  but none on M6, so the M5 pieces there reach no M6 strap and the rows'
+  rails are fed only from their ends. The rows at y = 1 to 6 and 87 um, at
+  the bottom edge and above the low data macros (top at 86.16 um), were not
+  traced.
 
 7. Own scripts on the final database
 ====================================
