@@ -59,7 +59,7 @@ command; the others from the flow's reports and the project's own scripts.
 | Setup, routed, SS | >= 0 | -150.6 ps, 2,202 endpoints, TNS -103 ns (`func`); met at TT and FF and in `shift` | sign-off `slack`, r08b, e47d729 | open |
 | Hold, routed | >= 0 | -25.1, -33.9, -40.7 ps at SS, TT, FF (18, 31, 90 scan inputs) | sign-off `slack`, r08b, e47d729 | open |
 | Slew and capacitance | within limits | 491 pins over slew at SS (scan inputs up to 1,055 ps), 3 over capacitance | sign-off `electrical`, r08b, e47d729 | open |
-| Clock slew at the register clock pins | <= 60 ps | 128.2 ps worst at TT, 24 of 8,145 pins over, at leaves of the head registers' subtrees | sign-off `clocks`, r08b, e47d729 | open |
+| Clock slew at the register clock pins | <= 60 ps | 128.2 ps worst at TT (a leaf of the first head register's subtree), 24 of 8,145 pins over | sign-off `clocks`, r08b, e47d729 | open |
 | Power virus at SS (`+test=virus`) | reported | 81.7 mW | sign-off `power`, r08b, e47d729 | reported |
 | Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 4.49% VDD, 2.75% VSS at 81.7 mW (`+test=virus`, SS), in rows next to the macros and the core edge | sign-off `ir`, r08b, e47d729 | open |
 | Gate-level simulation, equivalence, RTL match | pass | pass (24, 6 and 7 items) | sign-off, r08b, e47d729 | met on e47d729 |
