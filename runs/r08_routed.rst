@@ -287,9 +287,13 @@ script then took every placed cell whose name begins with ``hold`` as new,
 which also freed 376 earlier cells of that name to move (513 cells, 379
 nets to route again); commit 1f5668d tells new cells from the list taken
 before the repair. Its detailed routing went back through the whole design: the first
-pass had reached 60% with 1,271 violations after 33 minutes, and the ECO
-had not ended when this record was written, so no sign-off figure exists
-for it.
+pass took 51 min 47 s and left 1,990 violations (shorts on M5 256, M3 176,
+M6 96 and M7 93; M1 spacing 113, where the moved cells stand). The ECO was
+stopped in its second pass, so that the session could end between runs, and
+no sign-off figure exists for it. A router pass over every net for 137
+buffers is what the next ECO must avoid: the moved cells of the old hold
+buffers touched 379 nets, and the incremental global routing may have
+handed the router more than those.
 
 9. Next
 =======

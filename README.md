@@ -104,7 +104,7 @@ packages it uses.
 | `make ci` | the test command: bench, coverage and mutants, flow through detailed placement, early sign-off and the floorplan check |
 | `make bench` | the twelve bench runs and the goals on the RTL |
 | `make place`, `make final` | the flow under `build/flow`, to placement or to GDS; a stage reruns when the content of its inputs changes |
-| `make eco` | scripted hold ECO on the routed database, written as the flow variant `eco` (not yet run) |
+| `make eco` | scripted hold ECO on the routed database, written as the flow variant `eco` (run once on r08b and stopped in its routing; runs/r08_routed.rst section 8) |
 | `make signoff` | the flow to GDS, the whole sign-off run and the project's own scripts |
 | `make clock-report` | utilization, SLVT share, clock latency and skew, SRAM clock pins on the final database |
 | `make views` | GDS, abstract LEF, Liberty at each corner, netlist, parasitics and constraints under `build/views` |
