@@ -237,8 +237,9 @@ own. The remaining misses:
   instruction buffer through the aligner (``runs/excerpts/
   r08b_signoff_paths.txt``); setup passes at TT and FF and in ``shift``.
   Hold misses by 25.1, 33.9 and 40.7 ps at SS, TT and FF (18, 31 and 90
-  endpoints), all scan inputs between ring slots of the buffer, whose gated
-  clocks arrive up to 78 ps apart.
+  endpoints). The report's five worst at FF are four ring registers of the
+  buffer and one load-return register; the worst is a scan input from ring
+  slot 1 to ring slot 4, whose gated clocks arrive 78 ps apart.
 * electrical: 491 pins over the slew limit at SS (82 at FF), the worst the
   scan inputs of the load-return register at up to 1,055 ps, and three
   outputs over their capacitance limit (up to 64.2 fF against 46.1). The

@@ -57,7 +57,7 @@ command; the others from the flow's reports and the project's own scripts.
 | Detailed routing | no violation | 0 after 6 passes (27,113 after the first) | r08b, e47d729 | met on e47d729 |
 | Routing, DRC and LVS of the GDS | pass | pass (sign-off `routing`, `drc`, `lvs`; no device LVS deck for ASAP7) | sign-off, r08b, e47d729 | met on e47d729 |
 | Setup, routed, SS | >= 0 | -150.6 ps, 2,202 endpoints, TNS -103 ns (`func`); met at TT and FF and in `shift` | sign-off `slack`, r08b, e47d729 | open |
-| Hold, routed | >= 0 | -25.1, -33.9, -40.7 ps at SS, TT, FF (18, 31, 90 scan inputs) | sign-off `slack`, r08b, e47d729 | open |
+| Hold, routed | >= 0 | -25.1, -33.9, -40.7 ps at SS, TT, FF (18, 31, 90 endpoints; the worst a scan input in the buffer's ring) | sign-off `slack`, r08b, e47d729 | open |
 | Slew and capacitance | within limits | 491 pins over slew at SS (scan inputs up to 1,055 ps), 3 over capacitance | sign-off `electrical`, r08b, e47d729 | open |
 | Clock slew at the register clock pins | <= 60 ps | 128.2 ps worst at TT (a leaf of the first head register's subtree), 24 of 8,145 pins over | sign-off `clocks`, r08b, e47d729 | open |
 | Power virus at SS (`+test=virus`) | reported | 81.7 mW | sign-off `power`, r08b, e47d729 | reported |
