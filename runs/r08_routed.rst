@@ -244,7 +244,14 @@ own. The remaining misses:
   scan inputs of the load-return register at up to 1,055 ps, and three
   outputs over their capacitance limit (up to 64.2 fF against 46.1). The
   chains stitched again after the tree join distant flops with unbuffered
-  scan inputs, and no slew repair followed the stitch.
+  scan inputs, and no slew repair followed the stitch. A query of the final
+  database shows the two worst: the scan input of load-return register 123
+  (at y = 20.8 um) hangs on the output of a fill register at y = 186.0 um,
+  and that of register 286 (y = 6.8 um) on a ring register of the buffer at
+  y = 170.4 um, each hop about 165 um on a net that also drives logic. Those
+  two outputs are two of the three over their capacitance limit. Ordering
+  a chain by clock arrival alone spans the die; the order wants to keep
+  near flops together.
 * ir: static drop at the virus power 4.49% on VDD (28.3 mV at 46.1,
   201.2 um) and 2.75% on VSS (17.3 mV at 19.5, 200.3 um), against 2.4%.
   The maps (``runs/pictures/r08b_ir_VDD.png``, ``r08b_ir_VSS.png``) show the
