@@ -307,11 +307,17 @@ handed the router more than those.
 =======
 
 * The same pass on commit 08df33d (run r09), with the slew repair after the
-  stitch (commit 1f5668d), the ECO for hold, and the slivers of rows next
-  to the macros kept free of cells or given straps.
+  stitch (commit 1f5668d) and the global-routing reserve of commit 61281a7.
+* Chains stitched again after the tree in an order that keeps near flops
+  together, so that no hop spans the die.
+* A hold ECO whose router works on the changed nets alone, and a sign-off
+  run on it.
+* M6 over the rows in slivers next to the macros, or no cells there, and
+  the drop at y = 1 to 6 um and 87 um traced.
 * Setup: the head and ring registers of the buffer, and the early clock of
   the gated branches (94 ps of register skew at SS after routing).
-* The SRAM clock pins of the low data macros (-33 ps).
+* Clock slew at the leaves of the large gated subtrees, and the SRAM clock
+  pins of the low data macros (-33 ps).
 
 10. Not checked
 ===============
