@@ -84,13 +84,14 @@ It is to be stated as a locked goal at freeze.
 head registers and a ring. No logic was added or removed to reach a size.
 
 Open work, in order: the whole pass of commit 08df33d to GDS, with the slew
-repair after the scan stitch (commit 1f5668d, not yet run), the hold ECO
-(`make eco`), and the rows next to the macros kept free of cells or given
-straps for the IR drop; setup at the
-buffer's head and ring registers and the early clock of the gated branches;
-the SRAM clock pins of the low data macros; then the whole sign-off run of
-08df33d and RTL freeze; the hand-off views (`make views`, written and not
-yet run).
+repair after the scan stitch (commit 1f5668d) and the new global-routing
+reserve (commit 61281a7), neither yet run; chains stitched after the tree
+without die-long hops; a hold ECO that reroutes only the nets it changes;
+M6 over the rows next to the macros, or no cells there, for the IR drop;
+setup at the buffer's head and ring registers and the early clock of the
+gated branches; clock slew at the large gated subtrees and the SRAM clock
+pins of the low data macros; then the whole sign-off run of 08df33d and
+RTL freeze; the hand-off views (`make views`, written and not yet run).
 
 ## Using it
 
