@@ -122,6 +122,15 @@ and without that the path would miss by 42 ps. The flow's late-gate step
 found both sides failing (into the heads -53.6 and -52.5 ps, out of them
 -19.0 and -19.9 ps) and gave no later clock.
 
+The same tree database was routed globally once more outside the flow with
+less held back on the two horizontal layers of the overflow (M4 0.10 in
+place of 0.15, M6 0 in place of 0.05) and congestion allowed: it ended
+without the congestion warning (GRT-0115) that the first routing gave, with
+the same worst slack (-111.6 ps) and TNS -63.3 ns. The router's own lines
+on overflow were not written to that session's log, so the figure of 0
+rests on the missing warning. The flow's settings (flow/route.mk) now hold
+these values.
+
 4. Function
 ===========
 
@@ -131,15 +140,11 @@ to compare, so lock was not applicable) passed: 16 of 16 bench items,
 cache 0.997 EP a cycle, loop 1.000, redirect 4 cycles; 99.4% of lines and
 99.0% of branches; 27 of 30 and 19 of 20 mutants. The survivors are in the
 test plan; one is new (mutant 25, the prediction fields of a bus-error EP).
-
-The same tree database was routed globally once more outside the flow with
-less held back on the two horizontal layers of the overflow (M4 0.10 in
-place of 0.15, M6 0 in place of 0.05) and congestion allowed: it ended
-without the congestion warning (GRT-0115) that the first routing gave, with
-the same worst slack (-111.6 ps) and TNS -63.3 ns. The router's own lines
-on overflow were not written to that session's log, so the figure of 0
-rests on the missing warning. The flow's settings (flow/route.mk) now hold
-these values.
+The CI run of a clean clone of 08df33d passed the same checks with the lock
+compared, and the placement checks of ``--early``. On 08df33d the
+four-state reset simulation passes (no unknown control output in 4,305
+core and 1,902 AHB samples) and the depth sweep gives 0.997 EP a cycle at
+each depth from 4 to 8.
 
 5. Next
 =======
