@@ -228,6 +228,20 @@ Control                      ``ifu_ahb_regs``        AHB-Lite slave, registers, 
                                                      counters, crossings to the core clock
 ===========================  ======================  ============================================
 
+A redirect arrives late in its cycle (the port budget leaves about 510 ps of
+the 1,111 ps period), so registers loaded on a redirect take it at their data
+input, as a last select, and not at a clock-gate enable, which the tree
+reaches earlier than the registers behind it:
+
+- The fill unit loads its line and read addresses on an allocation that
+  leaves the cancel and the invalidate out. The read address loads in every
+  cycle with no read waiting, since ``axi_araddr`` is seen only with
+  ``axi_arvalid``. A line entry whose address was loaded in a cancelled cycle
+  is marked empty, so that it serves no later demand; such a cycle can cost
+  a clean line that a demand after the redirect would have found.
+- The instruction buffer's write valids leave the flush out, and the buffer
+  clears its count and write position on the flush as the last select.
+
 4. Memories
 ===========
 
@@ -329,8 +343,12 @@ gates of the named registers. The routed ECO puts the stated delay ahead of
 each gate's clock pin, which moves the enable check and the registers
 together, and its setup repair covers what the delay leaves. The project's
 clock report holds each group to the 60 ps limit with the other registers
-once its delay cells' own delay is taken back. The fill groups hold port
-registers, so their delay is one cell: a trial with 40 ps on the line
+once its delay cells' own delay is taken back. Run r14 also delayed the
+fill unit's line and read address registers by 20 ps each, for gate enables
+from ``redirect_valid`` (-26.7, -9.5 and -32.8 ps in r13). Those registers
+now load on an allocation that leaves the cancel out (section 3, fill), so
+their enables start at registers and the fill groups are gone. They are port
+registers, which could take one cell at most: a trial with 40 ps on the line
 addresses put them 57.2 ps after the mean, beyond the port window.
 
 ==========================  =========  ==========================================  ==========================================
@@ -342,10 +360,6 @@ packet register             40         packet gate enable from the EP end search
                                        register (-8.5 ps)
 loop head register          60         head gate enable from ``redirect_valid``    head register to the loop rows and the
 (``u_loop_buffer/head_*``)             (-27.6 ps)                                  instruction buffer (+185 ps)
-fill line addresses         20         line address gate enables from              line address to the lookup and the cache
-(``u_fill/line_fp``)                   ``redirect_valid`` (-26.7 and -9.5 ps)      write (+223 ps); port registers
-fill read address           20         read address gate enable from               read address to ``axi_araddr`` (+207
-(``u_fill/ar_fp``)                     ``redirect_valid`` (-32.8 ps)               ps); port registers
 ==========================  =========  ==========================================  ==========================================
 
 5.2 Resets

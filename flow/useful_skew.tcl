@@ -20,15 +20,13 @@
 #                                    register (-8.5 ps)
 #   u_loop_buffer/head_data*  60     loop head gate enable from redirect_valid  head register to the rows and
 #                                    (-27.6 ps)                                 the instruction buffer (+185 ps)
-#   u_fill/line_fp*           20     line address gate enables from             line address to the lookup and
-#                                    redirect_valid (-26.7 and -9.5 ps)         the cache write (+223 ps)
-#   u_fill/ar_fp*             20     read address gate enable from              read address to axi_araddr
-#                                    redirect_valid (-32.8 ps)                  (+207 ps)
 #
-# The fill registers are port registers, which sign-off holds within 5% of the
-# period (55.5 ps) of the register mean. A trial with 40 ps on the line
-# addresses put them 57.2 ps after it, so both fill groups take one cell, and
-# the setup repair of the ECO does the rest.
+# Run r14 also delayed the fill unit's line and read address gates
+# (20 ps each) for enables from redirect_valid. The RTL now loads those
+# addresses on an allocation without the cancel, so their enables start at
+# registers, and the groups are gone. Port registers could take little delay
+# in any case: sign-off holds them within 5% of the period (55.5 ps) of the
+# register mean.
 #
 # The clock report holds the registers outside the groups to the 60 ps skew
 # limit, and each group to it together with them once what its delay cells add
@@ -36,8 +34,6 @@
 set ::ifu_useful_skew {
   u_aligner/pkt*           40
   u_loop_buffer/head_data* 60
-  u_fill/line_fp*          20
-  u_fill/ar_fp*            20
 }
 
 # Clock gates of a group: the gates above the registers that match its

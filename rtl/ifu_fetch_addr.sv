@@ -571,8 +571,11 @@ module ifu_fetch_addr
     f2_pre  = f2_pre | (head_pre & {$bits(predecode_t){take_source[3]}});
   end
 
-  assign wr_valid[0]    = deliver & ~flush;
-  assign wr_valid[1]    = deliver & pair & ~flush;
+  // The buffer clears on the flush ahead of any write, so the write valids
+  // leave the flush out and redirect_valid reaches the buffer count only
+  // through its clear.
+  assign wr_valid[0]    = advance;
+  assign wr_valid[1]    = advance & pair;
   assign wr_possible[0] = f2_valid;
   assign wr_possible[1] = f2_valid & f2_may_pair;
 

@@ -102,6 +102,9 @@ module ifu_fill
   logic       prefetch_hit;
   logic       prefetch_alloc;
   logic       alloc;
+  logic       alloc_try;
+  logic       demand_lookup_try;
+  logic       prefetch_lookup_try;
   logic [FP_ADDR_W-1:0] alloc_fp;
 
   for (genvar k = 0; k < 2; k++) begin : g_lookup
@@ -135,7 +138,17 @@ module ifu_fill
   assign prefetch_alloc  = prefetch_lookup & ~prefetch_hit & any_free & ~ar_valid;
 
   assign alloc    = demand_alloc | prefetch_alloc;
-  assign alloc_fp = demand_alloc ? demand_fp : prefetch_fp;
+
+  // The same allocation without the cancel and the discard, which come from
+  // redirect_valid late in the cycle. The address registers load on it, so
+  // that their clock-gate enables start at registers: an address loaded in a
+  // cancelled cycle is never used (the read address is seen only with
+  // axi_arvalid, and a cancelled entry is marked empty below).
+  assign demand_lookup_try   = demand_valid & ~demand_known;
+  assign prefetch_lookup_try = prefetch_valid & ~(demand_valid & ~demand_known) & ~(req_valid & req_ready);
+  assign alloc_try = ((demand_lookup_try & ~|line_match_demand) | (prefetch_lookup_try & ~|line_match_prefetch))
+                   & any_free & ~ar_valid;
+  assign alloc_fp  = demand_lookup_try ? demand_fp : prefetch_fp;
 
   // ==========================================================================
   // Demand and prefetch requests
@@ -196,8 +209,10 @@ module ifu_fill
     end
   end
 
+  // Loaded whenever no read waits, as axi_araddr is seen only with
+  // axi_arvalid; an allocation always finds ar_valid low.
   always_ff @(posedge clk) begin
-    if (alloc) begin
+    if (~ar_valid) begin
       ar_fp <= alloc_fp;
     end
   end
@@ -296,6 +311,12 @@ module ifu_fill
           line_dirty[k] <= 1'b0;
         end
 
+        // The entry's address was loaded in a cancelled cycle, so its line
+        // no longer serves a demand
+        if (alloc_try & (pick == k[0]) & cancel) begin
+          line_full[k] <= 1'b0;
+        end
+
         // An invalidate drops every line, and reads in flight drain unused
         if (discard) begin
           line_full[k]  <= 1'b0;
@@ -306,7 +327,7 @@ module ifu_fill
     end
 
     always_ff @(posedge clk) begin
-      if (alloc & (pick == k[0])) begin
+      if (alloc_try & (pick == k[0])) begin
         line_fp[k] <= alloc_fp;
       end
     end

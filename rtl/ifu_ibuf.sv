@@ -100,10 +100,12 @@ module ifu_ibuf
 
   assign clear = rst || flush;
 
+  // The clear is the last select, so that the flush (from redirect_valid)
+  // does not pass through the change picks.
   always_comb begin
     count_next = '0;
     for (int c = 0; c < 5; c++) begin
-      count_next = count_next | (count_after[c] & {4{change_is[c] && !clear}});
+      count_next = count_next | (count_after[c] & {4{change_is[c]}});
     end
   end
 
@@ -118,7 +120,7 @@ module ifu_ibuf
   // The valid flags are separate flops, so that the aligner's end search
   // does not start behind a compare of count.
   always_ff @(posedge clk) begin
-    count        <= count_next;
+    count        <= clear ? 4'd0 : count_next;
     valid_first  <= !clear && |(first_after & change_is);
     valid_second <= !clear && |(second_after & change_is);
   end
