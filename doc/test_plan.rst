@@ -228,7 +228,9 @@ Run                   Cases                                      Covers
                       bus-error EPs and their retry, cache
                       disabled, fetch stop at a bus-error FP
                       with prefetch disabled (core redirect
-                      80 cycles after the EP), eight
+                      80 cycles after the EP), a line whose
+                      demand was cancelled beside the next
+                      line in flight (four rounds), eight
                       replacement passes over three regions
                       of 255 FPs that share cache sets 1 to
                       255

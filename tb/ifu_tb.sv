@@ -2893,6 +2893,40 @@ module ifu_tb;
     reads = l2_requests;
     wait_correct(300);
     if (l2_requests - reads < 60) fail($sformatf("cache disabled: only %0d L2 reads for 300 EPs", l2_requests - reads));
+
+    // A line whose demand was cancelled stays in the line buffer. A later
+    // demand that finds its next line in flight in the other entry must not
+    // rename it: fetch X, redirect to X+1 (X+1 is read into the other
+    // entry), redirect to X+1 again just after X's line arrived, then once
+    // more after X+1 was delivered, which must read X+1 and not X's line.
+    // Cache, loop and prefetch are off, so each demand goes to the lines.
+    reg_write(REG_CTRL, 32'h2);
+    l2_latency_min = 12;
+    l2_latency_max = 12;
+    for (int round = 0; round < 4; round++) begin
+      int     tx = '0;
+      int     ty = '0;
+      int     fx = '0;
+      longint start = '0;
+      tx = main_first + 40 + 37 * round;
+      ty = tx + 1;
+      while (ty < main_last && ep_pc[ty][30:4] != ep_pc[tx][30:4] + 27'd1) ty++;
+      fx = int'(ep_pc[tx][30:4]) % IMAGE_FPS;
+      while (l2_outstanding != 0) @(posedge clk);
+      wait_cycles(2 + round);
+      start = cycle;
+      redirect_to(tx);
+      wait_fill();
+      wait_cycles(3);
+      redirect_to(ty);
+      while (l2_last_serve[fx] < start) @(posedge clk);
+      redirect_to(ty);
+      wait_correct(2);
+      redirect_to(ty);
+      wait_correct(10);
+    end
+    l2_latency_min = 3;
+    l2_latency_max = 10;
     reg_write(REG_CTRL, 32'hf);
     reg_read(REG_PERF_MISS, value);
     if (value == 0) fail("PERF_MISS reads 0 after misses");
