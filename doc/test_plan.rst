@@ -500,3 +500,45 @@ fetches the loop's FP again, and L2 is read twice for it with or without the
 mutation. With the mutation the head is taken from a later cache read and
 the replay still runs at 1.0 EP a cycle, so the capture from a fill reply is
 not seen at the ports.
+
+The fill unit and the instruction buffer changed after that (commit d292b71:
+the fill's line and read addresses load on an allocation without the cancel,
+and the buffer count takes the flush as its last select; specification,
+section 3). The draw of that RTL, by ``signoff run signoff/ifu.toml -j 3
+--only lock,design,bench,coverage,mutants``, is given in the following
+table before and after the check below.
+
+====================  ===================================  ===================================
+Draw                  Bench of d292b71                     Bench with the cancelled-line check
+====================  ===================================  ===================================
+All modules (30)      27 caught (90.0%), survivors 3, 20   28 caught (93.3%), survivors 20 and
+                      and 25                               25 as above
+Control logic (20)    passed (figure not kept)             20 caught (100%), one proved
+                                                           equivalent
+Coverage              passed (figure not kept)             99.4% of lines (812 of 817), 98.9%
+                                                           of branches (359 of 363)
+====================  ===================================  ===================================
+
+Mutant 3 of this draw holds the match of line-buffer entry 1 at 0 in the
+allocation without the cancel (``rtl/ifu_fill.sv``, ``alloc_try``). A demand
+that hits entry 1 then also renames entry 0 to its own FP, and entry 0 keeps
+the data of the line it held. That is seen only when entry 0 holds a full
+line that no demand waits for (its demand was cancelled) and the same FP is
+demanded again before entry 0 is allocated anew. The ``miss`` run now makes
+that case in four rounds with cache, loop and prefetch off: it fetches X,
+redirects to X+1, which is read into the other entry, redirects to X+1
+again just after X's line has arrived, and once more after X+1 was
+delivered.
+
+Each mutation below was applied to a scratch copy of the RTL of d292b71,
+and the whole bench was run there.
+
+=======================  ====================================  ==========  ==========================================
+Check                    Bad input                             Run         First failure
+=======================  ====================================  ==========  ==========================================
+Cancelled line (new)     match of entry 1 held at 0 in the     ``miss``    EP at 00004124: slot_valid 03, expected af
+                         allocation without the cancel
+                         (mutant 3)
+Cancelled line empty     an entry loaded in a cancelled cycle  ``random``  EP at 0000199c: slot_valid 11, expected 19
+(existing checks)        not marked empty                      (seed 1)
+=======================  ====================================  ==========  ==========================================
