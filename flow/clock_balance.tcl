@@ -108,6 +108,111 @@ ifu_reroute_clock
 puts $balance_report "Leaves split for clock slew: $split_leaves"
 
 # ----------------------------------------------------------------------------
+# Trunk nets
+# ----------------------------------------------------------------------------
+
+# In run r15 (first try) one tree buffer of the ungated register tree drove
+# 17 leaf buffers spread over 120 um, from the die's centre to the
+# load-return bank on the west edge. The wire to its farthest leaves took
+# 150 ps on placement parasitics, so 14 leaves (230 registers) came 100 ps
+# after the median. They set the balance's target (the arrival that 98% of
+# the registers meet), which left 586 leaves early of it, and the 500 delay
+# buffers ran out after one round with the spread still at 120.6 ps. A net
+# that feeds clock buffers and whose wire to its latest load takes more than
+# IFU_CLOCK_TRUNK_PS is cut in halves across its longer side, and the half
+# whose centre lies farther from the driver gets a copy of the driver at that
+# centre, fed from the driver's own input net, as for a leaf above. Two
+# passes, so that a net may be cut twice.
+set split_trunks 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  ifu_update_timing
+  set cuts {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set net [$output getNet]
+    set loads {}
+    set buffers 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffers 0
+        break
+      }
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {!$buffers || [llength $loads] < 4} {
+      continue
+    }
+    set start [ifu_clock_arrival [get_pins "[$inst getName]/Y"]]
+    if {$start eq ""} {
+      continue
+    }
+    set wire 0.0
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      set time [ifu_clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {$time ne "" && $time - $start > $wire} {
+        set wire [expr {$time - $start}]
+      }
+    }
+    if {$wire > $::env(IFU_CLOCK_TRUNK_PS)} {
+      lappend cuts [list $inst $loads $wire]
+    }
+  }
+  if {![llength $cuts]} {
+    break
+  }
+  global_route -start_incremental
+  foreach cut $cuts {
+    lassign $cut driver loads wire
+    set halves [ifu_split_pins $loads [expr {([llength $loads] + 1) / 2}]]
+    if {[llength $halves] < 2} {
+      continue
+    }
+    lassign [[$driver getFirstOutput] getAvgXY] - driver_x driver_y
+    set driver_x [expr {double($driver_x) / $dbu}]
+    set driver_y [expr {double($driver_y) / $dbu}]
+    set far {}
+    set far_distance -1.0
+    foreach half $halves {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / [llength $half]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $far_distance} {
+        set far [list $half $x $y]
+        set far_distance $distance
+      }
+    }
+    lassign $far half x y
+    set buffer [odb::dbInst_create $block [$driver getMaster] "ifu_trunk_split_[incr split_trunks]"]
+    set half_net [odb::dbNet_create $block "ifu_trunk_split_net_$split_trunks"]
+    $half_net setSigType CLOCK
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $half_net
+    foreach load $half {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $half_net
+    }
+    puts $balance_report [format "Trunk %s, pass %d: wire %.1f ps, %d of %d loads to a driver of their own %.1f um away" \
+      [$driver getName] $pass $wire [llength $half] [llength $loads] $far_distance]
+  }
+  ifu_reroute_clock
+}
+puts $balance_report "Trunk nets split: $split_trunks"
+
+# ----------------------------------------------------------------------------
 # Register leaves
 # ----------------------------------------------------------------------------
 
@@ -136,7 +241,7 @@ for {set round 1} {$round <= $::env(IFU_CLOCK_ROUNDS)} {incr round} {
   dict for {leaf times} $leaves {
     set deficit [expr {$target - $window - [tcl::mathfunc::min {*}$times]}]
     if {$deficit > 0} {
-      lappend early [list $leaf [expr {min(3, int(ceil($deficit / $step)))}]]
+      lappend early [list $leaf [expr {min(3, int(ceil($deficit / $step)))}] $deficit]
     } elseif {[tcl::mathfunc::max {*}$times] > $target + 2.0} {
       lappend late $leaf
     }
@@ -148,7 +253,8 @@ for {set round 1} {$round <= $::env(IFU_CLOCK_ROUNDS)} {incr round} {
     break
   }
   global_route -start_incremental
-  foreach entry $early {
+  # The earliest leaves first, so that a cap reached leaves the latest ones
+  foreach entry [lsort -real -decreasing -index 2 $early] {
     lassign $entry leaf count
     set inst [$block findInst $leaf]
     if {$::ifu_delay_count + $count > $::env(IFU_CLOCK_MAX_DELAYS)} {

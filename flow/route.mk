@@ -32,6 +32,7 @@ export IFU_CLOCK_DELAY_PS      = 20
 export IFU_CLOCK_DELAY_CELL    = BUFx2_ASAP7_75t_L
 export IFU_CLOCK_ROUNDS        = 4
 export IFU_CLOCK_SLEW_PS       = 50
+export IFU_CLOCK_TRUNK_PS      = 20
 export IFU_CLOCK_LATE_SHARE    = 0.02
 export IFU_CLOCK_MAX_DELAYS    = 500
 export IFU_SRAM_OFFSET_PS      = 10
