@@ -121,10 +121,11 @@ puts $balance_report "Leaves split for clock slew: $split_leaves"
 # that feeds clock buffers and whose wire to its latest load takes more than
 # IFU_CLOCK_TRUNK_PS is cut in halves across its longer side, and the half
 # whose centre lies farther from the driver gets a copy of the driver at that
-# centre, fed from the driver's own input net, as for a leaf above. Two
-# passes, so that a net may be cut twice.
+# centre, fed from the driver's own input net, as for a leaf above. A second
+# try with two passes cut four nets and left 16 leaves up to 20 ps after the
+# target, on halves that were still long, so up to four passes run.
 set split_trunks 0
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 4} {incr pass} {
   ifu_update_timing
   set cuts {}
   foreach inst [$block getInsts] {

@@ -34,7 +34,9 @@ export IFU_CLOCK_ROUNDS        = 4
 export IFU_CLOCK_SLEW_PS       = 50
 export IFU_CLOCK_TRUNK_PS      = 20
 export IFU_CLOCK_LATE_SHARE    = 0.02
-export IFU_CLOCK_MAX_DELAYS    = 500
+# The second try of r15 ran out of its 500 delay buffers in round 2 with the
+# spread at 87.9 ps (154 leaves early); r13 had needed 243.
+export IFU_CLOCK_MAX_DELAYS    = 1200
 export IFU_SRAM_OFFSET_PS      = 10
 export IFU_SRAM_TOLERANCE_PS   = 10
 
