@@ -252,3 +252,40 @@ Q7   The tree stage's scan restitch hands      serious   The ECO returns them (r
      to the new ones together with the                   because a change to the tree stage      sign-off; open
      buffers to ``scan_out``.                            would rebuild every stage after it.
 ===  ========================================  ========  ======================================  ======================
+
+4. Review of run r14
+====================
+
+The sign-off reports of run r14 showed the faults in the following table.
+Each row gives the fix and the run or check that shows it.
+
+===  ========================================  ========  ======================================  ======================
+ID   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ======================
+S1   Setup misses by 18.8 and 12.8 ps at SS    serious   RTL (commit d292b71, with this path as  run r15, sign-off
+     from ``redirect_valid`` to the fill                 the report reason): the addresses load  slack
+     unit's read and line address gate                   on an allocation without the cancel,
+     enables: the cancel enters each enable,             the read address whenever no read
+     which is checked at the gate's clock                waits, and an entry loaded in a
+     pin, and the fill groups' useful skew is            cancelled cycle is marked empty. The
+     bounded by the port window of those port            fill useful-skew groups are removed.
+     registers.
+S2   Setup miss by 6.6 ps at SS from           serious   RTL (d292b71): the buffer's write       run r15, sign-off
+     ``redirect_valid`` to the instruction               valids leave the flush out, and the     slack
+     buffer count: the flush reached the                 count takes the clear as its last
+     count through the write valids and the              select.
+     change picks.
+S3   The allocation without the cancel         minor     The ``miss`` run makes that case in     sign-off mutants:
+     could rename a line whose demand was                four rounds (test plan, section 5).     mutant 3 of the draw
+     cancelled when a demand hits the other                                                      of d292b71 is caught
+     entry; no run made the case.
+S4   The ECO's chain-end restore walks the     serious   Not fixed: restore only loads of        equivalence and gate-
+     scan-out path through buffers that the              buffers that were on the old last       level simulation at
+     repair after the tree put on the new                register's scan-out path at placement,  sign-off; open (run
+     last register's own net, and moves five             and fix the restitch in the tree        r15, section 6)
+     of its functional loads to the old last             stage.
+     register: in run r15, 601 registers
+     differ from the synthesized netlist,
+     and the long new route is the worst
+     setup path (-26.5 ps).
+===  ========================================  ========  ======================================  ======================

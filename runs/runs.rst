@@ -17,7 +17,8 @@ constraints on the same extraction before the ECO. The global-routing row of r09
 from a separate global routing of its tree database with congestion
 allowed, since the flow's own stage stopped on overflow. Run r14 is a new
 ECO on the routed database of r13, so its placement, tree and routing rows
-are those of r13.
+are those of r13. The sign-off row of r15 is a run that was not recorded;
+its netlist fails equivalence (record, section 6).
 
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
 Run    RTL commit    Depth       Stage      WNS (ps)  TNS (ns)  Hold (ps)  GR ovf  DRC    Area um2   Record
@@ -56,4 +57,9 @@ r13    c362f37       8           glob. rt.  -59.3     -1.2      +5.0       0    
 r13    c362f37       8           routed     -33.7     -0.2      -1.7       0       0      8,148      r13_closure.rst
 r13    c362f37       8           sign-off   -34.5     -0.21     -4.8       0       0      8,177      r13_closure.rst
 r14    c362f37       8           sign-off   -18.8     -0.044    +4.8       0       0      8,376      r14_eco.rst
+r15    d292b71       8           placement  +1.1      0.0       -          -       -      -          r15_redirect_rtl.rst
+r15    d292b71       8           tree       -32.0     -1.0      +5.0       -       -      -          r15_redirect_rtl.rst
+r15    d292b71       8           glob. rt.  -55.2     -0.54     +5.0       0       -      -          r15_redirect_rtl.rst
+r15    d292b71       8           routed     -32.3     -0.0      -1.7       0       0      -          r15_redirect_rtl.rst
+r15    d292b71       8           sign-off   -26.5     -0.029    +5.5       0       0      8,323      r15_redirect_rtl.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
