@@ -215,29 +215,6 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# True when the net reaches the port, through buffers up to the given depth.
-proc ifu_reaches {net port_name {depth 4}} {
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port_name} {
-      return 1
-    }
-  }
-  if {$depth == 0} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
-        && [ifu_reaches [[$inst findITerm Y] getNet] $port_name [expr {$depth - 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set report [open $::env(REPORTS_DIR)/ifu_scan_chains_cts.txt w]
 puts $report [format "%-5s %-9s %6s  %-44s %s" chain clock length first last]
 set orders [dict create]
@@ -249,16 +226,48 @@ dict for {chain members} $chains {
   # Source of the first stage and load of the last
   set head_net [[[lindex $members 0] findITerm SI] getNet]
   set last_net [[[lindex $members end] findITerm QN] getNet]
-  set tail_terms {}
-  foreach iterm [$last_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
-        && [ifu_reaches [[$inst findITerm Y] getNet] "scan_out\[$chain\]"]} {
-      lappend tail_terms $iterm
-    }
+
+  # The scan output's own path: walked back from the port through buffers
+  # whose output net feeds nothing else than the next step towards the port.
+  # Only that part moves to the new last register. A buffer whose net also
+  # feeds logic stays with the old last register, whose functional loads
+  # must not follow the scan output (review, item Q7: moving every buffer
+  # that reached the port took five functional loads with it in run r13).
+  # tail_iterm is the input of the first buffer of the own path, or empty
+  # when the port itself is the only part that can move.
+  set port_bterm [$block findBTerm "scan_out\[$chain\]"]
+  if {$port_bterm eq "NULL" || [$port_bterm getNet] eq "NULL"} {
+    utl::error FLW 976 "Chain $chain: scan_out\[$chain\] has no net."
   }
-  set tail_port [ifu_reaches $last_net "scan_out\[$chain\]" 0]
-  if {!$tail_port && ![llength $tail_terms]} {
+  set tail_iterm ""
+  set own_path 1
+  set reached 0
+  set net [$port_bterm getNet]
+  for {set level 0} {$level < 16} {incr level} {
+    if {[$net getName] eq [$last_net getName]} {
+      set reached 1
+      break
+    }
+    set next_inst [expr {$tail_iterm eq "" ? "" : [$tail_iterm getInst]}]
+    set others [expr {[llength [$net getBTerms]] - ($net eq [$port_bterm getNet] ? 1 : 0)}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $next_inst} {
+        incr others
+      }
+    }
+    if {$others > 0} {
+      set own_path 0
+    }
+    set driver [ifu_net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    if {$own_path} {
+      set tail_iterm [$driver findITerm A]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {!$reached} {
     utl::error FLW 976 "Chain $chain: no path from [[lindex $members end] getName] to scan_out."
   }
 
@@ -330,14 +339,12 @@ dict for {chain members} $chains {
     [$inst findITerm SI] connect $previous
     set previous [ifu_scan_output_net $inst]
   }
-  if {$tail_port} {
-    set bterm [lindex [$last_net getBTerms] 0]
-    $bterm disconnect
-    $bterm connect $previous
-  }
-  foreach iterm $tail_terms {
-    $iterm disconnect
-    $iterm connect $previous
+  if {$tail_iterm ne ""} {
+    $tail_iterm disconnect
+    $tail_iterm connect $previous
+  } else {
+    $port_bterm disconnect
+    $port_bterm connect $previous
   }
   foreach net [lsort -unique $old_nets] {
     ifu_scan_prune $net

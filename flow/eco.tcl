@@ -204,61 +204,27 @@ foreach group $skew_groups {
 global_connect
 
 # Scan chain ends
-# The tree stage stitches each chain again and hands its scan output from the
-# chain's last register at placement to the new last one, together with the
-# buffers on the way to the port. Where those buffers also fed functional
-# logic of the old last register, that logic went with them: the first
-# sign-off run of r13 found one output and five registers different from the
-# synthesized netlist, all behind the old ends of chains 0 and 3. Each
-# scan_out port is walked back through its buffers to the new last register,
-# and every load on those buffers' nets other than the next buffer goes back
-# to the old last register's output.
-set placed_ends [dict create]
-set file [open $::env(REPORTS_DIR)/ifu_scan_chains.txt r]
-while {[gets $file line] >= 0} {
-  if {[regexp {^(\d+)\s+\S+\s+\d+\s+\S+\s+(\S+)$} $line -> chain last]} {
-    dict set placed_ends $chain $last
-  }
-}
-close $file
-set restored 0
-dict for {chain last} $placed_ends {
-  set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set old_end [$block findInst $last]
-  if {$bterm eq "NULL" || $old_end eq "NULL" || [$bterm getNet] eq "NULL"} {
-    puts $report "Chain $chain: scan_out or the old last register $last not found"
-    continue
-  }
-  set path_nets {}
-  set path_buffers {}
+# The tree stage moves only the scan output's own path (its buffers that feed
+# nothing else) to each chain's new last register, so the ECO leaves the
+# chain ends as they are. Up to run r15 it moved loads back to the old last
+# registers, and in r15 that took five functional loads of the new last
+# registers with it (review, item S4). The report lists each port's path.
+for {set chain 0} {[set bterm [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {incr chain} {
+  set steps {}
   set net [$bterm getNet]
-  while {1} {
+  while {$net ne "NULL"} {
     set driver [ifu_net_driver $net]
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
       break
     }
-    lappend path_nets $net
-    lappend path_buffers [$driver getName]
+    lappend steps [$driver getName]
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
     set net [[$driver findITerm A] getNet]
   }
-  set old_net [[$old_end findITerm QN] getNet]
-  if {$old_net eq "NULL" || [$old_net getName] eq [$net getName]} {
-    continue
-  }
-  foreach path_net $path_nets {
-    foreach iterm [$path_net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $path_buffers} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $old_net
-      lappend touched $path_net $old_net
-      incr restored
-      puts $report "Chain $chain: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back to [$old_net getName] of $last"
-    }
-  }
+  puts $report "Chain $chain: scan_out from [join [lreverse $steps] { -> }]"
 }
-puts $report "Loads restored to old chain ends: $restored"
 foreach move $sram_moves {
   lassign $move input old_net new_net
   lappend touched $old_net $new_net
