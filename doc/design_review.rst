@@ -247,10 +247,11 @@ Q6   The specification held port registers to  minor     The specification state
      30 ps of the register mean, which r13               window of 5% of the period (55.5 ps)    5.1; sign-off clocks
      missed at one load-return output                    and the tree's aim of 30 ps.
      register (35.8 ps).
-Q7   The tree stage's scan restitch hands      serious   The ECO returns them (r13). The         equivalence and gate-
-     functional loads of the old chain ends              restitch itself is not yet fixed,       level simulation at
-     to the new ones together with the                   because a change to the tree stage      sign-off; open
-     buffers to ``scan_out``.                            would rebuild every stage after it.
+Q7   The tree stage's scan restitch hands      serious   The ECO returned them (r13, r14).       run r16, record
+     functional loads of the old chain ends              Commit d88e0f3 fixes the restitch:      section 3 (walk on
+     to the new ones together with the                   only the scan output's own buffers,     placement);
+     buffers to ``scan_out``.                            whose nets feed nothing else, move.     equivalence at
+                                                                                                 sign-off: open
 ===  ========================================  ========  ======================================  ======================
 
 4. Review of run r14
@@ -279,11 +280,11 @@ S3   The allocation without the cancel         minor     The ``miss`` run makes 
      could rename a line whose demand was                four rounds (test plan, section 5).     mutant 3 of the draw
      cancelled when a demand hits the other                                                      of d292b71 is caught
      entry; no run made the case.
-S4   The ECO's chain-end restore walks the     serious   Not fixed: restore only loads of        equivalence and gate-
-     scan-out path through buffers that the              buffers that were on the old last       level simulation at
-     repair after the tree put on the new                register's scan-out path at placement,  sign-off; open (run
-     last register's own net, and moves five             and fix the restitch in the tree        r15, section 6)
-     of its functional loads to the old last             stage.
+S4   The ECO's chain-end restore walks the     serious   Commit d88e0f3 removes the restore,     equivalence and gate-
+     scan-out path through buffers that the              whose cause, the restitch, is fixed     level simulation at
+     repair after the tree put on the new                (Q7).                                   sign-off of run r16;
+     last register's own net, and moves five                                                     open
+     of its functional loads to the old last
      register: in run r15, 601 registers
      differ from the synthesized netlist,
      and the long new route is the worst

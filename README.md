@@ -43,6 +43,21 @@ ECO's database (`signoff run signoff/ifu.toml --record`, every check, modes
 its figure. `runs/signoff.csv` holds the run's figures. The flow and the
 ECO are those of commit **df7cd33**.
 
+Since r14 the RTL changed once more, in commit **d292b71**: the fill
+addresses and the buffer count take the redirect at their data inputs
+rather than at clock-gate enables, with the r14 setup misses as the report
+reason (design review, S1 and S2). Run r15 (`runs/r15_redirect_rtl.rst`)
+rebuilt every stage of that RTL with `make signoff` in a clean clone of
+commit 523cce9. Its sign-off run, not recorded, read SIGNOFF FAIL: no path
+from `redirect_valid` misses any more, and setup reads -26.5 ps at three
+endpoints, but equivalence (601 registers) and gate-level simulation fail,
+because the ECO's chain-end restore moved five functional loads of the
+tree stage's new last registers to the old ones (design review, S4). Commit
+d88e0f3 fixes the restitch at its cause in the tree stage and drops the
+restore; run r16 (`runs/r16_restitch.rst`) rebuilds the tree stage and every
+later one with it and has not reached sign-off yet. The table's figures are
+therefore still those of the recorded run r14 on the RTL of c362f37.
+
 The table gives each target against the latest measured figure, with the
 run and the commit of the flow or RTL that produced it. "Sign-off" figures
 come from the sign-off command, the others from the flow's reports and the
@@ -85,20 +100,18 @@ estimate.
 
 Open work:
 
-- **Setup, -18.8 ps at six endpoints** (row in `signoff/pending`). The
-  worst misses are paths from `redirect_valid` into the fill address gates
-  and the buffer count; two small ones run from the read position into the
-  packet gate and one read position. About 430 ps of logic lies between the
-  redirect port, whose budget leaves 511 ps, and these registers. Three
-  attempts in the ECO (useful skew on the gates, setup repair with
-  buffering, delays on early capture leaves) took the miss from -34.5 ps at
-  20 endpoints to this figure. The useful skew of the fill gates is bounded
-  by the port window of their port registers. The next step is in the RTL:
-  the fill and count enables from registered state, with `redirect_valid`
-  as the last select.
-- **Scan restitch.** The tree stage moves functional loads of old chain ends
-  with their scan output. The ECO restores them, and the restitch itself is
-  to be fixed in the tree stage.
+- **Setup, -18.8 ps at six endpoints** (row in `signoff/pending`, run r14).
+  The worst misses ran from `redirect_valid` into the fill address gates
+  and the buffer count. Three attempts in the ECO of r14 (useful skew on the
+  gates, setup repair with buffering, delays on early capture leaves) took
+  the miss from -34.5 ps at 20 endpoints to this figure; the RTL of
+  d292b71 then removed the redirect from those enables, and in r15 no
+  redirect path misses. The r15 figure (-26.5 ps) is a route of the
+  restore fault below, not a limit of the design.
+- **Sign-off of the RTL of d292b71.** Run r16 is to take the rebuilt routed
+  database through the ECO without the restore, the views and a recorded
+  whole sign-off run. Until then the views in `views/` and the recorded
+  figures are those of r14.
 - **Clock decisions at the ECO.** The useful-skew groups and the capture
   leaves are set in the routed ECO on the extraction, not at global route as
   the plan asks of clock decisions; the balance stage should take them in
@@ -112,10 +125,11 @@ Open work:
   the committed scripts are the ones that built the signed database.
 
 **Release 1.0 is not made.** The release bar, SIGNOFF PASS with
-`--release`, is not met while setup is open, and a rebuild of the signed
-database by `make signoff` from a clean checkout, which takes about four
-and a half hours on this machine, has not been run on the flow of
-df7cd33.
+`--release`, is not met while setup is open. `make signoff` rebuilt the
+database from a clean clone once, on commit 523cce9 (run r15: about 45
+minutes up to the clock tree and 207 minutes from the balance on, at 12
+threads), and read SIGNOFF FAIL for the restore fault named above; the
+recorded r14 database was not rebuilt on its own flow (df7cd33).
 
 ## Using it
 
