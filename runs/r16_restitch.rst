@@ -62,3 +62,23 @@ the fault of r15 lay in the ECO's restore alone; the new walk guards the
 case of r13, where a port buffer also fed logic.
 
 Placement repeats r15 exactly: worst class +1.1 ps with ideal clocks, TNS 0.
+
+4. Tree and global routing
+==========================
+
+The tree stage, the balance (694 delay buffers in all) and global routing
+of r16 ran in ``make final`` at 12 threads on the checkout of d88e0f3.
+After the repair on global routes the path classes read as in r15, class
+for class (``ifu_paths_grt.rpt``, SS, flow SDC): worst -55.2 ps at the
+packet gate enable, endpoint TNS -0.54 ns, input ports -31.7 ps. This
+agrees with section 3: the restitch moves the same buffers on this
+placement, so the netlist up to the ECO is r15's.
+
+5. Open
+=======
+
+* Detailed routing was still running when this record was written; its
+  figures, the ECO without the restore (about 60 minutes), the views and
+  the recorded whole sign-off run are still to be made. Equivalence and
+  gate-level simulation are the checks that show items Q7 and S4 fixed.
+* The database signed and recorded stays that of r14.
