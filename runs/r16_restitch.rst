@@ -74,11 +74,52 @@ packet gate enable, endpoint TNS -0.54 ns, input ports -31.7 ps. This
 agrees with section 3: the restitch moves the same buffers on this
 placement, so the netlist up to the ECO is r15's.
 
-5. Open
+5. Rebuild on a new machine
+===========================
+
+The databases of section 4 were lost with the machine. ``make signoff
+FLOW_CORES=12 CORES=14`` rebuilt every stage from a clean checkout of
+commit dafd981 (its flow and RTL are those of d88e0f3), with ``build/``
+empty. Placement (+1.1 ps) and global routing (-55.2 ps, TNS -0.54 ns,
+input ports -31.7 ps) read exactly as in section 4, class for class. The
+tree stage took 44 minutes (a CI run shared the machine), the balance and
+global routing 53 minutes.
+
+Detailed routing took seven passes (19,073, 3,319, 2,730, 70, 2, 2 and 0
+violations) in 86.5 minutes at 12 threads, with 664,796 um of wire and
+675,329 vias; antenna checks found no violation.
+
+6. The ECO
+==========
+
+``make eco`` on the routed database (excerpt ``runs/excerpts/r16_eco.txt``)::
+
+    Routed, extracted                    setup   -35.3 ps, TNS     -0.1 ns, hold   -5.6 ps
+    After the clock changes              setup   -13.0 ps, TNS     -0.2 ns, hold  -50.6 ps
+    After the setup leaves               setup    -8.0 ps, TNS     -0.0 ns, hold  -50.6 ps
+    After slew repair                    setup    -8.0 ps, TNS     -0.0 ns, hold  -50.6 ps
+    After setup repair                   setup    10.2 ps, TNS      0.0 ns, hold  -50.6 ps
+    After hold repair                    setup    10.2 ps, TNS      0.0 ns, hold   10.0 ps
+
+The ECO's report lists each ``scan_out`` port's path without moving a load.
+Chains 3 and 4 now end on ``u_ibuf/g_ring[7].stored[112]`` and
+``u_ibuf/read_at[22]``, the tree stage's new last registers, through the
+buffers that the repair after the tree put on their nets
+(``rebuffer18546`` to ``rebuffer18549``): the functional loads that r15's
+restore moved stay on those registers. The capture leaves step delayed 69
+leaves and left 11 without room; the setup repair resized 45 cells and
+added two; the hold repair added 1,730 cells.
+
+The stage on the extraction of the clock ECO's routes
+(``flow/eco_extracted.tcl``) read setup -8.4 ps and hold +4.9 ps, found no
+slew violation, and added one hold cell and resized one cell (hold +5.7
+ps). On the same stage r14 read -17.6 ps and r15 -26.5 ps with the
+restore's route. The hold endpoints below the 10 ps margin before the
+repair were 1,557 scan inputs (worst -50.6 ps, the loop head register,
+whose useful-skew group is late), 48 register inputs, 14 register inputs
+from ports, one scan input from a port and 91 macro pins.
+
+7. Open
 =======
 
-* Detailed routing was still running when this record was written; its
-  figures, the ECO without the restore (about 60 minutes), the views and
-  the recorded whole sign-off run are still to be made. Equivalence and
-  gate-level simulation are the checks that show items Q7 and S4 fixed.
-* The database signed and recorded stays that of r14.
+* (to be written)
