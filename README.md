@@ -54,9 +54,13 @@ endpoints, but equivalence (601 registers) and gate-level simulation fail,
 because the ECO's chain-end restore moved five functional loads of the
 tree stage's new last registers to the old ones (design review, S4). Commit
 d88e0f3 fixes the restitch at its cause in the tree stage and drops the
-restore; run r16 (`runs/r16_restitch.rst`) rebuilds the tree stage and every
-later one with it and has not reached sign-off yet. The table's figures are
-therefore still those of the recorded run r14 on the RTL of c362f37.
+restore. Run r16 (`runs/r16_restitch.rst`) rebuilt every stage with it from
+a clean checkout of dafd981 on a new machine (`make signoff`, 12 threads):
+placement and global routing read as in r15, detailed routing ended with no
+violation, and the ECO without the restore read setup -8.4 ps and hold
++5.7 ps on the extraction of its own routes (r14: -17.6 ps on the same
+stage). The table's figures stay those of the recorded run r14 on the RTL
+of c362f37 until the sign-off run of r16 is recorded.
 
 The table gives each target against the latest measured figure, with the
 run and the commit of the flow or RTL that produced it. "Sign-off" figures
