@@ -250,8 +250,8 @@ Q6   The specification held port registers to  minor     The specification state
 Q7   The tree stage's scan restitch hands      serious   The ECO returned them (r13, r14).       run r16, record
      functional loads of the old chain ends              Commit d88e0f3 fixes the restitch:      section 3 (walk on
      to the new ones together with the                   only the scan output's own buffers,     placement);
-     buffers to ``scan_out``.                            whose nets feed nothing else, move.     equivalence at
-                                                                                                 sign-off: open
+     buffers to ``scan_out``.                            whose nets feed nothing else, move.     sign-off equiv and
+                                                                                                 gatesim of r16
 ===  ========================================  ========  ======================================  ======================
 
 4. Review of run r14
@@ -282,8 +282,8 @@ S3   The allocation without the cancel         minor     The ``miss`` run makes 
      entry; no run made the case.
 S4   The ECO's chain-end restore walks the     serious   Commit d88e0f3 removes the restore,     equivalence and gate-
      scan-out path through buffers that the              whose cause, the restitch, is fixed     level simulation at
-     repair after the tree put on the new                (Q7).                                   sign-off of run r16;
-     last register's own net, and moves five                                                     open
+     repair after the tree put on the new                (Q7).                                   sign-off of run r16
+     last register's own net, and moves five                                                     (6 and 24 items)
      of its functional loads to the old last
      register: in run r15, 601 registers
      differ from the synthesized netlist,

@@ -119,6 +119,40 @@ repair were 1,557 scan inputs (worst -50.6 ps, the loop head register,
 whose useful-skew group is late), 48 register inputs, 14 register inputs
 from ports, one scan input from a port and 91 macro pins.
 
+7. Project checks
+=================
+
+On the ECO's database (excerpt ``runs/excerpts/r16_clock_report.txt``,
+``make clock-report``):
+
+=======================================  ==============  ==============
+Figure                                   r14             r16
+=======================================  ==============  ==============
+Register skew, ``core_clk``, SS (ps)     53.4 outside    51.1 outside
+                                         the groups      the groups
+Register skew, ``core_clk``, FF (ps)     41.3 outside    33.9 outside
+                                         the groups      the groups
+Useful-skew groups after the others'     +32.2 packet,   +30.7 packet,
+mean, SS (ps)                            +64.9 head,     +57.7 head
+                                         +37.8 to +40.9
+                                         fill
+Worst SRAM clock pin offset, SS (ps)     +14.7           +13.7
+Worst SRAM clock pin offset, FF (ps)     -11.3           -8.8
+Worst register clock pin slew, SS (ps)   50.8            43.5
+SLVT share of cells                      18.0%           17.4%
+Cells over core less macros              52.5%           52.2%
+Standard cells (with clock and repair)   58,993          58,532
+=======================================  ==============  ==============
+
+The clock report passes every item (CLOCK REPORT PASS); each useful-skew
+group is within 52.5 ps (packet) and 51.1 ps (loop head) of the other
+registers with its delay cells taken back. The scan shift simulation on the
+final netlist passes through all eight chains (8,304 flops). The four-state
+reset simulation passes (4,305 core and 1,902 AHB samples) and
+``scripts/ibuf_depth.sh`` gives 0.997 EP a cycle at each depth from 4 to 8,
+both on the RTL of d292b71. ``make views`` and ``make views-check`` pass
+(VIEWS CHECK PASS, 7,696 slacks at each corner).
+
 7. Open
 =======
 
