@@ -53,32 +53,32 @@ registers of the IFU, and the chip clock tree must balance that arrival
 against the registers of the neighbours. The following table gives the clock
 arrival at the register nearest that mean, with 5% OCV, counted from the edge
 at the driver of the clock port (``BUFx2_ASAP7_75t_L``, which alone takes
-about 60 ps at SS). These are the figures of the routed netlist of run r14,
+about 60 ps at SS). These are the figures of the routed netlist of run r16,
 and the hand-off SDC adds them into every port delay.
 
 ==========  ======  ==========  =========  ==========
 Clock       Corner  Early (ps)  Late (ps)  Mean (ps)
 ==========  ======  ==========  =========  ==========
-core_clk    SS      337.9       386.4      362.2
-core_clk    FF      201.4       228.4      214.9
-ahb_clk     SS      123.8       142.3      133.1
-ahb_clk     FF      72.6        83.8       78.2
+core_clk    SS      360.0       410.9      385.5
+core_clk    FF      213.3       243.1      228.2
+ahb_clk     SS      123.3       141.7      132.5
+ahb_clk     FF      72.9        82.9       77.9
 ==========  ======  ==========  =========  ==========
 
 The Liberty views give the spread of the register clock arrivals from an
 ideal rising edge at the clock pin, without OCV, as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin,
-in the following table (run r14). The latest ``clk`` arrivals are those of
+in the following table (run r16). The latest ``clk`` arrivals are those of
 the useful-skew groups of the specification, section 5.1, which the routed
 ECO sets 20 to 60 ps after the other registers.
 
 ============  ======  =============  ===========
 Pin           Corner  Earliest (ps)  Latest (ps)
 ============  ======  =============  ===========
-``clk``       SS      279.7          387.8
-``clk``       FF      174.6          241.0
-``ahb_hclk``  SS      111.7          117.4
-``ahb_hclk``  FF      67.6           71.0
+``clk``       SS      300.4          407.3
+``clk``       FF      187.6          257.1
+``ahb_hclk``  SS      111.1          117.8
+``ahb_hclk``  FF      66.9           71.3
 ============  ======  =============  ===========
 
 3. Resets
@@ -152,21 +152,19 @@ directly from registers.
 
 The hand-off SDC of each mode and corner (section 10) holds these budgets with
 the clock arrival added as a number, so it times the block's netlist exactly
-as the project's own constraints do. On the routed netlist of run r14, every
-port meets its budget at SS and FF except the paths in the following table,
-which count against the block's open setup miss. Two end at the enable of a
-fill address clock gate, which is checked at the gate's own clock pin, and
-one at the instruction buffer's count.
+as the project's own constraints do. On the routed netlist of run r16, every
+port meets its budget at SS and FF except the path in the following table,
+which counts against the block's open setup miss. It ends at the enable of
+a fetch address clock gate, which is checked at the gate's own clock pin.
 
 ===========================  ======  ========================================
 Port                         Corner  Setup miss
 ===========================  ======  ========================================
-``redirect_valid``           SS      -18.8 ps at the fill read address gate,
-                                     -12.8 ps at a fill line address gate,
-                                     -6.6 ps at the buffer count
+``redirect_valid``           SS      -3.0 ps at the fetch address gate
+                                     ``u_fetch_addr/_8827_``
 ===========================  ======  ========================================
 
-These figures are those of the sign-off run of r14.
+These figures are those of the sign-off run of r16.
 
 5. Load-return pass-through
 ===========================
@@ -265,8 +263,8 @@ shift     1            1              100 MHz on both         ``scan_in[i]`` to
 capture   0            1              from the tester         capture the responses
 ========  ===========  =============  ======================  ==============================
 
-The chains of the routed netlist of run r14 are given in the following table
-(the tree stage of r13 stitched them, and the ECO keeps the order).
+The chains of the routed netlist of run r16 are given in the following table
+(the tree stage of r16 stitched them, and the ECO keeps the order).
 Every scan flop shifts its inverted output, so a chain of odd length inverts
 the bit that entered it.
 
@@ -312,8 +310,8 @@ If it cannot, the bump positions must be handed back and the IR analysis of
 the block run again. The M9 straps of each rail are the supply pins of the
 abstract, 1.6 um wide at a pitch of 10.8 um per rail.
 
-The power virus (``+test=virus``) draws 78.8 mW at SS in the sign-off run of
-r14, with each SRAM counted at its specified power. The IR
+The power virus (``+test=virus``) draws 78.9 mW at SS in the sign-off run of
+r16, with each SRAM counted at its specified power. The IR
 limit of the IFU is 3% per rail at 1.25 times the virus power, which is 2.4%
 at the virus power itself, taken from ideal sources at the bump pads to the
 cell pins. The same run gives the static drops in the following table.
@@ -321,8 +319,10 @@ cell pins. The same run gives the static drops in the following table.
 =====  ==========  ==========  ============================================
 Rail   Drop        Limit       Worst point
 =====  ==========  ==========  ============================================
-VDD    2.25%       2.4%        (45.9, 158.5) um
-VSS    2.32%       2.4%        at the bimodal counter macro (84.7, 200.3 um)
+VDD    2.19%       2.4%        beside the bimodal counter macro (90.4,
+                               185.4 um)
+VSS    2.10%       2.4%        beside the bimodal counter macro (90.4,
+                               185.0 um)
 =====  ==========  ==========  ============================================
 
 Drops at different levels of the hierarchy add, so the drop in the package,
@@ -338,24 +338,24 @@ threads, and ``make views-check`` reads them back. The LEF, Liberty, SDC and
 pin order are also kept in the repository under ``views/``, where sign-off
 compares them with a fresh build (Liberty figures within 1% or 0.5 ps). The
 GDS, netlist and SPEF are rebuilt, not kept. The views are given in the
-following table, with their sizes and the time of each session on run r14,
-which took about 4 minutes in all.
+following table, with their sizes and the time of each session on run r16,
+which took about 7 minutes in all.
 
 ======================  ==============================================  ========  ==============
 File                    Contents                                        Size      Session (s)
 ======================  ==============================================  ========  ==============
-``ifu.gds``             layout, copied from the routed database         93.9 MB   copy
-``ifu.v``               routed netlist                                  10.0 MB   copy
-``ifu.spef``            parasitics of the netlist, one RC corner        110.8 MB  copy
-``ifu.lef``             abstract, pins on M4, M5 and M7, supply on M9   329 kB    6, with the
+``ifu.gds``             layout, copied from the routed database         94.3 MB   copy
+``ifu.v``               routed netlist                                  9.9 MB    copy
+``ifu.spef``            parasitics of the netlist, one RC corner        112.3 MB  copy
+``ifu.lef``             abstract, pins on M4, M5 and M7, supply on M9   329 kB    12, with the
                                                                                   pin order
 ``ifu_pins.csv``        pin order                                       106 kB
-``ifu_ss.lib``          timing model at SS, 0.63 V, 100 C               1.6 MB    40
-``ifu_ff.lib``          timing model at FF, 0.77 V, 0 C                 1.6 MB    36
-``ifu_func_ss.sdc``     functional constraints at SS                    6.7 kB    41
-``ifu_func_ff.sdc``     functional constraints at FF                    6.7 kB    39
-``ifu_shift_ss.sdc``    scan shift constraints at SS                    6.1 kB    36
-``ifu_shift_ff.sdc``    scan shift constraints at FF                    6.1 kB    33
+``ifu_ss.lib``          timing model at SS, 0.63 V, 100 C               1.6 MB    71
+``ifu_ff.lib``          timing model at FF, 0.77 V, 0 C                 1.6 MB    62
+``ifu_func_ss.sdc``     functional constraints at SS                    6.7 kB    71
+``ifu_func_ff.sdc``     functional constraints at FF                    6.7 kB    74
+``ifu_shift_ss.sdc``    scan shift constraints at SS                    6.1 kB    56
+``ifu_shift_ff.sdc``    scan shift constraints at FF                    6.1 kB    64
 ======================  ==============================================  ========  ==============
 
 The pin order lists every signal pin once, with its direction, edge, layer,
@@ -374,11 +374,11 @@ constraints without input drivers, so each arc starts at an ideal edge on its
 pin and the driver of the clock port is not counted in. The chip adds the
 slew of its own drivers. The model has no typical corner, and it holds no
 OCV derate and no clock uncertainty, which the chip applies itself. Inside the
-block the 5% OCV of sign-off takes up to 34.0 ps more of an input's setup
-window than the model shows at SS (20.2 ps at FF), and up to 32.8 ps more of
-its hold window (19.6 ps at FF). Each output has one clock-to-output table,
+block the 5% OCV of sign-off takes up to 36.1 ps more of an input's setup
+window than the model shows at SS (20.7 ps at FF), and up to 32.3 ps more of
+its hold window (18.5 ps at FF). Each output has one clock-to-output table,
 the longest, so the chip's hold check at an output is optimistic by up to
-225.4 ps at SS and 138.6 ps at FF. The block's own hold slack at its
+134.6 ps at SS and 70.7 ps at FF. The block's own hold slack at its
 outputs, with the budgets of section 4, is the figure to use.
 
 ``make views-check`` times the routed netlist with the project's functional
@@ -387,23 +387,23 @@ test design that holds the block as one cell, as the chip does. It fails on a
 port missing from either view, on any Liberty line that the model writer does
 not write, on any warning while the views are read, and on any port whose
 slack differs beyond its tolerance. The scan shift SDC is not read back. The
-tolerances, the worst differences found on run r14 and what is left out are
+tolerances, the worst differences found on run r16 and what is left out are
 given in the following table.
 
 ===============================  =========  ==========  ========================================
 Comparison                       Tolerance  Worst (ps)  Note
 ===============================  =========  ==========  ========================================
-hand-off SDC, every port         0.2 ps     0.05        delays rounded to 0.1 ps
+hand-off SDC, every port         0.2 ps     0.04        delays rounded to 0.1 ps
 Liberty, input setup and hold    1 ps       0.01        ideal edges, no derates, both sessions
-Liberty, output setup            25 ps      19.7        the model puts the load at the output
+Liberty, output setup            25 ps      17.4        the model puts the load at the output
                                                         buffer, without the wire to the pin
-Liberty, output hold             not held   225.4       longest clock-to-output only
-Liberty, ``rst_n`` and           not held   113.0       bounded with clock latency ignored
+Liberty, output hold             not held   134.6       longest clock-to-output only
+Liberty, ``rst_n`` and           not held   114.2       bounded with clock latency ignored
 ``ahb_hresetn``
 ===============================  =========  ==========  ========================================
 
 The check compares 7,696 slacks at each corner and passes on the views of run
-r14. It was seen to fail on a Liberty
+r16. It was seen to fail on a Liberty
 view with one pin group removed, one setup arc moved by 20 ps and one foreign
 attribute added, and reported each of the three.
 

@@ -44,18 +44,18 @@ into a session of its own, nothing changed in the database). For every
 chain the own path reaches the last register at placement, so the whole
 port path moves and no buffer stays behind:
 
-=====  ==============================  =============================
-Chain  Last register at placement      First buffer of the own path
-=====  ==============================  =============================
-0      ``u_fill/prefetch_fp[8]``       ``wire18499``
-1      ``u_fill/resp_fp_addr[6]``      ``wire18497``
-2      ``u_icache/lru[40]``            ``wire18515``
-3      ``u_btb/replace[112]``          ``load_slew18523``
-4      ``u_btb/replace[183]``          ``wire18521``
-5      ``u_btb/queue[38]``             ``wire18493``
-6      ``u_dispatch/dispatch_slot_valid[7]``  ``wire18504``
-7      ``u_ahb_regs/ahb_hrdata[25]``   none: the port is on the register's net
-=====  ==============================  =============================
+=====  ========================================  =============================
+Chain  Last register at placement                First buffer of the own path
+=====  ========================================  =============================
+0      ``u_fill/prefetch_fp[8]``                 ``wire18499``
+1      ``u_fill/resp_fp_addr[6]``                ``wire18497``
+2      ``u_icache/lru[40]``                      ``wire18515``
+3      ``u_btb/replace[112]``                    ``load_slew18523``
+4      ``u_btb/replace[183]``                    ``wire18521``
+5      ``u_btb/queue[38]``                       ``wire18493``
+6      ``u_dispatch/dispatch_slot_valid[7]``     ``wire18504``
+7      ``u_ahb_regs/ahb_hrdata[25]``             none: the port is on the register's net
+=====  ========================================  =============================
 
 On this placement the old restitch would have moved the same buffers, so
 the fault of r15 lay in the ECO's restore alone; the new walk guards the
@@ -153,7 +153,68 @@ reset simulation passes (4,305 core and 1,902 AHB samples) and
 both on the RTL of d292b71. ``make views`` and ``make views-check`` pass
 (VIEWS CHECK PASS, 7,696 slacks at each corner).
 
-7. Open
+8. Sign-off
+===========
+
+The views of ``make views`` were committed (44b83fa) and the ``make
+signoff`` run was stopped there, since its own sign-off run would have
+compared the views of r14. The whole sign-off run on the ECO's database
+(``signoff run signoff/ifu.toml --record -D flow=build/flow_eco``, every
+check, modes ``func`` and ``shift``, corners SS, TT and FF, 11 jobs, 40
+minutes) read::
+
+    SIGNOFF OPEN ifu (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+==============================  ==============  ==============
+Figure                          r14             r16
+==============================  ==============  ==============
+Setup, SS, ``func`` (ps)        -18.8 at 6      -8.4 at 3
+                                endpoints       endpoints
+Setup TNS, SS (ns)              -0.044          -0.018
+Setup, TT and FF (ps)           +104.9, +162.2  +114.3, +161.5
+Hold, FF, TT, SS (ps)           +4.8, +10.1,    +5.7, +11.4,
+                                +17.3           +15.8
+Worst signal slew, SS (ps)      316.5           291.6
+Register clock slew, TT (ps)    44.7            36.7
+Port registers from the mean    37.7            29.5
+(ps)
+Virus power, SS (mW)            78.8            78.9
+IR drop, VDD and VSS            2.25%, 2.32%    2.19%, 2.10%
+Wire (um), vias                 660,676         666,411,
+                                                686,633
+Equivalence, gate-level sim.    pass            pass (r15: fail)
+==============================  ==============  ==============
+
+The three misses (excerpt ``runs/excerpts/r16_signoff_paths.txt``):
+
+* ``u_ibuf/read_at[129]`` to ``u_ibuf/read_at[57]`` (-8.4 ps) and to
+  ``read_at[2]`` (-6.4 ps): the read position loop, 969 ps from the
+  launch register's output through the aligner's end search to the
+  capture register. The launch clock reaches its register at 407.2 ps,
+  through ``clkbuf_1_1_0_clk_regs`` and two delay cells that the balance
+  at global route put on the leaf ``clkbuf_leaf_41_clk_regs``; the capture
+  clock at 368.1 ps, through the other half of the register trunk
+  (``clkbuf_1_0_0_clk_regs``), one balance cell and one capture-leaf cell
+  of the ECO. The capture clock is 39 ps earlier than the launch clock. The
+  ECO's capture-leaf step could not delay the capture leaf further without
+  breaking the paths that leave it, and listed the launch leaf with no room.
+* ``redirect_valid`` to the fetch address gate ``u_fetch_addr/_8827_``
+  (-3.0 ps), checked at the gate's clock pin.
+
+The misses of r14 from ``redirect_valid`` into the fill address gates and
+the buffer count are met. Equivalence (6 of 6) and gate-level simulation
+(24 of 24) pass, which shows items Q7 and S4 of the design review fixed.
+The IR maps are ``runs/pictures/r16_ir_VDD.png`` and ``r16_ir_VSS.png``
+(``make ir-maps``); the worst drop of both rails lies beside the bimodal
+counter macro, at (90.4, 185.4) um.
+
+9. Open
 =======
 
-* (to be written)
+* Setup, -8.4 ps at three endpoints: the balance at global route should
+  keep the launch leaves of setup-critical register paths early, rather
+  than raise every early leaf into the window. That is a clock decision at
+  global route, as the plan asks, and needs the tree stage and every later
+  one again.
+* The release bar (SIGNOFF PASS with ``--release``) is not met, so no
+  ``--release`` run was made.

@@ -64,4 +64,6 @@ r15    d292b71       8           routed     -32.3     -0.0      -1.7       0    
 r15    d292b71       8           sign-off   -26.5     -0.029    +5.5       0       0      8,323      r15_redirect_rtl.rst
 r16    d292b71       8           placement  +1.1      0.0       -          -       -      -          r16_restitch.rst
 r16    d292b71       8           glob. rt.  -55.2     -0.54     -          0       -      -          r16_restitch.rst
+r16    d292b71       8           routed     -35.3     -0.1      -5.6       0       0      -          r16_restitch.rst
+r16    d292b71       8           sign-off   -8.4      -0.018    +5.7       0       0      8,331      r16_restitch.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
