@@ -18,7 +18,8 @@ from a separate global routing of its tree database with congestion
 allowed, since the flow's own stage stopped on overflow. Run r14 is a new
 ECO on the routed database of r13, so its placement, tree and routing rows
 are those of r13, and run r17 is a new ECO on the routed database of r16 in
-the same way. The sign-off row of r15 is a run that was not recorded;
+the same way. Run r18 is the clean-checkout rebuild of release 1.0
+(its sign-off verdict fails only the comparison of the committed views). The sign-off row of r15 is a run that was not recorded;
 its netlist fails equivalence (record, section 6).
 
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
@@ -68,4 +69,5 @@ r16    d292b71       8           glob. rt.  -55.2     -0.54     -          0    
 r16    d292b71       8           routed     -35.3     -0.1      -5.6       0       0      -          r16_restitch.rst
 r16    d292b71       8           sign-off   -8.4      -0.018    +5.7       0       0      8,331      r16_restitch.rst
 r17    d292b71       8           sign-off   +10.7     0.0       +5.7       0       0      8,331      r17_vt_swap.rst
+r18    d292b71       8           sign-off   +9.3      0.0       +6.3       0       0      8,323      r18_clean_rebuild.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================

@@ -107,6 +107,10 @@ Open work (none of it is a sign-off row):
   four added M8 straps (found by review, not fixed).
 - **Cache replacement** keeps the FP used last, not the least recently used
   one (interface specification, section 3.5).
+- **Repeatable databases** (run r18). Find what orders the global-routing
+  stage's repair buffers differently from run to run, and learn whether
+  detailed routing repeats at 12 threads on one database, so that a clean
+  rebuild gives the committed views again.
 - **Repeated code.** The legalization and routing steps of `flow/eco.tcl`
   stand again in `flow/eco_extracted.tcl`. They were not factored, so that
   the committed scripts are the ones that built the signed database.
@@ -116,15 +120,18 @@ signoff/ifu.toml --release -D flow=build/flow_eco` gave **SIGNOFF PASS, 30
 checks pass** (the record check included; not applicable: frozen, antenna,
 levels, faults) in 51 minutes at 9 jobs (excerpt
 `runs/excerpts/r17_release.txt`). One part of the release bar is **not
-met**: `make signoff` was not run from a clean checkout of e18a7dc. It
-rebuilt the database from a clean checkout twice before: on 523cce9 (run
-r15, about 45 minutes up to the clock tree and 207 minutes from the balance
-on), and on dafd981 (run r16, about six hours to the views: detailed
-routing 86.5 minutes and the ECO about two hours, at 12 threads). Run r17
-reused r16's stages up to the final one, whose inputs are identical in
-content at e18a7dc, and ran `make eco` again from the committed scripts
-(2 hours 34 minutes), so a clean rebuild of e18a7dc is expected to take
-about six and a half hours to its views on this machine.
+met**: `make signoff FLOW_CORES=12 CORES=14` from a clean checkout of
+e18a7dc with an empty `build/` (run r18, `runs/r18_clean_rebuild.rst`,
+7 hours 1 minute on this machine) rebuilt a database that passes every timing,
+power, IR, routing, equivalence and simulation check (setup +9.3 ps at SS,
+hold +6.3 ps at FF), but its verdict is **SIGNOFF FAIL** (28 checks pass) on one check,
+`rebuilt`: the committed views are those of r17, and the rebuilt
+database's differ. Every stage up to global routing repeats r16 and r17
+(identical route guides), but the global-routing stage's database orders
+two repair buffers differently in the supply nets, and detailed routing
+from there gives other wires, other hold buffers and so other Liberty and
+SDC values. The flow does not yet repeat a database exactly from a clean
+checkout (open work above).
 
 ## Using it
 
