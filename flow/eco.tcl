@@ -4,6 +4,8 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(IFU_ROOT)/flow/supply_order.tcl
+source $::env(IFU_ROOT)/flow/eco_route.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(IFU_ROOT)/flow/clock_nets.tcl
 source $::env(IFU_ROOT)/flow/useful_skew.tcl
@@ -411,45 +413,13 @@ if {[catch {repair_timing -hold -hold_margin $::env(IFU_ECO_HOLD_MARGIN) -max_bu
 puts $report "Cells added by the hold repair: [expr {[llength [$block getInsts]] - $cells_before}]"
 ifu_eco_figures $report "After hold repair"
 
-# Routed cells are locked while the new and the resized ones are legalized.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_cells $name] && ![$inst isFixed]
-      && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $old_cells [$inst getName]]} {
-    $inst setPlacementStatus [dict get $old_cells [$inst getName]]
-  }
-}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
 # ----------------------------------------------------------------------------
-# Routing
+# Legalization and routing (flow/eco_route.tcl)
 # ----------------------------------------------------------------------------
 
-# On a routed database the router always rebuilds pin access and sweeps the
-# whole die, so its own schedule costs about half a full route. One sweep and
-# then passes over the markers alone took a third of a full route, with no
-# violation left, on test designs of 10,000 to 19,000 cells.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -single_step_dr
-drt::step_dr 7 0 3 8 0 8 0.95 3 true
-foreach offset {-1 -2 -3 -4 -5 -6 0 -1 -2 -3 -4 -5 -6} {
-  if {[drt::detailed_route_num_drvs] == 0} {
-    break
-  }
-  drt::step_dr 7 $offset 8 8 32 16 0.95 0 false
+# A resized cell is legalized again with the new ones; every other routed
+# cell stays where it is.
+proc ifu_master {master} {
+  return $master
 }
-drt::step_end
-puts $report "Routing violations left: [drt::detailed_route_num_drvs]"
-close $report
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+ifu_eco_route $report $old_cells $old_masters ifu_master eco

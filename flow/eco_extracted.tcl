@@ -26,6 +26,8 @@
 # slack to +10.7 ps, with hold unchanged at +5.7 ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(IFU_ROOT)/flow/supply_order.tcl
+source $::env(IFU_ROOT)/flow/eco_route.tcl
 load_design 6_final.odb 6_final.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -103,47 +105,14 @@ foreach inst [$block getInsts] {
 puts $report "Cells resized or swapped to their threshold twin: $resized"
 ifu_eco_figures $report "After hold repair"
 
-# Routed cells are locked while the new and the resized ones are legalized.
+# ----------------------------------------------------------------------------
+# Legalization and routing (flow/eco_route.tcl)
+# ----------------------------------------------------------------------------
+
 # A threshold twin keeps its cell's footprint, so a swapped cell counts as
-# routed and stays where it is.
+# routed and stays where it is; a resized cell is legalized again with the
+# new ones.
 proc ifu_footprint {master} {
   regsub {_ASAP7_75t_S?[LR]$} $master ""
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_cells $name] && ![$inst isFixed]
-      && [ifu_footprint [dict get $old_masters $name]] eq [ifu_footprint [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $old_cells [$inst getName]]} {
-    $inst setPlacementStatus [dict get $old_cells [$inst getName]]
-  }
-}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_extracted.rpt
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# The schedule of the clock ECO (flow/eco.tcl)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_extracted_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_extracted_maze.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -single_step_dr
-drt::step_dr 7 0 3 8 0 8 0.95 3 true
-foreach offset {-1 -2 -3 -4 -5 -6 0 -1 -2 -3 -4 -5 -6} {
-  if {[drt::detailed_route_num_drvs] == 0} {
-    break
-  }
-  drt::step_dr 7 $offset 8 8 32 16 0.95 0 false
-}
-drt::step_end
-puts $report "Routing violations left: [drt::detailed_route_num_drvs]"
-close $report
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+ifu_eco_route $report $old_cells $old_masters ifu_footprint eco_extracted

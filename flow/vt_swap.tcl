@@ -12,13 +12,17 @@
 # twin too: the registers behind it then get their clock a few ps earlier,
 # which this session times, as its clocks are propagated. Rounds repeat
 # until no path is below the margin or no LVT cell is left on those paths.
-# Each swap is listed in the report.
+# Each swap is listed in the report, and its last line says why the rounds
+# stopped: in run r18 the second round found no LVT cell left on the paths
+# below the margin, and the report said only how many cells had moved.
 proc ifu_vt_swap {margin rounds report} {
   set total 0
+  set stop [format "round limit of %d reached" $rounds]
   for {set round 1} {$round <= $rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -slack_max $margin \
                  -group_path_count 400 -endpoint_path_count 4 -sort_by_slack]
     if {[llength $paths] == 0} {
+      set stop [format "no path below %.1f ps" $margin]
       break
     }
     set swaps [dict create]
@@ -51,6 +55,8 @@ proc ifu_vt_swap {margin rounds report} {
       }
     }
     if {[dict size $swaps] == 0} {
+      set stop [format "no LVT cell left on the %d paths below %.1f ps (worst %.1f ps)" \
+        [llength $paths] $margin [sta::worst_slack -max]]
       break
     }
     dict for {name swap} $swaps {
@@ -64,5 +70,6 @@ proc ifu_vt_swap {margin rounds report} {
     flush $report
   }
   puts $report "Cells swapped to SLVT: $total"
+  puts $report "Threshold swap stopped: $stop"
   return $total
 }
