@@ -90,20 +90,36 @@ ci:
 # own scripts on the ECO's results. The views are built first, because the
 # sign-off compares the committed ones with them. Every step runs, and the
 # target fails if any of them does.
+#
+# The scripts that read the RTL only (the four-state reset and the depths)
+# run beside the flow's first stages, and those that read the final database
+# beside the sign-off run, whose timing check alone takes its last 17
+# minutes: in run r18 the scripts after the run took 37 minutes of its
+# 7 hours 1 minute. Neither changes a result, since each reads only
+# committed files or the final database. Their logs are printed at the end.
 SIGNED_WORK   = build/flow_eco
 FINAL_RESULTS = $(SIGNED_WORK)/results/asap7/ifu/base
 
 signoff:
-	$(MAKE) --no-print-directory eco FLOW_WORK=build/flow ECO_WORK=$(SIGNED_WORK) FLOW_CORES=$(FLOW_CORES)
+	mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(CONFIG) -j $(CORES) -D flow=$(SIGNED_WORK) --out build/signoff/ifu || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.v $(SIGNED_WORK)/reports/asap7/ifu/base/ifu_scan_chains_cts.txt || status=1; \
-	scripts/reset_4state.sh || status=1; \
-	scripts/ibuf_depth.sh || status=1; \
-	$(MAKE) --no-print-directory ir-maps layout-picture || status=1; \
+	( s=0; scripts/reset_4state.sh || s=1; scripts/ibuf_depth.sh || s=1; exit $$s ) \
+	  > build/signoff_rtl_scripts.log 2>&1 & rtl_scripts=$$!; \
+	$(MAKE) --no-print-directory eco FLOW_WORK=build/flow ECO_WORK=$(SIGNED_WORK) FLOW_CORES=$(FLOW_CORES) || status=1; \
+	if [ $$status = 0 ]; then \
+	  $(MAKE) --no-print-directory views || status=1; \
+	  ( s=0; \
+	    $(MAKE) --no-print-directory views-check || s=1; \
+	    $(MAKE) --no-print-directory clock-report || s=1; \
+	    scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.v $(SIGNED_WORK)/reports/asap7/ifu/base/ifu_scan_chains_cts.txt || s=1; \
+	    exit $$s ) > build/signoff_layout_scripts.log 2>&1 & layout_scripts=$$!; \
+	  signoff run $(CONFIG) -j $(CORES) -D flow=$(SIGNED_WORK) --out build/signoff/ifu || status=1; \
+	  wait $$layout_scripts || status=1; \
+	  cat build/signoff_layout_scripts.log; \
+	  $(MAKE) --no-print-directory ir-maps layout-picture || status=1; \
+	fi; \
+	wait $$rtl_scripts || status=1; \
+	cat build/signoff_rtl_scripts.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
