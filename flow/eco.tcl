@@ -4,7 +4,6 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(IFU_ROOT)/flow/supply_order.tcl
 source $::env(IFU_ROOT)/flow/eco_route.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(IFU_ROOT)/flow/clock_nets.tcl

@@ -26,7 +26,6 @@
 # slack to +10.7 ps, with hold unchanged at +5.7 ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(IFU_ROOT)/flow/supply_order.tcl
 source $::env(IFU_ROOT)/flow/eco_route.tcl
 load_design 6_final.odb 6_final.sdc
 set_dont_use $::env(DONT_USE_CELLS)

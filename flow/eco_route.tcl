@@ -20,8 +20,7 @@
 # rebuilds pin access and sweeps the whole die, so its own schedule costs
 # about half a full route. One sweep and then passes over the markers alone
 # took a third of a full route, with no violation left, on test designs of
-# 10,000 to 19,000 cells. The router reads the supply pin lists, which go in
-# name order first so that the result repeats (flow/supply_order.tcl).
+# 10,000 to 19,000 cells.
 proc ifu_eco_route {report old_cells old_masters footprint stage} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -40,7 +39,6 @@ proc ifu_eco_route {report old_cells old_masters footprint stage} {
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stage.rpt
 
-  puts $report "Supply pins reconnected in name order: [ifu_order_supply_pins]"
   detailed_route -output_drc $::env(REPORTS_DIR)/6_${stage}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stage}_maze.log \
     -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 -single_step_dr
   drt::step_dr 7 0 3 8 0 8 0.95 3 true
@@ -56,7 +54,6 @@ proc ifu_eco_route {report old_cells old_masters footprint stage} {
 
   filler_placement $::env(FILL_CELLS)
   global_connect
-  ifu_order_supply_pins
   check_placement -verbose
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

@@ -52,7 +52,7 @@ CTS_INPUTS        = flow/cts.mk flow/cts_setup.tcl flow/cts_finish.tcl flow/cloc
                     flow/clock_spacing.tcl flow/hold_classes.tcl
 BALANCE_INPUTS    = flow/route.mk flow/grt_setup.tcl flow/clock_balance_stage.tcl flow/clock_balance.tcl
 GRT_INPUTS        = flow/route.mk flow/route_reports.tcl flow/grt_setup.tcl
-ROUTE_INPUTS      = flow/detail_route_setup.tcl flow/supply_order.tcl
+ROUTE_INPUTS      =
 FINAL_INPUTS      = flow/final.mk flow/layer_rc.tcl
 
 FLOW_SETTINGS = $(FLOW_DONT_USE) $(VERILOG_TOP_PARAMS)
@@ -139,12 +139,9 @@ grt: balance
 	$(MAKE) --no-print-directory grt-stamp
 	$(ORFS) grt
 
-# The hook that orders the supply pins ahead of the detailed route is set
-# here and not in flow/route.mk, whose content is an input of the balance and
-# global-routing stages: the hook changes neither.
 route: grt
 	$(MAKE) --no-print-directory route-stamp
-	$(ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route_setup.tcl route
+	$(ORFS) route
 
 final: route
 	$(MAKE) --no-print-directory final-stamp
