@@ -26,7 +26,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_CORES) \
-  OPENROAD_EXE=$(CURDIR)/flow/openroad.sh \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOOR_CHECK = IFU_CHECK_ODB=$(PLACED_ODB) IFU_CHECK_REPORT=$(FLOW_REPORTS)/ifu_floorplan_check.rpt \
@@ -49,10 +48,7 @@ FLOORPLAN_INPUTS  = flow/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/m
                     $(FLOW_SDC) constraints/ifu_common.sdc
 PLACE_INPUTS      = flow/place.mk flow/scan_stitch.tcl flow/scan_nets.tcl flow/repair_timing.tcl flow/legalize_setup.tcl \
                     flow/path_report.tcl flow/placement_map.tcl flow/place_reports.tcl
-# Every stage runs OpenROAD through flow/openroad.sh. It is an input of the
-# tree stage, the first whose database changed from one process to the next
-# without it: placement repeated r16's database byte for byte in r18.
-CTS_INPUTS        = flow/openroad.sh flow/cts.mk flow/cts_setup.tcl flow/cts_finish.tcl flow/clock_nets.tcl flow/scan_nets.tcl \
+CTS_INPUTS        = flow/cts.mk flow/cts_setup.tcl flow/cts_finish.tcl flow/clock_nets.tcl flow/scan_nets.tcl \
                     flow/clock_spacing.tcl flow/hold_classes.tcl
 BALANCE_INPUTS    = flow/route.mk flow/grt_setup.tcl flow/clock_balance_stage.tcl flow/clock_balance.tcl
 GRT_INPUTS        = flow/route.mk flow/route_reports.tcl flow/grt_setup.tcl
