@@ -315,3 +315,27 @@ T2   The balance at global route put two       minor     Open: the balance shoul
      Skew cannot help the loop, whose                    Run r17 meets the paths by threshold
      registers launch and capture it both.               swap, with the skew left as it is.
 ===  ========================================  ========  ======================================  ======================
+
+6. Review of run r18
+====================
+
+The clean rebuild of release 1.0 (run r18) and the experiments of run r19
+showed the faults in the following table.
+
+===  ========================================  ========  ======================================  ======================
+ID   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ======================
+R1   ``make signoff`` from a clean checkout    serious   Open. Found so far (run r19): the tree  README, open work;
+     does not rebuild the committed views:               stage gives the same DEF in seven runs  run r19
+     the rebuilt database's detailed routing             but three different id assignments of
+     departs from r17's, with the same                   its repair's cells and nets; global
+     global-routing DEF. Its verdict is                  routing repeats the ids it is given,
+     SIGNOFF FAIL on ``rebuilt``.                        and detailed routing follows them at 1
+                                                         and 12 threads. Neither the supply pin
+                                                         order nor address-space randomization
+                                                         is the cause.
+R2   The threshold swap's report did not say   minor     The report's last line gives the        not yet run in a full
+     why the swap stopped with paths still               reason: no path below the margin, no    pass
+     below the margin (r18: +8.5 ps, no LVT              LVT cell left on those paths, or the
+     cell left on them).                                 round limit (commit b2e8b37).
+===  ========================================  ========  ======================================  ======================

@@ -19,7 +19,8 @@ allowed, since the flow's own stage stopped on overflow. Run r14 is a new
 ECO on the routed database of r13, so its placement, tree and routing rows
 are those of r13, and run r17 is a new ECO on the routed database of r16 in
 the same way. Run r18 is the clean-checkout rebuild of release 1.0
-(its sign-off verdict fails only the comparison of the committed views). The sign-off row of r15 is a run that was not recorded;
+(its sign-off verdict fails only the comparison of the committed views). Run r19 is a set of experiments on single stages of r17 and r18, which
+changed nothing in the design and has no row (record r19_repeatability.rst). The sign-off row of r15 is a run that was not recorded;
 its netlist fails equivalence (record, section 6).
 
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================

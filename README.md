@@ -107,13 +107,26 @@ Open work (none of it is a sign-off row):
   four added M8 straps (found by review, not fixed).
 - **Cache replacement** keeps the FP used last, not the least recently used
   one (interface specification, section 3.5).
-- **Repeatable databases** (run r18). Find what orders the global-routing
-  stage's repair buffers differently from run to run, and learn whether
-  detailed routing repeats at 12 threads on one database, so that a clean
-  rebuild gives the committed views again.
-- **Repeated code.** The legalization and routing steps of `flow/eco.tcl`
-  stand again in `flow/eco_extracted.tcl`. They were not factored, so that
-  the committed scripts are the ones that built the signed database.
+- **Repeatable databases** (runs r18 and r19). The tree stage builds the
+  same cells, places and nets every time (the same DEF in seven runs), but
+  gives some of the cells and nets that its repair adds other database ids
+  from one process to the next: three different id assignments in seven
+  runs, with address-space randomization on or off
+  (`runs/r19_repeatability.rst`). Global routing then repeats the ids it
+  is given (five runs), and detailed routing follows the ids, at 1 or 12
+  threads alike. So a clean rebuild matches the committed views only when
+  its tree stage happens to give the same ids. Still to do: find the step of
+  the tree stage that assigns them differently and make it repeat, or give
+  the database fixed ids before detailed routing.
+- **Untried flow changes.** Three changes since r17 have not yet run in a
+  full pass: the ECO's legalization and routing steps are now one
+  procedure shared by `flow/eco.tcl` and `flow/eco_extracted.tcl`
+  (`flow/eco_route.tcl`, same commands and arguments, checked with the
+  heavy commands stubbed on a routed database); the threshold swap's
+  report states why it stopped (no path below the margin, no LVT cell
+  left on those paths, or the round limit); and `make signoff` runs the
+  project's scripts beside the flow and the sign-off run instead of after
+  them.
 
 **Release 1.0 is commit e18a7dc** (tag `v1.0`). On it, `signoff run
 signoff/ifu.toml --release -D flow=build/flow_eco` gave **SIGNOFF PASS, 30
@@ -130,8 +143,10 @@ database's differ. Every stage up to global routing repeats r16 and r17
 (identical route guides), but the global-routing stage's database orders
 two repair buffers differently in the supply nets, and detailed routing
 from there gives other wires, other hold buffers and so other Liberty and
-SDC values. The flow does not yet repeat a database exactly from a clean
-checkout (open work above).
+SDC values. Run r19 traced the two buffers' different order to their
+database ids, which the tree stage assigns differently from run to run
+(open work above); the flow does not yet repeat a database exactly from a
+clean checkout.
 
 ## Using it
 
