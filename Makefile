@@ -12,7 +12,7 @@ export FLOW_HOME
 
 .PHONY: all ci bench function depth reset-4state scan-shift \
         place-global early early-global check-global check-floorplan signoff clock-report views ir-maps layout-picture \
-        ir-before ir-compare views-check clean
+        ir-before ir-compare views-check renumber-test clean
 
 all: place
 
@@ -63,6 +63,11 @@ early: place
 check-floorplan: place
 	$(FLOOR_CHECK)
 
+# Ids from the DEF alone (flow/renumber.tcl) on two copies of the placement
+# with other ids, and the script's own checks failing on broken inputs
+renumber-test: place
+	tests/renumber/run.sh $(PLACED_ODB)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -76,7 +81,7 @@ ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_job=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory early check-floorplan FLOW_CORES=8 || status=1; \
+	$(MAKE) --no-print-directory early check-floorplan renumber-test FLOW_CORES=8 || status=1; \
 	wait $$function_job || status=1; \
 	cat build/ci_function.log; \
 	exit $$status

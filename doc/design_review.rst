@@ -307,7 +307,7 @@ T1   Setup misses by 8.4 ps at SS at three     serious   The stage on the extrac
      session times the nets it changes with              cells on paths below 10 ps take their
      old parasitics; the stage on the                    SLVT twins, which have the same
      extraction of its routes, which sees the            footprint and pins, so no wire
-     true figure, repaired only slew and hold.           changes.
+     true figure, repaired only slew, hold.              changes.
 T2   The balance at global route put two       minor     Open: the balance should keep the       README, open work
      delay cells on a leaf that launches the             launch leaves of setup-critical
      read position loop, so its capture clock            register paths early. It needs the
@@ -325,15 +325,19 @@ showed the faults in the following table.
 ===  ========================================  ========  ======================================  ======================
 ID   Failing case                              Severity  Fix                                     Covered by
 ===  ========================================  ========  ======================================  ======================
-R1   ``make signoff`` from a clean checkout    serious   Open. Found so far (run r19): the tree  README, open work;
-     does not rebuild the committed views:               stage gives the same DEF in seven runs  run r19
-     the rebuilt database's detailed routing             but three different id assignments of
-     departs from r17's, with the same                   its repair's cells and nets; global
-     global-routing DEF. Its verdict is                  routing repeats the ids it is given,
-     SIGNOFF FAIL on ``rebuilt``.                        and detailed routing follows them at 1
-                                                         and 12 threads. Neither the supply pin
-                                                         order nor address-space randomization
-                                                         is the cause.
+R1   ``make signoff`` from a clean checkout    serious   Found (run r19): the tree stage's       ``make renumber-test``;
+     does not rebuild the committed views:               setup repair gives the same DEF in      a full pass and a clean
+     the rebuilt database's detailed routing             seven runs but three different id       rebuild not yet run
+     departs from r17's, with the same                   assignments of its cells and nets;
+     global-routing DEF. Its verdict is                  global routing repeats the ids it is
+     SIGNOFF FAIL on ``rebuilt``.                        given, and detailed routing follows
+                                                         them at 1 and 12 threads. Fix: the
+                                                         balanced tree database is written as
+                                                         DEF and read into a new database,
+                                                         whose ids follow the DEF alone, with
+                                                         the supply rules, unit grouping and
+                                                         properties put back and checked
+                                                         (``flow/renumber.tcl``).
 R2   The threshold swap's report did not say   minor     The report's last line gives the        not yet run in a full
      why the swap stopped with paths still               reason: no path below the margin, no    pass
      below the margin (r18: +8.5 ps, no LVT              LVT cell left on those paths, or the

@@ -22,4 +22,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 source $::env(IFU_ROOT)/flow/clock_balance.tcl
-orfs_write_db $::env(RESULTS_DIR)/4_2_balance.odb
+# The flow gives this database ids in DEF order before routing
+# (flow/renumber.tcl) and writes 4_2_balance.odb from it.
+orfs_write_db $::env(RESULTS_DIR)/4_2_1_balance.odb

@@ -50,7 +50,8 @@ PLACE_INPUTS      = flow/place.mk flow/scan_stitch.tcl flow/scan_nets.tcl flow/r
                     flow/path_report.tcl flow/placement_map.tcl flow/place_reports.tcl
 CTS_INPUTS        = flow/cts.mk flow/cts_setup.tcl flow/cts_finish.tcl flow/clock_nets.tcl flow/scan_nets.tcl \
                     flow/clock_spacing.tcl flow/hold_classes.tcl
-BALANCE_INPUTS    = flow/route.mk flow/grt_setup.tcl flow/clock_balance_stage.tcl flow/clock_balance.tcl
+BALANCE_INPUTS    = flow/route.mk flow/grt_setup.tcl flow/clock_balance_stage.tcl flow/clock_balance.tcl \
+                    flow/renumber.tcl
 GRT_INPUTS        = flow/route.mk flow/route_reports.tcl flow/grt_setup.tcl
 ROUTE_INPUTS      =
 FINAL_INPUTS      = flow/final.mk flow/layer_rc.tcl
@@ -127,12 +128,23 @@ cts: place
 	$(ORFS) cts
 
 # The clock balance on global routes writes the tree database that routing
-# starts from (flow/clock_balance_stage.tcl).
+# starts from (flow/clock_balance_stage.tcl). That database is then written
+# as DEF and read into a new one, whose ids follow the DEF alone
+# (flow/renumber.tcl): the detailed router works in id order, and the tree
+# stage's repair gave the same cells other ids from run to run (run r19).
+BALANCED_RAW = $(FLOW_RESULTS)/4_2_1_balance.odb
 BALANCED_ODB = $(FLOW_RESULTS)/4_2_balance.odb
+RENUMBER_BASE = $(CURDIR)/$(FLOW_RESULTS)/4_2_renumber
 
 balance: cts
 	$(MAKE) --no-print-directory balance-stamp
-	[ -f $(BALANCED_ODB) ] || $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_balance_stage.tcl RUN_LOG_NAME_STEM=4_2_balance
+	[ -f $(BALANCED_RAW) ] || $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_balance_stage.tcl RUN_LOG_NAME_STEM=4_2_balance
+	[ -f $(BALANCED_ODB) ] || { \
+	  IFU_RENUMBER_MODE=write IFU_RENUMBER_IN=$(CURDIR)/$(BALANCED_RAW) IFU_RENUMBER_BASE=$(RENUMBER_BASE) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/renumber.tcl RUN_LOG_NAME_STEM=4_3_renumber_write && \
+	  IFU_RENUMBER_MODE=read IFU_RENUMBER_BASE=$(RENUMBER_BASE) IFU_RENUMBER_OUT=$(CURDIR)/$(BALANCED_ODB).part \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/renumber.tcl RUN_LOG_NAME_STEM=4_3_renumber_read && \
+	  mv $(BALANCED_ODB).part $(BALANCED_ODB); }
 	cmp -s $(BALANCED_ODB) $(FLOW_RESULTS)/4_cts.odb || cp $(BALANCED_ODB) $(FLOW_RESULTS)/4_cts.odb
 
 grt: balance

@@ -4,9 +4,9 @@
    Placement after the first timing fixes, depths 6 and 8
    ==========================================================================
 
-=====================================================
+=======================================================
 Run r02: Placement After the First Fixes, Depth 6 and 8
-=====================================================
+=======================================================
 
 1. Runs
 =======
@@ -23,22 +23,22 @@ outline of each is computed from its own synthesized area.
 The two placements compare as follows. Slack is at SS with ideal clocks and
 placement parasitics.
 
-==============================  ==============  ==============
-Figure                          Depth 6         Depth 8
-==============================  ==============  ==============
-placed cells (no macros, taps)  44,623          47,750
-core (um)                       117.50 x 187.92 122.04 x 195.48
-utilization, plan definition    49.8%           49.9%
-utilization, sign-off's         71.6%           70.5%
-SLVT share of cells             19.4%           20.3%
-WNS (ps)                        -32.9           -57.9
-TNS (ns)                        -34.2           -123.2
-redirect to SRAM (ps)           -20.2           -22.4
-input ports (ps)                -24.5           -47.3
-target-buffer loop (ps)         +22.0           +12.3
-SRAM read to buffer (ps)        +70.6           +79.7
-aligner loop (ps)               +113.7          +100.4
-==============================  ==============  ==============
+==============================  ================  ================
+Figure                          Depth 6           Depth 8
+==============================  ================  ================
+placed cells (no macros, taps)  44,623            47,750
+core (um)                       117.50 x 187.92   122.04 x 195.48
+utilization, plan definition    49.8%             49.9%
+utilization, sign-off's         71.6%             70.5%
+SLVT share of cells             19.4%             20.3%
+WNS (ps)                        -32.9             -57.9
+TNS (ns)                        -34.2             -123.2
+redirect to SRAM (ps)           -20.2             -22.4
+input ports (ps)                -24.5             -47.3
+target-buffer loop (ps)         +22.0             +12.3
+SRAM read to buffer (ps)        +70.6             +79.7
+aligner loop (ps)               +113.7            +100.4
+==============================  ================  ================
 
 Against run r01 (-256 ps, -669 ns) the redirect path is now one select deep
 at the macros, and ``dispatch_ready`` reaches only the dispatch and skid

@@ -102,13 +102,13 @@ and via stacks.
 The global-routing reserve was read again on this run's tree database, three
 sets side by side (overflow cleared in each):
 
-==========================================  ========  ========  ========  ==========
-Reserve (M2, M3, M4, M5, M6, M7)            M2 demand M3 demand M6+M7     Wire (um)
-==========================================  ========  ========  ========  ==========
-0.20, 0.15, 0.05, 0.10, 0, 0.10 (r08)       190,299   382,904   227,610   807,472
-0.45, 0.30, 0.10, 0.15, 0.05, 0.10          150,250   340,652   265,525   818,570
-0.55, 0.40, 0.15, 0.20, 0.05, 0.10          126,803   299,562   339,030   839,943
-==========================================  ========  ========  ========  ==========
+==========================================  =========  =========  =========  ==========
+Reserve (M2, M3, M4, M5, M6, M7)            M2 demand  M3 demand  M6+M7      Wire (um)
+==========================================  =========  =========  =========  ==========
+0.20, 0.15, 0.05, 0.10, 0, 0.10 (r08)       190,299    382,904    227,610    807,472
+0.45, 0.30, 0.10, 0.15, 0.05, 0.10          150,250    340,652    265,525    818,570
+0.55, 0.40, 0.15, 0.20, 0.05, 0.10          126,803    299,562    339,030    839,943
+==========================================  =========  =========  =========  ==========
 
 Demand is in global-routing track units. The last set is now the flow's
 (commit 361a464): it takes a third of the M2 demand and a fifth of the M3

@@ -4,9 +4,9 @@
    The frozen RTL in the frozen outline, to global routing
    ==========================================================================
 
-===========================================================
+============================================================
 Run r11: Frozen RTL in the Frozen Outline, to Global Routing
-===========================================================
+============================================================
 
 1. Why
 ======

@@ -4,9 +4,9 @@
    Whole pass of the frozen RTL in the frozen outline
    ==========================================================================
 
-====================================================
+=====================================================
 Run r12: Whole Pass of the Frozen RTL, Frozen Outline
-====================================================
+=====================================================
 
 1. Why
 ======

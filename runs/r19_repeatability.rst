@@ -107,20 +107,18 @@ the stage's own script (``flow/cts_finish.tcl``): after the tree itself,
 after the clock-cell spacing, before and after the setup repair, after the
 hold repair and at its end.
 
-==========================================  =========  =========  =========  =========
-Step of the tree stage                      cts_a      cts_b      clean_v2   Same?
-==========================================  =========  =========  =========  =========
-D0: after the tree (``clock_tree_synthesis``  r18's      r18's      r18's      yes
-and its legalization)
-D1: after the clock-cell spacing and        r18's      r18's      r18's      yes
-legalization
-D2: before the setup repair (SRAM clock     r18's      r18's      r18's      yes
-buffers and scan chains done)
-D3: after ``repair_timing -setup``          r18's      the third  the third  no
-(12 threads, at most 300 iterations)        set        set        set
-==========================================  =========  =========  =========  =========
+========================================================================  ===========  ===========  ===========  =====
+Step of the tree stage                                                    cts_a        cts_b        clean_v2     Same?
+========================================================================  ===========  ===========  ===========  =====
+D0: after the tree and its legalization                                   as others    as others    as others    yes
+D1: after the clock-cell spacing and legalization                         as others    as others    as others    yes
+D2: before the setup repair (SRAM clock buffers and scan chains done)     as others    as others    as others    yes
+D3: after ``repair_timing -setup`` (12 threads, at most 300 iterations)   r18's        third set    third set    no
+========================================================================  ===========  ===========  ===========  =====
 
-Up to the setup repair the three copies hold the same ids for every
+"As others": the three copies hold equal ids at that step; the last row
+names each copy's ids at the end of the stage (section 4). Up to the
+setup repair the three copies hold the same ids for every
 instance and net. Right after it they differ: in ``clean_v2`` id 53398 is
 ``rebuffer18546``, in ``cts_a`` it is ``clone18545``. The cells, their
 names and their places are the same in all three; only the freed slots

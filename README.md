@@ -109,15 +109,22 @@ Open work (none of it is a sign-off row):
   one (interface specification, section 3.5).
 - **Repeatable databases** (runs r18 and r19). The tree stage builds the
   same cells, places and nets every time (the same DEF in seven runs), but
-  gives some of the cells and nets that its repair adds other database ids
-  from one process to the next: three different id assignments in seven
-  runs, with address-space randomization on or off
+  its setup repair gives some of the cells and nets that it adds other
+  database ids from one process to the next: three different id
+  assignments in seven runs, with address-space randomization on or off
   (`runs/r19_repeatability.rst`). Global routing then repeats the ids it
   is given (five runs), and detailed routing follows the ids, at 1 or 12
-  threads alike. So a clean rebuild matches the committed views only when
-  its tree stage happens to give the same ids. Still to do: find the step of
-  the tree stage that assigns them differently and make it repeat, or give
-  the database fixed ids before detailed routing.
+  threads alike. So r18's clean rebuild did not match the committed views.
+  Since commit FIXCOMMIT the balanced tree database is written as DEF and
+  read into a new database (`flow/renumber.tcl`), whose ids follow the DEF
+  alone, before global and detailed routing; the script's signature and
+  DEF checks make sure that nothing is lost on the way, and
+  `make renumber-test` shows two databases with the same DEF and other ids
+  coming out with equal ids (and the checks failing on broken inputs).
+  Not yet shown: a full pass with it and a clean rebuild that repeats that
+  pass's views. The global-routing stage's repair and the ECO's repairs
+  also add cells at 12 threads after this point; they repeated in the runs
+  so far, but the renumbering does not cover them.
 - **Untried flow changes.** Three changes since r17 have not yet run in a
   full pass: the ECO's legalization and routing steps are now one
   procedure shared by `flow/eco.tcl` and `flow/eco_extracted.tcl`
@@ -157,7 +164,7 @@ packages it uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, flow through detailed placement, early sign-off and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants, flow through detailed placement, early sign-off, the floorplan check and the renumbering test |
 | `make bench`, `make function` | the twelve bench runs on the RTL; with coverage and mutants. The goals, which include the die area, are judged by the whole sign-off only |
 | `make place`, `make final` | the flow under `build/flow`, to placement or to GDS; a stage reruns when the content of its inputs changes |
 | `make balance` | the clock balance on global routes between the tree and routing (part of `make final`) |
@@ -170,6 +177,7 @@ packages it uses.
 | `make depth` | the sustained workload at `IBUF_DEPTH` 4 to 8 |
 | `make reset-4state` | four-state reset simulation in Icarus |
 | `make scan-shift` | shift simulation through every scan chain of the final netlist |
+| `make renumber-test` | the renumbering of `flow/renumber.tcl` on two copies of the placement with the same DEF and other ids, and its checks failing on broken inputs |
 
 ## Layout of the repository
 
