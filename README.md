@@ -115,7 +115,7 @@ Open work (none of it is a sign-off row):
   (`runs/r19_repeatability.rst`). Global routing then repeats the ids it
   is given (five runs), and detailed routing follows the ids, at 1 or 12
   threads alike. So r18's clean rebuild did not match the committed views.
-  Since commit FIXCOMMIT the balanced tree database is written as DEF and
+  Since commit 3557040 the balanced tree database is written as DEF and
   read into a new database (`flow/renumber.tcl`), whose ids follow the DEF
   alone, before global and detailed routing; the script's signature and
   DEF checks make sure that nothing is lost on the way, and
