@@ -134,15 +134,15 @@ cts: place
 # stage's repair gave the same cells other ids from run to run (run r19).
 BALANCED_RAW = $(FLOW_RESULTS)/4_2_1_balance.odb
 BALANCED_ODB = $(FLOW_RESULTS)/4_2_balance.odb
-RENUMBER_BASE = $(CURDIR)/$(FLOW_RESULTS)/4_2_renumber
+RENUMBER_BASE = $(abspath $(FLOW_RESULTS))/4_2_renumber
 
 balance: cts
 	$(MAKE) --no-print-directory balance-stamp
 	[ -f $(BALANCED_RAW) ] || $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_balance_stage.tcl RUN_LOG_NAME_STEM=4_2_balance
 	[ -f $(BALANCED_ODB) ] || { \
-	  IFU_RENUMBER_MODE=write IFU_RENUMBER_IN=$(CURDIR)/$(BALANCED_RAW) IFU_RENUMBER_BASE=$(RENUMBER_BASE) \
+	  IFU_RENUMBER_MODE=write IFU_RENUMBER_IN=$(abspath $(BALANCED_RAW)) IFU_RENUMBER_BASE=$(RENUMBER_BASE) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/renumber.tcl RUN_LOG_NAME_STEM=4_3_renumber_write && \
-	  IFU_RENUMBER_MODE=read IFU_RENUMBER_BASE=$(RENUMBER_BASE) IFU_RENUMBER_OUT=$(CURDIR)/$(BALANCED_ODB).part \
+	  IFU_RENUMBER_MODE=read IFU_RENUMBER_BASE=$(RENUMBER_BASE) IFU_RENUMBER_OUT=$(abspath $(BALANCED_ODB)).part \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/renumber.tcl RUN_LOG_NAME_STEM=4_3_renumber_read && \
 	  mv $(BALANCED_ODB).part $(BALANCED_ODB); }
 	cmp -s $(BALANCED_ODB) $(FLOW_RESULTS)/4_cts.odb || cp $(BALANCED_ODB) $(FLOW_RESULTS)/4_cts.odb
@@ -172,21 +172,56 @@ export IFU_ECO_SRAM_PS     ?= 15
 export IFU_ECO_SLEW_MARGIN ?= 10
 export IFU_ECO_CLOCK_WINDOW_PS ?= 50
 
+# Each ECO stage keeps a stamp as the flow's stages do: a hash of the final
+# stage's stamp (or the ECO stage's), its scripts and its settings. A stage
+# whose stamp still matches keeps its results, so that a pass that was
+# stopped starts again at the stage that did not end. The clock ECO's final
+# results are kept in eco_stage/, since the stage on their extraction
+# writes its own over them.
+ECO_RESULTS  = $(ECO_WORK)/results/asap7/ifu/base
+ECO_SETTINGS = $(IFU_ECO_HOLD_MARGIN) $(IFU_ECO_SETUP_MARGIN) $(IFU_ECO_LEAF_SETUP_PS) $(IFU_ECO_SRAM_PS) \
+               $(IFU_ECO_SLEW_MARGIN) $(IFU_ECO_CLOCK_WINDOW_PS)
+ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl flow/clock_nets.tcl flow/useful_skew.tcl flow/hold_classes.tcl \
+               $(FLOW_SDC) constraints/ifu_common.sdc
+ECO_EXTRACTED_INPUTS = flow/eco_extracted.tcl flow/eco_route.tcl flow/vt_swap.tcl flow/hold_classes.tcl \
+               $(FLOW_SDC) constraints/ifu_common.sdc
+
 eco: final
-	rm -rf $(ECO_WORK)
-	for folder in results reports logs objects; do \
-	  mkdir -p $(ECO_WORK)/$$folder/asap7/ifu; \
-	  cp -a $(FLOW_WORK)/$$folder/asap7/ifu/$(FLOW_VARIANT) $(ECO_WORK)/$$folder/asap7/ifu/base; \
-	done
-	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base do-6_report do-gds
+	@hash=$$( { cat $(FLOW_RESULTS)/final.stamp; echo '$(ECO_SETTINGS)'; cat $(ECO_INPUTS); } | sha1sum | cut -d' ' -f1); \
+	if [ "$$(cat $(ECO_RESULTS)/eco.stamp 2>/dev/null)" = "$$hash" ] && [ -d $(ECO_RESULTS)/eco_stage ]; then \
+	  echo "flow: eco inputs unchanged, its results kept"; \
+	else \
+	  echo "flow: eco inputs changed, running it again"; \
+	  set -e; \
+	  rm -rf $(ECO_WORK); \
+	  for folder in results reports logs objects; do \
+	    mkdir -p $(ECO_WORK)/$$folder/asap7/ifu; \
+	    cp -a $(FLOW_WORK)/$$folder/asap7/ifu/$(FLOW_VARIANT) $(ECO_WORK)/$$folder/asap7/ifu/base; \
+	  done; \
+	  rm -f $(ECO_RESULTS)/eco_extracted.stamp; \
+	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
+	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base do-6_report do-gds; \
+	  mkdir -p $(ECO_RESULTS)/eco_stage.part; \
+	  cp -a $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_stage.part/; \
+	  mv $(ECO_RESULTS)/eco_stage.part $(ECO_RESULTS)/eco_stage; \
+	  echo "$$hash" > $(ECO_RESULTS)/eco.stamp; \
+	fi
 	$(MAKE) --no-print-directory eco-extracted ECO_WORK=$(ECO_WORK)
 
 # Slew, setup and hold ECO on the extraction of the clock ECO's routes
-# (flow/eco_extracted.tcl)
+# (flow/eco_extracted.tcl). It starts from the clock ECO's results as kept
+# in eco_stage/ when there are any.
 eco-extracted:
-	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/flow/eco_extracted.tcl RUN_LOG_NAME_STEM=6_0_eco_extracted
-	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base do-6_report do-gds
+	@hash=$$( { cat $(ECO_RESULTS)/eco.stamp 2>/dev/null; cat $(ECO_EXTRACTED_INPUTS); } | sha1sum | cut -d' ' -f1); \
+	if [ "$$(cat $(ECO_RESULTS)/eco_extracted.stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "flow: eco-extracted inputs unchanged, its results kept"; \
+	else \
+	  set -e; \
+	  if [ -d $(ECO_RESULTS)/eco_stage ]; then cp -a $(ECO_RESULTS)/eco_stage/6_* $(ECO_RESULTS)/; fi; \
+	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/flow/eco_extracted.tcl RUN_LOG_NAME_STEM=6_0_eco_extracted; \
+	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base do-6_report do-gds; \
+	  echo "$$hash" > $(ECO_RESULTS)/eco_extracted.stamp; \
+	fi
 
 floorplan-check: place
 	$(FLOOR_CHECK)
