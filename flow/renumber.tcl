@@ -14,9 +14,19 @@
 #
 # What DEF does not carry is written beside it and put back: the supply
 # connection rules, the unit grouping of the instances (the modules of the
-# flat netlist), the block's properties and the do-not-touch marks. A
-# signature of everything counted here, and the DEF written again from the
-# new database, must equal those of the old one, or the script stops.
+# flat netlist), the block's properties, the do-not-touch marks, the block's
+# routing layers (signal and clock), the resistance and capacitance that the
+# flow has set on the technology's layers, the signal types of the library
+# pins (the SRAM clock pins are marked clock in the database but not in
+# their LEF), the locked and firm placement
+# states (DEF writes both as FIXED) and the supply nets' wildcard mark. A
+# signature of all of these, of the technology's layers, of every library
+# cell and its pins, and of every
+# argument-free getter of a sample of the nets, instances, pins and ports,
+# and the DEF written again from the new database, must equal those of the
+# old one, or the script stops. The global routes that the balance left are
+# not copied: the global-routing stage routes anew (their getter is left out
+# of the sample).
 #
 # IFU_RENUMBER_MODE  write: read IFU_RENUMBER_IN and write the DEF and the
 #                    rest under IFU_RENUMBER_BASE
@@ -79,7 +89,99 @@ proc ifu_rn_signature {block} {
       lappend lines "module [$module getName] [$mod_inst getName] [[$mod_inst getParent] getName]"
     }
   }
+  lappend lines "routing_layers [ifu_rn_routing_layers $block]"
+  foreach layer [$tech getLayers] {
+    set values {}
+    foreach getter {getName getType getDirection getPitch getWidth getSpacing getMinWidth
+                    getResistance getCapacitance getEdgeCapacitance getRoutingLevel} {
+      lappend values [$layer $getter]
+    }
+    lappend lines "tech_layer $values"
+  }
+  lappend lines "tech_vias [llength [$tech getVias]] via_rules [llength [$tech getViaRules]] via_generate_rules [llength [$tech getViaGenerateRules]] tech_ndrs [llength [$tech getNonDefaultRules]]"
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      lappend lines "master [ifu_rn_master $master]"
+      foreach mterm [$master getMTerms] {
+        lappend lines "mterm [$master getName] [$mterm getName] [$mterm getSigType] [$mterm getIoType] [$mterm getShape] [llength [$mterm getMPins]]"
+      }
+    }
+  }
+  lappend lines {*}[ifu_rn_audit $block]
   return [ifu_rn_sorted $lines]
+}
+
+proc ifu_rn_master {master} {
+  set site [$master getSite]
+  return [list [$master getName] [$master getType] [expr {$site eq "NULL" ? "-" : [$site getName]}] \
+            [$master getWidth] [$master getHeight] [$master getSymmetryX] [$master getSymmetryY] \
+            [$master getSymmetryR90] [$master isSequential] [$master isSpecialPower]]
+}
+
+proc ifu_rn_routing_layers {block} {
+  return [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] \
+            [$block getMinLayerForClock] [$block getMaxLayerForClock]]
+}
+
+# Every argument-free getter of every seventh net and eleventh instance in
+# name order, with each of those instances' pins, and of every port. Ids and
+# handles are left out (a handle reads as PTR, so a missing object still
+# shows as NULL), and so are the global routes (getGuides), which are not
+# copied.
+proc ifu_rn_getters {kind} {
+  set getters {}
+  foreach command [lsort [info commands ::odb::${kind}_*]] {
+    set method [string range $command [string length "::odb::${kind}_"] end]
+    if {[regexp {^(get|is)} $method]
+        && ![regexp {^(getId|getDb|getBlock|getImpl|getObjectType|getDebugName|getTypeName|getGuides)$} $method]} {
+      lappend getters $method
+    }
+  }
+  return $getters
+}
+
+proc ifu_rn_audit_object {kind object name getters} {
+  set lines {}
+  foreach getter $getters {
+    if {[catch {$object $getter} value]} {
+      continue
+    }
+    if {[regexp {_p_} $value]} {
+      set value PTR
+    }
+    lappend lines "audit $kind $name $getter $value"
+  }
+  return $lines
+}
+
+proc ifu_rn_audit {block} {
+  set lines {}
+  set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
+  set getters [ifu_rn_getters dbNet]
+  set index 0
+  foreach net [lsort -command $by_name [$block getNets]] {
+    if {$index % 7 == 0} {
+      lappend lines {*}[ifu_rn_audit_object net $net [$net getName] $getters]
+    }
+    incr index
+  }
+  set getters [ifu_rn_getters dbInst]
+  set pin_getters [ifu_rn_getters dbITerm]
+  set index 0
+  foreach inst [lsort -command $by_name [$block getInsts]] {
+    if {$index % 11 == 0} {
+      lappend lines {*}[ifu_rn_audit_object inst $inst [$inst getName] $getters]
+      foreach iterm [$inst getITerms] {
+        lappend lines {*}[ifu_rn_audit_object pin $iterm "[$inst getName]/[[$iterm getMTerm] getName]" $pin_getters]
+      }
+    }
+    incr index
+  }
+  set getters [ifu_rn_getters dbBTerm]
+  foreach bterm [$block getBTerms] {
+    lappend lines {*}[ifu_rn_audit_object port $bterm [$bterm getName] $getters]
+  }
+  return $lines
 }
 
 # The block's properties as "type name value" with the name braced, since
@@ -163,6 +265,26 @@ if {$mode eq "write"} {
     if {[$net isDoNotTouch]} {
       puts $rest [list dont_touch_net [$net getName]]
     }
+    if {[$net isWildConnected]} {
+      puts $rest [list wild_net [$net getName]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {LOCKED FIRM COVER}} {
+      puts $rest [list status [$inst getName] $status]
+    }
+  }
+  puts $rest [list routing_layers {*}[ifu_rn_routing_layers $block]]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        puts $rest [list mterm_sig [$master getName] [$mterm getName] [$mterm getSigType]]
+      }
+    }
+  }
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    puts $rest [list layer_rc [$layer getName] [$layer getResistance] [$layer getCapacitance] [$layer getEdgeCapacitance]]
   }
   close $rest
   ifu_rn_write_lines $base.signature [ifu_rn_signature $block]
@@ -210,6 +332,14 @@ if {$mode eq "write"} {
     utl::error FLW 997 "[llength $pending] modules have no parent in $base.rest."
   }
 
+  # read_def marks a supply net written with a wildcard as wildcard
+  # connected; the old database's marks are put back below.
+  foreach net [$block getNets] {
+    if {[$net isWildConnected]} {
+      $net clearWildConnected
+    }
+  }
+  set tech [$db getTech]
   foreach line $rest_lines {
     switch -- [lindex $line 0] {
       global_connect {
@@ -240,6 +370,40 @@ if {$mode eq "write"} {
       }
       dont_touch_net {
         [$block findNet [lindex $line 1]] setDoNotTouch 1
+      }
+      wild_net {
+        [$block findNet [lindex $line 1]] setWildConnected
+      }
+      status {
+        [$block findInst [lindex $line 1]] setPlacementStatus [lindex $line 2]
+      }
+      routing_layers {
+        lassign $line - min_layer max_layer min_clock max_clock
+        $block setMinRoutingLayer $min_layer
+        $block setMaxRoutingLayer $max_layer
+        $block setMinLayerForClock $min_clock
+        $block setMaxLayerForClock $max_clock
+      }
+      mterm_sig {
+        lassign $line - master_name mterm_name sig_type
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL" || [$master findMTerm $mterm_name] eq "NULL"} {
+          utl::error FLW 986 "Pin $master_name/$mterm_name is not in the LEF files."
+        }
+        set mterm [$master findMTerm $mterm_name]
+        if {[$mterm getSigType] ne $sig_type} {
+          $mterm setSigType $sig_type
+        }
+      }
+      layer_rc {
+        lassign $line - layer_name resistance capacitance edge_capacitance
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+          utl::error FLW 987 "Layer $layer_name is not in the technology LEF."
+        }
+        $layer setResistance $resistance
+        $layer setCapacitance $capacitance
+        $layer setEdgeCapacitance $edge_capacitance
       }
       default {
         utl::error FLW 996 "Unknown line in $base.rest: [string range $line 0 80]"

@@ -14,8 +14,8 @@
 # are equal and their ids differ, so the id comparison is seen to fail.
 # After flow/renumber.tcl both must hold the same ids. The script's
 # signature check must then fail on a copy of its side file with one
-# module member left out, and its DEF check on a DEF with a line that
-# reading drops.
+# module member left out and on one without the routing layers, and its
+# DEF check on a DEF with a line that reading drops.
 
 set -u -o pipefail
 
@@ -101,6 +101,22 @@ check $? "the failure is the signature check"
 [ ! -e "$work/broken_rest.odb" ]
 check $? "no database written from the broken side file"
 
+# Broken side file: the routing layers left out, so that the new database
+# keeps the technology's full range (the loss that the first renumbered
+# pass showed as signal wires on M8, M9 and Pad)
+grep -v '^routing_layers ' "$work/up.rest" > "$work/broken_layers.rest"
+cp "$work/up.def" "$work/broken_layers.def"
+cp "$work/up.signature" "$work/broken_layers.signature"
+IFU_RENUMBER_MODE=read IFU_RENUMBER_BASE=$work/broken_layers IFU_RENUMBER_OUT=$work/broken_layers.odb \
+  run_or flow/renumber.tcl > "$work/read_broken_layers.log" 2>&1
+status=$?
+check $(( status == 0 )) "read mode fails without the routing layers (status $status)"
+grep -q 'FLW-0998' "$work/read_broken_layers.log"
+check $? "the failure is the signature check"
+diff "$work/broken_layers.signature" "$work/broken_layers.signature_new" > "$work/broken_layers.diff"
+grep -q 'routing_layers' "$work/broken_layers.diff"
+check $? "the signatures differ in the routing layers"
+
 # Broken DEF: a property line that reading keeps nowhere
 { cat "$work/up.def"; echo "# a line that write_def does not give back"; } > "$work/broken_def.def"
 cp "$work/up.rest" "$work/broken_def.rest"
@@ -115,7 +131,7 @@ check $? "the failure is the DEF check"
 check $? "no database written from the broken DEF"
 
 echo "$passed passed, $failed failed"
-if [ "$failed" -ne 0 ] || [ "$passed" -ne 20 ]; then
+if [ "$failed" -ne 0 ] || [ "$passed" -ne 23 ]; then
   echo "RENUMBER TEST FAIL"
   exit 1
 fi
