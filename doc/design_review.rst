@@ -319,27 +319,35 @@ T2   The balance at global route put two       minor     Open: the balance shoul
 6. Review of run r18
 ====================
 
-The clean rebuild of release 1.0 (run r18) and the experiments of run r19
-showed the faults in the following table.
+The clean rebuild of release 1.0 (run r18), the experiments of run r19
+and the first passes of run r20 showed the faults in the following table.
 
 ===  ========================================  ========  ======================================  ======================
 ID   Failing case                              Severity  Fix                                     Covered by
 ===  ========================================  ========  ======================================  ======================
 R1   ``make signoff`` from a clean checkout    serious   Found (run r19): the tree stage's       ``make renumber-test``;
-     does not rebuild the committed views:               setup repair gives the same DEF in      a full pass and a clean
-     the rebuilt database's detailed routing             seven runs but three different id       rebuild not yet run
-     departs from r17's, with the same                   assignments of its cells and nets;
-     global-routing DEF. Its verdict is                  global routing repeats the ids it is
-     SIGNOFF FAIL on ``rebuilt``.                        given, and detailed routing follows
+     does not rebuild the committed views:               setup repair gives the same DEF in      run r20 (two builds:
+     the rebuilt database's detailed routing             seven runs but three different id       renumbered databases
+     departs from r17's, with the same                   assignments of its cells and nets;      equal to the byte);
+     global-routing DEF. Its verdict is                  global routing repeats the ids it is    a whole clean rebuild
+     SIGNOFF FAIL on ``rebuilt``.                        given, and detailed routing follows     not yet run
                                                          them at 1 and 12 threads. Fix: the
                                                          balanced tree database is written as
                                                          DEF and read into a new database,
                                                          whose ids follow the DEF alone, with
-                                                         the supply rules, unit grouping and
-                                                         properties put back and checked
-                                                         (``flow/renumber.tcl``).
+                                                         what DEF does not carry put back and
+                                                         checked (``flow/renumber.tcl``,
+                                                         commits 3557040 and c101110).
 R2   The threshold swap's report did not say   minor     The report's last line gives the        not yet run in a full
      why the swap stopped with paths still               reason: no path below the margin, no    pass
      below the margin (r18: +8.5 ps, no LVT              LVT cell left on those paths, or the
      cell left on them).                                 round limit (commit b2e8b37).
+R3   The first renumbered pass (run r20)       serious   Commit c101110 puts back the routing    run r20, section 3;
+     routed signals on M8, M9 and Pad and                layers, the layers' resistance and      ``make renumber-test``
+     stalled at 986 violations there: the                capacitance, the SRAM clock pins'       (a side file without
+     block's routing layers live in the                  signal type, the locked states and the  the routing layers
+     database, not in DEF, and the                       wildcard mark, and its signature now    fails)
+     renumbered copy had none. The                       holds the technology, the library and
+     signature compared only what the                    every getter of a sample of objects.
+     script knew to copy.
 ===  ========================================  ========  ======================================  ======================

@@ -20,7 +20,11 @@ ECO on the routed database of r13, so its placement, tree and routing rows
 are those of r13, and run r17 is a new ECO on the routed database of r16 in
 the same way. Run r18 is the clean-checkout rebuild of release 1.0
 (its sign-off verdict fails only the comparison of the committed views). Run r19 is a set of experiments on single stages of r17 and r18, which
-changed nothing in the design and has no row (record r19_repeatability.rst). The sign-off row of r15 is a run that was not recorded;
+changed nothing in the design and has no row (record r19_repeatability.rst). Run r20 is
+the first pass of the flow with database ids from the DEF (commit c101110),
+with a second build of the same commit in a clean clone beside it; its
+rows are those of the checkout's build, whose first pass was stopped
+(record, section 3). The sign-off row of r15 is a run that was not recorded;
 its netlist fails equivalence (record, section 6).
 
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================
@@ -71,4 +75,8 @@ r16    d292b71       8           routed     -35.3     -0.1      -5.6       0    
 r16    d292b71       8           sign-off   -8.4      -0.018    +5.7       0       0      8,331      r16_restitch.rst
 r17    d292b71       8           sign-off   +10.7     0.0       +5.7       0       0      8,331      r17_vt_swap.rst
 r18    d292b71       8           sign-off   +9.3      0.0       +6.3       0       0      8,323      r18_clean_rebuild.rst
+r20    d292b71       8           placement  +1.1      0.0       -          -       -      -          r20_renumbered.rst
+r20    d292b71       8           tree       -31.9     -1.09     +2.4       -       -      -          r20_renumbered.rst
+r20    d292b71       8           glob. rt.  -55.2     -0.54     +5.0       0       -      -          r20_renumbered.rst
+r20    d292b71       8           routed     -32.7     -0.1      -4.9       0       0      -          r20_renumbered.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================

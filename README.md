@@ -107,33 +107,33 @@ Open work (none of it is a sign-off row):
   four added M8 straps (found by review, not fixed).
 - **Cache replacement** keeps the FP used last, not the least recently used
   one (interface specification, section 3.5).
-- **Repeatable databases** (runs r18 and r19). The tree stage builds the
-  same cells, places and nets every time (the same DEF in seven runs), but
-  its setup repair gives some of the cells and nets that it adds other
-  database ids from one process to the next: three different id
-  assignments in seven runs, with address-space randomization on or off
-  (`runs/r19_repeatability.rst`). Global routing then repeats the ids it
-  is given (five runs), and detailed routing follows the ids, at 1 or 12
-  threads alike. So r18's clean rebuild did not match the committed views.
-  Since commit 3557040 the balanced tree database is written as DEF and
-  read into a new database (`flow/renumber.tcl`), whose ids follow the DEF
-  alone, before global and detailed routing; the script's signature and
-  DEF checks make sure that nothing is lost on the way, and
-  `make renumber-test` shows two databases with the same DEF and other ids
-  coming out with equal ids (and the checks failing on broken inputs).
-  Not yet shown: a full pass with it and a clean rebuild that repeats that
-  pass's views. The global-routing stage's repair and the ECO's repairs
-  also add cells at 12 threads after this point; they repeated in the runs
-  so far, but the renumbering does not cover them.
-- **Untried flow changes.** Three changes since r17 have not yet run in a
-  full pass: the ECO's legalization and routing steps are now one
-  procedure shared by `flow/eco.tcl` and `flow/eco_extracted.tcl`
-  (`flow/eco_route.tcl`, same commands and arguments, checked with the
-  heavy commands stubbed on a routed database); the threshold swap's
-  report states why it stopped (no path below the margin, no LVT cell
-  left on those paths, or the round limit); and `make signoff` runs the
-  project's scripts beside the flow and the sign-off run instead of after
-  them.
+- **Repeatable databases** (runs r18 to r20). The tree stage's setup
+  repair gives the same cells and nets other database ids from one process
+  to the next, and detailed routing follows the ids
+  (`runs/r19_repeatability.rst`), so r18's clean rebuild did not match the
+  committed views. Since commits 3557040 and c101110 the balanced tree
+  database is written as DEF and read into a new database whose ids follow
+  the DEF alone (`flow/renumber.tcl`), with what DEF does not carry put
+  back and checked; `make renumber-test` shows the mechanism and its checks
+  failing on broken inputs. In run r20 (`runs/r20_renumbered.rst`) two
+  builds of c101110, one in the checkout and one in a fresh clone, got
+  tree databases with different ids and renumbered databases equal to the
+  byte; their global-routing stages then gave the same ids, DEF, route
+  guides and reports (three clock buffers' pin access points took other
+  ids, which the detailed router, building its own pin access, did not
+  follow in the first pass's test). Still to do: a whole pass of
+  `make signoff` with its views committed, and a clean rebuild that gives
+  the same views.
+- **Untried flow changes.** Since r17 the ECO's legalization and routing
+  steps are one procedure shared by `flow/eco.tcl` and
+  `flow/eco_extracted.tcl` (`flow/eco_route.tcl`), the threshold swap's
+  report states why it stopped, `make signoff` runs the project's scripts
+  beside the flow and the sign-off run, and the two ECO stages keep
+  content stamps. Run r20 is the first pass with them: its clock ECO routed through the
+  shared procedure to no violation (2,756, 25 and 0 in its three passes);
+  the stage on the extraction, with the swap's report, and the scripts
+  beside the sign-off run had not run to their end when the session
+  stopped.
 
 **Release 1.0 is commit e18a7dc** (tag `v1.0`). On it, `signoff run
 signoff/ifu.toml --release -D flow=build/flow_eco` gave **SIGNOFF PASS, 30
@@ -154,6 +154,19 @@ SDC values. Run r19 traced the two buffers' different order to their
 database ids, which the tree stage assigns differently from run to run
 (open work above); the flow does not yet repeat a database exactly from a
 clean checkout.
+
+**The flow at the head of main is not yet signed off.** It differs from
+r17's by the renumbering before routing (above), so it builds another
+database than the committed views describe. Run r20 (flow of commit
+c101110) has rebuilt it from an empty `build/` through detailed routing:
+global routing reads as in r16 class for class (-55.2 ps, TNS -0.54 ns),
+detailed routing ends with no violation after seven passes, and the ECO
+reads -32.7 ps of setup and -4.9 ps of hold on the extracted routes before
+its first change (r16: -35.3 and -5.6 ps); the clock ECO ends at +10.5 ps
+of setup and +10.0 ps of hold in its own session (r16: +10.2 and +10.0).
+The stage on its extraction, the views and the sign-off run are still to
+run. Until then the committed views and every sign-off figure in the table
+below are r17's, built by the flow of 361392d.
 
 ## Using it
 
