@@ -140,7 +140,11 @@ added 1,723 hold buffers (r16: 10.2 ps and 10.0 ps after the same steps).
 Scan chains 3 and 4 end on the same registers and repair buffers as in
 r16.
 
-RESULTS_ECO_MORE
+Its incremental routing ended with no violation (2,756, 25 and 0 in its
+three passes). On the extraction of its routes the stage of
+``flow/eco_extracted.tcl`` read setup -3.2 ps at SS and hold +4.3 ps
+(r16: -8.4 ps and +4.9 ps), and started its threshold swap on the paths
+below 10 ps.
 
 5. Where the two builds agree
 =============================
@@ -188,7 +192,7 @@ pin access at its start, and on this evidence does not follow the access
 point ids of the database.
 
 **Detailed routing of the second pass.** r20b's detailed routing started
-when r20a's had ended, beside r20a's ECO, at the lowest priority. RESULTS_DRT2
+when r20a's had ended, beside r20a's ECO, at the lowest priority. Its first two passes left 19,302 and 3,443 violations, as r20a's did.
 
 6. What it shows
 ================
