@@ -38,9 +38,11 @@ r20a ran in the checkout, at 12 threads: ``make place``, ``make cts`` and
 then ``make signoff FLOW_CORES=12 CORES=14``, which the flow's stamps
 continue from the tree stage. Its flow inputs are those of the commit
 named in each section below. r20b ran in a fresh clone under
-``/var/cache`` with an empty ``build/``, ``make grt FLOW_CORES=12`` at
+``/var/cache`` with an empty ``build/``: ``make grt FLOW_CORES=12`` and,
+once r20a's detailed routing had ended, ``make final FLOW_CORES=12``, at
 the lowest scheduling priority (``nice -n 19``), so that r20a kept the
-machine.
+machine. The detailed routers of the two builds did not run side by side,
+since each holds about 25 GB.
 
 ==========================================  ==============
 Stage of r20a                               Time (min)
@@ -53,6 +55,9 @@ Clock balance and renumbering               about 7
 Global route with repair                    34.7
 Detailed route                              42.6
 Fill, final report, GDS                     about 2
+Clock ECO, report and GDS                   33
+Stage on the ECO's extraction, report, GDS  24
+Views                                       4
 ==========================================  ==============
 
 The global-routing stage of the second pass shared the machine with
@@ -143,8 +148,18 @@ r16.
 Its incremental routing ended with no violation (2,756, 25 and 0 in its
 three passes). On the extraction of its routes the stage of
 ``flow/eco_extracted.tcl`` read setup -3.2 ps at SS and hold +4.3 ps
-(r16: -8.4 ps and +4.9 ps), and started its threshold swap on the paths
-below 10 ps.
+(r16: -8.4 ps and +4.9 ps). Its report (``ifu_eco_extracted.txt``)::
+
+    Routed after the clock ECO           setup    -3.2 ps, TNS -0.0 ns, hold  4.3 ps
+    After slew repair                    setup    -3.2 ps, TNS -0.0 ns, hold  4.3 ps
+    Threshold swap round 1: 29 paths below 10.0 ps, 34 cells to SLVT, setup now 11.5 ps
+    Threshold swap stopped: no path below 10.0 ps
+    After threshold swap                 setup    11.5 ps, TNS  0.0 ns, hold  5.4 ps
+    After hold repair                    setup    11.5 ps, TNS  0.0 ns, hold  5.4 ps
+
+The swap's new stop line (design review, R2) names its reason. The slew
+repair added 3 cells, the hold repair none, and the incremental routing
+ended with no violation (715, 8 and 0).
 
 5. Where the two builds agree
 =============================
@@ -192,7 +207,9 @@ pin access at its start, and on this evidence does not follow the access
 point ids of the database.
 
 **Detailed routing of the second pass.** r20b's detailed routing started
-when r20a's had ended, beside r20a's ECO, at the lowest priority. Its first two passes left 19,302 and 3,443 violations, as r20a's did.
+when r20a's had ended, beside r20a's ECO, at the lowest priority. Its first three passes left 19,302, 3,443 and 2,800 violations, as
+r20a's did. It was stopped in its fourth pass, at 01:39 UTC, to leave the
+machine to r20a's sign-off run (excerpt ``r20_compare.txt``).
 
 6. What it shows
 ================
@@ -224,5 +241,7 @@ when r20a's had ended, beside r20a's ECO, at the lowest priority. Its first two 
   and the ECO's repairs add cells at 12 threads on the routed database,
   which the renumbering does not cover.
 * ``scripts/compare_builds.sh`` compares two builds' work folders stage
-  by stage (section 5 is its output, with ``--deep`` for the ids and DEF
-  of the databases that differ).
+  by stage, with ``--deep`` for the ids and DEF of the databases that
+  differ; its output for r20a and r20b is the excerpt ``r20_compare.txt``
+  (the table of section 5 was made by hand before the script existed,
+  and agrees with it).
