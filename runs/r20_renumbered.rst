@@ -161,6 +161,20 @@ The swap's new stop line (design review, R2) names its reason. The slew
 repair added 3 cells, the hold repair none, and the incremental routing
 ended with no violation (715, 8 and 0).
 
+**Views and sign-off.** ``make views`` built the views of r20a's
+database (LEF and Liberty differ from r17's; the four SDCs and the pin
+order are the same), committed in ae29ca6. The sign-off run that
+``make signoff`` started compared r17's views in its ``rebuilt`` check
+before they were replaced, so it was stopped; on ae29ca6,
+``signoff run signoff/ifu.toml --record -j 14 -D flow=build/flow_eco``
+gave **SIGNOFF PASS, 29 checks pass** in 18 minutes (excerpt
+``r20_signoff.txt``), setup +9.2 ps at SS and hold +6.2 ps at FF, 78.9 mW
+of virus power. Beside it the project's scripts passed: views check,
+clock report (register skew 52.6 ps at SS, 35.2 ps at FF; SRAM clock pins
+worst +14.4 ps at SS, +6.9 ps at FF; SLVT 17.5% of 58,516 cells;
+utilization 52.2%) and scan shift (8 chains, 8,304 flops); the four-state
+reset and the depths 4 to 8 (0.997 each) ran beside the flow.
+
 5. Where the two builds agree
 =============================
 
@@ -231,9 +245,8 @@ machine to r20a's sign-off run (excerpt ``r20_compare.txt``).
 7. Open
 =======
 
-* The views, the sign-off run and the project scripts on r20a's database
-  were not run before the session ended; no sign-off figure comes from
-  r20.
+* A clean rebuild of this commit that gives r20a's views: r20b was
+  stopped in its detailed routing.
 * Whether r20b repeats r20a to the end. Two things after the renumbering
   can still differ from one process to the next: the global-routing
   stage's pin access gave three clock buffers' access points other ids

@@ -79,4 +79,5 @@ r20    d292b71       8           placement  +1.1      0.0       -          -    
 r20    d292b71       8           tree       -31.9     -1.09     +2.4       -       -      -          r20_renumbered.rst
 r20    d292b71       8           glob. rt.  -55.2     -0.54     +5.0       0       -      -          r20_renumbered.rst
 r20    d292b71       8           routed     -32.7     -0.1      -4.9       0       0      -          r20_renumbered.rst
+r20    d292b71       8           sign-off   +9.2      0.0       +6.2       0       0      8,330      r20_renumbered.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================

@@ -124,16 +124,12 @@ Open work (none of it is a sign-off row):
   follow in the first pass's test). Still to do: a whole pass of
   `make signoff` with its views committed, and a clean rebuild that gives
   the same views.
-- **Untried flow changes.** Since r17 the ECO's legalization and routing
-  steps are one procedure shared by `flow/eco.tcl` and
-  `flow/eco_extracted.tcl` (`flow/eco_route.tcl`), the threshold swap's
-  report states why it stopped, `make signoff` runs the project's scripts
-  beside the flow and the sign-off run, and the two ECO stages keep
-  content stamps. Run r20 is the first pass with them: its clock ECO routed through the
-  shared procedure to no violation (2,756, 25 and 0 in its three passes);
-  the stage on the extraction, with the swap's report, and the scripts
-  beside the sign-off run had not run to their end when the session
-  stopped.
+- **Flow changes since r17**, first run in r20: the ECO's routing steps
+  shared in `flow/eco_route.tcl` (both ECO stages routed to no violation),
+  the threshold swap's stop reason (r20a: "no path below 10.0 ps" after 34
+  cells), content stamps on the two ECO stages, and the project scripts
+  beside `make signoff` (the RTL scripts ran beside the flow; the layout
+  scripts ran by hand beside the recorded sign-off run).
 
 **Release 1.0 is commit e18a7dc** (tag `v1.0`). On it, `signoff run
 signoff/ifu.toml --release -D flow=build/flow_eco` gave **SIGNOFF PASS, 30
@@ -155,18 +151,24 @@ database ids, which the tree stage assigns differently from run to run
 (open work above); the flow does not yet repeat a database exactly from a
 clean checkout.
 
-**The flow at the head of main is not yet signed off.** It differs from
-r17's by the renumbering before routing (above), so it builds another
-database than the committed views describe. Run r20 (flow of commit
-c101110) has rebuilt it from an empty `build/` through detailed routing:
-global routing reads as in r16 class for class (-55.2 ps, TNS -0.54 ns),
-detailed routing ends with no violation after seven passes, and the ECO
-reads -32.7 ps of setup and -4.9 ps of hold on the extracted routes before
-its first change (r16: -35.3 and -5.6 ps); the clock ECO ends at +10.5 ps
-of setup and +10.0 ps of hold in its own session (r16: +10.2 and +10.0).
-The stage on its extraction, the views and the sign-off run are still to
-run. Until then the committed views and every sign-off figure in the table
-below are r17's, built by the flow of 361392d.
+**The flow at the head of main is signed off by run r20a** (flow of
+commit c101110, with database ids from the DEF before routing, above; its
+views committed in ae29ca6): `signoff run signoff/ifu.toml --record -j 14
+-D flow=build/flow_eco` gave **SIGNOFF PASS, 29 checks pass** (not
+applicable: frozen, antenna, levels, faults, record) in 18 minutes, with
+setup +9.2 ps at SS and hold +6.2 ps at FF (excerpt
+`runs/excerpts/r20_signoff.txt`; `runs/signoff.csv` holds its figures).
+The project's scripts passed on the same database: views check, clock
+report (register skew 52.6 ps at SS and 35.2 ps at FF outside the
+useful-skew groups, SRAM clock pins worst +14.4 ps at SS and +6.9 ps at
+FF, SLVT 17.5% of 58,516 cells, utilization 52.2%), scan shift through 8
+chains (8,304 flops), four-state reset and the depths 4 to 8 (0.997 each).
+The rebuild was from an empty `build/` on a new machine, in stages
+(`make place`, `make cts`, `make signoff`, the last sign-off run and the
+layout scripts again by hand once the views were committed; record
+`runs/r20_renumbered.rst`). The table below still gives r17's figures,
+those of release 1.0. Not yet shown: a clean rebuild of this commit that
+gives the same views, which would meet the release bar.
 
 ## Using it
 
