@@ -94,7 +94,9 @@ end of an EP is the halfword address after its last instruction. An end at
 halfword 14 of an FP with a header is the same stream position as halfword 0
 of the next FP, because halfwords 14 and 15 hold no instruction. The IFU
 reports such an end as halfword 14, and the core may give either form in
-``redirect_loop_end`` and ``resolve_exit_pc``.
+``redirect_loop_end`` and ``resolve_exit_pc`` with the same effect. In the same
+way, a ``redirect_pc``, loop start or target at halfword 14 or 15 of an FP with
+a header names the EP at halfword 0 of the next FP.
 
 2. Ports
 ========
@@ -180,8 +182,8 @@ Port                         Dir  Width  Description
 ``dispatch_next_pc``         out  31     address of the next EP that the IFU
                                          will offer (sequential, predicted or
                                          loop wrap)
-``dispatch_pred_taken``      out  1      ``dispatch_next_pc`` is not the EP's
-                                         end
+``dispatch_pred_taken``      out  1      clear when ``dispatch_next_pc`` is the
+                                         EP's end in either form of section 1.4
 ``dispatch_pred_hit``        out  1      the target buffer held an entry whose
                                          exit is this EP's end
 ``dispatch_pred_way``        out  1      the way of that entry
@@ -197,18 +199,21 @@ Port                         Dir  Width  Description
 
 An EP that carries ``dispatch_bus_error`` has ``dispatch_slot_valid`` all
 clear, and its address is where the stream entered the failing FP or the EP
-that reached into it. The IFU offers nothing after it until the next
-redirect. Such an EP is never predicted taken, so ``dispatch_pred_taken`` is
-clear. Its ``dispatch_next_pc``, ``dispatch_pred_hit``, ``dispatch_pred_way``
-and ``dispatch_pred_counter`` carry no meaning, and the core does not resolve
-it. Its ``dispatch_loop_active`` and ``dispatch_loop_remaining`` are those of
-the stream at its address, as for any other EP.
+that reached into it. The IFU offers nothing after it until the next redirect.
+Such an EP is never predicted taken, so ``dispatch_pred_taken`` is clear. Its
+``dispatch_next_pc``, ``dispatch_pred_hit``, ``dispatch_pred_way``,
+``dispatch_pred_counter`` and ``dispatch_illegal`` carry no meaning, and the
+core does not resolve it. Its ``dispatch_loop_active`` and
+``dispatch_loop_remaining`` are those of the stream at its address, as for any
+other EP.
 
-After reset ``dispatch_redirect_ready`` is low until the core reset has been
-released and the clearing sweep (section 4.3) has finished. It is also low
-while an invalidate runs. The core holds its redirect until
-``dispatch_redirect_ready`` is high. After reset and before the first
-redirect the IFU fetches nothing and offers no EP.
+``dispatch_valid`` and ``dispatch_redirect_ready`` are low from the fourth
+``clk`` edge after ``rst_n`` falls. ``dispatch_redirect_ready`` then stays low
+until the core reset has been released and the clearing sweep (section 4.3)
+has finished. It is also low while an invalidate runs, and it is high at all
+other times. The core holds its redirect until ``dispatch_redirect_ready`` is
+high. After reset and before the first redirect the IFU fetches nothing and
+offers no EP.
 
 2.4 Resolve (east, from the core)
 ---------------------------------
@@ -237,7 +242,8 @@ The IFU issues only read bursts of two 128-bit beats for one 32-byte FP
 (``axi_arlen`` 1, ``axi_arsize`` 4, ``axi_arburst`` INCR), with ``axi_arid``
 0, so that L2 returns them in order. At most two reads are outstanding: the
 demand miss and the next-line prefetch. ``rst_n`` is the link's ARESETn, so
-L2 must reset its end of the link with it.
+L2 must reset its end of the link with it, and ``axi_arvalid`` is low at every
+``clk`` edge at which ``rst_n`` is low.
 
 ====================  ===  =====  ============================================
 Port                  Dir  Width  Description
@@ -262,11 +268,11 @@ Port                  Dir  Width  Description
 
 An FP with an error response in either beat is forwarded once to the
 instruction buffer marked with an error and is not written into the cache or
-the loop buffer. Fetch stops at that FP. After it has been forwarded, no FP
-is read from the cache, the loop buffer or L2 until the next redirect or
-invalidate. Only the next-line prefetch that the failing FP's own request
-started can still be issued. ``axi_rready`` is low while the line buffer is
-full.
+the loop buffer. Fetch stops at that FP. After it has been forwarded, no FP is
+read from the cache, the loop buffer or L2 until the next redirect or an
+invalidate that refetches (section 3.4). Only the next-line prefetch that the
+failing FP's own request started can still be issued. ``axi_rready`` is low
+while the line buffer is full.
 
 2.6 AHB-Lite slave (west, on ``ahb_hclk``)
 ------------------------------------------
@@ -277,7 +283,9 @@ A 32-bit AHB-Lite slave with the usual signals: ``ahb_hsel``,
 ``ahb_hrdata[31:0]`` and ``ahb_hresp`` (out). Only word accesses are
 supported, and any other size or an unmapped address gets an ERROR response.
 Accesses to registers that live on the core clock take wait states while the
-request crosses and returns (section 4.2).
+request crosses and returns (section 4.2). ``ahb_hreadyout`` is high whenever
+the slave has no data phase. ``ahb_hclk`` may stop while no AHB transfer is in
+progress.
 
 2.7 Load-return pass-through (north to south)
 ---------------------------------------------
@@ -301,8 +309,16 @@ the exit halfword (``(resolve_exit_pc - 1)[4:1]``), the kind and the target.
 The direction counters are indexed by ``pc[16:5]`` of the same FP. A
 conditional entry predicts taken when its counter's upper bit is set; jump
 and call entries always predict taken; a return entry takes its target from
-the return stack. A predicted call pushes its EP's end onto the return
-stack, and a predicted return pops it.
+the return stack. An exit at or before the point at which the stream enters
+the FP is never taken, and an FP in which the stream meets no instruction (for
+example one entered at halfword 14 of an FP with a header) passes on no
+prediction. When both ways hold a taken exit for the FP, the earlier exit
+predicts, and way 0 predicts on a tie.
+
+A predicted call pushes its EP's end onto the return stack, and a predicted
+return pops it. A push onto a full stack replaces its oldest entry, and a pop
+of an empty stack leaves it empty. A return entry met with the predicted stack
+empty predicts its stored target.
 
 On a resolve:
 
@@ -312,14 +328,20 @@ On a resolve:
 - that is taken, the target buffer entry of the key FP is written, in way
   ``resolve_way`` if ``resolve_hit`` is set, else in the way that the set's
   replacement bit names;
-- of a call or return, the committed copy of the return stack is pushed or
-  popped.
+- of a call, ``resolve_exit_pc`` is pushed onto the committed copy of the
+  return stack, and of a return, that copy is popped.
 
-A redirect copies the committed return stack into the predicted one. A
-prediction is only a hint: an EP's contents never depend on it. Where a
+Calls and returns are resolved taken. Each set's replacement bit is set to way
+0 by a core reset and names the other way after each write made with
+``resolve_hit`` clear.
+
+A prediction is only a hint: an EP's contents never depend on it. Where a
 predicted exit does not fall at the end of an EP, the IFU drops the
-prediction, refetches the same EP's FPs sequentially and clears the entry;
-the EP is offered as if no entry had existed.
+prediction, refetches the same EP's FPs sequentially and clears the entry, and
+the EP is offered as if no entry had existed. A redirect copies the committed
+return stack into the predicted one, and so does every refetch, whether after
+such a stale entry, after a loop end inside an EP (section 3.3) or after an
+invalidate (section 3.4).
 
 Counter writes take the array's write port in the cycle after the resolve.
 Target-buffer writes wait in a four-entry queue for a cycle in which fetch
@@ -340,29 +362,32 @@ redirect.
 
 A redirect of kind loop starts a loop from ``redirect_pc`` to
 ``redirect_loop_end`` for ``redirect_loop_count`` iterations. The IFU offers
-the EP at the loop start after the EP whose end is ``redirect_loop_end``
-until the count is used up, and then continues sequentially. The first EP of
-each iteration after the first is the loop start. ``dispatch_loop_remaining``
-gives the iterations that follow the EP's own, so the core can save it and
-resume the loop with a redirect of kind resume. A loop is replayed from the
-loop buffer when its FPs after the first fit in 64 rows; a longer one runs
-from the cache at the same rules. Only one loop is active in the IFU. A
-redirect of kind loop or resume replaces it, and nested loops are the core's
-to save and resume.
+the EP at the loop start after the EP whose end is ``redirect_loop_end`` until
+the count is used up, and then continues sequentially. A loop stays active
+until its count is used up or a redirect is taken, wherever predictions lead
+the stream. The first EP of each iteration after the first is the loop start.
+``dispatch_loop_remaining`` gives the iterations that follow the EP's own, so
+the core can save it and resume the loop with a redirect of kind resume. A
+loop is replayed from the loop buffer when its FPs after the first fit in 64
+rows. Of a longer loop only the first FP is kept, in the head register, and
+each later iteration takes that FP from there and the rest from the cache, at
+the same rules. Only one loop is active in the IFU. A redirect of kind loop or
+resume replaces it, and nested loops are the core's to save and resume.
 
 A loop's end must fall at the end of an EP. Where it does not, the IFU
 treats the wrap as a wrong prediction: the loop ends and the stream
-continues sequentially through the EP that covers the loop end.
+continues sequentially through the EP that covers the loop end. The
+``dispatch_loop_active`` and ``dispatch_loop_remaining`` of that EP are free.
 
 3.4 Invalidate
 --------------
 
 An invalidate (section 5) clears every tag, every target-buffer entry, the
-loop head and every loop-buffer row, empties the instruction buffer, and
-marks the data of every outstanding read to be discarded on arrival. It then
-refetches from the oldest EP not yet accepted. ``INVALIDATE`` reads 1 until
-this has been done. No EP fetched before the invalidate is offered after it
-completes.
+loop head and every loop-buffer row, empties the instruction buffer, and marks
+the data of every outstanding read to be discarded on arrival. It then
+refetches from the oldest EP not yet accepted, unless a bus-error EP has been
+accepted since the last redirect, in which case nothing is fetched. No EP
+fetched before the invalidate is offered after it completes.
 
 3.5 Cache replacement
 ---------------------
@@ -434,7 +459,8 @@ for it.
 5. Registers
 ============
 
-The registers are at word addresses of the AHB slave. Writes to read-only
+The registers are at word addresses of the AHB slave. Bits that the table
+does not name read 0, and writes to them are ignored. Writes to read-only
 registers are ignored with an OKAY response.
 
 =======  ===============  ====  ===========================================
@@ -443,17 +469,22 @@ Offset   Name             Type  Description
 0x000    ``CTRL``         RW    bit 0 cache enable, bit 1 prediction enable,
                                 bit 2 loop buffer enable, bit 3 prefetch
                                 enable; reset value ``0xF``
-0x004    ``INVALIDATE``   RW    write 1 to bit 0 to start an invalidate;
-                                reads 1 until it has completed
+0x004    ``INVALIDATE``   RW    write 1 to bit 0 to start an invalidate,
+                                reads 1 while the invalidate holds
+                                ``dispatch_redirect_ready`` low
 0x008    ``STATUS``       RO    bit 0 core out of reset, bit 1 sweep or
                                 invalidate running, bit 2 loop active
 0x00C    ``LOOP_COUNT``   RO    ``dispatch_loop_remaining`` of the last EP
                                 accepted
-0x010    ``PERF_CTRL``    RW    write 1 to bit 0 to clear every counter
+0x010    ``PERF_CTRL``    RW    write 1 to bit 0 to clear every counter,
+                                reads 0
 0x020    ``PERF_EP``      RO    EPs accepted
 0x024    ``PERF_CYCLES``  RO    cycles since the counters were cleared
-0x028    ``PERF_HIT``     RO    FPs read from the cache
-0x02C    ``PERF_MISS``    RO    demand misses
+0x028    ``PERF_HIT``     RO    FPs read from the cache with a hit, also on
+                                a path that a redirect then discards
+0x02C    ``PERF_MISS``    RO    fetch reads that miss the cache, which is
+                                every fetch while the cache is disabled,
+                                whether L2 or the line buffer then serves it
 0x030    ``PERF_LOOP``    RO    FPs read from the loop buffer or head
 0x034    ``PERF_REDIR``   RO    redirects taken
 0x038    ``PERF_STALL``   RO    cycles with ``dispatch_valid`` high and
@@ -461,10 +492,12 @@ Offset   Name             Type  Description
 =======  ===============  ====  ===========================================
 
 Every register lives on the core clock, and the AHB side holds only the
-crossing, so ``CTRL`` keeps its value through an AHB reset alone. With the cache
-disabled every fetch reads L2 and nothing is allocated. With prediction
-disabled every EP's next EP is sequential. With the loop buffer disabled
-loops run from the cache.
+crossing, so ``CTRL`` keeps its value through an AHB reset alone. With the
+cache disabled every fetch reads L2, by its own read or by the next-line
+prefetch of the FP before it, and nothing is allocated. With prediction
+disabled ``dispatch_pred_hit`` is clear and no EP is predicted taken, except
+that hardware loops still wrap. With the loop buffer disabled loops run from
+the cache.
 
 6. Requests that meet
 =====================
@@ -488,9 +521,9 @@ invalidate during a fill                       the fill's data is discarded
 invalidate during a loop replay                the loop goes on, from L2 and
                                                then the cache, and is
                                                captured again
-AHB write to ``PERF_CTRL`` and a counter       the clear wins
-increment in one cycle
+counter clear and increment in one cycle       the clear wins
 AHB write to ``CTRL`` while fetching           the new enables apply from the
                                                next FP fetched
 two resolves to one key FP in the queue        applied in order
+``INVALIDATE`` written during an invalidate    the invalidate starts again
 =============================================  ===============================
