@@ -101,7 +101,8 @@ because EPs of eight 32-bit instructions consume one FP a cycle, and no buffer
 depth can then hide a lost fetch cycle. A conditional entry follows its
 direction counter, and a return takes its target from the return stack. The
 return stack holds eight entries in flops, in a predicted and a committed
-copy, and a redirect copies the committed copy into the predicted one.
+copy, and each redirect or refetch copies the committed copy into the
+predicted one.
 
 Updates come only from the resolve port. A counter update is a write without
 a read. It uses the write port of the counter file in the cycle after the
@@ -155,14 +156,16 @@ complete even when it spans the head FP and row 0. An EP spans at most two FPs,
 so every row holds the end of at least one EP, and one row read a cycle keeps
 pace with one EP a cycle. A loop that spans up to 65 FPs replays at 1.0 EP a
 cycle, which covers a loop of 64 packets that starts in the middle of a packet.
-A longer loop runs from the cache under the same rules and is not captured.
+Of a longer loop only the first FP is kept, in the head register, and the rest
+runs from the cache under the same rules.
 
 The head register and the 64 row-valid flops are cleared by each redirect of
-kind loop or resume and by an invalidate. A replay or redirect that reaches a
-row not yet valid fetches that FP from the cache and captures it. This covers
-a branch inside the first iteration, an interrupt during it and a bus error
-during capture. The first wrap must not collide with the capture of the last
-FP, and loops of 1, 2 and 3 FPs are the test of that.
+kind loop, by a resume that names another loop start or end, and by an
+invalidate. A resume of the same loop keeps them. A replay or redirect that
+reaches a row not yet valid fetches that FP from the cache and captures it.
+This covers a branch inside the first iteration, an interrupt during it and a
+bus error during capture. The first wrap must not collide with the capture of
+the last FP, and loops of 1, 2 and 3 FPs are the test of that.
 
 Each EP carries ``dispatch_loop_remaining``, the iterations that follow the
 one it belongs to. The core saves it across an interrupt and resumes the loop
@@ -374,7 +377,10 @@ for at least 8 cycles of each running clock, which is 20 ns in mode func with
 both clocks running, so that it passes the synchronizers and reaches the gated
 registers. In ``scan_mode`` the synchronized resets follow the pins, so that
 test can control them. ``rst_n`` is also the reset of the AXI link (its
-ARESETn), since the protocol has one reset for both ends of a link.
+ARESETn), since the protocol has one reset for both ends of a link. The
+synchronized reset acts only from the third edge, so ``axi_arvalid`` is also
+gated with the ``rst_n`` pin, which keeps it low at every edge at which
+``rst_n`` is low.
 
 What each reset does alone is given in the following table. No port
 accepts a transfer while the logic behind it is in reset.
@@ -445,9 +451,9 @@ Illegal EP        A unit slot is named twice, or the eighth instruction     1.4
                   ``dispatch_illegal`` and no slot valid, and the stream
                   continues after its last instruction. The core takes an
                   exception.
-Long loop         The FPs after the first do not fit in 64 rows. The loop   3.3
-                  runs from the cache under the same rules and is not
-                  captured.
+Long loop         The FPs after the first do not fit in 64 rows. Only the   3.3
+                  first FP is kept, in the head register, and the rest
+                  runs from the cache under the same rules.
 Loop end          The loop end does not fall at the end of an EP. The wrap  3.3
                   is treated as a wrong prediction, the loop ends and the
                   stream continues sequentially through the EP that covers
