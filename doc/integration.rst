@@ -100,11 +100,12 @@ Reset                  Effect inside the IFU                     What the neighb
 =====================  ========================================  ====================================
 ``rst_n`` alone        Core-clock state, loops, predictors,      ``dispatch_valid`` and
                        cache lines and outstanding reads are     ``dispatch_redirect_ready`` are low
-                       cleared. A clearing sweep of 256 cycles   until the sweep ends, about 285 ns
-                       follows. The AHB side abandons any        after the synchronized release.
-                       crossing.                                 Core-clock registers answer ERROR on
-                                                                 AHB until the core side is out of
-                                                                 reset.
+                       cleared. A clearing sweep of 256 cycles   from the fourth ``clk`` edge after
+                       follows. The AHB side abandons any        ``rst_n`` falls until the sweep
+                       crossing.                                 ends, about 285 ns after the
+                                                                 synchronized release. Core-clock
+                                                                 registers answer ERROR on AHB until
+                                                                 the core side is out of reset.
 ``ahb_hresetn`` alone  The AHB-Lite slave clears and abandons    An AHB access in the first cycles
                        any crossing. The core side keeps its     after the release is held with
                        registers and goes on fetching and        ``ahb_hreadyout`` low and completes
@@ -115,9 +116,11 @@ Reset                  Effect inside the IFU                     What the neighb
 with it. Neither reset stops the load-return pass-through (section 5). In scan
 mode both resets act directly on the flops, without their synchronizers.
 
-The resets reach only synchronizer first stages, which the IFU bounds to one
-``clk`` period from the pin with clock latency ignored. The Liberty views show
-this bound as setup arcs of ``rst_n`` and ``ahb_hresetn`` against both clocks,
+``rst_n`` also gates ``axi_arvalid`` without a register, which keeps it low at
+every ``clk`` edge at which ``rst_n`` is low. Apart from that gate, the resets
+reach only synchronizer first stages, which the IFU bounds to one ``clk``
+period from the pin with clock latency ignored. The Liberty views show this
+bound as setup arcs of ``rst_n`` and ``ahb_hresetn`` against both clocks,
 which count the clock latency in, so the chip must time the reset nets to the
 same bound rather than by those arcs.
 
