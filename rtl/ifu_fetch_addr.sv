@@ -198,6 +198,8 @@ module ifu_fetch_addr
   logic                  loop_end_aligned;
   logic [FP_ADDR_W-1:0]  loop_start_fp;
   logic [3:0]            loop_last_hw;
+  logic                  loop_last_plain;
+  logic [3:0]            loop_btb_limit;
   logic [FP_ADDR_W-1:0]  loop_span;
   logic                  loop_single;
   logic                  loop_fits;
@@ -223,6 +225,7 @@ module ifu_fetch_addr
   logic                  commit_loop_active;
   logic [LOOP_CNT_W-1:0] commit_loop_remaining;
   logic                  commit_count_raw;
+  logic                  accept_loop_end;
   logic                  accept_loop_done;
 
   // Stages
@@ -391,6 +394,23 @@ module ifu_fetch_addr
   assign loop_single   = loop_span == '0;
   assign loop_fits     = loop_span <= FP_ADDR_W'(64);
 
+  // Header of the last FP
+  // A loop end at halfword 0 of an FP is also halfword 14 of the FP before it
+  // when that FP has a header. The header is known once the FP has been
+  // delivered, and until then the compares below take the header case, in
+  // which a target-buffer exit never wins over the wrap.
+  always_ff @(posedge clk) begin
+    if (rst || loop_clear) begin
+      loop_last_plain <= 1'b0;
+    end else if (deliver && f2_is_last && !bus_error) begin
+      loop_last_plain <= f2_pre.start[14];
+    end else if (loop_clear_late) begin
+      loop_last_plain <= 1'b0;
+    end
+  end
+
+  assign loop_btb_limit = loop_end_aligned && !loop_last_plain ? 4'd13 : loop_last_hw;
+
   // ==========================================================================
   // Realign and accept tracking
   // ==========================================================================
@@ -420,8 +440,12 @@ module ifu_fetch_addr
 
   assign event_valid = realign_q | resume_q;
 
-  // The last EP of the final iteration ends the loop
-  assign accept_loop_done = (accept_loop_remaining == '0) & ~accept_loop_wrap & (accept_next_pc == loop_end);
+  // The last EP of the final iteration ends the loop. Its end is reported at
+  // halfword 14 when its FP has a header.
+  assign accept_loop_end  = (accept_next_pc == loop_end)
+                          | (loop_end_aligned & ~loop_last_plain & (accept_next_pc[3:0] == 4'd14)
+                             & plus_one_equal(accept_next_pc[PC_W-1:4], loop_end_fp));
+  assign accept_loop_done = (accept_loop_remaining == '0) & ~accept_loop_wrap & accept_loop_end;
 
   // A redirect loads its raw loop count, which is decremented in the next
   // cycle. No accept or event can fall in that cycle, because the redirect
@@ -495,7 +519,7 @@ module ifu_fetch_addr
   // Each way's exit is compared with the loop end straight from the array,
   // so the late taken bits meet only an AND-OR.
   for (genvar w = 0; w < 2; w++) begin : g_use
-    assign btb_first_way[w] = btb_pick_exit_hw[w] < loop_last_hw;
+    assign btb_first_way[w] = btb_pick_exit_hw[w] < loop_btb_limit;
     assign use_way[w]       = btb_pick[w] & (~wrap_here | btb_first_way[w]);
   end
 

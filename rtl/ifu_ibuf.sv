@@ -141,12 +141,21 @@ module ifu_ibuf
   // Start bits outside the stream, before first_hw or after the exit, are
   // cleared as the packet is written, which takes both limits out of the
   // aligner's end search.
+  //
+  // An exit after halfword 15 of a header FP is stored as one after halfword
+  // 13, because both are the end at halfword 14 and the aligner compares one
+  // form. The raw predecode starts an instruction at halfword 14 only when
+  // word 7 is not a header.
   function automatic fetch_packet_t in_stream(input fetch_packet_t packet);
     fetch_packet_t kept;
     logic [15:0]   exit_mask;
+    logic          header;
     exit_mask          = packet.exit_valid ? 16'hffff >> (4'd15 - packet.exit_hw) : 16'hffff;
+    header             = !packet.pre.start[14];
     kept               = packet;
     kept.pre.start     = packet.pre.start & (16'hffff << packet.first_hw) & exit_mask;
+    kept.exit_hw[1]    = packet.exit_hw[1] && !(header && packet.exit_hw == 4'd15);
+    kept.btb_hw[1]     = packet.btb_hw[1] && !(header && packet.btb_hw == 4'd15);
     return kept;
   endfunction
 
