@@ -190,7 +190,9 @@ module ifu_aligner
 
   // An entry with an exit must see the packet that reaches its last stream
   // instruction end exactly on exit_hw. Anything else is a wrong prediction
-  // and the packet is refetched instead of being emitted.
+  // and the packet is refetched instead of being emitted. An entry with an
+  // exit and no instruction on the stream is refetched too, because the
+  // entry behind it holds the predicted target.
   logic mismatch0;
   logic mismatch1;
   logic empty0;
@@ -215,8 +217,8 @@ module ifu_aligner
 
   assign active = head0_valid && !wait_flush;
   assign error0 = active && head0.bus_error;
-  assign skip   = active && !head0.bus_error && empty0;
-  assign bad0   = active && !head0.bus_error && !empty0 && mismatch0;
+  assign skip   = active && !head0.bus_error && empty0 && !head0.exit_valid;
+  assign bad0   = active && !head0.bus_error && mismatch0;
   assign error1 = active && !head0.bus_error && !empty0 && !mismatch0 && need_head1 && head1_valid && head1.bus_error;
   assign bad1   = active && !head0.bus_error && !empty0 && !mismatch0 && need_head1 && head1_valid && !head1.bus_error && mismatch1;
   assign good   = active && !head0.bus_error && !empty0 && !mismatch0
@@ -456,7 +458,7 @@ module ifu_aligner
   // keeps the late fire condition off their enables.
   always_ff @(posedge clk) begin
     if (!wait_flush) begin
-      realign_pc             <= {head0.fp_addr, first_hw};
+      realign_pc             <= {head0.fp_addr, empty0 ? resume_hw : first_hw};
       realign_fp_addr        <= bad0 ? head0.fp_addr : head1.fp_addr;
       realign_way            <= bad0 ? head0.btb_way : head1.btb_way;
       realign_is_btb         <= bad0 ? head0.exit_is_btb : head1.exit_is_btb;
