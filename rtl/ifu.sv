@@ -223,6 +223,7 @@ module ifu
   logic                  accept_loop_active;
   logic [LOOP_CNT_W-1:0] accept_loop_remaining;
   logic                  accept_loop_wrap;
+  logic                  accept_bus_error;
   logic                  stall;
 
   // Events
@@ -311,6 +312,7 @@ module ifu
     .accept_loop_active     (accept_loop_active),
     .accept_loop_remaining  (accept_loop_remaining),
     .accept_loop_wrap       (accept_loop_wrap),
+    .accept_bus_error       (accept_bus_error),
     .read_cache             (read_cache),
     .read_predict           (read_predict),
     .read_fp_addr           (read_fp_addr),
@@ -639,6 +641,7 @@ module ifu
     .accept_loop_active      (accept_loop_active),
     .accept_loop_remaining   (accept_loop_remaining),
     .accept_loop_wrap        (accept_loop_wrap),
+    .accept_bus_error        (accept_bus_error),
     .stall                   (stall)
   );
 

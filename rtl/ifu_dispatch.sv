@@ -37,6 +37,7 @@ module ifu_dispatch
   output logic             accept_loop_active,
   output logic [15:0]      accept_loop_remaining,
   output logic             accept_loop_wrap,
+  output logic             accept_bus_error,
   output logic             stall
 );
 
@@ -181,6 +182,7 @@ module ifu_dispatch
   assign accept_loop_active    = dispatch_loop_active;
   assign accept_loop_remaining = dispatch_loop_remaining;
   assign accept_loop_wrap      = held.loop_wrap;
+  assign accept_bus_error      = held.bus_error;
   assign stall                 = dispatch_valid && !dispatch_ready;
 
 endmodule

@@ -53,6 +53,7 @@ module ifu_fetch_addr
   input  logic                  accept_loop_active,
   input  logic [LOOP_CNT_W-1:0] accept_loop_remaining,
   input  logic                  accept_loop_wrap,
+  input  logic                  accept_bus_error,
 
   // F1 array reads and arbitration
   output logic                  read_cache,
@@ -458,6 +459,8 @@ module ifu_fetch_addr
     end
   end
 
+  // Nothing follows a bus-error EP until the next redirect, so once it is
+  // accepted an invalidate has nothing to refetch.
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_valid          <= 1'b0;
@@ -471,6 +474,7 @@ module ifu_fetch_addr
     end else if (commit_count_raw) begin
       commit_loop_remaining <= count_less(commit_loop_remaining);
     end else if (accept_valid) begin
+      commit_valid          <= ~accept_bus_error;
       commit_loop_active    <= accept_loop_active & ~accept_loop_done;
       commit_loop_remaining <= accept_loop_wrap ? accept_loop_remaining - LOOP_CNT_W'(1) : accept_loop_remaining;
       loop_count_status     <= accept_loop_remaining;
