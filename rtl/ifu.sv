@@ -178,6 +178,8 @@ module ifu
   logic                  resolve_way_q;
   logic                  resolve_hit_q;
   logic [PC_W-1:0]       resolve_key;
+  logic                  counter_update;
+  logic [1:0]            counter_written;
 
   // Loop buffer
   logic                  loop_clear;
@@ -193,6 +195,8 @@ module ifu
   predecode_t            head_pre;
   logic [1:0]            head_counter;
   logic                  head_btb_hit;
+  logic [11:0]           head_index;
+  logic                  head_counter_write;
   logic [FP_BITS-1:0]    row_data;
   logic [63:0]           row_valid;
 
@@ -348,6 +352,7 @@ module ifu
     .loop_clear             (loop_clear),
     .loop_clear_late        (loop_clear_late),
     .head_capture           (head_capture),
+    .head_index             (head_index),
     .row_write              (row_write),
     .row_write_index        (row_write_index),
     .row_set_valid          (row_set_valid),
@@ -459,7 +464,8 @@ module ifu
   end
 
   // Both predictors are keyed by the FP of the last halfword before the exit
-  assign resolve_key = resolve_exit_pc_q - PC_W'(1);
+  assign resolve_key    = resolve_exit_pc_q - PC_W'(1);
+  assign counter_update = resolve_q & (resolve_kind_q == KIND_COND) & ~sweep_counters;
 
   ifu_btb u_btb (
     .clk            (clk),
@@ -501,20 +507,21 @@ module ifu
   );
 
   ifu_bimodal u_bimodal (
-    .clk            (clk),
-    .read_enable    (read_predict),
-    .read_row       (read_fp_addr[11:5]),
-    .redirect_valid (redirect_valid),
-    .redirect_ready (dispatch_redirect_ready),
-    .redirect_row   (redirect_pc[16:10]),
-    .f2_column      (f2_fp_addr[4:0]),
-    .counter        (counter),
-    .update_valid   (resolve_q & (resolve_kind_q == KIND_COND) & ~sweep_counters),
-    .update_index   (resolve_key[15:4]),
-    .update_taken   (resolve_taken_q),
-    .update_counter (resolve_counter_q),
-    .sweep_active   (sweep_counters),
-    .sweep_row      (sweep_index[6:0])
+    .clk             (clk),
+    .read_enable     (read_predict),
+    .read_row        (read_fp_addr[11:5]),
+    .redirect_valid  (redirect_valid),
+    .redirect_ready  (dispatch_redirect_ready),
+    .redirect_row    (redirect_pc[16:10]),
+    .f2_column       (f2_fp_addr[4:0]),
+    .counter         (counter),
+    .update_valid    (counter_update),
+    .update_index    (resolve_key[15:4]),
+    .update_taken    (resolve_taken_q),
+    .update_counter  (resolve_counter_q),
+    .written_counter (counter_written),
+    .sweep_active    (sweep_counters),
+    .sweep_row       (sweep_index[6:0])
   );
 
   ifu_return_stack u_return_stack (
@@ -536,30 +543,34 @@ module ifu
   // Loop buffer
   // ==========================================================================
 
+  assign head_counter_write = counter_update & (resolve_key[15:4] == head_index);
+
   ifu_loop_buffer u_loop_buffer (
-    .clk             (clk),
-    .rst             (core_rst),
-    .scan_en         (scan_en),
-    .clear           (loop_clear),
-    .clear_late      (loop_clear_late),
-    .head_capture    (head_capture),
-    .head_data_in    (wr_packet[0].data),
-    .head_pre_in     (wr_packet[0].pre),
-    .head_counter_in (wr_packet[0].counter),
-    .head_btb_hit_in (wr_packet[0].btb_hit),
-    .head_valid      (head_valid),
-    .head_data       (head_data),
-    .head_pre        (head_pre),
-    .head_counter    (head_counter),
-    .head_btb_hit    (head_btb_hit),
-    .row_write       (row_write),
-    .row_write_index (row_write_index),
-    .row_write_data  (wr_packet[0].data),
-    .row_set_valid   (row_set_valid),
-    .row_read        (row_read),
-    .row_read_index  (row_read_index),
-    .row_data        (row_data),
-    .row_valid       (row_valid)
+    .clk                (clk),
+    .rst                (core_rst),
+    .scan_en            (scan_en),
+    .clear              (loop_clear),
+    .clear_late         (loop_clear_late),
+    .head_capture       (head_capture),
+    .head_data_in       (wr_packet[0].data),
+    .head_pre_in        (wr_packet[0].pre),
+    .head_counter_in    (wr_packet[0].counter),
+    .head_btb_hit_in    (wr_packet[0].btb_hit),
+    .head_counter_write (head_counter_write),
+    .head_counter_value (counter_written),
+    .head_valid         (head_valid),
+    .head_data          (head_data),
+    .head_pre           (head_pre),
+    .head_counter       (head_counter),
+    .head_btb_hit       (head_btb_hit),
+    .row_write          (row_write),
+    .row_write_index    (row_write_index),
+    .row_write_data     (wr_packet[0].data),
+    .row_set_valid      (row_set_valid),
+    .row_read           (row_read),
+    .row_read_index     (row_read_index),
+    .row_data           (row_data),
+    .row_valid          (row_valid)
   );
 
   // ==========================================================================

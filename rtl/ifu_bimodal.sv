@@ -24,6 +24,7 @@ module ifu_bimodal
   input  logic [11:0]          update_index,
   input  logic                 update_taken,
   input  logic [1:0]           update_counter,
+  output logic [1:0]           written_counter,
 
   // Clearing sweep
   input  logic                 sweep_active,
@@ -65,6 +66,7 @@ module ifu_bimodal
   assign array_write_addr   = sweep_active ? sweep_row : update_index[11:5];
   assign array_write_data   = sweep_active ? {32{2'b01}} : {32{new_counter}};
   assign array_write_mask   = sweep_active ? '1 : (64'd3 << (2 * update_index[4:0]));
+  assign written_counter    = new_counter;
 
   ifu_regfile_128x64 u_counters (
     .clk          (clk),

@@ -101,6 +101,7 @@ module ifu_fetch_addr
   output logic                  loop_clear,
   output logic                  loop_clear_late,
   output logic                  head_capture,
+  output logic [11:0]           head_index,
   output logic                  row_write,
   output logic [5:0]            row_write_index,
   output logic                  row_set_valid,
@@ -667,6 +668,7 @@ module ifu_fetch_addr
 
   assign head_capture = deliver & from_cache & f2.loop_active & f2_is_head & ~head_kept
                       & loop_enable & ~bus_error;
+  assign head_index   = loop_start_fp[11:0];
 
   // ==========================================================================
   // Return stack

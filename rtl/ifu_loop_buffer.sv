@@ -18,6 +18,8 @@ module ifu_loop_buffer
   input  predecode_t         head_pre_in,
   input  logic [1:0]         head_counter_in,
   input  logic               head_btb_hit_in,
+  input  logic               head_counter_write,
+  input  logic [1:0]         head_counter_value,
   output logic               head_valid,
   output logic [FP_BITS-1:0] head_data,
   output predecode_t         head_pre,
@@ -64,8 +66,18 @@ module ifu_loop_buffer
   always_ff @(posedge head_clk) begin
     head_data    <= head_data_in;
     head_pre     <= head_pre_in;
-    head_counter <= head_counter_in;
     head_btb_hit <= head_btb_hit_in;
+  end
+
+  // The head copy is replayed without a counter read, so every counter write
+  // to the head FP's index is taken here too. A write wins over a capture in
+  // the same cycle, since the capture carries the value read before it.
+  always_ff @(posedge clk) begin
+    if (head_counter_write) begin
+      head_counter <= head_counter_value;
+    end else if (head_capture) begin
+      head_counter <= head_counter_in;
+    end
   end
 
   // ==========================================================================
