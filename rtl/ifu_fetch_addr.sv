@@ -467,7 +467,6 @@ module ifu_fetch_addr
       commit_valid          <= 1'b0;
       commit_loop_active    <= 1'b0;
       commit_loop_remaining <= '0;
-      loop_count_status     <= '0;
     end else if (redirect_taken) begin
       commit_valid          <= 1'b1;
       commit_loop_active    <= redirect_loop;
@@ -478,7 +477,16 @@ module ifu_fetch_addr
       commit_valid          <= ~accept_bus_error;
       commit_loop_active    <= accept_loop_active & ~accept_loop_done;
       commit_loop_remaining <= accept_loop_wrap ? accept_loop_remaining - LOOP_CNT_W'(1) : accept_loop_remaining;
-      loop_count_status     <= accept_loop_remaining;
+    end
+  end
+
+  // Kept apart from the commit registers, whose redirect branch would hide
+  // an EP accepted at the redirect's edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loop_count_status <= '0;
+    end else if (accept_valid) begin
+      loop_count_status <= accept_loop_remaining;
     end
   end
 
