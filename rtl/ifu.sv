@@ -408,6 +408,7 @@ module ifu
   ifu_fill u_fill (
     .clk             (clk),
     .rst             (core_rst),
+    .aresetn         (rst_n),
     .scan_en         (scan_en),
     .prefetch_enable (ctrl_prefetch_enable),
     .allocate        (ctrl_cache_enable),

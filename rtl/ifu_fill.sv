@@ -8,6 +8,7 @@ module ifu_fill
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 aresetn,
   input  logic                 scan_en,
   input  logic                 prefetch_enable,
   input  logic                 allocate,
@@ -217,8 +218,10 @@ module ifu_fill
     end
   end
 
-  // Gated with the reset so that nothing is issued in the first reset cycle
-  assign axi_arvalid = ar_valid & ~rst;
+  // Gated with the reset pin as well, because the synchronized reset clears
+  // ar_valid only two edges after rst_n falls, and ARVALID must be low at
+  // every edge with ARESETn low. This is a path from rst_n to axi_arvalid.
+  assign axi_arvalid = ar_valid & ~rst & aresetn;
   assign axi_araddr  = {ar_fp, 5'd0};
   assign axi_arlen   = 8'd1;
   assign axi_arsize  = 3'd4;
