@@ -80,7 +80,9 @@ set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 # ----------------------------------------------------------------------------
 
 # rst_n and ahb_hresetn are asynchronous and reach only ifu_reset_sync first
-# stages (and, in scan mode, the reset mux), so they get a bound, not a budget.
+# stages, the reset mux in scan mode and the gate that holds axi_arvalid low
+# while rst_n is low, so they get a bound, not a budget. The bound of one
+# period less the output delay also covers the path from rst_n to axi_arvalid.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ahb_hresetn}]
 
 # Asserted asynchronously and held for 8 cycles, so no hold relation exists.
