@@ -225,6 +225,23 @@ if {$mode eq "write"} {
   if {[$block getChildren] ne ""} {
     utl::error FLW 991 "The database has child blocks, which this script does not copy."
   }
+
+  # Reading a DEF marks every supply pin special, since SPECIALNETS list
+  # them, but a cell that a repair added after the grid can lack the mark,
+  # and the DEF then also lists its supply pins under NETS. Every supply pin
+  # is marked first, so that both databases write the same DEF.
+  set marked 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isSpecial]} {
+          $iterm setSpecial
+          incr marked
+        }
+      }
+    }
+  }
+  utl::info FLW 985 "Marked $marked supply pins special."
   write_def $base.def
 
   # What the new database needs beyond the DEF, as Tcl lists
