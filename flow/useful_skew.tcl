@@ -9,17 +9,16 @@
 # which moves the gate's enable check and its registers alike.
 #
 # A clock gate's enable is checked at the gate's own clock pin, which the tree
-# reaches one subtree depth (75 to 180 ps) before the registers behind it. On
-# the extracted layout of run r13, every setup miss at a gate enable came from
-# such a gate, and the registers behind these gates had setup slack to spare
-# on the paths that leave them:
+# reaches one subtree depth (75 to 220 ps) before the registers behind it.
+# Every large setup miss at a gate enable comes from such a gate, and the
+# registers behind these gates have setup slack to spare on the paths that
+# leave them. Slack at SS on global routes in run r21, before the ECO:
 #
-#   pattern                   delay  serves                                     costs (r13 slack at SS)
-#   u_aligner/pkt*            40     packet gate enable from the end search     packet to dispatch (+115 ps)
-#                                    (-34.0 ps), end search into the packet
-#                                    register (-8.5 ps)
-#   u_loop_buffer/head_data*  60     loop head gate enable from redirect_valid  head register to the rows and
-#                                    (-27.6 ps)                                 the instruction buffer (+185 ps)
+#   pattern                   delay  serves                                     costs
+#   u_aligner/pkt*            60     packet gate enable from the end search     packet to dispatch and to the
+#                                    (-37.1 ps)                                 aligner (+125.3 ps)
+#   u_loop_buffer/head_data*  100    loop head gate enable from redirect_valid  every path from the head
+#                                    (-103.2 ps)                                register (+215.4 ps)
 #
 # Run r14 also delayed the fill unit's line and read address gates
 # (20 ps each) for enables from redirect_valid. The RTL now loads those
@@ -32,8 +31,8 @@
 # limit, and each group to it together with them once what its delay cells add
 # is taken back.
 set ::ifu_useful_skew {
-  u_aligner/pkt*           40
-  u_loop_buffer/head_data* 60
+  u_aligner/pkt*           60
+  u_loop_buffer/head_data* 100
 }
 
 # Clock gates of a group: the gates above the registers that match its
