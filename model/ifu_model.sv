@@ -35,6 +35,14 @@ package ifu_model;
     return int'(pc[30:4]) % IMAGE_FPS;
   endfunction
 
+  // An end at halfword 14 of an FP with a header is the same stream
+  // position as halfword 0 of the next FP, and is given in that form
+  function automatic logic [30:0] stream_position(logic [30:0] pc);
+    if (pc[3:0] == 4'd14 && image[fp_of(pc)][255:252] == 4'b1110)
+      return {pc[30:4] + 27'd1, 4'd0};
+    return pc;
+  endfunction
+
   // ==========================================================================
   // Fetch packet decode
   // ==========================================================================
@@ -183,11 +191,11 @@ package ifu_model;
   } loop_t;
 
   // Next address after an EP under the loop state, and the loop state that
-  // the following EP belongs to. Wraps only where an EP ends exactly at the
-  // loop end.
+  // the following EP belongs to. Wraps only where an EP ends at the loop
+  // end, which may be given in either form.
   function automatic logic [30:0] loop_step(ep_t ep, inout loop_t loop, output bit wrap);
     wrap = 1'b0;
-    if (loop.active && ep.end_pc == loop.last_end) begin
+    if (loop.active && stream_position(ep.end_pc) == stream_position(loop.last_end)) begin
       if (loop.remaining != 0) begin
         loop.remaining = loop.remaining - 16'd1;
         wrap = 1'b1;

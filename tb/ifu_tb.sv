@@ -1162,9 +1162,7 @@ module ifu_tb;
   // halfword 14, and the next EP starts at the following FP. Both forms are
   // taken as the same address.
   function automatic logic [30:0] normal(logic [30:0] pc);
-    if (pc[3:0] == 4'd14 && is_header(image[int'(pc[30:4]) % IMAGE_FPS][255:224]))
-      return {pc[30:4] + 27'd1, 4'd0};
-    return pc;
+    return stream_position(pc);
   endfunction
 
   function automatic bit same(logic [30:0] a, logic [30:0] b);
@@ -1375,7 +1373,7 @@ module ifu_tb;
     last_wrapped = wrap;
     index = index_of(s_pc);
 
-    if (true_loop.active && m.end_pc == true_loop.last_end) begin
+    if (true_loop.active && same(m.end_pc, true_loop.last_end)) begin
       loop_iterations++;
       iterations_at[m.end_pc] = (iterations_at.exists(m.end_pc) ? iterations_at[m.end_pc] : 0) + 1;
       if (loop_measure && loop_iterations == 1) begin
@@ -1447,7 +1445,7 @@ module ifu_tb;
       endcase
     end
 
-    if (virus_resolves && !(true_loop.active && m.end_pc == true_loop.last_end))
+    if (virus_resolves && !(true_loop.active && same(m.end_pc, true_loop.last_end)))
       queue_resolve(KIND_COND, correct_eps[0], m.end_pc, m.end_pc, 1);
 
     if (loop_measure && true_loop.active && loop_iterations >= 1 && !(loop_iterations == 1 && wrap)) begin
