@@ -869,6 +869,8 @@ module ifu_tb;
   bit        boot_pending      = 1'b0;
   int        boot_ep = '0;
   bit        release_core      = 1'b0;
+  bit        resolve_next_form = 1'b0;   // an end at word 6 of a header FP is resolved as the next FP
+  bit        stall_at_loop_end = 1'b0;   // dispatch_ready falls after the last EP of a loop
 
   // Flow state
   bit          started = '0;
@@ -919,6 +921,21 @@ module ifu_tb;
   bit     stale_armed = 1'b0;
 
   longint iterations_at [logic [30:0]];
+
+  // Correct-path EPs accepted while the log is on, for the directed cases
+  typedef struct packed {
+    logic [30:0] pc;
+    logic [30:0] next_pc;
+    logic        pred_taken;
+    logic        pred_hit;
+    logic [1:0]  pred_counter;
+    logic        loop_active;
+    logic [15:0] loop_remaining;
+    longint      cycle;
+  } sighting_t;
+
+  bit        sighting_log = 1'b0;
+  sighting_t sightings [$];
 
   // Direction counters, with the last four values of each and the cycle from
   // which each was in the array
@@ -1212,7 +1229,7 @@ module ifu_tb;
     resolve_t r;
     r.kind    = kind;
     r.taken   = taken;
-    r.exit_pc = exit_pc;
+    r.exit_pc = resolve_next_form ? normal(exit_pc) : exit_pc;
     r.target  = target;
     r.counter = s_pred_counter;
     r.way     = s_pred_way;
@@ -1349,6 +1366,18 @@ module ifu_tb;
 
     // Correct path from here
     correct_eps++;
+    if (sighting_log) begin
+      sighting_t sighting;
+      sighting.pc             = s_pc;
+      sighting.next_pc        = s_next_pc;
+      sighting.pred_taken     = s_pred_taken;
+      sighting.pred_hit       = s_pred_hit;
+      sighting.pred_counter   = s_pred_counter;
+      sighting.loop_active    = s_loop_active;
+      sighting.loop_remaining = s_loop_remaining;
+      sighting.cycle          = cycle;
+      sightings.push_back(sighting);
+    end
     if (s_loop_active !== true_loop.active ||
         (true_loop.active && s_loop_remaining !== true_loop.remaining))
       fail($sformatf("EP at %h: loop_active %b remaining %0d, expected %b %0d", s_pc, s_loop_active,
@@ -1385,6 +1414,7 @@ module ifu_tb;
                        true_loop.remaining, s_next_pc, next));
       if (!wrap) begin
         loop_finished = 1'b1;
+        if (stall_at_loop_end) ready_force_low = 1'b1;
         if (loop_stack.size() > (frame_base.size() != 0 ? frame_base[$] : 0)) begin
           loop = loop_stack.pop_back();
           schedule(flow_redirect(m.seq_pc, loop, REASON_FORCED));
@@ -1999,10 +2029,11 @@ module ifu_tb;
     @(posedge ahb_hclk);
   endtask
 
-  task automatic redirect_to(int ep, logic [1:0] kind = REDIRECT_PLAIN, int last = 0, int count = 1);
+  task automatic redirect_to(int ep, logic [1:0] kind = REDIRECT_PLAIN, int last = 0, int count = 1,
+                             bit next_form = 1'b0);
     redirect_t r;
     if (kind == REDIRECT_LOOP) begin
-      r = loop_redirect(ep_pc[ep], ep_end[last], count, REASON_TEST);
+      r = loop_redirect(ep_pc[ep], next_form ? normal(ep_end[last]) : ep_end[last], count, REASON_TEST);
     end else begin
       r = flow_redirect(ep_pc[ep], '0, REASON_TEST);
     end
@@ -2187,6 +2218,17 @@ module ifu_tb;
     return layout;
   endfunction
 
+  // Header FPs whose every word holds two compact instructions, in two EPs
+  // of seven, so that the second EP of each FP ends at word 6
+  function automatic layout_t header_layout();
+    layout_t layout;
+    layout = default_layout();
+    layout.compact_pct = 100;
+    layout.pair_pct = 100;
+    layout.fixed_length = 7;
+    return layout;
+  endfunction
+
   function automatic void mutate_region(int first, int last);
     for (int fp = int'(ep_pc[first][30:4]); fp <= int'(ep_end[last][30:4]); fp++) mutate_fp(fp);
   endfunction
@@ -2234,6 +2276,47 @@ module ifu_tb;
     if (rate < loop_figure) loop_figure = rate;
     if (rate < 1.0) fail($sformatf("loop %s replays at %0.3f EP a cycle", name, rate));
     loop_figures++;
+    wait_correct(4);
+  endtask
+
+  // A loop whose last EP ends at word 6 of a header FP, with its end given
+  // as halfword 14 or as halfword 0 of the next FP. Every iteration but the
+  // last wraps at that EP. With stall set, the core stalls after the final
+  // iteration and STATUS must show the loop ended.
+  task automatic header_loop(int first, int last, int count, bit next_form, bit stall);
+    logic [30:0] given;
+    logic [31:0] status = '0;
+    int          seen = '0;
+    given = next_form ? normal(ep_end[last]) : ep_end[last];
+    iterations_at.delete();
+    stall_at_loop_end = stall;
+    redirect_to(first, REDIRECT_LOOP, last, count, next_form);
+    sightings.delete();
+    sighting_log = 1'b1;
+    wait_iterations(last, count, 3000);
+    sighting_log = 1'b0;
+    stall_at_loop_end = 1'b0;
+    check_iterations(last, count);
+
+    foreach (sightings[i]) begin
+      if (sightings[i].pc != ep_pc[last]) continue;
+      if (seen < count - 1 && (!sightings[i].loop_active || sightings[i].loop_remaining != 16'(count - 1 - seen) ||
+                               !same(sightings[i].next_pc, ep_pc[first])))
+        fail($sformatf("loop end %h given as %h: last EP in iteration %0d has loop_active %b remaining %0d next %h, expected 1 %0d %h",
+                       ep_end[last], given, seen + 1, sightings[i].loop_active, sightings[i].loop_remaining,
+                       sightings[i].next_pc, count - 1 - seen, ep_pc[first]));
+      seen++;
+    end
+
+    if (stall) begin
+      wait_cycles(4);
+      reg_read(REG_STATUS, status);
+      if (status[2])
+        fail($sformatf("loop end %h given as %h: STATUS reads %h with the core stalled after the final iteration, expected bit 2 clear",
+                       ep_end[last], given, status));
+      reg_expect(REG_LOOP_COUNT, 32'h0, 32'hffff);
+      ready_force_low = 1'b0;
+    end
     wait_correct(4);
   endtask
 
@@ -2308,6 +2391,9 @@ module ifu_tb;
     int      reply_first = '0;
     int      reply_last = '0;
     int      reply_fp = '0;
+    int      header_first = '0;
+    int      head_first = '0;
+    int      head_last = '0;
 
     // Every case is laid out before reset, so that no prefetch sees an
     // unwritten FP. The FPs from 2800 (0xAF0) put high address bits into
@@ -2363,6 +2449,13 @@ module ifu_tb;
     reply_fp = int'(ep_pc[reply_first][30:4]) % IMAGE_FPS;
     if (int'(ep_end[reply_last][30:4]) % IMAGE_FPS != reply_fp)
       fail("builder: the fill-reply loop spans more than one FP");
+
+    // Three header FPs of two EPs each, and a loop of four full FPs whose
+    // first EP is a conditional resolved to its own end
+    header_first = build_region({27'(free), 4'd0}, 6, header_layout(), free);
+    void'(build_spin(free, free));
+    head_first = build_loop(free, 0, 0, 4, 2, wide_layout(8), head_last, free);
+    set_site(head_first, SITE_COND, head_first + 1);
 
     mark_alone_sites();
     reset_all(spin);
@@ -2450,6 +2543,49 @@ module ifu_tb;
     wait_correct(4);
     check_iterations(outer_last, 3);
     check_iterations(inner_last, 12);
+
+    // Loop from halfword 7 of a header FP to the end of the next, at word 6,
+    // with the end in each form: first stalled after the final iteration,
+    // then with a target-buffer entry at the last EP, which the wraps
+    // override
+    for (int form = 0; form < 2; form++) header_loop(header_first + 1, header_first + 3, 2, form == 1, 1'b1);
+    inject_resolve(KIND_JUMP, ep_end[header_first + 3], ep_pc[spin], 1'b0);
+    ready_force_low = 1'b1;
+    wait_cycles(30);
+    ready_force_low = 1'b0;
+    for (int form = 0; form < 2; form++) header_loop(header_first + 1, header_first + 3, 4, form == 1, 1'b0);
+
+    // The head FP's counter, with a taken resolve in every iteration and
+    // dispatch_ready at random. A reading may lag the last resolve but must
+    // never fall below an earlier one.
+    begin
+      string readings = "";
+      int    previous = '0;
+      int    seen = '0;
+      bit    fell = '0;
+      iterations_at.delete();
+      ready_stall_pct = 50;
+      ready_stall_max = 1;
+      redirect_to(head_first, REDIRECT_LOOP, head_last, 16);
+      sightings.delete();
+      sighting_log = 1'b1;
+      wait_iterations(head_last, 16, 6000);
+      ready_stall_pct = 0;
+      sighting_log = 1'b0;
+      check_iterations(head_last, 16);
+      foreach (sightings[i]) begin
+        if (sightings[i].pc != ep_pc[head_first]) continue;
+        if (seen > 0 && int'(sightings[i].pred_counter) < previous) fell = 1'b1;
+        previous = int'(sightings[i].pred_counter);
+        readings = {readings, $sformatf(" %0d", previous)};
+        seen++;
+      end
+      $display("loop head FP %h: counters of the EP at %h:%s", ep_pc[head_first][30:4], ep_pc[head_first], readings);
+      if (fell || seen != 16 || previous != 3)
+        fail($sformatf("loop head FP %h: the conditional EP at %h resolved taken %0d times carried counters%s, expected a rise to 3 that never falls",
+                       ep_pc[head_first][30:4], ep_pc[head_first], seen, readings));
+      wait_correct(4);
+    end
 
     print_redirect_figure();
   endtask
@@ -2565,6 +2701,8 @@ module ifu_tb;
     int chain_jump = '0;
     int extra = '0;
     longint chain_start = '0;
+    int header_first = '0;
+    int call_first = '0;
 
     free = build_workload(256, 240, 6);
     handler_a = build_handler(free, 4, free);
@@ -2607,6 +2745,17 @@ module ifu_tb;
     set_site(pick_allowed(chain_root + 3, chain_root + 4), SITE_CALL, chain[0]);
     chain_jump = pick_allowed_back(chain_root + 6, chain_root + 7);
     set_site(chain_jump, SITE_JUMP, chain_root);
+
+    // Four header FPs of two EPs each: two jumps and a call that end at
+    // word 6, and a jump back to main. The call goes to the second EP of a
+    // function of three.
+    header_first = build_region({27'(extra), 4'd0}, 8, header_layout(), extra);
+    call_first = build_region({27'(extra), 4'd0}, 4, wide_layout(2), extra);
+    set_site(header_first + 1, SITE_JUMP, main_first);
+    set_site(header_first + 3, SITE_JUMP, main_first);
+    set_site(header_first + 5, SITE_CALL, call_first + 1);
+    set_site(header_first + 7, SITE_JUMP, main_first);
+    set_site(call_first + 2, SITE_RETURN);
 
     // Laid out last, in a target-buffer set that no other site uses
     way_first[0] = build_way_region(extra, 1'b1);
@@ -2738,6 +2887,66 @@ module ifu_tb;
     // A taken jump to its own fall-through is not a predicted discontinuity
     redirect_to(next_first);
     wait_correct(120);
+    redirect_to(main_first);
+    wait_correct(40);
+
+    // A jump that ends at word 6 of a header FP, resolved with its end as
+    // halfword 14 and, for the second jump, as halfword 0 of the next FP.
+    // Both forms must give the same entry and a hit on the next redirect.
+    for (int form = 0; form < 2; form++) begin
+      int     jump_ep = '0;
+      longint start = '0;
+      jump_ep = header_first + 1 + 2 * form;
+      resolve_next_form = form == 1;
+      redirect_to(jump_ep);
+      wait_correct(10);
+      resolve_next_form = 1'b0;
+      ready_force_low = 1'b1;
+      wait_cycles(30);
+      ready_force_low = 1'b0;
+      redirect_to(jump_ep);
+      start = last_redirect_cycle;
+      sightings.delete();
+      sighting_log = 1'b1;
+      wait_correct(2);
+      sighting_log = 1'b0;
+      if (sightings[0].pc != ep_pc[jump_ep] || !sightings[0].pred_hit || !sightings[0].pred_taken ||
+          !same(sightings[0].next_pc, ep_pc[main_first]) || sightings[0].cycle - start > 4)
+        fail($sformatf("jump at %h resolved with its end %h given as %h: pred_hit %b taken %b next %h, accepted %0d cycles after the redirect, expected a hit to %h in 4",
+                       ep_pc[jump_ep], ep_end[jump_ep], form == 1 ? normal(ep_end[jump_ep]) : ep_end[jump_ep],
+                       sightings[0].pred_hit, sightings[0].pred_taken, sightings[0].next_pc,
+                       sightings[0].cycle - start, ep_pc[main_first]));
+      redirect_to(main_first);
+      wait_correct(20);
+    end
+
+    // The same call target in both ways of the call's set, one entry for
+    // each form of its end, and a return entry. The return to the call's
+    // end enters the header FP at halfword 14, where no instruction lies,
+    // and the stream must go on at the next FP. Resolves are held back so
+    // that none rewrites an entry before the return.
+    inject_resolve(KIND_CALL, ep_end[header_first + 5], ep_pc[call_first + 1], 1'b0);
+    inject_resolve(KIND_CALL, normal(ep_end[header_first + 5]), ep_pc[call_first + 1], 1'b1);
+    inject_resolve(KIND_RETURN, ep_end[call_first + 2], ep_pc[header_first + 6], 1'b0);
+    ready_force_low = 1'b1;
+    wait_cycles(30);
+    ready_force_low = 1'b0;
+    resolve_delay = 40;
+    redirect_to(header_first + 5);
+    sightings.delete();
+    sighting_log = 1'b1;
+    wait_correct(5);
+    sighting_log = 1'b0;
+    resolve_delay = 3;
+    if (sightings[0].pc != ep_pc[header_first + 5] || !sightings[0].pred_taken ||
+        !same(sightings[0].next_pc, ep_pc[call_first + 1]) || sightings[2].pc != ep_pc[call_first + 2] ||
+        !sightings[2].pred_taken || !same(sightings[2].next_pc, ep_pc[header_first + 6]))
+      fail($sformatf("call at %h to %h and its return at %h were not predicted from their entries (call next %h, return next %h)",
+                     ep_pc[header_first + 5], ep_pc[call_first + 1], ep_pc[call_first + 2], sightings[0].next_pc,
+                     sightings[2].next_pc));
+    else if (sightings[3].pc != ep_pc[header_first + 6])
+      fail($sformatf("return at %h to the call's end %h: the next EP is at %h, expected %h",
+                     ep_pc[call_first + 2], sightings[2].next_pc, sightings[3].pc, ep_pc[header_first + 6]));
     redirect_to(main_first);
     wait_correct(40);
 
