@@ -53,12 +53,14 @@ package ifu_tb_pkg;
   int  l2_arready_pct   = 100;
   int  l2_rvalid_pct    = 100;
   bit  l2_hold_beats    = 1'b0;
+  bit  l2_hold_arready  = 1'b0;
   bit  l2_error_beat1   = 1'b0;
   int  l2_requests = '0;
   int  l2_beats_out = '0;
   int  l2_outstanding = '0;
   bit  l2_beat0_pending = '0;          // beat 0 of the head burst sent, beat 1 not yet
   longint l2_epoch = '0;               // reads asked for before this cycle may be dropped
+  int     l2_reset_arvalid = '0;       // edges in core reset with axi_arvalid not low
   longint l2_last_serve   [IMAGE_FPS];
   longint l2_last_request [IMAGE_FPS];
   int     l2_request_count [IMAGE_FPS];
@@ -505,7 +507,7 @@ module ifu_tb_l2 (
     end
 
     // More than two outstanding is accepted so that the check below sees it
-    axi_arready = bursts.size() < 4 && chance(l2_arready_pct);
+    axi_arready = bursts.size() < 4 && chance(l2_arready_pct) && !l2_hold_arready;
 
     if (beat_taken) axi_rvalid = 1'b0;
     beat_taken = 1'b0;
@@ -530,7 +532,10 @@ module ifu_tb_l2 (
   task automatic edge_events();
     if (!s_rst_n) begin
       reset_cycles++;
-      if (reset_cycles > 4 && s_arvalid === 1'b1) fail("axi_arvalid high during core reset");
+      if (s_arvalid !== 1'b0) begin
+        l2_reset_arvalid++;
+        fail($sformatf("axi_arvalid %b at edge %0d of a core reset", s_arvalid, reset_cycles));
+      end
       p_arvalid = 1'b0;
       return;
     end
@@ -872,6 +877,15 @@ module ifu_tb;
   bit        resolve_next_form = 1'b0;   // an end at word 6 of a header FP is resolved as the next FP
   bit        stall_at_loop_end = 1'b0;   // dispatch_ready falls after the last EP of a loop
 
+  // A plain redirect taken at the edge that accepts the EP at edge_redirect_pc
+  // with edge_redirect_remaining iterations to go, after which the core stalls
+  bit          edge_redirect_armed = 1'b0;
+  bit          edge_redirect_fired = 1'b0;
+  logic [30:0] edge_redirect_pc = '0;
+  logic [15:0] edge_redirect_remaining = '0;
+  int          edge_redirect_target = '0;
+  longint      edge_redirect_cycle = -1;
+
   // Flow state
   bit          started = '0;
   bit          wrong_path = '0;
@@ -936,6 +950,7 @@ module ifu_tb;
 
   bit        sighting_log = 1'b0;
   sighting_t sightings [$];
+  longint    offered_cycles = '0;
 
   // Direction counters, with the last four values of each and the cycle from
   // which each was in the array
@@ -1557,6 +1572,11 @@ module ifu_tb;
     latency_clean    = 1'b1;
     latency_start    = cycle;
     latency_target   = held.pc;
+    if (edge_redirect_fired) begin
+      edge_redirect_fired = 1'b0;
+      edge_redirect_cycle = cycle;
+      ready_force_low     = 1'b1;
+    end
   endfunction
 
   // ==========================================================================
@@ -1570,8 +1590,21 @@ module ifu_tb;
       d_resolve_valid = 1'b0;
     end else begin
 
+      // Redirect at the edge of a chosen accept. The outputs seen at the
+      // falling edge are those that the coming edge samples.
+      if (edge_redirect_armed && !held_valid && dispatch_valid === 1'b1 && dispatch_redirect_ready === 1'b1 &&
+          dispatch_loop_active === 1'b1 && dispatch_pc == edge_redirect_pc &&
+          dispatch_loop_remaining == edge_redirect_remaining) begin
+        held = flow_redirect(ep_pc[edge_redirect_target], '0, REASON_TEST);
+        held_valid = 1'b1;
+        edge_redirect_armed = 1'b0;
+        edge_redirect_fired = 1'b1;
+      end
+
       // Ready
-      if (ready_force_low) begin
+      if (edge_redirect_fired) begin
+        d_ready = 1'b1;
+      end else if (ready_force_low) begin
         d_ready = 1'b0;
       end else if (stall_left > 0) begin
         d_ready = 1'b0;
@@ -1703,7 +1736,11 @@ module ifu_tb;
     if (!started && since_reset <= 256 && s_redirect_ready)
       fail($sformatf("dispatch_redirect_ready high %0d cycles after reset, before the sweep", since_reset));
     if (!started && s_valid) fail("EP offered before the first redirect after reset");
-    if (quiet && s_valid) fail($sformatf("EP at %h offered after a bus-error EP", s_pc));
+    // Reported once for each bus-error EP, as it would repeat every cycle
+    if (quiet && s_valid) begin
+      fail($sformatf("EP at %h offered after a bus-error EP", s_pc));
+      quiet = 1'b0;
+    end
 
     // Outputs hold while valid and not ready, unless an invalidate withdraws
     // the EP
@@ -1719,6 +1756,7 @@ module ifu_tb;
       note_set_write(d_resolve.exit_pc);
     end
     if (s_valid && !d_ready) count_stall++;
+    if (s_valid) offered_cycles++;
     if (latency_active && !d_ready) latency_clean = 1'b0;
     if (accept) accept_ep();
     if (taken) redirect_taken();
@@ -3198,11 +3236,15 @@ module ifu_tb;
     logic [31:0] hits = '0;
     bit          error = '0;
     int          unused = '0;
+    int          short_first = '0;
+    int          short_last = '0;
+    int          waited = '0;
 
     free = build_workload(256, 240, 6);
     first = build_loop(2800, 4, 1, 12, 2, default_layout(), last, unused);
     cold = build_region({27'(free + 20), 4'd6}, 12, default_layout(), free);
     set_site(pick_allowed_back(cold + 8, cold + 11), SITE_JUMP, main_first);
+    short_first = build_loop(2900, 0, 1, 3, 2, wide_layout(2), short_last, unused);
     reset_all(main_first);
 
     // Reset values during the sweep, before the first fetch
@@ -3343,6 +3385,33 @@ module ifu_tb;
     reg_write(REG_CTRL, 32'hf);
     ready_stall_pct = 0;
 
+    // A plain redirect at the edge that accepts the first EP of the fourth
+    // of twelve iterations. That EP counts as accepted, so LOOP_COUNT holds
+    // its remaining count of 8 while the core stalls after the redirect.
+    redirect_to(short_first, REDIRECT_LOOP, short_last, 12);
+    edge_redirect_pc = ep_pc[short_first];
+    edge_redirect_remaining = 16'd8;
+    edge_redirect_target = main_first;
+    edge_redirect_cycle = -1;
+    edge_redirect_armed = 1'b1;
+    waited = 0;
+    while (edge_redirect_cycle < 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    edge_redirect_armed = 1'b0;
+    if (edge_redirect_cycle < 0 || last_accept_cycle != edge_redirect_cycle || last_any_remaining != 16'd8) begin
+      fail($sformatf("no plain redirect was taken at the edge that accepted the EP at %h with 8 iterations to go",
+                     ep_pc[short_first]));
+    end else begin
+      reg_read(REG_LOOP_COUNT, value);
+      if (value[15:0] != 16'd8)
+        fail($sformatf("LOOP_COUNT reads %0d after the EP at %h with 8 iterations to go was accepted at the edge of a plain redirect, expected 8",
+                       value[15:0], ep_pc[short_first]));
+    end
+    ready_force_low = 1'b0;
+    wait_correct(100);
+
     // Core reset: AHB accesses answer ERROR while it lasts
     #(0.4);
     rst_n = 1'b0;
@@ -3419,10 +3488,14 @@ module ifu_tb;
     int     cold = '0;
     int     waited = '0;
     longint start_eps = '0;
+    int     waiting = '0;
+    int     arvalid_edges = '0;
 
     free = build_workload(256, 260, 6);
     cold = build_region({27'(free + 20), 4'd2}, 40, default_layout(), free);
     set_site(pick_allowed_back(cold + 35, cold + 39), SITE_JUMP, main_first);
+    waiting = build_region({27'(free + 20), 4'd0}, 12, default_layout(), free);
+    set_site(pick_allowed_back(waiting + 8, waiting + 11), SITE_JUMP, main_first);
     l2_latency_min = 10;
     l2_latency_max = 30;
     l2_rvalid_pct = 50;
@@ -3519,6 +3592,26 @@ module ifu_tb;
     wait_correct(100);
     scan_mode = 1'b0;
     wait_correct(50);
+
+    // rst_n falls between two edges while a demand read waits for
+    // axi_arready. axi_arvalid must be low from the first edge of the reset.
+    l2_hold_arready = 1'b1;
+    redirect_to(waiting);
+    waited = 0;
+    while (axi_arvalid !== 1'b1 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(2);
+    if (axi_arvalid !== 1'b1) fail("no AXI read waited for axi_arready before the core reset");
+    arvalid_edges = l2_reset_arvalid;
+    core_reset(main_first);
+    l2_hold_arready = 1'b0;
+    if (l2_reset_arvalid != arvalid_edges)
+      fail($sformatf("core reset with a read waiting for axi_arready: axi_arvalid high at %0d edges with rst_n low",
+                     l2_reset_arvalid - arvalid_edges));
+    wait_started();
+    wait_correct(100);
     print_redirect_figure();
   endtask
 
@@ -3534,12 +3627,18 @@ module ifu_tb;
     int cold_last = '0;
     int waited = '0;
     logic [30:0] held_pc = '0;
+    int failing = '0;
+    int errors = '0;
+    int reads = '0;
+    longint offered = '0;
 
     free = build_workload(256, 240, 6);
     first = build_loop(free, 6, 1, 14, 2, default_layout(), last, free);
     cold = build_region({27'(free + 30), 4'd4}, 20, default_layout(), free);
     cold_last = pick_allowed_back(cold + 16, cold + 19);
     set_site(cold_last, SITE_JUMP, main_first);
+    failing = build_region({27'(free + 30), 4'd0}, 8, wide_layout(4), free);
+    set_site(failing + 7, SITE_JUMP, main_first);
     reset_all(main_first);
     wait_started();
     wait_correct(500);
@@ -3602,6 +3701,32 @@ module ifu_tb;
     invalidate();
     stale_window = 1'b0;
     wait_correct(600);
+
+    // An invalidate 30 cycles after a bus-error EP was accepted, with the
+    // core redirect held off. L2 answers the FP without an error by then.
+    // Nothing is left to refetch, so nothing is read or offered until the
+    // core redirects.
+    error_mark[int'(ep_pc[failing][30:4]) % IMAGE_FPS] = 1'b1;
+    bus_error_retry = 100000;
+    errors = bus_error_eps;
+    redirect_to(failing);
+    waited = 0;
+    while (bus_error_eps == errors && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bus_error_eps == errors) fail($sformatf("no bus-error EP from the failing FP %h", ep_pc[failing][30:4]));
+    wait_cycles(30);
+    reads = l2_requests;
+    offered = offered_cycles;
+    invalidate();
+    wait_cycles(300);
+    if (l2_requests != reads || offered_cycles != offered)
+      fail($sformatf("invalidate after the accepted bus-error EP at %h: %0d AXI reads and %0d cycles with an EP offered before the next redirect, expected none",
+                     ep_pc[failing], l2_requests - reads, offered_cycles - offered));
+    bus_error_retry = 16;
+    redirect_to(main_first);
+    wait_correct(100);
     print_redirect_figure();
   endtask
 
