@@ -120,11 +120,12 @@ Cache replacement                      In each replacement pass, an FP of the
                                        region is read from L2 exactly when the
                                        replacement rule says that it is not
                                        in the cache
-Reset                                  No EP, no AXI read and no
+Reset                                  No EP and no
                                        ``dispatch_redirect_ready`` in reset
                                        (from the first edge with ``rst_n`` low
-                                       in scan mode), no EP before the first
-                                       redirect, and
+                                       in scan mode), ``axi_arvalid`` low at
+                                       every edge with ``rst_n`` low, no EP
+                                       before the first redirect, and
                                        ``dispatch_redirect_ready`` low for 256
                                        cycles after ``rst_n`` rises
 AXI master                             ``arlen`` 1, ``arsize`` 4, INCR, ID 0,
@@ -143,8 +144,9 @@ Unknown values                         No X on dispatch, AXI and AHB control
 =====================================  ========================================
 
 The literal end of an EP that stops at word 6 of a header FP is halfword 14,
-while the next EP starts at halfword 0 of the following FP. The bench takes
-both as the same address wherever it compares addresses.
+while the next EP starts at halfword 0 of the following FP. The bench and the
+reference model take both as the same address wherever they compare
+addresses, the loop end included.
 
 The replacement passes of the ``miss`` run go over three regions A, B and C
 in the order A, B, A, C, A, A, B, A, with prefetch disabled and the core
@@ -202,7 +204,9 @@ Run                   Cases                                      Covers
                       loop requests, a one-FP loop whose FP
                       is first read by the loop's own miss,
                       so that its head comes from the fill
-                      reply
+                      reply, a loop ending at word 6 of a
+                      header FP with its end in either form,
+                      the head FP's counter over 16 iterations
 ``virus``             20,000 cycles of a 16-FP loop of full EPs  R18
                       whose instruction bits alternate, a
                       resolve in every cycle, fills at the
@@ -221,7 +225,9 @@ Run                   Cases                                      Covers
                       exit after the first instruction of an
                       FP, calls nested sixteen deep with the
                       committed stack copied back at the
-                      deepest call, interrupts under stalls
+                      deepest call, interrupts under stalls,
+                      a jump and a call that end at word 6 of
+                      a header FP
 ``miss``              Misses with 5 to 60 cycles of latency and  R9, III.C
                       back-pressure, three FPs in one cache
                       set, SLVERR in beat 0 and beat 1,
@@ -242,8 +248,9 @@ Run                   Cases                                      Covers
                       ``dispatch_ready`` low), ``LOOP_COUNT``
                       and ``STATUS`` mid-loop, at most 2 FPs in
                       ``PERF_HIT`` over 14 replayed iterations,
-                      crossings under traffic, ERROR during a
-                      core reset
+                      crossings under traffic, ``LOOP_COUNT``
+                      after a redirect at an accept, ERROR
+                      during a core reset
 ``stall``             ``dispatch_ready`` low for random          R10, III.C
                       stretches and for 200 cycles, a core
                       reset with ``dispatch_ready`` low on an
@@ -255,13 +262,15 @@ Run                   Cases                                      Covers
                       repeated after a core reset, resets of
                       the minimum length, a write still
                       crossing when ``rst_n`` falls, ``rst_n``
-                      in scan mode
+                      in scan mode, ``rst_n`` with a read
+                      waiting for ``axi_arready``
 ``invalidate``        Invalidate under traffic, with             S2
                       ``dispatch_ready`` low on an offered EP
                       whose code changes, during a loop replay,
                       with a fill in flight whose L2 copy
-                      changes, and after code that ran before
-                      is changed
+                      changes, after code that ran before is
+                      changed, and after an accepted bus-error
+                      EP
 ``illegal``           Duplicate slots, EPs of eight with the     S6
                       last parallel bit set, sixteen chained
                       words
@@ -290,13 +299,67 @@ One-FP loop whose only FP comes from a   ``loop``        EP contents, Loop state
 fill reply                                               of 1.0 EP a cycle, and that the FP was
                                                          read from L2 by the loop and never
                                                          before it
+Loop end at word 6 of a header FP,       ``loop``        Every iteration but the last wraps at
+given as halfword 14 and as halfword 0                   the last EP (loop active, remaining
+of the next FP, count 2 and count 4                      count, next address at the loop start),
+with a target-buffer entry at the last                   also over the entry, and ``STATUS`` bit
+EP                                                       2 reads 0 with the core stalled after
+                                                         the final iteration
+Conditional EP in the first FP of a      ``loop``        Its ``dispatch_pred_counter`` never
+loop of four full FPs, count 16,                         falls below an earlier reading and
+resolved taken to its own end in every                   reaches 3
+iteration, ``dispatch_ready`` at 50%
+Jump that ends at word 6 of a header     ``redirect``    On the next redirect to it: hit, taken,
+FP, resolved with either form of its                     next address at the target, accepted 4
+end                                                      cycles after the redirect
+Call that ends at word 6 of a header     ``redirect``    The call and the return are predicted,
+FP, entries at both forms of its end,                    and the EP after the return is the one
+a return to it                                           at halfword 0 of the next FP
+Invalidate 30 cycles after an accepted   ``invalidate``  No AXI read and no EP offered in the
+bus-error EP, L2 answering without an                    300 cycles after the invalidate, before
+error by then                                            the core redirects
+Plain redirect at the edge that accepts  ``ahb``         ``LOOP_COUNT`` reads 8, the remaining
+the first EP of the fourth of twelve                     count of that EP, with the core stalled
+iterations                                               after the redirect
+``rst_n`` falling between two edges      ``reset``       Reset, with ``axi_arvalid`` low from
+while a demand read waits for                            the first edge with ``rst_n`` low
+``axi_arready``
 =======================================  ==============  =========================================
 
-An invalidate between the acceptance of a bus-error EP and the core's
-redirect has no case. The IFU then refetches from that EP's
-``dispatch_next_pc``, which carries no meaning, and offers EPs before the
-redirect. This was seen once with a scratch copy of the ``miss`` run, and
-the interface specification does not yet say which outcome is meant.
+The last seven cases were added for faults found at the ports of the RTL of
+commit 347b1ec. Each fails there with its own message, at instruction buffer
+depths 4 and 8, and passes on the RTL with the repairs. The messages are
+given in the following table.
+
+==============  ===================================================================
+Run             First message of the case on the RTL of 347b1ec (depth 8)
+==============  ===================================================================
+``loop``        loop end 0000c26e given as 0000c270: last EP in iteration 1 has
+                loop_active 0 remaining 0 next 0000c26e, expected 1 1 0000c257
+``loop``        loop end 0000c26e given as 0000c270: STATUS reads 00000005 with
+                the core stalled after the final iteration, expected bit 2 clear
+``loop``        loop head FP 0000c29: the conditional EP at 0000c290 resolved
+                taken 16 times carried counters 1 1 1 1 1 1 1 2 2 2 2 1 3 1 2 2,
+                expected a rise to 3 that never falls
+``redirect``    jump at 00002a27 resolved with its end 00002a2e given as
+                00002a30: pred_hit 0 taken 0 next 00002a2e, accepted 8 cycles
+                after the redirect, expected a hit to 00001009 in 4
+``redirect``    return at 00002a58 to the call's end 00002a3e: the next EP is at
+                00002a54, expected 00002a40
+``invalidate``  invalidate after the accepted bus-error EP at 00001c40: 47 AXI
+                reads and 286 cycles with an EP offered before the next
+                redirect, expected none
+``ahb``         LOOP_COUNT reads 9 after the EP at 0000b544 with 8 iterations to
+                go was accepted at the edge of a plain redirect, expected 8
+``reset``       core reset with a read waiting for axi_arready: axi_arvalid high
+                at 2 edges with rst_n low
+==============  ===================================================================
+
+The head FP's counter shows the fault only when the loop buffer writes the
+head copy together with the last FP of an iteration, which needs two free
+instruction buffer entries at the wrap. A loop of four full FPs leaves them
+free often enough at 50% ``dispatch_ready``. With two EPs in each FP, the
+same case passed on the RTL of 347b1ec at depth 8.
 
 4. Figures
 ==========
