@@ -2695,6 +2695,86 @@ module ifu_tb;
   endtask
 
   // ==========================================================================
+  // Run: fill
+  // ==========================================================================
+
+  // Straight-line EPs of eight from FPs that all miss, with the resolves and
+  // load-return toggling of the virus. FP pairs alternate between a pattern
+  // and its complement, and the second beat of an FP is the complement of
+  // its first, so axi_rdata toggles in three beats of four and every
+  // line-buffer bit changes at each write.
+  task automatic run_fill();
+    localparam int FILL_BASE   = 64;
+    localparam int FILL_FPS    = 4000;
+    localparam int FILL_CYCLES = 10000;
+    int     first = '0;
+    int     free = '0;
+    int     start_beats = '0;
+    int     start_reads = '0;
+    longint start_cycle = '0;
+    longint start_eps = '0;
+    real    rate;
+    first = ep_pc.size();
+    for (int k = 0; k < FILL_FPS; k++) begin
+      bit          flip = '0;
+      logic [27:0] payload = '0;
+      logic [2:0]  slot = '0;
+      ep_t         ep;
+      flip = k[1];
+      for (int w = 0; w < 4; w++) begin
+        payload = flip ? 28'h5555555 : 28'haaaaaaa;
+        slot = flip ? 3'(7 - w) : 3'(w);
+        image[FILL_BASE + k][32*w +: 32]     = {payload, slot, 1'b1};
+        image[FILL_BASE + k][32*w+128 +: 32] = {~payload, ~slot, w != 3};
+      end
+      ep = decode_ep({27'(FILL_BASE + k), 4'd0});
+      ep_pc.push_back(ep.pc);
+      ep_end.push_back(ep.end_pc);
+      ep_seq.push_back(ep.seq_pc);
+      ep_length.push_back(int'(ep.length));
+      ep_fps.push_back(1);
+      site_kind.push_back(SITE_NONE);
+      site_target.push_back(0);
+      site_pattern.push_back(0);
+      site_param.push_back(0);
+      site_last.push_back(0);
+      site_count.push_back(0);
+      site_runs.push_back(0);
+      ep_index[ep.pc] = first + k;
+      if (ep.length != 8 || ep.illegal || ep.fp_count != 1)
+        fail($sformatf("builder: fill FP %0d does not hold one legal EP of eight", k));
+    end
+    void'(build_spin(FILL_BASE + FILL_FPS, free));
+    l2_latency_min = 1;
+    l2_latency_max = 1;
+    reset_all(first);
+    wait_started();
+
+    // Stream
+    wait_correct(64);
+    virus_load_return = 1'b1;
+    virus_resolves = 1'b1;
+    fallthrough_entries = 1'b1;
+    start_cycle = cycle;
+    start_beats = l2_beats_out;
+    start_reads = l2_requests;
+    start_eps = correct_eps;
+    wait_cycles(FILL_CYCLES);
+    virus_resolves = 1'b0;
+    rate = real'(l2_beats_out - start_beats) / real'(cycle - start_cycle);
+    $display("fill: %0d beats of %0d reads and %0d EPs in %0d cycles", l2_beats_out - start_beats,
+             l2_requests - start_reads, correct_eps - start_eps, cycle - start_cycle);
+    $display("FIGURE fill_beats_per_cycle %0.3f", rate);
+
+    // Every FP is read once, so each fill is a miss that allocates
+    for (int k = 0; k < FILL_FPS; k++)
+      if (l2_request_count[FILL_BASE + k] > 1)
+        fail($sformatf("fill FP %0d read %0d times", k, l2_request_count[FILL_BASE + k]));
+    if (correct_eps - start_eps > longint'(FILL_FPS - 64) || l2_requests - start_reads == 0)
+      fail($sformatf("fill stream ran %0d EPs of %0d FPs", correct_eps - start_eps, FILL_FPS));
+  endtask
+
+  // ==========================================================================
   // Run: redirect
   // ==========================================================================
 
@@ -3869,6 +3949,7 @@ module ifu_tb;
       "workload":   run_workload();
       "loop":       run_loop();
       "virus":      run_virus();
+      "fill":       run_fill();
       "redirect":   run_redirect();
       "miss":       run_miss();
       "ahb":        run_ahb();
