@@ -12,7 +12,7 @@ export FLOW_HOME
 
 .PHONY: all ci bench function depth reset-4state scan-shift \
         place-global early early-global check-global check-floorplan signoff clock-report views ir-maps layout-picture \
-        ir-before ir-compare views-check renumber-test clean
+        ir-before ir-compare virus-fill views-check renumber-test clean
 
 all: place
 
@@ -199,6 +199,24 @@ ir-compare: ir-before
 	[ $$status = 0 ] || { tail -n 5 $(IR_OUT)/*/*.log; exit 1; }
 	$(PYTHON_EXE) scripts/ir_compare.py $(IR_OUT) $(IR_SUPPLY) --die $(IR_DIE) \
 	  --before "$(IR_BEFORE_ODB)" --after "$(IR_AFTER_ODB)"
+
+# ----------------------------------------------------------------------------
+# Power virus with the fill path
+# ----------------------------------------------------------------------------
+
+# The fill unit idles while the loop buffer replays, so the fill path's
+# activity comes from the +test=fill run. Both runs are simulated on the
+# final netlist, each instance counts at the greater of its two powers with
+# the SRAM power on top, and both rails are solved at that power with the
+# layer resistances of the sign-off run VIRUS_FILL_SIGNOFF.
+VIRUS_FILL_ODB     ?= $(FINAL_RESULTS)/6_final.odb
+VIRUS_FILL_SPEF    ?= $(FINAL_RESULTS)/6_final.spef
+VIRUS_FILL_SIGNOFF ?= $(IR_SIGNOFF)
+VIRUS_FILL_JOBS    ?= 3
+
+virus-fill:
+	VIRUS_FILL_SIGNOFF=$(VIRUS_FILL_SIGNOFF) VIRUS_FILL_JOBS=$(VIRUS_FILL_JOBS) PYTHON_EXE=$(PYTHON_EXE) \
+	  scripts/virus_fill.sh $(VIRUS_FILL_ODB) $(VIRUS_FILL_SPEF)
 
 # Utilization, SLVT share, clock latency and skew, SRAM clock pins
 clock-report:
