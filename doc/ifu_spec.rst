@@ -695,12 +695,34 @@ restricted.
 10.1 Power virus
 ----------------
 
-Power for the grid is judged on the power virus, the bench run
-``+test=virus``, at the slow corner of the targets (SS). It runs for fewer than
-20,000 cycles of maximum-toggle loop-buffer packets while the predictors update on
-every resolve, a fill streams and every load-return bit toggles. Each SRAM is
-counted at no less than its power at one access a cycle, as in the following
-table.
+Power for the grid is judged on the power virus at the slow corner of the
+targets (SS). The bench run ``+test=virus`` starts a hardware loop of 16 FPs,
+each one EP of eight 32-bit instructions, with the instruction bits
+alternating from one FP to the next and L2 answering 2 cycles after each
+address. The first iteration is read from L2 and captured. The loop then
+replays from the loop buffer for 20,000 cycles, while the core resolves each
+EP but the last of the loop as a conditional discontinuity and inverts all
+544 load-return bits in each cycle. Sign-off measures the power of this run on the final netlist.
+
+The fill unit idles during a replay (interface specification, section 3.3),
+and the cache and the AXI link idle with it. The fill path's activity is
+therefore taken from a second run, ``+test=fill``, which is not one of the
+sign-off runs. It fetches a straight line of 4,000 FPs that all miss, each
+one EP of eight, with the same resolves and load-return toggling and with L2
+answering in the cycle after the address. Most bits of ``axi_rdata`` change
+in three beats of four, and each line-buffer bit changes at each write. The
+link could carry a beat in each cycle, but the fill unit keeps at most two
+reads in flight and issues the next one only when fetch misses on the
+following FP. A stream therefore reaches at most 0.5 beats a cycle, and the
+run reaches it.
+
+A project script (``make virus-fill``) simulates both runs on the final
+netlist and computes the power of each instance at SS with the extracted
+parasitics. Each instance counts at the greater of its two figures, and the
+SRAM power of the following table comes on top. The static drop of each rail
+at that power is judged against the limit of section 10.3, and the script
+fails when the fill run streams below 0.5 beats a cycle. Each SRAM is
+counted at no less than its power at one access a cycle.
 
 ======================  =====  ===============  ==========
 Macro                   Count  Power each (mW)  Total (mW)
@@ -713,11 +735,11 @@ Macro                   Count  Power each (mW)  Total (mW)
 Total                   10                      22.0
 ======================  =====  ===============  ==========
 
-The counter file reads and writes in every virus cycle, so it is counted at
-twice its one-access power of 1.0 mW. With about 6 mW in the load-return wires,
-5 to 10 mW of clock and the logic, the virus is expected near 3 W/mm2, about
-70 mW over the outline. This rough figure is an estimate. The virus power is
-estimated again at the first placement, and the grid is sized from that figure.
+The counter file reads and writes in each virus cycle, so it is counted at
+twice its one-access power of 1.0 mW. With about 6 mW in the load-return
+wires, 5 to 10 mW of clock and the logic, the virus was estimated near
+3 W/mm2, about 70 mW over the outline, and the grid of section 10.2 is sized
+from that estimate.
 
 10.2 Grid and bumps
 -------------------
