@@ -68,16 +68,16 @@ def read_macro_mw(path):
     return macros
 
 
-def signoff_power(folder):
+def signoff_figure(folder, name):
     path = os.path.join(folder, "report.json")
     try:
         with open(path) as file:
             figures = json.load(file).get("figures", {})
     except (OSError, ValueError) as error:
         fail(f"cannot read {path}: {error}")
-    if "power_mw" not in figures:
-        fail(f"{path} has no power_mw figure")
-    return float(figures["power_mw"])
+    if name not in figures:
+        fail(f"{path} has no {name} figure")
+    return float(figures[name])
 
 
 # ----------------------------------------------------------------------------
@@ -221,10 +221,14 @@ def superpose(args):
     if missing:
         fail(f"[power.macro_mw] names {', '.join(missing)}, which the database does not hold")
 
-    with open(args.out, "w", newline="") as file:
-        file.write("instance\tcell\tvirus_w\tfill_w\ttotal_w\n")
-        for name, cell, virus_watts, fill_watts, total in rows:
-            file.write(f"{name}\t{cell}\t{virus_watts:.6e}\t{fill_watts:.6e}\t{total:.6e}\n")
+    # The virus run alone, for the drop that sign-off gives
+    for path, alone in ((args.out, False), (args.virus_out, True)):
+        with open(path, "w", newline="") as file:
+            file.write("instance\tcell\tvirus_w\tfill_w\ttotal_w\n")
+            for name, cell, virus_watts, fill_watts, total in rows:
+                if alone:
+                    total += virus_watts - max(virus_watts, fill_watts)
+                file.write(f"{name}\t{cell}\t{virus_watts:.6e}\t{fill_watts:.6e}\t{total:.6e}\n")
 
     lines = [
         f"virus run        {sums['virus'] * 1e3:8.2f} mW",
@@ -234,7 +238,7 @@ def superpose(args):
         f"instances        {len(rows)}, {fill_wins} of them at their fill-run power",
     ]
     if args.signoff:
-        reference = signoff_power(args.signoff)
+        reference = signoff_figure(args.signoff, "power_mw")
         lines.append(f"sign-off virus   {reference:8.2f} mW, own virus run {100 * (sums['virus'] * 1e3 / reference - 1):+.1f}%")
     text = "\n".join(lines) + "\n"
     with open(args.summary, "w") as file:
@@ -265,7 +269,7 @@ def judge(args):
             lines.append(f"  ({x:6.1f}, {y:6.1f}) um  {drop * 1e3:6.2f} mV  {100 * drop / args.supply:5.2f}%   {causes}")
 
     lines.append("")
-    lines.append(f"Worst static drop at the superposed virus power, percent of {args.supply:g} V")
+    lines.append(f"Worst static drop at the {args.title}, percent of {args.supply:g} V")
     failed = []
     for net in NETS:
         share = 100 * worst[net] / args.supply
@@ -273,11 +277,13 @@ def judge(args):
         if share > args.limit:
             failed.append(f"{net} {share:.2f}%")
         lines.append(f"{net:4} {worst[net] * 1e3:7.2f} mV {share:6.2f}%  limit {args.limit:g}%  {verdict}")
+    if args.signoff:
+        lines.append(f"sign-off, virus run alone: {signoff_figure(args.signoff, 'ir_drop_pct'):.2f}% on the worse rail")
     text = "\n".join(lines) + "\n"
     with open(os.path.join(args.folder, "drops.txt"), "w") as file:
         file.write(text)
     print(text, end="")
-    if failed:
+    if failed and not args.report_only:
         fail(f"drop over {args.limit:g}% on {', '.join(failed)}")
 
 
@@ -301,6 +307,7 @@ def main():
     step.add_argument("fill", help="instance table of the fill run")
     step.add_argument("config", help="sign-off configuration with [power.macro_mw]")
     step.add_argument("out", help="superposed instance table")
+    step.add_argument("virus_out", help="instance table of the virus run alone")
     step.add_argument("summary")
     step.add_argument("--signoff", default="", help="sign-off run folder, for its virus power")
 
@@ -311,6 +318,9 @@ def main():
     step.add_argument("--limit", type=float, default=2.4, help="percent of the supply")
     step.add_argument("--spots", type=int, default=4)
     step.add_argument("--window", type=float, default=10.0, help="um, side of the window for the cause")
+    step.add_argument("--title", default="superposed virus power", help="what the power is")
+    step.add_argument("--signoff", default="", help="sign-off run folder, for its drop")
+    step.add_argument("--report-only", action="store_true", help="print the drops without judging them")
 
     args = parser.parse_args()
     {"activity": activity, "runs": runs, "superpose": superpose, "judge": judge}[args.step](args)

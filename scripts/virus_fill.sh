@@ -165,26 +165,34 @@ for run in virus fill; do
 done
 
 "$python" scripts/virus_fill.py superpose "$work/virus.power.tsv" "$work/fill.power.tsv" $config \
-  "$work/superposed.tsv" "$work/power.txt" ${signoff_run:+--signoff "$signoff_run"} || exit 1
+  "$work/superposed.tsv" "$work/virus_alone.tsv" "$work/power.txt" ${signoff_run:+--signoff "$signoff_run"} || exit 1
 
 # ----------------------------------------------------------------------------
 # Static drop of each rail
 # ----------------------------------------------------------------------------
 
+# The virus run alone is solved too, as a check of the grid model against
+# the drop that sign-off gives.
 echo "virus_fill: static drop ($(elapsed))"
-mkdir -p "$work/ir"
-for net in VDD VSS; do
-  IFU_VF_STEP=ir IFU_VF_ODB=$database IFU_VF_OUT=$work/ir IFU_VF_NET=$net IFU_VF_SUPPLY=$supply \
-    IFU_VF_TABLE=$work/superposed.tsv IFU_VF_SOURCES=$sources IFU_VF_SIGNOFF=$signoff_run \
-    timeout 3600 openroad -no_init -no_splash -exit -threads 1 scripts/virus_fill.tcl \
-    > "$work/ir/$net.log" 2>&1 &
-done
-wait
-for net in VDD VSS; do
-  [ -s "$work/ir/$net.summary" ] || fail "no drop of $net, see $work/ir/$net.log"
+for case in superposed virus_alone; do
+  mkdir -p "$work/ir_$case"
+  for net in VDD VSS; do
+    IFU_VF_STEP=ir IFU_VF_ODB=$database IFU_VF_OUT=$work/ir_$case IFU_VF_NET=$net IFU_VF_SUPPLY=$supply \
+      IFU_VF_TABLE=$work/$case.tsv IFU_VF_SOURCES=$sources IFU_VF_SIGNOFF=$signoff_run \
+      timeout 3600 openroad -no_init -no_splash -exit -threads 1 scripts/virus_fill.tcl \
+      > "$work/ir_$case/$net.log" 2>&1 &
+  done
+  wait
+  for net in VDD VSS; do
+    [ -s "$work/ir_$case/$net.summary" ] || fail "no drop of $net for the $case power, see $work/ir_$case/$net.log"
+  done
 done
 # shellcheck disable=SC2086
-"$python" scripts/virus_fill.py judge "$work/ir" $supply --die $die --limit $limit || exit 1
+"$python" scripts/virus_fill.py judge "$work/ir_virus_alone" $supply --die $die --limit $limit --report-only \
+  --title "virus run alone" ${signoff_run:+--signoff "$signoff_run"} || exit 1
+echo
+# shellcheck disable=SC2086
+"$python" scripts/virus_fill.py judge "$work/ir_superposed" $supply --die $die --limit $limit || exit 1
 
-[ -n "$signoff_run" ] || fail "no sign-off run given (VIRUS_FILL_SIGNOFF), so the drops use the database's layer resistances"
+[ -n "$signoff_run" ] || fail "no sign-off run given (VIRUS_FILL_SIGNOFF), so the drops use the flow's layer resistances"
 echo "virus_fill: PASS, drops within $limit% ($(elapsed))"
