@@ -122,6 +122,7 @@ signoff:
 	  wait $$layout_scripts || status=1; \
 	  cat build/signoff_layout_scripts.log; \
 	  $(MAKE) --no-print-directory ir-maps layout-picture || status=1; \
+	  $(MAKE) --no-print-directory virus-fill VIRUS_FILL_SIGNOFF=build/signoff/ifu || status=1; \
 	fi; \
 	wait $$rtl_scripts || status=1; \
 	cat build/signoff_rtl_scripts.log; \
