@@ -351,3 +351,47 @@ R3   The first renumbered pass (run r20)       serious   Commit c101110 puts bac
      signature compared only what the                    every getter of a sample of objects.
      script knew to copy.
 ===  ========================================  ========  ======================================  ======================
+
+7. Review at the ports
+======================
+
+Directed cases at the ports of the IFU, on the RTL of d292b71 at
+``IBUF_DEPTH`` 8 and 4, showed the faults U1 to U6 in the following table,
+and a reading of the virus run showed U7. Each RTL fix has a bench case that
+fails on d292b71 with its own message and passes on the fixed RTL (test
+plan). Run r21 lays out the fixed RTL.
+
+===  ========================================  ========  ======================================  ======================
+ID   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ======================
+U1   An end at halfword 14 of a header FP,     serious   The buffer stores an exit after         ``+test=loop``,
+     given as halfword 0 of the next FP in a             halfword 15 of a header FP as one       ``+test=redirect``
+     resolve or a loop end, is compared                  after halfword 13. A loop end at
+     literally: the entry is dropped as                  halfword 0 of an FP also matches
+     stale, the loop never wraps and STATUS              halfword 14 of the FP before it while
+     keeps the loop active.                              that FP's header is not known to be
+                                                         absent.
+U2   An FP entered at halfword 14 of a         serious   A predicted exit in an FP with no       ``+test=redirect``
+     header FP passes on a predicted exit at             instruction on the stream is a wrong
+     halfword 15, so the next EP is skipped              prediction: the FP is refetched from
+     after a return to such a call.                      its entry point and the entry cleared.
+U3   After an accepted bus-error EP, an        serious   Accepting a bus-error EP leaves         ``+test=invalidate``
+     invalidate refetches from that EP's                 nothing for an invalidate to refetch.
+     meaningless ``dispatch_next_pc``.
+U4   The loop head's copy carries the          minor     The head counter is a register of its   ``+test=loop``
+     direction counter of its capture, and               own that takes every counter write to
+     the resolves then write the trained                 the head FP's index.
+     counter down again.
+U5   ``LOOP_COUNT`` misses the EP accepted at  minor     The count is loaded by every accepted   ``+test=ahb``
+     the edge of a redirect and reads one                EP, also at a redirect's edge.
+     iteration too many.
+U6   ``axi_arvalid`` is high at the first two  minor     ``axi_arvalid`` is also gated by the    ``+test=reset`` (every
+     edges with ``rst_n`` low, while the                 ``rst_n`` pin, a path bounded by the    run checks it from the
+     reset synchronizer catches up.                      reset constraint.                       first edge)
+U7   The virus run has no streaming fill:      minor     ``+test=fill`` streams 0.5 beats a      ``make virus-fill``
+     the fill unit idles during loop-buffer              cycle, the fill unit's most with two
+     replay, so the fill path's switching is             reads in flight, and each instance
+     missing from the power and IR workload.             counts at the greater of its power in
+                                                         the two runs (specification, section
+                                                         10.1).
+===  ========================================  ========  ======================================  ======================
