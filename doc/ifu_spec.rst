@@ -338,8 +338,8 @@ at global route. Register skew of ``core_clk`` is held to 60 ps at SS over
 every register outside the useful-skew groups of the following table.
 
 A clock gate's enable is checked at the gate's own clock pin, which the tree
-reaches one subtree depth, 75 to 180 ps, before the registers behind the
-gate. On the extracted layout of run r13, every setup miss at a gate enable
+reaches one subtree depth, 75 to 220 ps, before the registers behind the
+gate. On global routes of run r21, every large setup miss at a gate enable
 was at such a gate, while the registers behind it had slack to spare on the
 paths that leave them. Each group below is the set of registers behind the
 gates of the named registers. The routed ECO puts the stated delay ahead of
@@ -355,14 +355,13 @@ registers, which could take one cell at most: a trial with 40 ps on the line
 addresses put them 57.2 ps after the mean, beyond the port window.
 
 ==========================  =========  ==========================================  ==========================================
-Registers                   Delay at   Paths served                                Paths that pay (slack at SS in r13)
-                            SS (ps)
+Registers                   Delay at   Paths served (slack at SS on global         Paths that pay (slack at SS on global
+                            SS (ps)    routes in r21)                              routes in r21)
 ==========================  =========  ==========================================  ==========================================
-packet register             40         packet gate enable from the EP end search   packet register to the dispatch register
-(``u_aligner/pkt``)                    (-34.0 ps); end search into the packet      (+115 ps)
-                                       register (-8.5 ps)
-loop head register          60         head gate enable from ``redirect_valid``    head register to the loop rows and the
-(``u_loop_buffer/head_*``)             (-27.6 ps)                                  instruction buffer (+185 ps)
+packet register             60         packet gate enable from the EP end search   every path from the packet register
+(``u_aligner/pkt``)                    (-37.1 ps)                                  (+125.3 ps)
+loop head register          100        head gate enable from ``redirect_valid``    every path from the head register
+(``u_loop_buffer/head_*``)             (-103.2 ps)                                 (+215.4 ps)
 ==========================  =========  ==========================================  ==========================================
 
 5.2 Resets
