@@ -360,7 +360,7 @@ Registers                   Delay at   Paths served (slack at SS on global      
 ==========================  =========  ==========================================  ==========================================
 packet register             60         packet gate enable from the EP end search   every path from the packet register
 (``u_aligner/pkt``)                    (-37.1 ps)                                  (+125.3 ps)
-loop head register          100        head gate enable from ``redirect_valid``    every path from the head register
+loop head register          160        head gate enable from ``redirect_valid``    every path from the head register
 (``u_loop_buffer/head_*``)             (-103.2 ps)                                 (+215.4 ps)
 ==========================  =========  ==========================================  ==========================================
 

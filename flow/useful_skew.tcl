@@ -17,8 +17,12 @@
 #   pattern                   delay  serves                                     costs
 #   u_aligner/pkt*            60     packet gate enable from the end search     packet to dispatch and to the
 #                                    (-37.1 ps)                                 aligner (+125.3 ps)
-#   u_loop_buffer/head_data*  100    loop head gate enable from redirect_valid  every path from the head
+#   u_loop_buffer/head_data*  160    loop head gate enable from redirect_valid  every path from the head
 #                                    (-103.2 ps)                                register (+215.4 ps)
+#
+# The leaf balance of the ECO also raises the register mean, and the input
+# delays with it, so a gate enable from a port needs more than its miss at
+# global route: in run r21 100 ps left the head gate enable at -49.2 ps.
 #
 # Run r14 also delayed the fill unit's line and read address gates
 # (20 ps each) for enables from redirect_valid. The RTL now loads those
@@ -32,7 +36,7 @@
 # is taken back.
 set ::ifu_useful_skew {
   u_aligner/pkt*           60
-  u_loop_buffer/head_data* 100
+  u_loop_buffer/head_data* 160
 }
 
 # Clock gates of a group: the gates above the registers that match its
