@@ -307,20 +307,21 @@ If it cannot, the bump positions must be handed back and the IR analysis of
 the block run again. The M9 straps of each rail are the supply pins of the
 abstract, 1.6 um wide at a pitch of 10.8 um per rail.
 
-The power virus (``+test=virus``) draws 78.9 mW at SS in the sign-off run of
-r17, with each SRAM counted at its specified power. The IR
-limit of the IFU is 3% per rail at 1.25 times the virus power, which is 2.4%
-at the virus power itself, taken from ideal sources at the bump pads to the
-cell pins. The same run gives the static drops in the following table.
+The power virus (``+test=virus``) draws 78.6 mW at SS in the sign-off run of
+r21, with each SRAM counted at its specified power, and 80.3 mW with the fill
+path's activity added (specification, section 10.1). The IR limit of the IFU
+is 3% per rail at 1.25 times the virus power, which is 2.4% at the virus
+power itself, taken from ideal sources at the bump pads to the cell pins.
+The static drops of run r21 are given in the following table.
 
-=====  ==========  ==========  ============================================
-Rail   Drop        Limit       Worst point
-=====  ==========  ==========  ============================================
-VDD    2.19%       2.4%        beside the bimodal counter macro (90.4,
-                               185.4 um)
-VSS    2.10%       2.4%        beside the bimodal counter macro (90.4,
-                               185.0 um)
-=====  ==========  ==========  ============================================
+=====  ==========  ===============  ======  ==============================
+Rail   Virus       Virus with fill  Limit   Worst point
+=====  ==========  ===============  ======  ==============================
+VDD    2.18%       2.20%            2.4%    bimodal counter macro (91.4,
+                                            185.4 um)
+VSS    2.20%       2.22%            2.4%    SRAM clock buffer beside the
+                                            counter macro (85.7, 200.3 um)
+=====  ==========  ===============  ======  ==============================
 
 Drops at different levels of the hierarchy add, so the drop in the package,
 the bumps and any grid above the pads must fit in what the chip total leaves

@@ -44,7 +44,10 @@ global route        13.8        -103.2 ps, no overflow
 detailed route      46.4        0 violations after 7 passes, 24.5 GB
 final               2.0
 ECO, first pass     about 28    stopped after its hold repair (below)
-@@ECO@@
+ECO, second pass    about 40    clock ECO, 0 violations after routing
+ECO on extraction   about 27    threshold swap, 0 violations
+views               3.7
+sign-off            about 23    at 12 jobs
 ==================  ==========  ==========================================
 
 3. Placement and the tree
@@ -126,19 +129,85 @@ closed it. The pass was stopped, the head group raised to 160 ps (2d0d5e7,
 with +215.4 ps on every path from the head register at global route), and
 the ECO run again.
 
-@@ECO2@@
+The second pass, with 160 ps on the head group, read -48.8 ps after its
+clock changes and -3.8 ps after its setup repair (108 cells resized), in its
+own session. Its hold repair stopped at the buffer limit (2,471 buffers,
+RSZ-0060) with -68.8 ps left at scan inputs of the head group, which the
+stage on the extraction then met (135 buffers, +5.0 ps). That stage read
+-55.4 ps on the extraction of the clock ECO's routes, swapped 212 cells to
+SLVT in six rounds and stopped at the round limit with -46.8 ps. Routing
+ended at 0 violations in both stages.
+
+The worst path on that extraction runs from ``u_fetch_addr/loop_start[17]``
+to a tag SRAM address (excerpt ``runs/excerpts/r21_signoff.txt``). Its
+capture clock at the tag SRAM is 67 ps before its launch clock. The clock
+report on the final database puts every SRAM clock pin 8 to 24 ps early of
+the register mean at SS (worst -24.0 ps, tag of way 0), where the ECO had
+set them within 3 ps of their target of +10 ps. The ECO measures and moves
+the SRAM clock sources first and balances the register leaves after, so the
+524 delayed leaves raised the mean after the SRAM pins were placed on it.
+The fix is to align the SRAM pins after the leaf balance; it was not run.
 
 6. Sign-off
 ===========
 
-@@SIGNOFF@@
+On the views of this run (committed in d242abe), ``signoff run
+signoff/ifu.toml -j 12 -D flow=build/flow_eco`` gave SIGNOFF FAIL, 27
+checks pass (not applicable: frozen, antenna, levels, faults). The
+failures, now rows of ``signoff/pending``:
+
+==================================  ===========================================
+Check                               Result
+==================================  ===========================================
+``slack`` setup, ``func``, SS       -45.5 ps at 13 of 17,803 endpoints, TNS
+                                    0.186 ns (TT +59.0 ps, FF +104.5 ps)
+``clocks`` port skew                4 of 2,221 port registers over 55.5 ps,
+                                    worst 150.5 ps at SS (scan chain ends in
+                                    the loop head group)
+``record``                          setup and excepted endpoints differ from
+                                    r20a's recorded figures
+==================================  ===========================================
+
+Hold met at +4.9 ps (FF), IR at 2.18% (VDD) and 2.20% (VSS), power 78.6
+mW. Bench 12 of 12, mutants 28 of 30 and 20 of 20, coverage 99.4% and
+98.9%, gate-level simulation 24 of 24, equivalence 6 of 6, routing, DRC
+and LVS passed.
+
+The project's scripts on the same database: the clock report passed
+(register skew 53.9 ps at SS outside the groups, SRAM pins within 30 ps,
+SLVT 16.7% of 59,511 cells, utilization 52.7%), the scan shift passed (8
+chains, 8,305 flops), the four-state reset passed and the depths gave 0.997
+at 4 to 8. The views check failed on the setup slack of ``rst_n`` (views
++427.5 ps over the block's at SS, +249.3 ps at FF): the new path from
+``rst_n`` to ``axi_arvalid`` is not modelled by the view as the block's
+constraints time it.
 
 7. Virus with the fill path
 ===========================
 
-@@VIRUS@@
+``make virus-fill VIRUS_FILL_SIGNOFF=build/signoff/ifu`` on the final
+database (6.4 minutes at 3 jobs) passed. The fill run streamed 5,000 beats
+in 10,000 cycles (0.5 a cycle, the fill unit's most with two reads in
+flight). The own virus run gave 78.02 mW, 0.7% below the sign-off's 78.59
+mW, and the same worst drops as the sign-off (2.18% VDD, 2.20% VSS).
+
+==========================  ==========  ==========  ==========
+Workload                    Power (mW)  VDD drop    VSS drop
+==========================  ==========  ==========  ==========
+virus run alone             78.02       2.18%       2.20%
+virus with the fill path    80.27       2.20%       2.22%
+==========================  ==========  ==========  ==========
+
+The worst points stay at the bimodal counter macro in the north east,
+and the west edge's worst point rises from 11.45 to 11.87 mV. No strap was
+added.
 
 8. Not done or not met
 ======================
 
-@@OPEN@@
+- Setup at SS (-45.5 ps), port skew of the head group's scan chain ends
+  and the views check, above, are open. The SRAM alignment after the leaf
+  balance and the chain ends outside the head group were not tried.
+- The later form of the head counter's load (section 3) was not laid out.
+- ``make ir-compare`` was not run on this run's tree database.
+- No clean rebuild of this run was made.

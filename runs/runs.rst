@@ -80,4 +80,9 @@ r20    d292b71       8           tree       -31.9     -1.09     +2.4       -    
 r20    d292b71       8           glob. rt.  -55.2     -0.54     +5.0       0       -      -          r20_renumbered.rst
 r20    d292b71       8           routed     -32.7     -0.1      -4.9       0       0      -          r20_renumbered.rst
 r20    d292b71       8           sign-off   +9.2      0.0       +6.2       0       0      8,330      r20_renumbered.rst
+r21    d02f63c       8           placement  -1.7      -0.003    -          -       -      -          r21_port_fixes.rst
+r21    d02f63c       8           tree       -94.2     -12.1     +5.0       -       -      -          r21_port_fixes.rst
+r21    d02f63c       8           glob. rt.  -103.2    -12.3     +5.0       0       -      -          r21_port_fixes.rst
+r21    d02f63c       8           routed     -113.4    -8.8      +0.3       0       0      -          r21_port_fixes.rst
+r21    d02f63c       8           sign-off   -45.5     -0.186    +4.9       0       0      8,415      r21_port_fixes.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================

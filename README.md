@@ -11,42 +11,55 @@ an asynchronous 400 MHz fabric clock, and carries the vector unit's 544-bit
 load-return bus through one register stage. It is built flat in ASAP7 for
 900 MHz at the slow corner, with ten SRAM macros, full scan and clock gating.
 
-<img src="runs/pictures/r17_layout.png" width="240" alt="Routed IFU with its macros, regions and main buses (run r17)">
+<img src="runs/pictures/r21_layout.png" width="240" alt="Routed IFU with its macros, regions and main buses (run r21)">
 
-*Routed design in the frozen outline (run r17): the ten SRAM
+*Routed design in the frozen outline (run r21): the ten SRAM
 macros by name, the cell area, and the load-return, dispatch, AXI and
 redirect buses in colour; the power grid is left out
 (`make layout-picture`).*
 
 ## Status
 
-The design is **signed off** and released as **1.0** (commit e18a7dc,
-below): the whole sign-off run of run r17 on its
-routed database gives **SIGNOFF PASS, 29 checks pass** (not applicable:
-frozen, antenna, levels, faults, record), with an empty pending list. The
-RTL is that of commit **d292b71**: after the freeze of 08df33d the
-instruction buffer and the aligner changed once (c362f37), with the
-sign-off path of run r12 as the report reason (design review, P1), and the
-fill addresses and the buffer count once more (d292b71), with the setup
-misses of run r14 as the report reason (design review, S1 and S2). The
+The design is **not signed off** on its current RTL. The RTL is that of
+commit **d02f63c**, which mends six faults found at the ports (design
+review, section 7, U1 to U6), and it was laid out once from an empty
+`build/` in run r21 (`runs/r21_port_fixes.rst`), with the flow and ECO of
+commit **2d0d5e7**. On the views committed in d242abe, `signoff run
+signoff/ifu.toml -j 12 -D flow=build/flow_eco` gave **SIGNOFF FAIL, 27
+checks pass**, with three checks failing, each now a row of
+`signoff/pending`:
+
+- `slack`: setup **-45.5 ps at SS** at 13 of 17,803 endpoints (TNS
+  0.186 ns), from the counter file and the loop registers into the cache
+  SRAM addresses (excerpt `runs/excerpts/r21_signoff.txt`). The ECO aligns
+  the SRAM clock pins to the register mean before its leaf balance, which
+  then delayed 524 leaves and raised the mean, so the pins end 8 to 24 ps
+  early of it instead of 10 ps late. Hold meets (+4.9 ps at FF).
+- `clocks`: four scan chain ends in the loop head's useful-skew group lie
+  up to 150.5 ps from the register mean, against 55.5 ps for port
+  registers. Run r21 raised that group to 160 ps to meet the head gate
+  enable from `redirect_valid`.
+- `record`: the recorded figures are still those of run r20a.
+
+The project's own views check also fails on the new path from `rst_n` to
+`axi_arvalid` (U6), whose view slack differs from the block's. Every other
+check passes, among them the bench (12 of 12 runs), mutants, coverage,
+gate-level simulation, equivalence, routing, DRC, LVS, power and IR. The
 outline is the frozen one: a core of **126.360 x 201.960 um** (25,519.7
 um2) inside a die of **128.520 x 204.120 um** (26,233.5 um2), long side
 north-south, which the locked limits hold as a goal.
 
-Run r17 (`runs/r17_vt_swap.rst`) is the recorded run. Its flow and ECO
-are those of commit **361392d**: the stage on the extraction of the clock
-ECO's routes now repairs setup by threshold swap, moving 66 LVT cells on
-the paths below 10 ps to their SLVT twins, which have the same footprint
-and pins, so no wire changes (design review, T1). Every stage up to the
-final one is that of run r16, which `make signoff FLOW_CORES=12 CORES=14`
-rebuilt from a clean checkout of dafd981 with an empty `build/`; those
-stages' inputs are identical in content at 361392d, so the flow's stamps
-kept them, and `make eco` ran the clock ECO and the new stage again at 12
-threads (2 hours 34 minutes). The views were committed (246db65), and
-`signoff run signoff/ifu.toml --record -D flow=build/flow_eco` (every
-check, modes `func` and `shift`, corners SS, TT and FF, 40 minutes) ran on
-that commit; `runs/signoff.csv` holds its figures. The project's own
-scripts were run one by one on the same database, as the table names.
+The next run moves the ECO's SRAM clock alignment after its leaf balance
+and keeps the scan chain ends out of the head group; neither was run here.
+
+**Release 1.0 is commit e18a7dc** (tag `v1.0`, run r17, `signoff run
+--release` SIGNOFF PASS with 30 checks). It carries the RTL of d292b71 and
+so the six faults of U1 to U6. Run r20a signed off the flow of c101110 on
+the same RTL (SIGNOFF PASS, 29 checks, setup +9.2 ps, hold +6.2 ps). A
+clean rebuild that repeats a signed database's views has not been shown
+(runs r18 to r20). No script or patch of an earlier ECO is left outside
+the flow: the clock ECO and the stage on its extraction are stages of
+`make eco` and ran on the new layout.
 
 The table gives each target against the latest measured figure, with the
 run and the commit of the flow or RTL that produced it. "Sign-off" figures
@@ -57,118 +70,64 @@ estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, r17, d292b71 | met |
-| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | sign-off, `+test=workload`, r17, d292b71 | met |
-| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 over nine loops | sign-off, `+test=loop`, r17, d292b71 | met |
-| Redirect to first dispatch on a hit | <= 5 | 4 to 5 cycles (`bench_max_redirect_cycles` 5) | sign-off, all runs, r17, d292b71 | met |
-| Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 each | 0.997 at each of 4 to 8 | `scripts/ibuf_depth.sh`, r17, d292b71 | met |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 20 of 20 (one proved equivalent) | sign-off `mutants`, r17, d292b71 | met |
-| Line and branch coverage | 90% | 99.4% of lines, 98.9% of branches | sign-off `coverage`, r17, d292b71 | met |
-| Placed setup at SS, ideal clocks | >= 0 | +1.1 ps, TNS 0 (r13: +2.0 ps, r12: -38.5 ps) | r16 (shared by r17), d292b71 | met |
-| Buffer read loop at placement | +150 ps (review aim) | +72.2 ps on the aligner loop class; +1.1 ps worst of all classes | r16 (shared by r17), d292b71 | aim not met |
-| Register skew, `core_clk`, outside the useful-skew groups (own script) | <= 60 ps at SS | 51.1 ps at SS, 33.9 ps at FF over 7,511 registers (88.6 ps at SS over every register, with the groups); r14: 53.4 ps | clock report on 6_final, r17, 361392d | met |
-| Useful-skew groups (own script) | each within 60 ps of the others with its delay cells taken back | packet +26.7 ps, loop head +57.8 ps after the other registers' mean at SS; 56.7 and 51.1 ps with their cells taken back | clock report on 6_final, r17, 361392d | met |
-| SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | 0 of 11 beyond; worst +13.9 ps at SS, -8.7 ps at FF (target +10 ps) | clock report on 6_final, r17, 361392d | met |
-| Port registers against the register mean | <= 55.5 ps (5% of the period) | 29.8 ps worst (`u_fetch_addr/commit_pc[2]`), 0 of 2,216 over | sign-off `clocks`, r17, 361392d | met |
-| Global routing overflow | 0 | 0 | r16 (shared by r17), d88e0f3 | met |
-| Detailed routing | no violation | 0 after 7 passes, 86.5 min at 12 threads (r16, shared by r17); both incremental routings of the ECO end at 0 | r17, 361392d | met |
-| Setup, routed, SS | >= 0 | +10.7 ps, TNS 0 (`func`; TT +117.9 ps, FF +161.5 ps); r16 -8.4 ps at 3 endpoints, r14 -18.8 ps at 6, r13 -34.5 ps at 20, r12 -59.7 ps at 1,157 | sign-off `slack`, r17, 361392d | met |
-| Hold, routed | >= 0 | +5.7 ps at FF, +10.3 ps at TT, +16.5 ps at SS, in `func` and `shift` | sign-off `slack`, r17, 361392d | met |
-| Slew and capacitance | within limits | no pin over at SS, TT or FF (worst 291.6 ps at SS against 320); no capacitance miss | sign-off `electrical`, r17, 361392d | met |
-| Clock slew at the register clock pins | <= 60 ps | 36.7 ps worst at TT, no pin over | sign-off `clocks`, r17, 361392d | met |
-| Routing, DRC, LVS, antennas | pass | pass (no antenna rules in the kit) | sign-off, r17 | met |
-| Gate-level simulation, equivalence, RTL match | pass | pass (24, 6 and 7 items; r15 failed the first two, design review S4) | sign-off, r17, 361392d | met |
-| Power virus at SS (`+test=virus`) | reported | 78.9 mW | sign-off `power`, r17 | reported |
-| Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 2.19% VDD, 2.10% VSS (13.8 and 13.3 mV, worst beside the bimodal counter macro at (90.4, 185.4) um) | sign-off `ir`, r17; maps `runs/pictures/r17_ir_VDD.png`, `r17_ir_VSS.png` | met |
-| IR drop before and after the hot-spot fixes (own script, tree database) | 2.4% at 1x, 3% at 1.25x | before: 3.19% VDD, 2.94% VSS (3.98% and 3.67% at 1.25x), worst at the west edge beside the way-select channel and the load-return bank; after: 2.18% and 2.10% (2.73% and 2.63%), worst at the bimodal counter macro (r13: 3.32% and 2.77% before, 2.18% and 2.26% after) | `make ir-compare` on the tree database of r16, which r17 shares, 361392d; maps `runs/pictures/r16_ir_before_VDD.png`, `r16_ir_before_VSS.png`, `r16_ir_after_VDD.png`, `r16_ir_after_VSS.png` | met after the fixes |
-| SLVT share of cells (own script) | <= 28% | 17.5% of 58,531 cells (66 swapped by the ECO's threshold swap) | clock report on 6_final, r17, 361392d | met |
-| Utilization, cells over core less macros | 48% at the floorplan | 52.2% at sign-off, in the frozen outline (r13: 46.4% after placement) | r17 | met |
-| Placed cells | estimate, about 57,400 | 58,531 at sign-off (r13: 50,521 standard cells after placement); breakdown by unit in the specification, section 8.1 | r13, r17 | stated |
-| No unknown control output after each reset (own script) | none | none in 4,305 core and 1,902 AHB samples | `scripts/reset_4state.sh`, r17, d292b71 | met |
-| Scan shift through all eight chains (own script) | all match | 8 of 8 chains, 8,304 flops | `scripts/scan_shift.sh` on 6_final.v, r17, 361392d | met |
-| Hand-off views read back (own script) | within tolerance | VIEWS CHECK PASS, 7,696 slacks at each corner | `make views-check`, r17, 361392d | met |
+| Bench, twelve runs on the RTL | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, r21, d02f63c | met |
+| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | sign-off, `+test=workload`, r21, d02f63c | met |
+| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 over nine loops | sign-off, `+test=loop`, r21, d02f63c | met |
+| Redirect to first dispatch on a hit | <= 5 | 4 to 5 cycles (`bench_redirect_cycles` 4 in the workload) | sign-off, all runs, r21, d02f63c | met |
+| Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 each | 0.997 at each of 4 to 8 | `scripts/ibuf_depth.sh`, d02f63c | met |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 20 of 20 | sign-off `mutants`, r21, d02f63c | met |
+| Line and branch coverage | 90% | 99.4% of lines, 98.9% of branches | sign-off `coverage`, r21, d02f63c | met |
+| Placed setup at SS, ideal clocks | >= 0 | -1.7 ps, TNS -2.6 ps (r20: +1.1 ps) | r21, d02f63c | missed at placement |
+| Buffer read loop at placement | +150 ps (review aim) | +128.7 ps on the aligner loop class (r20: +72.2 ps) | r21, d02f63c | aim not met |
+| Register skew, `core_clk`, outside the useful-skew groups (own script) | <= 60 ps at SS | 53.9 ps at SS, 39.6 ps at FF over 7,514 registers (177.8 ps at SS over every register, with the groups) | clock report on 6_final, r21, 2d0d5e7 | met |
+| Useful-skew groups (own script) | each within 60 ps of the others with its delay cells taken back | packet +56.8 ps, loop head +147.6 ps after the other registers' mean at SS; 53.9 ps with their cells taken back | clock report on 6_final, r21, 2d0d5e7 | met |
+| SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | 0 of 11 beyond; worst -24.0 ps at SS, -19.3 ps at FF (target +10 ps) | clock report on 6_final, r21, 2d0d5e7 | met, early of target |
+| Port registers against the register mean | <= 55.5 ps (5% of the period) | 150.5 ps worst at SS (`u_loop_buffer/head_data[188]`), 4 of 2,221 over | sign-off `clocks`, r21, 2d0d5e7 | missed (pending) |
+| Global routing overflow | 0 | 0 (772,499 um) | r21, 2d0d5e7 | met |
+| Detailed routing | no violation | 0 after 7 passes, 46.4 min at 12 threads; both incremental routings of the ECO end at 0 | r21, 2d0d5e7 | met |
+| Setup, routed, SS | >= 0 | -45.5 ps at 13 endpoints, TNS -0.186 ns (`func`; TT +59.0 ps, FF +104.5 ps) | sign-off `slack`, r21, 2d0d5e7 | missed (pending) |
+| Hold, routed | >= 0 | +4.9 ps at FF, +8.5 ps at TT, +15.3 ps at SS, in `func` and `shift` | sign-off `slack`, r21, 2d0d5e7 | met |
+| Slew and capacitance | within limits | no pin over at SS, TT or FF | sign-off `electrical`, r21, 2d0d5e7 | met |
+| Clock slew at the register clock pins | <= 60 ps | 41.9 ps worst at SS (own clock report), no pin over | sign-off `clocks`, r21, 2d0d5e7 | met |
+| Routing, DRC, LVS, antennas | pass | pass (no antenna rules in the kit) | sign-off, r21 | met |
+| Gate-level simulation, equivalence, RTL match | pass | pass (24, 6 and 7 items) | sign-off, r21, 2d0d5e7 | met |
+| Power virus at SS (`+test=virus`) | reported | 78.6 mW | sign-off `power`, r21 | reported |
+| Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 2.18% VDD (13.7 mV beside the bimodal counter macro), 2.20% VSS (13.9 mV at an SRAM clock buffer, (85.7, 200.3) um) | sign-off `ir`, r21; maps `runs/pictures/r21_ir_VDD.png`, `r21_ir_VSS.png` | met |
+| Virus with the fill path, static IR (own script) | <= 2.4% | 80.27 mW superposed (78.02 mW for the virus run alone, -0.7% against the sign-off figure); 2.20% VDD, 2.22% VSS (13.85 and 13.96 mV); the fill run streams 0.5 beats a cycle | `make virus-fill`, r21, 2d0d5e7 | met |
+| IR drop before and after the hot-spot fixes (own script, tree database) | 2.4% at 1x, 3% at 1.25x | before: 3.19% VDD, 2.94% VSS; after: 2.18% and 2.10% | `make ir-compare` on the tree database of r16 (RTL of d292b71), not rerun on r21; maps `runs/pictures/r16_ir_before_VDD.png`, `r16_ir_before_VSS.png`, `r16_ir_after_VDD.png`, `r16_ir_after_VSS.png` | met on r16 |
+| SLVT share of cells (own script) | <= 28% | 16.7% of 59,511 cells (212 swapped by the ECO's threshold swap) | clock report on 6_final, r21, 2d0d5e7 | met |
+| Utilization, cells over core less macros | 48% at the floorplan | 52.7% at sign-off, in the frozen outline | r21 | met |
+| Placed cells | estimate, about 57,400 | 59,511 at sign-off; breakdown by unit in the specification, section 8.1 | r21 | stated |
+| No unknown control output after each reset (own script) | none | none in 4,305 core and 1,902 AHB samples | `scripts/reset_4state.sh`, d02f63c | met |
+| Scan shift through all eight chains (own script) | all match | 8 of 8 chains, 8,305 flops | `scripts/scan_shift.sh` on 6_final.v, r21, 2d0d5e7 | met |
+| Hand-off views read back (own script) | within tolerance | VIEWS CHECK FAIL (2): the `rst_n` setup slack of the views against the block's, +427.5 ps at SS and +249.3 ps at FF | `make views-check`, r21, 2d0d5e7 | missed (pending) |
 
-Open work (none of it is a sign-off row):
+Open work besides the pending rows:
 
-- **Launch leaves at global route** (design review, T2). The balance at
-  global route put two delay cells on a leaf that launches the read
-  position loop, whose capture clock then arrives 39 ps before its launch
-  clock. Run r17 meets those paths by threshold swap, with the skew left as
-  it is. The balance should keep the launch leaves of setup-critical
-  register paths early; that needs the tree stage and every later one
-  again.
-- **Clock decisions at the ECO.** The useful-skew groups and the capture
-  leaves are set in the routed ECO on the extraction, not at global route as
-  the plan asks of clock decisions; the balance stage should take them in
-  the next full run, together with the launch-leaf rule above.
-- **Buffer read loop at placement.** The review's aim of +150 ps on the
-  aligner loop class reads +72.2 ps (r16); setup meets at sign-off.
-- **Hot-spot straps.** The hot-spot section of the grid builds one of its
-  four added M8 straps (found by review, not fixed).
+- **Power virus with the fill path.** The fill unit idles while the loop
+  buffer replays, so `make virus-fill` adds the fill path's activity from
+  `+test=fill` to the virus, instance by instance (specification, section
+  10.1), and meets 2.4% on run r21 (table). The fill streams at 0.5 beats a
+  cycle, the most that two reads in flight allow; the full AXI rate of a
+  beat a cycle cannot be reached by the design.
+- **Launch leaves at global route** (design review, T2), and the clock
+  decisions of the ECO taken at global route instead.
+- **Buffer read loop at placement**: the review's aim of +150 ps on the
+  aligner loop reads +128.7 ps (r21).
+- **Hot-spot straps**: the hot-spot section of the grid builds one of its
+  four added M8 straps.
+- **IR before and after the hot-spot fixes** was last measured on the tree
+  database of r16 (RTL of d292b71), not on r21.
 - **Cache replacement** keeps the FP used last, not the least recently used
   one (interface specification, section 3.5).
-- **Repeatable databases** (runs r18 to r20). The tree stage's setup
-  repair gives the same cells and nets other database ids from one process
-  to the next, and detailed routing follows the ids
-  (`runs/r19_repeatability.rst`), so r18's clean rebuild did not match the
-  committed views. Since commits 3557040 and c101110 the balanced tree
-  database is written as DEF and read into a new database whose ids follow
-  the DEF alone (`flow/renumber.tcl`), with what DEF does not carry put
-  back and checked; `make renumber-test` shows the mechanism and its checks
-  failing on broken inputs. In run r20 (`runs/r20_renumbered.rst`) two
-  builds of c101110, one in the checkout and one in a fresh clone, got
-  tree databases with different ids and renumbered databases equal to the
-  byte; their global-routing stages then gave the same ids, DEF, route
-  guides and reports (three clock buffers' pin access points took other
-  ids, which the detailed router, building its own pin access, did not
-  follow in the first pass's test). Still to do: a whole pass of
-  `make signoff` with its views committed, and a clean rebuild that gives
-  the same views.
-- **Flow changes since r17**, first run in r20: the ECO's routing steps
-  shared in `flow/eco_route.tcl` (both ECO stages routed to no violation),
-  the threshold swap's stop reason (r20a: "no path below 10.0 ps" after 34
-  cells), content stamps on the two ECO stages, and the project scripts
-  beside `make signoff` (the RTL scripts ran beside the flow; the layout
-  scripts ran by hand beside the recorded sign-off run).
-
-**Release 1.0 is commit e18a7dc** (tag `v1.0`). On it, `signoff run
-signoff/ifu.toml --release -D flow=build/flow_eco` gave **SIGNOFF PASS, 30
-checks pass** (the record check included; not applicable: frozen, antenna,
-levels, faults) in 51 minutes at 9 jobs (excerpt
-`runs/excerpts/r17_release.txt`). One part of the release bar is **not
-met**: `make signoff FLOW_CORES=12 CORES=14` from a clean checkout of
-e18a7dc with an empty `build/` (run r18, `runs/r18_clean_rebuild.rst`,
-7 hours 1 minute on this machine) rebuilt a database that passes every timing,
-power, IR, routing, equivalence and simulation check (setup +9.3 ps at SS,
-hold +6.3 ps at FF), but its verdict is **SIGNOFF FAIL** (28 checks pass) on one check,
-`rebuilt`: the committed views are those of r17, and the rebuilt
-database's differ. Every stage up to global routing repeats r16 and r17
-(identical route guides), but the global-routing stage's database orders
-two repair buffers differently in the supply nets, and detailed routing
-from there gives other wires, other hold buffers and so other Liberty and
-SDC values. Run r19 traced the two buffers' different order to their
-database ids, which the tree stage assigns differently from run to run
-(open work above); the flow does not yet repeat a database exactly from a
-clean checkout.
-
-**The flow at the head of main is signed off by run r20a** (flow of
-commit c101110, with database ids from the DEF before routing, above; its
-views committed in ae29ca6): `signoff run signoff/ifu.toml --record -j 14
--D flow=build/flow_eco` gave **SIGNOFF PASS, 29 checks pass** (not
-applicable: frozen, antenna, levels, faults, record) in 18 minutes, with
-setup +9.2 ps at SS and hold +6.2 ps at FF (excerpt
-`runs/excerpts/r20_signoff.txt`; `runs/signoff.csv` holds its figures).
-The project's scripts passed on the same database: views check, clock
-report (register skew 52.6 ps at SS and 35.2 ps at FF outside the
-useful-skew groups, SRAM clock pins worst +14.4 ps at SS and +6.9 ps at
-FF, SLVT 17.5% of 58,516 cells, utilization 52.2%), scan shift through 8
-chains (8,304 flops), four-state reset and the depths 4 to 8 (0.997 each).
-The rebuild was from an empty `build/` on a new machine, in stages
-(`make place`, `make cts`, `make signoff`, the last sign-off run and the
-layout scripts again by hand once the views were committed; record
-`runs/r20_renumbered.rst`). The table below still gives r17's figures,
-those of release 1.0. Not yet shown: a clean rebuild of this commit that
-gives the same views, which would meet the release bar.
+- **Loop replay at `IBUF_DEPTH` 4**: a 65-FP loop replays at 0.990 EP a
+  cycle at depth 4, on d292b71 and d02f63c alike; the stated 1.000 holds at
+  the design's depth of 8.
+- **Target-buffer forms**: a core that gives the two forms of an end at
+  halfword 14 of a header FP for one exit pays one realign the first time,
+  after which the entry in the next-FP form is cleared (U2). The head copy's
+  `dispatch_pred_hit` is captured once per loop, so paired head copies give
+  0 after an entry for the head FP is written later.
 
 ## Using it
 
