@@ -395,3 +395,30 @@ U7   The virus run has no streaming fill:      minor     ``+test=fill`` streams 
                                                          the two runs (specification, section
                                                          10.1).
 ===  ========================================  ========  ======================================  ======================
+
+8. Review of run r21
+====================
+
+The sign-off run of run r21 and the project's scripts on its database
+showed the faults in the following table. All three stay open, each a row
+of the sign-off's pending list.
+
+===  ========================================  ========  ======================================  ======================
+ID   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ======================
+V1   Setup misses by 45.5 ps at SS at 13       serious   Open: align the SRAM clock pins after   sign-off ``slack``
+     endpoints into the cache SRAM addresses.            the leaf balance of the ECO.
+     The ECO sets the SRAM clock pins to the
+     register mean before its leaf balance,
+     which then raises the mean, so the pins
+     end 8 to 24 ps early instead of 10 ps
+     late.
+V2   Four scan chain ends in the loop head's   serious   Open: keep the chain ends out of the    sign-off ``clocks``
+     useful-skew group lie up to 150.5 ps               group, or end the chains on registers
+     from the register mean, against 55.5 ps            outside it.
+     for port registers.
+V3   The views check finds the ``rst_n``       minor     Open: model the bound from ``rst_n``    ``make views-check``
+     setup slack of the views 427.5 ps over              to ``axi_arvalid`` in the views as the
+     the block's at SS, on the new path from             block's constraints time it.
+     ``rst_n`` to ``axi_arvalid`` (U6).
+===  ========================================  ========  ======================================  ======================
