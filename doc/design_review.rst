@@ -414,8 +414,8 @@ V1   Setup misses by 45.5 ps at SS at 13       serious   Open: align the SRAM cl
      end 8 to 24 ps early instead of 10 ps
      late.
 V2   Four scan chain ends in the loop head's   serious   Open: keep the chain ends out of the    sign-off ``clocks``
-     useful-skew group lie up to 150.5 ps               group, or end the chains on registers
-     from the register mean, against 55.5 ps            outside it.
+     useful-skew group lie up to 150.5 ps                group, or end the chains on registers
+     from the register mean, against 55.5 ps             outside it.
      for port registers.
 V3   The views check finds the ``rst_n``       minor     Open: model the bound from ``rst_n``    ``make views-check``
      setup slack of the views 427.5 ps over              to ``axi_arvalid`` in the views as the
