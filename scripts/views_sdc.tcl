@@ -31,6 +31,8 @@ set sdc_commands {
 
 set recorded {}
 set references [dict create]
+set output_references [dict create]
+set port_bounds {}
 
 set time_unit [expr {[sta::unit_scale time] / 1e-12}]
 if {abs($time_unit - 1.0) > 1e-6} {
@@ -170,6 +172,11 @@ proc record {command arguments} {
       set clock [get_full_name $clock]
     }
     set arrival [reference_arrival $clock $reference [lindex $sides 0]]
+    if {$command eq "set_output_delay" && [lindex $sides 0] eq "max"} {
+      foreach port [lindex $arguments end] {
+        dict set ::output_references [get_full_name $port] $arrival
+      }
+    }
     set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
     # The delay is the second word from the end, before the port list.
     set position [expr {[llength $words] - 2}]
@@ -182,6 +189,25 @@ proc record {command arguments} {
     lappend text [object_text $word]
   }
   lappend ::recorded [list $command [join $text " "]]
+
+  # A bound from ports that ignores clock latency (see below)
+  if {$command eq "set_max_delay" && "-ignore_clock_latency" in $arguments && "-from" in $arguments
+      && "-to" ni $arguments && "-through" ni $arguments} {
+    set from [lindex $arguments [expr {[lsearch -exact $arguments -from] + 1}]]
+    if {[regexp {_p_Port$} [lindex $from 0]]} {
+      set value ""
+      foreach word $arguments {
+        if {[string is double -strict $word]} {
+          set value $word
+          break
+        }
+      }
+      if {$value eq ""} {
+        error "set_max_delay without a delay value"
+      }
+      lappend ::port_bounds [list $value $from [object_text $from]]
+    }
+  }
 }
 
 foreach command $sdc_commands {
@@ -202,6 +228,37 @@ foreach command $sdc_commands {
 
 set ::clock_tree_built 1
 source $source
+
+# ----------------------------------------------------------------------------
+# Bounds from ports to outputs
+# ----------------------------------------------------------------------------
+
+# A set_max_delay with -ignore_clock_latency from input ports (the reset
+# bound) also ends at any output that such a port reaches, where the output
+# delay is taken off the bound. The block's output delays count from a
+# register's clock arrival, which the bound ignores; written against the
+# clock alone, they hold that arrival in their value, which the bound would
+# then count. Each such output gets a bound of its own, less the arrival, so
+# that the hand-off constraints time it as the block's do.
+set port_bound_lines {}
+foreach bound $port_bounds {
+  lassign $bound value from from_text
+  set ends [dict create]
+  foreach path [find_timing_paths -from $from -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] eq "output" && [llength [get_ports -quiet [get_full_name $pin]]]} {
+      dict set ends [get_full_name $pin] 1
+    }
+  }
+  foreach port [lsort [dict keys $ends]] {
+    if {![dict exists $output_references $port]} {
+      continue
+    }
+    lappend port_bound_lines [format "set_max_delay %.1f -ignore_clock_latency -from %s -to \[get_ports %s\]" \
+      [expr {$value - [dict get $output_references $port]}] $from_text [list $port]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Hand-off file
@@ -241,6 +298,14 @@ foreach entry $recorded {
   }
   puts $file $text
   set previous $command
+}
+if {[llength $port_bound_lines]} {
+  puts $file ""
+  puts $file "# Bounds from input ports to outputs: the bound above less the clock arrival"
+  puts $file "# that the output delay holds, since the bound ignores clock latency"
+  foreach line $port_bound_lines {
+    puts $file $line
+  }
 }
 puts $file ""
 puts $file "# Routed clock tree"
