@@ -365,7 +365,10 @@ facing pins in the same order, so the wires between blocks do not cross.
 The SDC files stand alone. Each is generated from the project's constraints of
 its mode on the routed netlist, with the clock arrival of section 2 written
 into every port delay, so it names no file and no object beyond the block's
-ports, its clocks and the platform's cells.
+ports, its clocks and the platform's cells. The reset bound ignores clock
+latency, so an output that it reaches (``axi_arvalid``, and ``axi_rready`` in
+scan shift) gets a bound of its own from the reset ports, less the clock
+arrival that the output delay holds, and is timed as inside the block.
 
 The Liberty views hold one cell ``ifu`` each, written from the functional
 constraints without input drivers, so each arc starts at an ideal edge on its
