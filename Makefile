@@ -116,7 +116,7 @@ signoff:
 	  ( s=0; \
 	    $(MAKE) --no-print-directory views-check || s=1; \
 	    $(MAKE) --no-print-directory clock-report || s=1; \
-	    scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.v $(SIGNED_WORK)/reports/asap7/ifu/base/ifu_scan_chains_cts.txt || s=1; \
+	    scripts/scan_shift.sh $(FINAL_RESULTS)/6_final.v $(SIGNED_WORK)/reports/asap7/ifu/base/ifu_scan_chains_eco.txt || s=1; \
 	    exit $$s ) > build/signoff_layout_scripts.log 2>&1 & layout_scripts=$$!; \
 	  signoff run $(CONFIG) -j $(CORES) -D flow=$(SIGNED_WORK) --out build/signoff/ifu || status=1; \
 	  wait $$layout_scripts || status=1; \

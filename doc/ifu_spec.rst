@@ -330,12 +330,17 @@ port registers below are set inside the window.
 
 The reference for both is the mean ``core_clk`` register arrival that the
 port budgets of the constraints count from, each arrival taken midway
-between its early and late value at SS. The SRAM clock pins are set 10 ps
-after that mean, within 10 ps: the paths into the SRAM address pins (the
-redirect and the target-buffer hit) are the tighter of the two SRAM path
-classes, and the SRAM read into the buffer keeps more than 30 ps of slack
-at global route. Register skew of ``core_clk`` is held to 60 ps at SS over
-every register outside the useful-skew groups of the following table.
+between its early and late value at SS. The tree stage and global route set
+the SRAM clock pins 10 ps after that mean, within 10 ps. The routed ECO then
+sets each pin by the setup slack on its two sides, within 25 ps of the mean:
+where either side is short, the pin moves by half the difference of the two
+sides, as far as the hold slack of its inputs allows where a hold cell would
+cost setup. The path that binds runs from the counter file's read data
+through the target buffer and the fetch address into the cache SRAM
+addresses, so the counter file's read clock and the target buffer sit early
+of the mean and the cache SRAMs late. Register skew of ``core_clk`` is held
+to 60 ps at SS over every register outside the useful-skew groups of the
+following table.
 
 A clock gate's enable is checked at the gate's own clock pin, which the tree
 reaches one subtree depth, 75 to 220 ps, before the registers behind the
@@ -789,6 +794,10 @@ Chain   Clock         Flops                             Ports
 
 No chain changes clock, and no chain ends on the first stage of a
 synchronizer, because the scan-out wire would load the node that must settle.
+No chain starts or ends in a useful-skew group (section 5.1), since its
+first and last registers are port registers and must lie within the port
+window of the register mean; the routed ECO moves a register from inside the
+chain to that place where the tree stage's order puts one there.
 Clock gates take their test enable from ``scan_en``, so all registers are
 clocked during shift. Shift runs at 100 MHz, about 8.5 us for a chain of 850
 flops. In ``scan_mode`` the synchronized resets follow the pins. A shift

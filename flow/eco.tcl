@@ -33,78 +33,6 @@ proc ifu_eco_figures {report title} {
 }
 ifu_eco_figures $report "Routed, extracted"
 
-# ----------------------------------------------------------------------------
-# SRAM clock sources
-# ----------------------------------------------------------------------------
-
-# The SRAM clock pins were set at global route (flow/clock_balance.tcl).
-# Here they are measured again on the extracted parasitics, and a pin more
-# than IFU_ECO_SRAM_PS from its offset to the register mean takes the net of
-# the ungated tree that brings it nearest, counting its own buffer's routed
-# delay and 0.5 ps for each micrometre from the net's driver. Arrivals are
-# midway between early and late at SS, as the port budgets take the mean.
-set sram_moves {}
-set tree_nets [dict create]
-ifu_update_timing
-foreach inst [$block getInsts] {
-  if {![regexp {^ifu_sram_clock_\d+$} [$inst getName]]} {
-    continue
-  }
-  set input  [$inst findITerm A]
-  set output [[$inst findITerm Y] getNet]
-  set pin ""
-  foreach iterm [$output getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  if {$pin eq ""} {
-    continue
-  }
-  set port_name ""
-  dict for {port clock} {clk core_clk ahb_hclk ahb_clk} {
-    if {![dict exists $tree_nets $port]} {
-      dict set tree_nets $port [ifu_ungated_nets $port]
-    }
-    if {[dict exists [dict get $tree_nets $port] [[$input getNet] getName]]} {
-      set port_name $port
-      set clock_name $clock
-    }
-  }
-  if {$port_name eq ""} {
-    continue
-  }
-  set mean_time [expr {[mean_clock_arrival $clock_name slow] + $::env(IFU_SRAM_OFFSET_PS)}]
-  set pin_time  [ifu_clock_arrival [get_pins $pin]]
-  set own_delay [expr {$pin_time - [ifu_clock_arrival [get_pins "[$inst getName]/A"]]}]
-  set offset    [expr {$pin_time - $mean_time}]
-  puts $report [format "%-44s %7.1f ps from its target, own buffer %5.1f ps" $pin $offset $own_delay]
-  if {abs($offset) <= $::env(IFU_ECO_SRAM_PS)} {
-    continue
-  }
-  lassign [$inst getLocation] buffer_x buffer_y
-  set best ""
-  set best_cost [expr {abs($offset)}]
-  dict for {name source_time} [dict get $tree_nets $port_name] {
-    set net [$block findNet $name]
-    set driver [ifu_net_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-    set distance [expr {(abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)) / double($dbu)}]
-    set cost [expr {abs($source_time + $own_delay - $mean_time) + 0.5 * $distance}]
-    if {$cost < $best_cost - 5.0} {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  puts $report [format "%-44s %s" $pin [expr {$best eq "" ? "kept" : "to [$best getName]"}]]
-  if {$best ne ""} {
-    lappend sram_moves [list $input [$input getNet] $best]
-  }
-}
-flush $report
 
 # ----------------------------------------------------------------------------
 # Incremental routing
@@ -206,32 +134,272 @@ global_connect
 
 # Scan chain ends
 # The tree stage moves only the scan output's own path (its buffers that feed
-# nothing else) to each chain's new last register, so the ECO leaves the
-# chain ends as they are. Up to run r15 it moved loads back to the old last
-# registers, and in r15 that took five functional loads of the new last
-# registers with it (review, item S4). The report lists each port's path.
+# nothing else) to each chain's new last register, which it picks from the
+# clock bin just above the mean. The useful-skew delays above move the
+# registers of their groups later by as much, and a chain's last register
+# drives a scan_out port, whose registers sign-off holds within 5% of the
+# period (55.5 ps) of the register mean. A chain that ends in a group
+# therefore gets a new last register, and one that starts in a group, whose
+# first register captures from scan_in, a new first register. Of the
+# chain's registers outside the groups and outside the synchronizers, with a
+# clock arrival within IFU_ECO_CHAIN_END_PS of the mean, the one nearest the
+# old register and the port's path leaves its place, whose neighbours join,
+# and goes between the port's path and the old register. The chain keeps
+# its registers and its length, so it shifts as the tree stage's report
+# states, and the order after the ECO is written to ifu_scan_chains_eco.txt.
+set ::ifu_group_gates [dict create]
+foreach group $skew_groups {
+  dict set ::ifu_group_gates [[lindex $group 0] getName] 1
+}
+proc ifu_in_skew_group {inst} {
+  set gate [ifu_clock_gate_of $inst]
+  return [expr {$gate ne "" && [dict exists $::ifu_group_gates [$gate getName]]}]
+}
+# Register ahead of a register in its chain, through buffers and hold cells,
+# or empty at the chain's scan_in port
+proc ifu_scan_previous {inst} {
+  set net [[$inst findITerm SI] getNet]
+  for {set level 0} {$level < 64} {incr level} {
+    if {$net eq "NULL"} {
+      error "the scan input of [$inst getName] has no net"
+    }
+    set driver [ifu_net_driver $net]
+    if {$driver eq ""} {
+      if {[llength [$net getBTerms]]} {
+        return ""
+      }
+      error "net [$net getName] ahead of [$inst getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^SDF} $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      error "the scan path ahead of [$inst getName] passes $master"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "the scan path ahead of [$inst getName] is longer than 64 cells"
+}
+# A buffer or hold cell left without a load goes, with its net
+proc ifu_scan_unload {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  if {$input ne "NULL" && [$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+  ifu_scan_unload $input
+}
+
+source $::env(IFU_ROOT)/flow/units.tcl
+source $::env(IFU_ROOT)/flow/scan_nets.tcl
+set module_paths [ifu_module_paths $::env(RESULTS_DIR)/1_2_yosys.v]
+set sync_paths {}
+foreach module {ifu_sync ifu_reset_sync} {
+  if {[dict exists $module_paths $module]} {
+    lappend sync_paths {*}[dict get $module_paths $module]
+  }
+}
+if {![llength $sync_paths]} {
+  utl::error FLW 974 "No synchronizer found in $::env(RESULTS_DIR)/1_2_yosys.v."
+}
+set chain_ports [dict create]
+set file [open $::env(REPORTS_DIR)/ifu_scan_chains_cts.txt r]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\d+)\s+(\S+)\s+\d+\s} $line -> chain port]} {
+    dict set chain_ports $chain $port
+  }
+}
+close $file
+ifu_update_timing
+set chain_orders [dict create]
+set chain_moves 0
 for {set chain 0} {[set bterm [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {incr chain} {
+  if {![dict exists $chain_ports $chain]} {
+    utl::error FLW 974 "Chain $chain is not in the tree stage's chain report."
+  }
+  set clock_name [expr {[dict get $chain_ports $chain] eq "clk" ? "core_clk" : "ahb_clk"}]
+
+  # The port's own path, walked back as the tree stage walks it: x_pin is the
+  # input of the first buffer that feeds nothing but the path, or the port.
   set steps {}
+  set x_pin ""
+  set next_inst ""
+  set own_path 1
+  set last ""
   set net [$bterm getNet]
-  while {$net ne "NULL"} {
+  for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+    set others [expr {[llength [$net getBTerms]] - ($net eq [$bterm getNet] ? 1 : 0)}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $next_inst} {
+        incr others
+      }
+    }
     set driver [ifu_net_driver $net]
     if {$driver eq ""} {
       break
     }
     lappend steps [$driver getName]
+    if {[regexp {^SDF} [[$driver getMaster] getName]]} {
+      set last $driver
+      break
+    }
     if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       break
+    }
+    if {$others > 0} {
+      set own_path 0
+    }
+    if {$own_path} {
+      set x_pin [$driver findITerm A]
+      set next_inst $driver
     }
     set net [[$driver findITerm A] getNet]
   }
   puts $report "Chain $chain: scan_out from [join [lreverse $steps] { -> }]"
+  if {$last eq ""} {
+    utl::error FLW 974 "Chain $chain: no scan register found behind scan_out\[$chain\]."
+  }
+
+  # The chain's order, walked back from its last register
+  set order [list $last]
+  while {[set previous [ifu_scan_previous [lindex $order 0]]] ne ""} {
+    set order [linsert $order 0 $previous]
+    if {[llength $order] > 100000} {
+      utl::error FLW 974 "Chain $chain does not reach its scan_in port."
+    }
+  }
+
+  # A chain that starts or ends in a group takes a register from elsewhere
+  # in it to its start or end.
+  set mean_time [mean_clock_arrival $clock_name slow]
+  foreach side {first last} {
+    set edge [expr {$side eq "first" ? [lindex $order 0] : [lindex $order end]}]
+    if {![ifu_in_skew_group $edge]} {
+      continue
+    }
+    # The port's path: the scan_in net into the first register, or the
+    # scan_out port's own path behind the last
+    if {$side eq "first"} {
+      set port_net [[$edge findITerm SI] getNet]
+      set driver [ifu_net_driver $port_net]
+      if {$driver ne ""} {
+        lassign [[$driver getFirstOutput] getAvgXY] found port_x port_y
+      } else {
+        set box [[lindex [$port_net getBTerms] 0] getBBox]
+        set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    } elseif {$x_pin eq ""} {
+      set port_net [$bterm getNet]
+      set box [$bterm getBBox]
+      set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set port_net [$x_pin getNet]
+      lassign [$x_pin getAvgXY] found port_x port_y
+    }
+    lassign [$edge getLocation] edge_x edge_y
+    set best ""
+    set best_distance Inf
+    set position -1
+    foreach inst $order {
+      incr position
+      if {$position == 0 || $position == [llength $order] - 1 || [ifu_in_skew_group $inst]
+          || [ifu_under [$inst getName] $sync_paths]} {
+        continue
+      }
+      set arrival [ifu_clock_arrival [get_pins [$inst getName]/CLK]]
+      if {$arrival eq "" || abs($arrival - $mean_time) > $::env(IFU_ECO_CHAIN_END_PS)} {
+        continue
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $edge_x) + abs($inst_y - $edge_y) + abs($inst_x - $port_x) + abs($inst_y - $port_y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+        set best_position $position
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 974 "Chain $chain: its $side register is in a useful-skew group and no register can take its place."
+    }
+
+    # The register's neighbours join, and the register takes its place
+    # between the port's path and the old first or last register.
+    set next [lindex $order [expr {$best_position + 1}]]
+    set into_best [[$best findITerm SI] getNet]
+    set into_next [[$next findITerm SI] getNet]
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $into_best
+    set best_output [ifu_scan_output_net $best]
+    if {$side eq "first"} {
+      [$best findITerm SI] disconnect
+      [$best findITerm SI] connect $port_net
+      [$edge findITerm SI] disconnect
+      [$edge findITerm SI] connect $best_output
+      set order [concat [list $best] [lreplace $order $best_position $best_position]]
+    } else {
+      [$best findITerm SI] disconnect
+      [$best findITerm SI] connect $port_net
+      if {$x_pin eq ""} {
+        $bterm disconnect
+        $bterm connect $best_output
+      } else {
+        $x_pin disconnect
+        $x_pin connect $best_output
+      }
+      set order [concat [lreplace $order $best_position $best_position] [list $best]]
+    }
+    lappend touched $into_best $port_net $best_output
+    # What fed only the register's old successor goes, and the net that led
+    # there loses its wire if it stays.
+    if {[$into_next getWire] ne "NULL"} {
+      odb::dbWire_destroy [$into_next getWire]
+    }
+    ifu_scan_unload $into_next
+    incr chain_moves
+    puts $report [format "Chain %d: %s register %s is in a useful-skew group; %s (position %d of %d) takes its place, %.1f ps from the mean, %.1f um from it and the port's path" \
+      $chain $side [$edge getName] [$best getName] $best_position [llength $order] [expr {$best_arrival - $mean_time}] \
+      [expr {$best_distance / double($dbu)}]]
+  }
+  dict set chain_orders $chain $order
 }
-foreach move $sram_moves {
-  lassign $move input old_net new_net
-  lappend touched $old_net $new_net
-  $input disconnect
-  $input connect $new_net
+puts $report "Chain registers moved to a chain's start or end: $chain_moves"
+set file [open $::env(REPORTS_DIR)/ifu_scan_chains_eco.txt w]
+puts $file [format "%-5s %-9s %6s  %-44s %s" chain clock length first last]
+dict for {chain order} $chain_orders {
+  puts $file [format "%-5d %-9s %6d  %-44s %s" $chain [dict get $chain_ports $chain] [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
+puts $file ""
+puts $file "Every SDFH stage shifts its inverted QN, so scan_out shows the bit that entered"
+puts $file "scan_in inverted once per flop of the chain."
+puts $file ""
+dict for {chain order} $chain_orders {
+  set position 0
+  foreach inst $order {
+    puts $file [format "%d %5d %s" $chain $position [$inst getName]]
+    incr position
+  }
+}
+close $file
 foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -252,6 +420,28 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 ifu_eco_figures $report "After the clock changes"
+
+# ----------------------------------------------------------------------------
+# SRAM clock sources (flow/sram_clocks.tcl)
+# ----------------------------------------------------------------------------
+
+# The pins are set after the leaf balance, since it raises the register mean
+# that their window counts from. The pins' own nets keep their extracted
+# parasitics here and the registers' new delay cells have none, so the stage
+# on this ECO's extraction sets them once more.
+source $::env(IFU_ROOT)/flow/sram_clocks.tcl
+set sram_moves [ifu_sram_clock_moves $report]
+ifu_sram_clock_apply $sram_moves
+puts $report "SRAM clock pins moved: [llength $sram_moves]"
+if {[llength $sram_moves]} {
+  source $::env(IFU_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+}
+ifu_eco_figures $report "After the SRAM clock sources"
+
 
 # Capture leaves of setup misses
 # A setup miss that ends at a register whose leaf is early gets time from a

@@ -69,6 +69,28 @@ puts $report "Cells added by the slew repair: [expr {[llength [$block getInsts]]
 ifu_eco_figures $report "After slew repair"
 
 # ----------------------------------------------------------------------------
+# SRAM clock sources (flow/sram_clocks.tcl)
+# ----------------------------------------------------------------------------
+
+# The clock ECO set the SRAM clock pins on the parasitics from before its
+# changes, which its new cells and nets lack. They are set again here on the
+# extraction of its routes: a move changes no cell, only the net that feeds
+# an SRAM's own clock buffer.
+source $::env(IFU_ROOT)/flow/clock_nets.tcl
+source $::env(IFU_ROOT)/flow/sram_clocks.tcl
+set sram_moves [ifu_sram_clock_moves $report]
+ifu_sram_clock_apply $sram_moves
+puts $report "SRAM clock pins moved: [llength $sram_moves]"
+if {[llength $sram_moves]} {
+  source $::env(IFU_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+}
+ifu_eco_figures $report "After the SRAM clock sources"
+
+# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 

@@ -168,9 +168,17 @@ ECO_WORK ?= build/flow_eco
 export IFU_ECO_HOLD_MARGIN ?= 10
 export IFU_ECO_SETUP_MARGIN ?= 10
 export IFU_ECO_LEAF_SETUP_PS ?= 30
-export IFU_ECO_SRAM_PS     ?= 15
+# SRAM clock pins (flow/sram_clocks.tcl): a pin moves when it lies more than
+# IFU_ECO_SRAM_PS from its target, and every target lies within
+# IFU_ECO_SRAM_WINDOW_PS of the register mean (the clock report allows 30).
+export IFU_ECO_SRAM_PS     ?= 8
+export IFU_ECO_SRAM_WINDOW_PS ?= 25
 export IFU_ECO_SLEW_MARGIN ?= 10
 export IFU_ECO_CLOCK_WINDOW_PS ?= 50
+# A chain's new last register lies within this of the register mean, half
+# of sign-off's port window (55.5 ps), since the ECO's own changes still move
+# it.
+export IFU_ECO_CHAIN_END_PS ?= 25
 
 # Each ECO stage keeps a stamp as the flow's stages do: a hash of the final
 # stage's stamp (or the ECO stage's), its scripts and its settings. A stage
@@ -180,10 +188,12 @@ export IFU_ECO_CLOCK_WINDOW_PS ?= 50
 # writes its own over them.
 ECO_RESULTS  = $(ECO_WORK)/results/asap7/ifu/base
 ECO_SETTINGS = $(IFU_ECO_HOLD_MARGIN) $(IFU_ECO_SETUP_MARGIN) $(IFU_ECO_LEAF_SETUP_PS) $(IFU_ECO_SRAM_PS) \
-               $(IFU_ECO_SLEW_MARGIN) $(IFU_ECO_CLOCK_WINDOW_PS)
+               $(IFU_ECO_SLEW_MARGIN) $(IFU_ECO_CLOCK_WINDOW_PS) $(IFU_ECO_CHAIN_END_PS) $(IFU_ECO_SRAM_WINDOW_PS)
 ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl flow/clock_nets.tcl flow/useful_skew.tcl flow/hold_classes.tcl \
+               flow/units.tcl flow/scan_nets.tcl flow/sram_clocks.tcl \
                $(FLOW_SDC) constraints/ifu_common.sdc
 ECO_EXTRACTED_INPUTS = flow/eco_extracted.tcl flow/eco_route.tcl flow/vt_swap.tcl flow/hold_classes.tcl \
+               flow/clock_nets.tcl flow/sram_clocks.tcl \
                $(FLOW_SDC) constraints/ifu_common.sdc
 
 eco: final
