@@ -22,10 +22,23 @@
 # its hold slack less IFU_ECO_HOLD_MARGIN, and the hold repair after this
 # step covers the others. Every target lies within IFU_ECO_SRAM_WINDOW_PS of
 # the register mean, inside the 30 ps that the clock report holds the pins
-# to, and a pin more than IFU_ECO_SRAM_PS from its target takes the net of
-# the ungated tree that brings it nearest, counting its own buffer's delay
-# and 0.5 ps for each micrometre from the net's driver. Arrivals are midway
-# between early and late at SS, as the port budgets take the mean.
+# to. Arrivals are midway between early and late at SS, as the port budgets
+# take the mean.
+#
+# A pin more than IFU_ECO_SRAM_PS from its target moves by changes next to
+# its own buffer, whose delay this session can time without new parasitics:
+#
+#   later    delay cells (IFU_CLOCK_DELAY_CELL) ahead of the buffer, placed
+#            at it, at most three
+#   earlier  the delay cells that feed only this buffer are taken out, one
+#            by one while the pin comes nearer its target; then, if it is
+#            still late, the buffer takes a net of the ungated tree that
+#            feeds only tree buffers and whose driver lies within 40 um,
+#            counting 1 ps for each micrometre
+#
+# A trial that let the buffers take any net of the tree put three of them on
+# the delay net ahead of one leaf buffer, 12 to 50 um away, and their routed
+# wire put the pins 42 to 45 ps later than this session had timed them.
 #
 # The path that binds here runs from the counter file's read data through
 # the target buffer and the fetch address into the cache SRAM addresses, so
@@ -72,15 +85,18 @@ proc ifu_sram_slack {pin side} {
   return $slack
 }
 
-# Moves of SRAM clock buffer inputs, each {input old_net new_net}, with a
-# line for each pin in the report
-proc ifu_sram_clock_moves {report} {
+# Sets the SRAM clock pins, with a line for each pin in the report, and
+# returns the number of changes. New cells take the name tag_N. The nets
+# whose pins change lose their wires, so that the incremental global route
+# that the caller started routes them again.
+proc ifu_sram_clocks {report tag} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set setup_margin $::env(IFU_ECO_SETUP_MARGIN)
   set hold_margin  $::env(IFU_ECO_HOLD_MARGIN)
   set window       $::env(IFU_ECO_SRAM_WINDOW_PS)
-  set moves {}
+  set changes 0
+  set touched {}
   set tree_nets [dict create]
   ifu_update_timing
   puts $report [format "%-44s %7s %7s %7s %7s %7s %7s  %s" "SRAM clock pin" mean+ in out "d hold" target own choice]
@@ -159,30 +175,86 @@ proc ifu_sram_clock_moves {report} {
     }
     set target [expr {min($mean_time + $window, max($mean_time - $window, $pin_time + $shift))}]
 
-    # Source
+    # Changes next to the buffer
     set choice kept
-    if {abs($pin_time - $target) > $::env(IFU_ECO_SRAM_PS)} {
-      lassign [$inst getLocation] buffer_x buffer_y
-      set best ""
-      set best_cost [expr {abs($pin_time - $target)}]
-      dict for {name source_time} [dict get $tree_nets $port_name] {
-        set net [$block findNet $name]
-        set driver [ifu_net_driver $net]
-        if {$driver eq "" || $net eq [$input getNet]} {
-          continue
-        }
-        lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-        set distance [expr {(abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)) / double($dbu)}]
-        set cost [expr {abs($source_time + $own_delay - $target) + 0.5 * $distance}]
-        if {$cost < $best_cost - 5.0} {
-          set best $net
-          set best_cost $cost
-          set best_time [expr {$source_time + $own_delay}]
-        }
+    set error [expr {$target - $pin_time}]
+    if {$error > $::env(IFU_ECO_SRAM_PS)} {
+      set count [expr {min(3, int(round($error / $::env(IFU_CLOCK_DELAY_PS))))}]
+      if {$count > 0} {
+        lappend touched [$input getNet]
+        ifu_delay_ahead $inst $count $tag
+        incr changes
+        set choice "$count delay cells ahead"
       }
-      if {$best ne ""} {
-        set choice [format "to %s, about %+.1f" [$best getName] [expr {$best_time - $mean_time}]]
-        lappend moves [list $input [$input getNet] $best]
+    } elseif {$error < -$::env(IFU_ECO_SRAM_PS)} {
+      set removed 0
+      while {1} {
+        set net [$input getNet]
+        set driver [ifu_net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [ifu_drives_tree $driver]
+            || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+          break
+        }
+        set cell_delay [expr {[ifu_clock_arrival [get_pins "[$driver getName]/Y"]] - [ifu_clock_arrival [get_pins "[$driver getName]/A"]]}]
+        if {abs($error + $cell_delay) >= abs($error)} {
+          break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        lappend touched $upstream
+        $input disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        set error [expr {$error + $cell_delay}]
+        incr removed
+        incr changes
+      }
+      if {$removed} {
+        set choice "$removed delay cells taken out"
+        ifu_update_timing
+      }
+      if {$error < -$::env(IFU_ECO_SRAM_PS)} {
+        lassign [$inst getLocation] buffer_x buffer_y
+        set best ""
+        set best_cost [expr {abs($error)}]
+        dict for {name source_time} [dict get $tree_nets $port_name] {
+          set net [$block findNet $name]
+          if {$net eq "NULL" || $net eq [$input getNet]} {
+            continue
+          }
+          set driver [ifu_net_driver $net]
+          if {$driver eq ""} {
+            continue
+          }
+          set buffers_only 1
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+              set buffers_only 0
+            }
+          }
+          if {!$buffers_only} {
+            continue
+          }
+          lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+          set distance [expr {(abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)) / double($dbu)}]
+          if {$distance > 40.0} {
+            continue
+          }
+          set cost [expr {abs($source_time + $own_delay - $target) + $distance}]
+          if {$cost < $best_cost - 5.0} {
+            set best $net
+            set best_cost $cost
+            set best_time [expr {$source_time + $own_delay}]
+          }
+        }
+        if {$best ne ""} {
+          lappend touched [$input getNet] $best
+          $input disconnect
+          $input connect $best
+          incr changes
+          set choice [format "%s%sto %s, about %+.1f" [expr {$removed ? $choice : ""}] [expr {$removed ? ", " : ""}] \
+            [$best getName] [expr {$best_time - $mean_time}]]
+        }
       }
     }
     set text_in  [expr {$in eq "" ? "-" : [format %.1f $in]}]
@@ -191,24 +263,11 @@ proc ifu_sram_clock_moves {report} {
     puts $report [format "%-44s %7.1f %7s %7s %7s %7.1f %7.1f  %s" $pin [expr {$pin_time - $mean_time}] \
       $text_in $text_out $text_hold [expr {$target - $mean_time}] $own_delay $choice]
   }
-  flush $report
-  return $moves
-}
-
-# Applies the moves: the nets that a buffer input leaves or joins lose their
-# wires, so that the incremental global route that the caller started routes
-# them again.
-proc ifu_sram_clock_apply {moves} {
-  set touched {}
-  foreach move $moves {
-    lassign $move input old_net new_net
-    lappend touched $old_net $new_net
-    $input disconnect
-    $input connect $new_net
-  }
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  flush $report
+  return $changes
 }
