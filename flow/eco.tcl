@@ -430,10 +430,9 @@ ifu_eco_figures $report "After the clock changes"
 # parasitics here and the registers' new delay cells have none, so the stage
 # on this ECO's extraction sets them once more.
 source $::env(IFU_ROOT)/flow/sram_clocks.tcl
-set sram_moves [ifu_sram_clock_moves $report]
-ifu_sram_clock_apply $sram_moves
-puts $report "SRAM clock pins moved: [llength $sram_moves]"
-if {[llength $sram_moves]} {
+set sram_changes [ifu_sram_clocks $report ifu_sram_eco]
+puts $report "SRAM clock changes: $sram_changes"
+if {$sram_changes} {
   source $::env(IFU_FLOW_SDC)
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {

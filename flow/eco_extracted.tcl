@@ -78,10 +78,9 @@ ifu_eco_figures $report "After slew repair"
 # an SRAM's own clock buffer.
 source $::env(IFU_ROOT)/flow/clock_nets.tcl
 source $::env(IFU_ROOT)/flow/sram_clocks.tcl
-set sram_moves [ifu_sram_clock_moves $report]
-ifu_sram_clock_apply $sram_moves
-puts $report "SRAM clock pins moved: [llength $sram_moves]"
-if {[llength $sram_moves]} {
+set sram_changes [ifu_sram_clocks $report ifu_sram_ext]
+puts $report "SRAM clock changes: $sram_changes"
+if {$sram_changes} {
   source $::env(IFU_FLOW_SDC)
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
