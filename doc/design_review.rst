@@ -400,25 +400,45 @@ U7   The virus run has no streaming fill:      minor     ``+test=fill`` streams 
 ====================
 
 The sign-off run of run r21 and the project's scripts on its database
-showed the faults in the following table. All three stay open, each a row
-of the sign-off's pending list.
+showed the first three faults in the following table. Run r22, a new ECO
+on r21's routed database, mended V2 and V3 and narrowed V1, and its
+sign-off showed V4 and V5. Open faults are rows of the sign-off's pending
+list.
 
 ===  ========================================  ========  ======================================  ======================
 ID   Failing case                              Severity  Fix                                     Covered by
 ===  ========================================  ========  ======================================  ======================
-V1   Setup misses by 45.5 ps at SS at 13       serious   Open: align the SRAM clock pins after   sign-off ``slack``
-     endpoints into the cache SRAM addresses.            the leaf balance of the ECO.
-     The ECO sets the SRAM clock pins to the
-     register mean before its leaf balance,
-     which then raises the mean, so the pins
-     end 8 to 24 ps early instead of 10 ps
-     late.
-V2   Four scan chain ends in the loop head's   serious   Open: keep the chain ends out of the    sign-off ``clocks``
-     useful-skew group lie up to 150.5 ps                group, or end the chains on registers
-     from the register mean, against 55.5 ps             outside it.
-     for port registers.
-V3   The views check finds the ``rst_n``       minor     Open: model the bound from ``rst_n``    ``make views-check``
-     setup slack of the views 427.5 ps over              to ``axi_arvalid`` in the views as the
-     the block's at SS, on the new path from             block's constraints time it.
-     ``rst_n`` to ``axi_arvalid`` (U6).
+V1   Setup misses at SS into the cache SRAM    serious   The ECO sets each SRAM clock pin by     sign-off ``slack``
+     addresses: the ECO set the SRAM clock               the setup slack on its two sides
+     pins to the register mean before its                after its leaf balance, and again on
+     leaf balance, which then raised the                 its extraction (specification,
+     mean, so they ended 8 to 24 ps early,               section 5.1). Open: in run r22 setup
+     and the path from the counter file's                reads -24.8 ps at SS, and the five
+     read data missed by 45.5 ps.                        worst paths that sign-off prints end
+                                                         at the replacement bits (V4); the
+                                                         SRAM paths' own slack was not read
+                                                         out of that run.
+V2   Four scan chain registers in the loop     serious   Mended: the ECO gives a chain that      sign-off ``clocks``
+     head's useful-skew group (two chain                 starts or ends in a useful-skew group
+     ends, two chain starts) lie up to                   a register from inside it within 25 ps
+     150.5 ps from the register mean, against            of the mean (specification, section
+     55.5 ps for port registers.                         11).
+V3   The views check finds the ``rst_n``       minor     Mended: the hand-off SDC bounds each    ``make views-check``
+     setup slack of the views 427.5 ps over              output that the reset bound reaches,
+     the block's at SS, on the new path from             less the clock arrival that its output
+     ``rst_n`` to ``axi_arvalid`` (U6).                  delay holds (integration notes,
+                                                         section 10).
+V4   Setup misses at SS from                   serious   Open: the input budgets count from the  sign-off ``slack``
+     ``redirect_valid`` into the cache's                 register nearest the mean
+     replacement bits (-24.8 ps, 80 endpoints            (``u_fetch_addr/f2_fp_addr[17]``, 428.3
+     in all, TNS 0.666 ns in run r22).                   ps late at SS), and the replacement
+                                                         bits' leaf is 71.7 ps earlier. The
+                                                         ECO's session read -4.1 ps after its
+                                                         setup repair and its extraction -34.2
+                                                         ps; the stage on the extraction swaps
+                                                         thresholds only and found no LVT cell
+                                                         left on these paths.
+V5   Hold misses by 1.4 ps at FF on a scan     minor     Open: the stage on the extraction met   sign-off ``slack``
+     hop between two replacement bits (run               +5.0 ps on its own timing, without the
+     r22).                                               parasitics of its own hold cells.
 ===  ========================================  ========  ======================================  ======================

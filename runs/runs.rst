@@ -18,7 +18,7 @@ from a separate global routing of its tree database with congestion
 allowed, since the flow's own stage stopped on overflow. Run r14 is a new
 ECO on the routed database of r13, so its placement, tree and routing rows
 are those of r13, and run r17 is a new ECO on the routed database of r16 in
-the same way. Run r18 is the clean-checkout rebuild of release 1.0
+the same way, as is run r22 on that of r21 (two passes, r22a and r22b). Run r18 is the clean-checkout rebuild of release 1.0
 (its sign-off verdict fails only the comparison of the committed views). Run r19 is a set of experiments on single stages of r17 and r18, which
 changed nothing in the design and has no row (record r19_repeatability.rst). Run r20 is
 the first pass of the flow with database ids from the DEF (commit c101110),
@@ -85,4 +85,6 @@ r21    d02f63c       8           tree       -94.2     -12.1     +5.0       -    
 r21    d02f63c       8           glob. rt.  -103.2    -12.3     +5.0       0       -      -          r21_port_fixes.rst
 r21    d02f63c       8           routed     -113.4    -8.8      +0.3       0       0      -          r21_port_fixes.rst
 r21    d02f63c       8           sign-off   -45.5     -0.186    +4.9       0       0      8,415      r21_port_fixes.rst
+r22a   d02f63c       8           sign-off   -12.0     -0.165    -11.5      0       0      8,411      r22_eco_repairs.rst
+r22b   d02f63c       8           sign-off   -24.8     -0.666    -1.4       0       0      8,421      r22_eco_repairs.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================

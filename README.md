@@ -11,9 +11,9 @@ an asynchronous 400 MHz fabric clock, and carries the vector unit's 544-bit
 load-return bus through one register stage. It is built flat in ASAP7 for
 900 MHz at the slow corner, with ten SRAM macros, full scan and clock gating.
 
-<img src="runs/pictures/r21_layout.png" width="240" alt="Routed IFU with its macros, regions and main buses (run r21)">
+<img src="runs/pictures/r22_layout.png" width="240" alt="Routed IFU with its macros, regions and main buses (run r22b)">
 
-*Routed design in the frozen outline (run r21): the ten SRAM
+*Routed design in the frozen outline (run r22b): the ten SRAM
 macros by name, the cell area, and the load-return, dispatch, AXI and
 redirect buses in colour; the power grid is left out
 (`make layout-picture`).*
@@ -22,35 +22,35 @@ redirect buses in colour; the power grid is left out
 
 The design is **not signed off** on its current RTL. The RTL is that of
 commit **d02f63c**, which mends six faults found at the ports (design
-review, section 7, U1 to U6), and it was laid out once from an empty
-`build/` in run r21 (`runs/r21_port_fixes.rst`), with the flow and ECO of
-commit **2d0d5e7**. On the views committed in d242abe, `signoff run
-signoff/ifu.toml -j 12 -D flow=build/flow_eco` gave **SIGNOFF FAIL, 27
-checks pass**, with three checks failing, each now a row of
-`signoff/pending`:
+review, section 7, U1 to U6). It was laid out from an empty `build/` in
+run r21 (`runs/r21_port_fixes.rst`), and run r22 (`runs/r22_eco_repairs.rst`)
+is a new ECO on r21's routed database with the flow of commit **457ebbc**:
+the SRAM clock pins set by slack after the leaf balance, and no scan chain
+starting or ending in a useful-skew group. On the views committed in
+29850a4, `signoff run signoff/ifu.toml -j 12 -D flow=build/flow_eco` gave
+**SIGNOFF FAIL, 27 checks pass** (run r22b). Once the stale pending row
+for port skew is gone, which this run showed to pass (26.9 ps against
+55.5 ps), the failures are the rows of `signoff/pending`:
 
-- `slack`: setup **-45.5 ps at SS** at 13 of 17,803 endpoints (TNS
-  0.186 ns), from the counter file and the loop registers into the cache
-  SRAM addresses (excerpt `runs/excerpts/r21_signoff.txt`). The ECO aligns
-  the SRAM clock pins to the register mean before its leaf balance, which
-  then delayed 524 leaves and raised the mean, so the pins end 8 to 24 ps
-  early of it instead of 10 ps late. Hold meets (+4.9 ps at FF).
-- `clocks`: four scan chain ends in the loop head's useful-skew group lie
-  up to 150.5 ps from the register mean, against 55.5 ps for port
-  registers. Run r21 raised that group to 160 ps to meet the head gate
-  enable from `redirect_valid`.
+- `slack` setup: **-24.8 ps at SS** at 80 of 17,803 endpoints (TNS
+  0.666 ns), from `redirect_valid` into the cache's replacement bits
+  (excerpt `runs/excerpts/r22_signoff.txt`). The input budgets count from
+  the register nearest the mean, whose clock arrives 71.7 ps after the
+  replacement bits' leaf. Setup was missed in three runs with three forms
+  of the ECO: r21 -45.5 ps, r22a -12.0 ps (with hold -16.5 ps and the
+  clock report failing), r22b -24.8 ps. The stage on the ECO's extraction
+  can only swap thresholds, and found no LVT cell left on these paths.
+- `slack` hold: **-1.4 ps at FF** on one scan hop between two replacement
+  bits, in `func` and `shift`.
 - `record`: the recorded figures are still those of run r20a.
 
-The project's own views check also fails on the new path from `rst_n` to
-`axi_arvalid` (U6), whose view slack differs from the block's. Every other
-check passes, among them the bench (12 of 12 runs), mutants, coverage,
-gate-level simulation, equivalence, routing, DRC, LVS, power and IR. The
-outline is the frozen one: a core of **126.360 x 201.960 um** (25,519.7
-um2) inside a die of **128.520 x 204.120 um** (26,233.5 um2), long side
-north-south, which the locked limits hold as a goal.
-
-The next run moves the ECO's SRAM clock alignment after its leaf balance
-and keeps the scan chain ends out of the head group; neither was run here.
+Every other check passes, among them port skew, the bench (12 of 12
+runs), mutants, coverage, gate-level simulation, equivalence, routing,
+DRC, LVS, power and IR. The project's own scripts pass on the same
+database: views check, clock report and scan shift. The outline is the
+frozen one: a core of **126.360 x 201.960 um** (25,519.7 um2) inside a die
+of **128.520 x 204.120 um** (26,233.5 um2), long side north-south, which
+the locked limits hold as a goal.
 
 **Release 1.0 is commit e18a7dc** (tag `v1.0`, run r17, `signoff run
 --release` SIGNOFF PASS with 30 checks). It carries the RTL of d292b71 and
@@ -70,37 +70,37 @@ estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, r21, d02f63c | met |
-| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | sign-off, `+test=workload`, r21, d02f63c | met |
-| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 over nine loops | sign-off, `+test=loop`, r21, d02f63c | met |
-| Redirect to first dispatch on a hit | <= 5 | 4 to 5 cycles (`bench_redirect_cycles` 4 in the workload) | sign-off, all runs, r21, d02f63c | met |
+| Bench, twelve runs on the RTL | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, r22b, d02f63c | met |
+| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | sign-off, `+test=workload`, r22b, d02f63c | met |
+| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 over nine loops | sign-off, `+test=loop`, r22b, d02f63c | met |
+| Redirect to first dispatch on a hit | <= 5 | 4 to 5 cycles (`bench_redirect_cycles` 4 in the workload) | sign-off, all runs, r22b, d02f63c | met |
 | Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 each | 0.997 at each of 4 to 8 | `scripts/ibuf_depth.sh`, d02f63c | met |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 20 of 20 | sign-off `mutants`, r21, d02f63c | met |
-| Line and branch coverage | 90% | 99.4% of lines, 98.9% of branches | sign-off `coverage`, r21, d02f63c | met |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 20 of 20 | sign-off `mutants`, r22b, d02f63c | met |
+| Line and branch coverage | 90% | 99.4% of lines, 98.9% of branches | sign-off `coverage`, r22b, d02f63c | met |
 | Placed setup at SS, ideal clocks | >= 0 | -1.7 ps, TNS -2.6 ps (r20: +1.1 ps) | r21, d02f63c | missed at placement |
 | Buffer read loop at placement | +150 ps (review aim) | +128.7 ps on the aligner loop class (r20: +72.2 ps) | r21, d02f63c | aim not met |
-| Register skew, `core_clk`, outside the useful-skew groups (own script) | <= 60 ps at SS | 53.9 ps at SS, 39.6 ps at FF over 7,514 registers (177.8 ps at SS over every register, with the groups) | clock report on 6_final, r21, 2d0d5e7 | met |
-| Useful-skew groups (own script) | each within 60 ps of the others with its delay cells taken back | packet +56.8 ps, loop head +147.6 ps after the other registers' mean at SS; 53.9 ps with their cells taken back | clock report on 6_final, r21, 2d0d5e7 | met |
-| SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | 0 of 11 beyond; worst -24.0 ps at SS, -19.3 ps at FF (target +10 ps) | clock report on 6_final, r21, 2d0d5e7 | met, early of target |
-| Port registers against the register mean | <= 55.5 ps (5% of the period) | 150.5 ps worst at SS (`u_loop_buffer/head_data[188]`), 4 of 2,221 over | sign-off `clocks`, r21, 2d0d5e7 | missed (pending) |
+| Register skew, `core_clk`, outside the useful-skew groups (own script) | <= 60 ps at SS | 53.2 ps at SS, 39.0 ps at FF over 7,514 registers (174.3 ps at SS over every register, with the groups) | clock report on 6_final, r22b, 457ebbc | met |
+| Useful-skew groups (own script) | each within 60 ps of the others with its delay cells taken back | packet +56.6 ps, loop head +143.7 ps after the other registers' mean at SS; 53.2 and 55.0 ps with their cells taken back | clock report on 6_final, r22b, 457ebbc | met |
+| SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | 0 of 11 beyond; from -26.7 ps (counter file read clock) to +29.6 ps (cache data) at SS, worst +25.8 ps at FF; each set by slack within 25 ps of the mean by the ECO's estimate | clock report on 6_final, r22b, 457ebbc | met |
+| Port registers against the register mean | <= 55.5 ps (5% of the period) | 26.9 ps worst at SS, 0 of 2,219 over | sign-off `clocks`, r22b, 457ebbc | met |
 | Global routing overflow | 0 | 0 (772,499 um) | r21, 2d0d5e7 | met |
-| Detailed routing | no violation | 0 after 7 passes, 46.4 min at 12 threads; both incremental routings of the ECO end at 0 | r21, 2d0d5e7 | met |
-| Setup, routed, SS | >= 0 | -45.5 ps at 13 endpoints, TNS -0.186 ns (`func`; TT +59.0 ps, FF +104.5 ps) | sign-off `slack`, r21, 2d0d5e7 | missed (pending) |
-| Hold, routed | >= 0 | +4.9 ps at FF, +8.5 ps at TT, +15.3 ps at SS, in `func` and `shift` | sign-off `slack`, r21, 2d0d5e7 | met |
-| Slew and capacitance | within limits | no pin over at SS, TT or FF | sign-off `electrical`, r21, 2d0d5e7 | met |
-| Clock slew at the register clock pins | <= 60 ps | 41.9 ps worst at SS (own clock report), no pin over | sign-off `clocks`, r21, 2d0d5e7 | met |
-| Routing, DRC, LVS, antennas | pass | pass (no antenna rules in the kit) | sign-off, r21 | met |
-| Gate-level simulation, equivalence, RTL match | pass | pass (24, 6 and 7 items) | sign-off, r21, 2d0d5e7 | met |
-| Power virus at SS (`+test=virus`) | reported | 78.6 mW | sign-off `power`, r21 | reported |
-| Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 2.18% VDD (13.7 mV beside the bimodal counter macro), 2.20% VSS (13.9 mV at an SRAM clock buffer, (85.7, 200.3) um) | sign-off `ir`, r21; maps `runs/pictures/r21_ir_VDD.png`, `r21_ir_VSS.png` | met |
+| Detailed routing | no violation | 0 after 7 passes, 46.4 min at 12 threads (r21); both incremental routings of the ECO end at 0 (r22b) | r21, r22b, 457ebbc | met |
+| Setup, routed, SS | >= 0 | -24.8 ps at 80 endpoints, TNS -0.666 ns (`func`; TT +60.7 ps, FF +95.8 ps); best of three ECO forms -12.0 ps (r22a, which missed hold) | sign-off `slack`, r22b, 457ebbc | missed (pending) |
+| Hold, routed | >= 0 | -1.4 ps at FF on one scan hop, +1.9 ps at TT, +9.1 ps at SS, in `func` and `shift` | sign-off `slack`, r22b, 457ebbc | missed (pending) |
+| Slew and capacitance | within limits | no pin over at SS, TT or FF | sign-off `electrical`, r22b, 457ebbc | met |
+| Clock slew at the register clock pins | <= 60 ps | 42.5 ps worst at SS (own clock report), no pin over | sign-off `clocks`, r22b, 457ebbc | met |
+| Routing, DRC, LVS, antennas | pass | pass (no antenna rules in the kit) | sign-off, r22b | met |
+| Gate-level simulation, equivalence, RTL match | pass | pass (24, 6 and 7 items) | sign-off, r22b, 457ebbc | met |
+| Power virus at SS (`+test=virus`) | reported | 78.6 mW | sign-off `power`, r22b | reported |
+| Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 2.18% VDD (13.7 mV beside the bimodal counter macro), 2.20% VSS (13.9 mV at an SRAM clock buffer, (85.7, 200.3) um) | sign-off `ir`, r22b; maps `runs/pictures/r22_ir_VDD.png`, `r22_ir_VSS.png` | met |
 | Virus with the fill path, static IR (own script) | <= 2.4% | 80.27 mW superposed (78.02 mW for the virus run alone, -0.7% against the sign-off figure); 2.20% VDD, 2.22% VSS (13.85 and 13.96 mV); the fill run streams 0.5 beats a cycle | `make virus-fill`, r21, 2d0d5e7 | met |
 | IR drop before and after the hot-spot fixes (own script, tree database) | 2.4% at 1x, 3% at 1.25x | before: 3.19% VDD, 2.94% VSS; after: 2.18% and 2.10% | `make ir-compare` on the tree database of r16 (RTL of d292b71), not rerun on r21; maps `runs/pictures/r16_ir_before_VDD.png`, `r16_ir_before_VSS.png`, `r16_ir_after_VDD.png`, `r16_ir_after_VSS.png` | met on r16 |
-| SLVT share of cells (own script) | <= 28% | 16.7% of 59,511 cells (212 swapped by the ECO's threshold swap) | clock report on 6_final, r21, 2d0d5e7 | met |
-| Utilization, cells over core less macros | 48% at the floorplan | 52.7% at sign-off, in the frozen outline | r21 | met |
-| Placed cells | estimate, about 57,400 | 59,511 at sign-off; breakdown by unit in the specification, section 8.1 | r21 | stated |
+| SLVT share of cells (own script) | <= 28% | 16.9% of 59,582 cells (313 swapped by the ECO's threshold swap) | clock report on 6_final, r22b, 457ebbc | met |
+| Utilization, cells over core less macros | 48% at the floorplan | 52.8% at sign-off, in the frozen outline | r22b | met |
+| Placed cells | estimate, about 57,400 | 59,582 at sign-off; breakdown by unit in the specification, section 8.1 | r22b | stated |
 | No unknown control output after each reset (own script) | none | none in 4,305 core and 1,902 AHB samples | `scripts/reset_4state.sh`, d02f63c | met |
-| Scan shift through all eight chains (own script) | all match | 8 of 8 chains, 8,305 flops | `scripts/scan_shift.sh` on 6_final.v, r21, 2d0d5e7 | met |
-| Hand-off views read back (own script) | within tolerance | VIEWS CHECK FAIL (2): the `rst_n` setup slack of the views against the block's, +427.5 ps at SS and +249.3 ps at FF | `make views-check`, r21, 2d0d5e7 | missed (pending) |
+| Scan shift through all eight chains (own script) | all match | 8 of 8 chains, 8,305 flops, in the order that the ECO wrote | `scripts/scan_shift.sh` on 6_final.v, r22b, 457ebbc | met |
+| Hand-off views read back (own script) | within tolerance | VIEWS CHECK PASS | `make views-check`, r22b, 457ebbc | met |
 
 Open work besides the pending rows:
 
