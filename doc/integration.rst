@@ -259,20 +259,20 @@ shift     1            1              100 MHz on both         ``scan_in[i]`` to
 capture   0            1              from the tester         capture the responses
 ========  ===========  =============  ======================  ==============================
 
-The chains of the routed netlist of run r17 are given in the following table
-(the tree stage of r16, which r17 shares, stitched them, and the ECO keeps
-the order).
-Every scan flop shifts its inverted output, so a chain of odd length inverts
-the bit that entered it.
+The chains of the routed netlist of run r22b are given in the following
+table (the tree stage of r21 stitched them in clock order, and the ECO
+moved a register to the start or end of chains 1, 2 and 5, so that no chain
+starts or ends in a useful-skew group). Every scan flop shifts its inverted
+output, so a chain of odd length inverts the bit that entered it.
 
 =====  ============  ======  =========================
 Chain  Clock         Flops   ``scan_out`` shows
 =====  ============  ======  =========================
 0      ``clk``       1,178   ``scan_in`` as shifted in
 1      ``clk``       1,178   ``scan_in`` as shifted in
-2      ``clk``       1,178   ``scan_in`` as shifted in
-3      ``clk``       1,179   ``scan_in`` inverted
-4      ``clk``       1,178   ``scan_in`` as shifted in
+2      ``clk``       1,179   ``scan_in`` inverted
+3      ``clk``       1,178   ``scan_in`` as shifted in
+4      ``clk``       1,179   ``scan_in`` inverted
 5      ``clk``       1,178   ``scan_in`` as shifted in
 6      ``clk``       1,179   ``scan_in`` inverted
 7      ``ahb_hclk``  56      ``scan_in`` as shifted in
@@ -308,11 +308,11 @@ the block run again. The M9 straps of each rail are the supply pins of the
 abstract, 1.6 um wide at a pitch of 10.8 um per rail.
 
 The power virus (``+test=virus``) draws 78.6 mW at SS in the sign-off run of
-r21, with each SRAM counted at its specified power, and 80.3 mW with the fill
+r22b, with each SRAM counted at its specified power, and 80.3 mW with the fill
 path's activity added (specification, section 10.1). The IR limit of the IFU
 is 3% per rail at 1.25 times the virus power, which is 2.4% at the virus
 power itself, taken from ideal sources at the bump pads to the cell pins.
-The static drops of run r21 are given in the following table.
+The static drops of run r22b are given in the following table.
 
 =====  ==========  ===============  ======  ==============================
 Rail   Virus       Virus with fill  Limit   Worst point

@@ -93,7 +93,7 @@ estimate.
 | Gate-level simulation, equivalence, RTL match | pass | pass (24, 6 and 7 items) | sign-off, r22b, 457ebbc | met |
 | Power virus at SS (`+test=virus`) | reported | 78.6 mW | sign-off `power`, r22b | reported |
 | Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 2.18% VDD (13.7 mV beside the bimodal counter macro), 2.20% VSS (13.9 mV at an SRAM clock buffer, (85.7, 200.3) um) | sign-off `ir`, r22b; maps `runs/pictures/r22_ir_VDD.png`, `r22_ir_VSS.png` | met |
-| Virus with the fill path, static IR (own script) | <= 2.4% | 80.27 mW superposed (78.02 mW for the virus run alone, -0.7% against the sign-off figure); 2.20% VDD, 2.22% VSS (13.85 and 13.96 mV); the fill run streams 0.5 beats a cycle | `make virus-fill`, r21, 2d0d5e7 | met |
+| Virus with the fill path, static IR (own script) | <= 2.4% | 80.32 mW superposed (78.07 mW for the virus run alone, -0.7% against the sign-off figure); 2.20% VDD, 2.22% VSS (13.86 and 13.97 mV); the fill run streams 0.5 beats a cycle | `make virus-fill`, r22b, 457ebbc | met |
 | IR drop before and after the hot-spot fixes (own script, tree database) | 2.4% at 1x, 3% at 1.25x | before: 3.19% VDD, 2.94% VSS; after: 2.18% and 2.10% | `make ir-compare` on the tree database of r16 (RTL of d292b71), not rerun on r21; maps `runs/pictures/r16_ir_before_VDD.png`, `r16_ir_before_VSS.png`, `r16_ir_after_VDD.png`, `r16_ir_after_VSS.png` | met on r16 |
 | SLVT share of cells (own script) | <= 28% | 16.9% of 59,582 cells (313 swapped by the ECO's threshold swap) | clock report on 6_final, r22b, 457ebbc | met |
 | Utilization, cells over core less macros | 48% at the floorplan | 52.8% at sign-off, in the frozen outline | r22b | met |
@@ -104,10 +104,20 @@ estimate.
 
 Open work besides the pending rows:
 
+- **Setup and hold after the ECO** (design review, V1, V4, V5). The clock
+  ECO's session times its new nets without parasitics (-4.1 ps there,
+  -34.2 ps on its extraction in r22b), and the stage on its extraction
+  swaps thresholds, sets the SRAM clock pins and repairs hold, but moves no
+  capture leaf. The replacement bits' leaf, 71.7 ps before the register
+  that the input budgets count from, was not delayed on the extraction. A
+  later form of the loop head counter's load, which keeps
+  `redirect_valid` off the head capture, was not laid out.
+- **Clean rebuild**: no clean rebuild of r22 was made.
+
 - **Power virus with the fill path.** The fill unit idles while the loop
   buffer replays, so `make virus-fill` adds the fill path's activity from
   `+test=fill` to the virus, instance by instance (specification, section
-  10.1), and meets 2.4% on run r21 (table). The fill streams at 0.5 beats a
+  10.1), and meets 2.4% on run r22b (table). The fill streams at 0.5 beats a
   cycle, the most that two reads in flight allow; the full AXI rate of a
   beat a cycle cannot be reached by the design.
 - **Launch leaves at global route** (design review, T2), and the clock
@@ -117,7 +127,7 @@ Open work besides the pending rows:
 - **Hot-spot straps**: the hot-spot section of the grid builds one of its
   four added M8 straps.
 - **IR before and after the hot-spot fixes** was last measured on the tree
-  database of r16 (RTL of d292b71), not on r21.
+  database of r16 (RTL of d292b71), not on r21's tree.
 - **Cache replacement** keeps the FP used last, not the least recently used
   one (interface specification, section 3.5).
 - **Loop replay at `IBUF_DEPTH` 4**: a 65-FP loop replays at 0.990 EP a
