@@ -180,11 +180,14 @@ module ifu
   logic [PC_W-1:0]       resolve_key;
   logic                  counter_update;
   logic [1:0]            counter_written;
+  logic                  btb_written;
+  logic [FP_ADDR_W-1:0]  btb_written_fp;
 
   // Loop buffer
   logic                  loop_clear;
   logic                  loop_clear_late;
   logic                  head_capture;
+  logic                  head_btb_write;
   logic                  row_write;
   logic [5:0]            row_write_index;
   logic                  row_set_valid;
@@ -342,6 +345,11 @@ module ifu
     .btb_pick_exit_hw       (btb_pick_exit_hw),
     .btb_pick_target        (btb_pick_target),
     .counter                (counter),
+    .counter_write_valid    (counter_update),
+    .counter_write_index    (resolve_key[15:4]),
+    .counter_write_value    (counter_written),
+    .btb_written            (btb_written),
+    .btb_written_fp         (btb_written_fp),
     .btb_clear_valid        (btb_clear_valid),
     .btb_clear_index        (btb_clear_index),
     .btb_clear_way          (btb_clear_way),
@@ -352,6 +360,7 @@ module ifu
     .loop_clear             (loop_clear),
     .loop_clear_late        (loop_clear_late),
     .head_capture           (head_capture),
+    .head_btb_write         (head_btb_write),
     .head_index             (head_index),
     .row_write              (row_write),
     .row_write_index        (row_write_index),
@@ -504,7 +513,9 @@ module ifu
     .clear_index    (btb_clear_index),
     .clear_way      (btb_clear_way),
     .sweep_active   (sweep_active),
-    .sweep_index    (sweep_index)
+    .sweep_index    (sweep_index),
+    .written        (btb_written),
+    .written_fp     (btb_written_fp)
   );
 
   ifu_bimodal u_bimodal (
@@ -557,6 +568,7 @@ module ifu
     .head_pre_in        (wr_packet[0].pre),
     .head_counter_in    (wr_packet[0].counter),
     .head_btb_hit_in    (wr_packet[0].btb_hit),
+    .head_btb_write     (head_btb_write),
     .head_counter_write (head_counter_write),
     .head_counter_value (counter_written),
     .head_valid         (head_valid),

@@ -51,7 +51,11 @@ module ifu_btb
 
   // Clearing sweep
   input  logic            sweep_active,
-  input  logic [7:0]      sweep_index
+  input  logic [7:0]      sweep_index,
+
+  // Entry written in the last cycle
+  output logic            written,
+  output logic [26:0]     written_fp
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -236,6 +240,18 @@ module ifu_btb
 
   always_ff @(posedge queue_clk) begin
     queue[queue_tail] <= push_request;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written <= 1'b0;
+    end else begin
+      written <= queue_pop & queue[queue_head].entry.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_fp <= {queue[queue_head].entry.tag, queue[queue_head].index};
   end
 
   // ==========================================================================

@@ -86,6 +86,13 @@ module ifu_fetch_addr
   input  logic [1:0][PC_W-1:0]  btb_pick_target,
   input  logic [1:0]            counter,
 
+  // Counter and target-buffer writes
+  input  logic                  counter_write_valid,
+  input  logic [11:0]           counter_write_index,
+  input  logic [1:0]            counter_write_value,
+  input  logic                  btb_written,
+  input  logic [FP_ADDR_W-1:0]  btb_written_fp,
+
   // Target-buffer clear after a realign
   output logic                  btb_clear_valid,
   output logic [7:0]            btb_clear_index,
@@ -101,6 +108,7 @@ module ifu_fetch_addr
   output logic                  loop_clear,
   output logic                  loop_clear_late,
   output logic                  head_capture,
+  output logic                  head_btb_write,
   output logic [11:0]           head_index,
   output logic                  row_write,
   output logic [5:0]            row_write_index,
@@ -201,7 +209,6 @@ module ifu_fetch_addr
   logic [FP_ADDR_W-1:0]  loop_start_fp;
   logic [3:0]            loop_last_hw;
   logic                  loop_last_plain;
-  logic [3:0]            loop_btb_limit;
   logic [FP_ADDR_W-1:0]  loop_span;
   logic                  loop_single;
   logic                  loop_fits;
@@ -241,7 +248,8 @@ module ifu_fetch_addr
   logic                  f2_cache_on;
   slot_t                 pending;
   logic                  pending_valid;
-  decision_t             saved;
+  decision_t             saved [2];
+  logic                  f2_blocked;
 
   // F2 position in the loop
   logic [FP_ADDR_W-1:0]  f2_offset;
@@ -260,10 +268,18 @@ module ifu_fetch_addr
 
   // F2 outcome
   logic [1:0]            btb_first_way;
+  logic [1:0]            btb_plain_way;
   logic [1:0]            use_way;
-  logic                  btb_first;
-  logic                  use_btb;
+  logic [1:0]            use_way_form [2];
+  decision_t             live_form [2];
   decision_t             live;
+  logic                  f2_header;
+  logic [1:0]            f2_counter;
+  logic                  counter_write_now;
+  logic                  counter_write_before;
+  logic                  counter_write_q;
+  logic [11:0]           counter_write_index_q;
+  logic [1:0]            counter_write_value_q;
   decision_t             live_quiet;
   decision_t             decision;
   decision_t             quiet;
@@ -398,9 +414,9 @@ module ifu_fetch_addr
 
   // Header of the last FP
   // A loop end at halfword 0 of an FP is also halfword 14 of the FP before it
-  // when that FP has a header. The header is known once the FP has been
-  // delivered, and until then the compares below take the header case, in
-  // which a target-buffer exit never wins over the wrap.
+  // when that FP has a header. The accept compare below learns the header
+  // from the first delivery of the last FP, which always comes before the
+  // accept of its EPs.
   always_ff @(posedge clk) begin
     if (rst || loop_clear) begin
       loop_last_plain <= 1'b0;
@@ -410,8 +426,6 @@ module ifu_fetch_addr
       loop_last_plain <= 1'b0;
     end
   end
-
-  assign loop_btb_limit = loop_end_aligned && !loop_last_plain ? 4'd13 : loop_last_hw;
 
   // ==========================================================================
   // Realign and accept tracking
@@ -530,28 +544,78 @@ module ifu_fetch_addr
   // ==========================================================================
 
   // Each way's exit is compared with the loop end straight from the array,
-  // so the late taken bits meet only an AND-OR.
-  for (genvar w = 0; w < 2; w++) begin : g_use
-    assign btb_first_way[w] = btb_pick_exit_hw[w] < loop_btb_limit;
-    assign use_way[w]       = btb_pick[w] & (~wrap_here | btb_first_way[w]);
+  // so the late taken bits meet only an AND-OR. Against a loop end at
+  // halfword 0, exits at halfwords 13 and 14 come first only in a plain FP.
+  // Both outcomes are formed and the FP's own header picks one, because
+  // the header is known only from the data in F2.
+  for (genvar w = 0; w < 2; w++) begin : g_first
+    assign btb_first_way[w] = btb_pick_exit_hw[w] < (loop_end_aligned ? 4'd13 : loop_last_hw);
+    assign btb_plain_way[w] = loop_end_aligned & (btb_pick_exit_hw[w] >= 4'd13) & (btb_pick_exit_hw[w] <= 4'd14);
   end
 
-  assign btb_first = |(btb_pick & btb_first_way);
-  assign use_btb   = |use_way;
+  // Counter writes since the F1 read
+  // The counter array returns the old word when a write lands at its read
+  // edge, and a write in F2 lands with the delivery, so both are taken here.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter_write_q <= 1'b0;
+    end else begin
+      counter_write_q <= counter_write_valid;
+    end
+  end
 
-  assign live.exit_valid  = use_btb | wrap_here;
-  assign live.exit_is_btb = use_btb;
-  assign live.exit_hw     = use_btb ? btb_exit_hw : loop_last_hw;
-  assign live.exit_target = use_btb ? btb_target : loop_start;
-  assign live.push        = use_btb & btb_is_call;
-  assign live.pop         = use_btb & btb_is_return;
-  assign live.loop_over   = end_here & ~btb_first;
-  assign live.btb_hit     = btb_hit;
-  assign live.btb_way     = btb_hit_way;
-  assign live.btb_hw      = btb_hit_hw;
-  assign live.counter     = counter;
+  always_ff @(posedge clk) begin
+    counter_write_index_q <= counter_write_index;
+    counter_write_value_q <= counter_write_value;
+  end
 
-  assign decision = f2_wait ? saved : live;
+  assign counter_write_now    = counter_write_valid & (counter_write_index == f2.fp_addr[11:0]);
+  assign counter_write_before = counter_write_q & (counter_write_index_q == f2.fp_addr[11:0]);
+  assign f2_counter           = counter_write_now    ? counter_write_value
+                              : counter_write_before ? counter_write_value_q
+                              : counter;
+
+  // An FP with a header holds no instruction at halfwords 14 and 15, so a
+  // stream that enters it there is already past every exit in it.
+  for (genvar h = 0; h < 2; h++) begin : g_form
+    logic [1:0] first_way;
+    logic       entry_past;
+    logic       first;
+    logic       taken;
+
+    assign entry_past = (h == 1) && (f2.first_hw >= 4'd14);
+
+    for (genvar w = 0; w < 2; w++) begin : g_way
+      assign first_way[w]          = btb_first_way[w] | ((h == 0) & btb_plain_way[w]);
+      assign use_way_form[h][w]    = btb_pick[w] & ~entry_past & (~wrap_here | first_way[w]);
+    end
+
+    assign first = |(btb_pick & first_way) & ~entry_past;
+    assign taken = |use_way_form[h];
+
+    assign live_form[h].exit_valid  = taken | wrap_here;
+    assign live_form[h].exit_is_btb = taken;
+    assign live_form[h].exit_hw     = taken ? btb_exit_hw : loop_last_hw;
+    assign live_form[h].exit_target = taken ? btb_target : loop_start;
+    assign live_form[h].push        = taken & btb_is_call;
+    assign live_form[h].pop         = taken & btb_is_return;
+    assign live_form[h].loop_over   = end_here & ~first;
+    assign live_form[h].btb_hit     = btb_hit;
+    assign live_form[h].btb_way     = btb_hit_way;
+    assign live_form[h].btb_hw      = btb_hit_hw;
+    assign live_form[h].counter     = f2_counter;
+  end
+
+  assign f2_header = ~f2_pre.start[14];
+  assign use_way   = f2_header ? use_way_form[1] : use_way_form[0];
+  assign live      = f2_header ? live_form[1] : live_form[0];
+
+  always_comb begin
+    decision = f2_wait ? saved[f2_header] : live;
+    if (counter_write_now) begin
+      decision.counter = counter_write_value;
+    end
+  end
 
   // The same decision with no live target-buffer exit, for the array reads
   always_comb begin
@@ -565,16 +629,17 @@ module ifu_fetch_addr
     live_quiet.loop_over   = end_here;
   end
 
-  assign quiet = f2_wait ? saved : live_quiet;
+  assign quiet = f2_wait ? decision : live_quiet;
 
   // ==========================================================================
   // F2 data and delivery
   // ==========================================================================
 
   assign from_cache = f2.source == SOURCE_CACHE;
-  assign miss       = f2_valid & ~f2_wait & from_cache & ~(cache_hit & f2_cache_on);
+  assign f2_blocked = f2_valid & ~f2_wait & (free_count == 4'd0);
+  assign miss       = f2_valid & ~f2_wait & from_cache & ~(cache_hit & f2_cache_on) & ~f2_blocked;
   assign resp_kept  = resp_valid & ~flush;
-  assign deliver    = f2_valid & (f2_wait ? resp_kept : ~miss);
+  assign deliver    = f2_valid & (f2_wait ? resp_kept : ~miss & ~f2_blocked);
   assign bus_error  = f2_wait & resp_error;
   assign wrap_taken = decision.exit_valid & ~decision.exit_is_btb;
   assign pair       = wrap_taken & f2_may_pair & ~bus_error;
@@ -654,9 +719,14 @@ module ifu_fetch_addr
   // Miss
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (miss) begin
-      saved <= live;
+  // Both header forms wait for the reply, which carries the header
+  for (genvar h = 0; h < 2; h++) begin : g_saved
+    always_ff @(posedge clk) begin
+      if (miss) begin
+        saved[h] <= live_form[h];
+      end else if (f2_wait && counter_write_now) begin
+        saved[h].counter <= counter_write_value;
+      end
     end
   end
 
@@ -670,13 +740,17 @@ module ifu_fetch_addr
   // A row is written whenever a cache read or a fill reply passes it, and
   // only an error-free delivery marks it valid.
   assign row_write       = f2_valid & (~f2_wait | resp_valid) & from_cache & f2_in_rows
-                         & ~rows_valid[f2_row] & loop_enable;
+                         & ~rows_valid[f2_row] & loop_enable & ~f2_blocked;
   assign row_write_index = f2_row;
   assign row_set_valid   = row_write & deliver & ~bus_error;
 
   assign head_capture = deliver & from_cache & f2.loop_active & f2_is_head & ~head_kept
                       & loop_enable & ~bus_error;
   assign head_index   = loop_start_fp[11:0];
+
+  // An entry written for the head FP after its lookup is not in the head
+  // copy, which then stops pairing so that the head is looked up again.
+  assign head_btb_write = btb_written & (btb_written_fp == loop_start_fp);
 
   // ==========================================================================
   // Return stack
@@ -789,6 +863,10 @@ module ifu_fetch_addr
       internal_slot  = event_slot;
       internal_quiet = event_slot;
       internal_valid = 1'b1;
+    end else if (f2_blocked) begin
+      internal_slot  = f2;
+      internal_quiet = f2;
+      internal_valid = 1'b1;
     end else if (f2_valid) begin
       internal_slot  = next_slot;
       internal_quiet = quiet_slot;
@@ -803,10 +881,15 @@ module ifu_fetch_addr
   // The fetch path reads the fill reply without the flush. In a redirect
   // cycle the redirect wins the arrays, and in the other flush cycles the
   // reply is already held off or the F2 result is not used.
-  assign advance = f2_valid & (f2_wait ? resp_valid : ~miss);
+  assign advance = f2_valid & (f2_wait ? resp_valid : ~miss & ~f2_blocked);
 
-  assign inflight  = f2_valid ? 2'd1 + 2'(f2_may_pair) : 2'd0;
-  assign room      = free_count > 4'(inflight);
+  // A read is issued when the buffer has room for it once F2 has written,
+  // or exactly fills then, in which case a pop in this cycle will make the
+  // room. Without the pop, F2 finds the buffer full, writes nothing and
+  // issues its own read again. A reply always finds room, because its F2
+  // had it in its first cycle and nothing else writes the buffer.
+  assign inflight  = f2_valid & ~f2_blocked ? 2'd1 + 2'(f2_may_pair) : 2'd0;
+  assign room      = (free_count >= 4'(inflight)) & (free_count != 4'd0);
 
   // A wrap that pairs reads row 0 next, but the single-port rows are busy
   // while F2 writes its own row. The slot then waits a cycle in pending
@@ -827,7 +910,7 @@ module ifu_fetch_addr
                  | ((f2_valid ? (~f2_wait | (resp_valid & ~resp_error)) : pending_valid) & room);
 
   for (genvar w = 0; w < 2; w++) begin : g_jump
-    assign jump[w] = ~event_valid & f2_valid & ~f2_wait & use_way[w];
+    assign jump[w] = ~event_valid & f2_valid & ~f2_wait & ~f2_blocked & use_way[w];
   end
 
   assign read_fp_addr   = (btb_pick_target[0][PC_W-1:4] & {FP_ADDR_W{jump[0]}})

@@ -18,6 +18,7 @@ module ifu_loop_buffer
   input  predecode_t         head_pre_in,
   input  logic [1:0]         head_counter_in,
   input  logic               head_btb_hit_in,
+  input  logic               head_btb_write,
   input  logic               head_counter_write,
   input  logic [1:0]         head_counter_value,
   output logic               head_valid,
@@ -39,6 +40,8 @@ module ifu_loop_buffer
 
   logic head_enable;
   logic head_clk;
+  logic head_btb_captured;
+  logic head_btb_written;
 
   // ==========================================================================
   // Head register
@@ -66,8 +69,22 @@ module ifu_loop_buffer
   always_ff @(posedge head_clk) begin
     head_data    <= head_data_in;
     head_pre     <= head_pre_in;
-    head_btb_hit <= head_btb_hit_in;
+    head_btb_captured <= head_btb_hit_in;
   end
+
+  // An entry for the head FP written after its lookup counts as a hit. A
+  // write in the cycle of a late clear belongs to the new loop.
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      head_btb_written <= 1'b0;
+    end else if (head_btb_write) begin
+      head_btb_written <= 1'b1;
+    end else if (clear_late) begin
+      head_btb_written <= 1'b0;
+    end
+  end
+
+  assign head_btb_hit = head_btb_captured | head_btb_written;
 
   // The head copy is replayed without a counter read, so every counter write
   // to the head FP's index is taken here too. A write wins over a capture in
