@@ -46,6 +46,9 @@ module ifu_icache
   logic [1:0]           way_hit;
   logic                 f2_parity;
   logic [255:0]         lru;
+  logic                 written;
+  logic [7:0]           written_index;
+  logic                 written_way;
   logic [7:0]           write_index;
   logic                 write_way;
   logic                 write_taken;
@@ -81,20 +84,37 @@ module ifu_icache
   // Replacement
   // ==========================================================================
 
-  // Each set's bit names the way that the next fill replaces
+  // Each set's bit names the way that the next fill replaces. A fill write
+  // sets its bit a cycle late, so that redirect_valid, which drops the write,
+  // meets one flop instead of every bit. The next write reads that bit
+  // through the bypass, and a lookup in the late cycle still wins, as it
+  // would have a cycle after the write.
   assign write_index = write_fp_addr[7:0];
-  assign write_way   = lru[write_index];
+  assign write_way   = written && written_index == write_index ? ~written_way : lru[write_index];
   assign write_taken = write_enable & ~redirect_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written <= 1'b0;
+    end else begin
+      written <= write_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_index <= write_index;
+    written_way   <= write_way;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lru <= '0;
     end else begin
+      if (written) begin
+        lru[written_index] <= ~written_way;
+      end
       if (f2_lookup && hit) begin
         lru[f2_fp_addr[7:0]] <= ~way_hit[0];
-      end
-      if (write_taken) begin
-        lru[write_index] <= ~write_way;
       end
     end
   end
