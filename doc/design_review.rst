@@ -442,3 +442,41 @@ V5   Hold misses by 1.4 ps at FF on a scan     minor     Open: the stage on the 
      hop between two replacement bits (run               +5.0 ps on its own timing, without the
      r22).                                               parasitics of its own hold cells.
 ===  ========================================  ========  ======================================  ======================
+
+9. Second review at the ports
+=============================
+
+Directed cases at the ports of the IFU, on the RTL of d02f63c at
+``IBUF_DEPTH`` 8 and 4, showed the faults W1 to W4 in the following table.
+Each fix has a bench case that fails on d02f63c with its own message and
+passes on the fixed RTL of 2df536d (test plan). Run r23 lays out that RTL.
+
+===  ========================================  ========  ======================================  ======================
+ID   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ======================
+W1   In the first pass of a loop whose end is  serious   The F2 decision is formed for both     ``+test=loop``
+     halfword 0 of an FP, an exit at halfword            header forms of the FP, and its own
+     13 or 14 of a plain last FP loses to the            header, read from its data in F2 or
+     wrap, and in the final iteration it ends            from the fill reply, picks one
+     the loop at that FP. The fix of U1 took             (specification, sections 2.2 and 2.4).
+     the header case until the last FP had
+     been delivered once.
+W2   The loop head's copy carries predictor    serious   F2 takes a counter write that landed    ``+test=loop``
+     state older than the arrays: the counter            at its read edge or lands in F2, a
+     saved at an L2 miss overwrites a newer              waiting FP takes every write to its
+     write at the capture, and an entry                  counter, and an entry written for the
+     written for the head FP after the                   head FP after its lookup stops the
+     capture is neither shown nor predicted              head copy from pairing.
+     while the copy pairs.
+W3   At ``IBUF_DEPTH`` 4 every wrap of a loop  serious   F1 also reads when the buffer will be  ``+test=loop`` at depths
+     of EPs that span two FPs costs a cycle              exactly full after F2's writes, and an  4 to 8 (``make depth``)
+     (0.903 EP a cycle for 8 EPs over 9 FPs):            F2 that finds it full writes nothing
+     the wrap writes two FPs, and the read of            and reads its own FP again
+     row 0 waited for three free slots.                  (specification, section 2.5).
+W4   An FP entered at halfword 14 of a         serious   A stream that enters a header FP at     ``+test=redirect``
+     header FP still takes an exit at                    halfword 14 or 15 takes no target-
+     halfword 15 (the next-FP form of an end             buffer exit in it, so U2's refetch is
+     at word 6), so after a return to a call             no longer reached from this case.
+     resolved in both forms the FP is
+     refetched and the entry cleared.
+===  ========================================  ========  ======================================  ======================

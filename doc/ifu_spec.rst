@@ -107,10 +107,21 @@ predicted one.
 Updates come only from the resolve port. A counter update is a write without
 a read. It uses the write port of the counter file in the cycle after the
 resolve and writes the value that came back on ``resolve_counter``, moved one
-step towards the outcome. Target-buffer writes wait in a four-entry queue for
-a cycle in which fetch does not read the array. A prediction is only a hint,
-and an exit that does not fall at the end of an EP is dropped as given in the
-interface specification, section 3.1.
+step towards the outcome. The counter file returns the old value when a write
+lands at the edge of its read, so F2 takes a write that landed at its read edge
+or lands in F2 in place of the value read, and an FP that waits on L2 takes
+every write to its counter while it waits. Target-buffer writes wait in a
+four-entry queue for a cycle in which fetch does not read the array. A
+prediction is only a hint, and an exit that does not fall at the end of an EP
+is dropped as given in the interface specification, section 3.1.
+
+An FP with a header holds no instruction at halfwords 14 and 15. A stream that
+enters such an FP there, which happens after a return or jump to the halfword
+14 form of an end at word 6, is past every exit in it, so no target-buffer
+entry of that FP is taken (interface specification, section 3.1). Whether the
+FP has a header is known only from its data in F2. The decision is therefore
+formed for both cases, and the header of the FP in F2, or of the fill reply
+after a miss, picks one of the two.
 
 2.3 Redirect latency
 --------------------
@@ -159,6 +170,20 @@ cycle, which covers a loop of 64 packets that starts in the middle of a packet.
 Of a longer loop only the first FP is kept, in the head register, and the rest
 runs from the cache under the same rules.
 
+Against a loop end at halfword 0 of an FP, a target-buffer exit at halfword 13
+or 14 of the last FP comes before the loop end when that FP has no header, and
+is the loop end itself when it has one. The header picks the decision as in
+section 2.2, so the exit wins over the wrap only in the first case, in the
+first iteration as in the others.
+
+The head register keeps the head FP's counter and whether the target buffer
+held an entry for it. The counter follows every write to the head FP's index.
+An entry that the target buffer writes for the head FP after the head's own
+lookup counts as a hit too. While the head has a hit, the head copy is not
+written together with the last FP, so the head is fetched in the next cycle
+with a lookup of its own and shows the entry, at the cost of one cycle of
+fetch for each iteration.
+
 The head register and the 64 row-valid flops are cleared by each redirect of
 kind loop, by a resume that names another loop start or end, and by an
 invalidate. A resume of the same loop keeps them. A replay or redirect that
@@ -176,7 +201,12 @@ address at which the stream continues (interface specification, section 3.3).
 --------------
 
 From the loop buffer the IFU dispatches one EP a cycle without bubbles, by the
-argument of section 2.4.
+argument of section 2.4. F1 issues a read when the instruction buffer has room
+for it after F2's writes, or will be exactly full after them, since the
+packet register then pops an FP in the same cycle unless dispatch stalls. An
+F2 that finds the buffer full writes nothing and reads its own FP again. The
+wrap writes two FPs, the last FP and the head copy, and with this rule it does
+not hold back the read of row 0 at a depth of 4.
 
 From the cache, fetch delivers one FP a cycle. An EP of the sustained workload
 (section 6) holds about four instructions of 16 or 32 bits, which is 4 to 8
