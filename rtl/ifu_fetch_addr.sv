@@ -274,6 +274,9 @@ module ifu_fetch_addr
   decision_t             live_form [2];
   decision_t             live;
   logic                  f2_header;
+  logic                  resp_header;
+  logic [1:0]            cache_header;
+  decision_t             saved_decision;
   logic [1:0]            f2_counter;
   logic                  counter_write_now;
   logic                  counter_write_before;
@@ -606,16 +609,27 @@ module ifu_fetch_addr
     assign live_form[h].counter     = f2_counter;
   end
 
-  assign f2_header = ~f2_pre.start[14];
-  assign use_way   = f2_header ? use_way_form[1] : use_way_form[0];
-  assign live      = f2_header ? live_form[1] : live_form[0];
+  // Header of the FP in F2, from each source's own data so that the fill
+  // reply's header does not wait for the cache tags
+  for (genvar w = 0; w < 2; w++) begin : g_header
+    assign cache_header[w] = cache_way_data[w][255:252] == HEADER_MARK;
+  end
+
+  assign resp_header = resp_data[255:252] == HEADER_MARK;
+  assign f2_header   = from_cache                  ? cache_header[~cache_hit_way0]
+                     : (f2.source == SOURCE_ROWS) ? (row_data[255:252] == HEADER_MARK)
+                     :                              ~head_pre.start[14];
+  assign use_way     = f2_header ? use_way_form[1] : use_way_form[0];
+  assign live        = f2_header ? live_form[1] : live_form[0];
 
   always_comb begin
-    decision = f2_wait ? saved[f2_header] : live;
+    saved_decision = saved[resp_header];
     if (counter_write_now) begin
-      decision.counter = counter_write_value;
+      saved_decision.counter = counter_write_value;
     end
   end
+
+  assign decision = f2_wait ? saved_decision : live;
 
   // The same decision with no live target-buffer exit, for the array reads
   always_comb begin
@@ -629,7 +643,7 @@ module ifu_fetch_addr
     live_quiet.loop_over   = end_here;
   end
 
-  assign quiet = f2_wait ? decision : live_quiet;
+  assign quiet = f2_wait ? saved_decision : live_quiet;
 
   // ==========================================================================
   // F2 data and delivery
