@@ -3,6 +3,7 @@
   "files": [
     "rtl/ifu_pkg.sv",
     "rtl/ifu_predecode.sv",
+    "rtl/ifu_header_select.sv",
     "rtl/ifu_clock_gate.sv",
     "rtl/ifu_sync.sv",
     "rtl/ifu_reset_sync.sv",

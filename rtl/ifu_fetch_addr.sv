@@ -269,11 +269,11 @@ module ifu_fetch_addr
   // F2 outcome
   logic [1:0]            btb_first_way;
   logic [1:0]            btb_plain_way;
-  logic [1:0]            use_way;
   logic [1:0]            use_way_form [2];
+  logic [1:0]            jump_form [2];
+  logic                  other_header;
   decision_t             live_form [2];
   decision_t             live;
-  logic                  f2_header;
   logic                  resp_header;
   logic [1:0]            cache_header;
   decision_t             saved_decision;
@@ -615,12 +615,24 @@ module ifu_fetch_addr
     assign cache_header[w] = cache_way_data[w][255:252] == HEADER_MARK;
   end
 
-  assign resp_header = resp_data[255:252] == HEADER_MARK;
-  assign f2_header   = from_cache                  ? cache_header[~cache_hit_way0]
-                     : (f2.source == SOURCE_ROWS) ? (row_data[255:252] == HEADER_MARK)
-                     :                              ~head_pre.start[14];
-  assign use_way     = f2_header ? use_way_form[1] : use_way_form[0];
-  assign live        = f2_header ? live_form[1] : live_form[0];
+  assign resp_header  = resp_data[255:252] == HEADER_MARK;
+  assign other_header = f2.source == SOURCE_ROWS ? (row_data[255:252] == HEADER_MARK) : ~head_pre.start[14];
+
+  for (genvar h = 0; h < 2; h++) begin : g_jump_form
+    assign jump_form[h] = {2{~event_valid & f2_valid & ~f2_wait & ~f2_blocked}} & use_way_form[h];
+  end
+
+  ifu_header_select #(
+    .WIDTH ($bits(decision_t) + 2)
+  ) u_header_select (
+    .from_cache     (from_cache),
+    .cache_hit_way0 (cache_hit_way0),
+    .cache_header   (cache_header),
+    .other_header   (other_header),
+    .plain_form     ({jump_form[0], live_form[0]}),
+    .header_form    ({jump_form[1], live_form[1]}),
+    .form           ({jump, live})
+  );
 
   always_comb begin
     saved_decision = saved[resp_header];
@@ -922,10 +934,6 @@ module ifu_fetch_addr
   // The arrays put the redirect pins through their last mux.
   assign read_go = event_valid
                  | ((f2_valid ? (~f2_wait | (resp_valid & ~resp_error)) : pending_valid) & room);
-
-  for (genvar w = 0; w < 2; w++) begin : g_jump
-    assign jump[w] = ~event_valid & f2_valid & ~f2_wait & ~f2_blocked & use_way[w];
-  end
 
   assign read_fp_addr   = (btb_pick_target[0][PC_W-1:4] & {FP_ADDR_W{jump[0]}})
                         | (btb_pick_target[1][PC_W-1:4] & {FP_ADDR_W{jump[1]}})
