@@ -121,7 +121,9 @@ enters such an FP there, which happens after a return or jump to the halfword
 entry of that FP is taken (interface specification, section 3.1). Whether the
 FP has a header is known only from its data in F2. The decision is therefore
 formed for both cases, and the header of the FP in F2, or of the fill reply
-after a miss, picks one of the two.
+after a miss, picks one of the two. The pick is a module of its own, which
+synthesis keeps, so that the cache way select stays two multiplexer levels
+from the target-buffer jump and the buffer write.
 
 2.3 Redirect latency
 --------------------
@@ -235,7 +237,9 @@ wrapper modules.
 Unit                         Module                  Contents
 ===========================  ======================  ============================================
 Fetch address                ``ifu_fetch_addr``      next-FP select, SRAM addresses, array
-                                                     arbitration
+                                                     arbitration, with ``ifu_header_select``
+                                                     for the pick of the F2 decision by the
+                                                     FP's header
 Instruction cache            ``ifu_icache``          16 KB in two ways of 256 sets of one FP, tag
                                                      compare, way select, fill write
 Fill                         ``ifu_fill``            AXI4 read master of 128 bits, two beats a
