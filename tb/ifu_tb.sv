@@ -875,6 +875,7 @@ module ifu_tb;
   int        boot_ep = '0;
   bit        release_core      = 1'b0;
   bit        resolve_next_form = 1'b0;   // an end at word 6 of a header FP is resolved as the next FP
+  bit        resolve_both_forms = 1'b0;  // each resolve twice, as the next FP and then literally
   bit        stall_at_loop_end = 1'b0;   // dispatch_ready falls after the last EP of a loop
 
   // A plain redirect taken at the edge that accepts the EP at edge_redirect_pc
@@ -942,6 +943,7 @@ module ifu_tb;
     logic [30:0] next_pc;
     logic        pred_taken;
     logic        pred_hit;
+    logic        pred_way;
     logic [1:0]  pred_counter;
     logic        loop_active;
     logic [15:0] loop_remaining;
@@ -951,6 +953,10 @@ module ifu_tb;
   bit        sighting_log = 1'b0;
   sighting_t sightings [$];
   longint    offered_cycles = '0;
+
+  // EPs that the core resolves once, at their first acceptance, as a taken
+  // jump to their own end
+  bit        jump_once [logic [30:0]];
 
   // Direction counters, with the last four values of each and the cycle from
   // which each was in the array
@@ -1244,7 +1250,7 @@ module ifu_tb;
     resolve_t r;
     r.kind    = kind;
     r.taken   = taken;
-    r.exit_pc = resolve_next_form ? normal(exit_pc) : exit_pc;
+    r.exit_pc = resolve_next_form || resolve_both_forms ? normal(exit_pc) : exit_pc;
     r.target  = target;
     r.counter = s_pred_counter;
     r.way     = s_pred_way;
@@ -1252,6 +1258,11 @@ module ifu_tb;
     r.due     = cycle + longint'(delay);
     if (resolves.size() != 0 && resolves[$].due >= r.due) r.due = resolves[$].due + 1;
     resolves.push_back(r);
+    if (resolve_both_forms) begin
+      r.exit_pc = exit_pc;
+      r.due     = r.due + 1;
+      resolves.push_back(r);
+    end
   endfunction
 
   // A resolve as if its EP had hit in the given way, which names the way
@@ -1266,6 +1277,23 @@ module ifu_tb;
     r.counter = 2'd3;
     r.way     = way;
     r.hit     = 1'b1;
+    r.due     = cycle + 1;
+    if (resolves.size() != 0 && resolves[$].due >= r.due) r.due = resolves[$].due + 1;
+    resolves.push_back(r);
+  endfunction
+
+  // A resolve at the coming edge with the prediction state that an EP came
+  // with
+  function automatic void resolve_as_seen(logic [1:0] kind, bit taken, logic [30:0] exit_pc,
+                                          logic [30:0] target, sighting_t seen);
+    resolve_t r;
+    r.kind    = kind;
+    r.taken   = taken;
+    r.exit_pc = exit_pc;
+    r.target  = target;
+    r.counter = seen.pred_counter;
+    r.way     = seen.pred_way;
+    r.hit     = seen.pred_hit;
     r.due     = cycle + 1;
     if (resolves.size() != 0 && resolves[$].due >= r.due) r.due = resolves[$].due + 1;
     resolves.push_back(r);
@@ -1387,6 +1415,7 @@ module ifu_tb;
       sighting.next_pc        = s_next_pc;
       sighting.pred_taken     = s_pred_taken;
       sighting.pred_hit       = s_pred_hit;
+      sighting.pred_way       = s_pred_way;
       sighting.pred_counter   = s_pred_counter;
       sighting.loop_active    = s_loop_active;
       sighting.loop_remaining = s_loop_remaining;
@@ -1488,6 +1517,11 @@ module ifu_tb;
         end
         default: ;
       endcase
+    end
+
+    if (jump_once.exists(s_pc)) begin
+      jump_once.delete(s_pc);
+      queue_resolve(KIND_JUMP, 1'b1, m.end_pc, m.end_pc, resolve_delay);
     end
 
     if (virus_resolves && !(true_loop.active && same(m.end_pc, true_loop.last_end)))
@@ -2312,7 +2346,9 @@ module ifu_tb;
     $display("loop %s: %0d EPs in %0d cycles after the first iteration", name, loop_measure_eps,
              loop_measure_last - loop_measure_first + 1);
     if (rate < loop_figure) loop_figure = rate;
-    if (rate < 1.0) fail($sformatf("loop %s replays at %0.3f EP a cycle", name, rate));
+    if (rate < 1.0)
+      fail($sformatf("loop %s replays at %0.3f EP a cycle over iterations 2 to %0d, expected 1.000 from the loop buffer",
+                     name, rate, count));
     loop_figures++;
     wait_correct(4);
   endtask
@@ -2355,6 +2391,54 @@ module ifu_tb;
       reg_expect(REG_LOOP_COUNT, 32'h0, 32'hffff);
       ready_force_low = 1'b0;
     end
+    wait_correct(4);
+  endtask
+
+  // A loop whose last FP is plain, with its end at halfword 0 of the next FP,
+  // and a jump out of the loop that ends at halfword 14 of that FP. The code
+  // at the target jumps back to the last EP. In every iteration the jump must
+  // be predicted to its target, and the EPs from the target to the last EP
+  // belong to the iteration of the jump.
+  task automatic exit_loop(int first, int last, int jump, int target, logic [1:0] kind, int count);
+    redirect_t r;
+    int        seen = '0;
+    bit        outside = '0;
+    bit        reported = '0;
+    sighting_t jump_sighting;
+    iterations_at.delete();
+    r = loop_redirect(ep_pc[first], ep_end[last], count, REASON_TEST);
+    r.kind = kind;
+    test_redirect = r;
+    test_redirect_pending = 1'b1;
+    wait_redirect_taken();
+    sightings.delete();
+    sighting_log = 1'b1;
+    wait_iterations(last, count, 3000);
+    sighting_log = 1'b0;
+    check_iterations(last, count);
+
+    foreach (sightings[i]) begin
+      if (sightings[i].pc == ep_pc[jump]) begin
+        jump_sighting = sightings[i];
+        seen++;
+        outside = 1'b1;
+        if (!jump_sighting.pred_hit || !jump_sighting.pred_taken || !same(jump_sighting.next_pc, ep_pc[target]))
+          fail($sformatf("loop %h to %h, kind %0d, count %0d: the jump at %h ending at %h, halfword 14 of the last FP, in iteration %0d has pred_hit %b taken %b next %h, expected a taken jump to %h, as a jump entry always predicts taken",
+                         ep_pc[first], ep_end[last], kind, count, ep_pc[jump], ep_end[jump], seen,
+                         jump_sighting.pred_hit, jump_sighting.pred_taken, jump_sighting.next_pc, ep_pc[target]));
+      end else if (outside) begin
+        if (!reported && (!sightings[i].loop_active || sightings[i].loop_remaining != jump_sighting.loop_remaining)) begin
+          fail($sformatf("loop %h to %h, kind %0d, count %0d: the EP at %h after the exit at %h in iteration %0d has loop_active %b remaining %0d, expected 1 %0d, as a loop stays active until its count is used up",
+                         ep_pc[first], ep_end[last], kind, count, sightings[i].pc, ep_pc[jump], seen,
+                         sightings[i].loop_active, sightings[i].loop_remaining, jump_sighting.loop_remaining));
+          reported = 1'b1;
+        end
+        if (sightings[i].pc == ep_pc[last]) outside = 1'b0;
+      end
+    end
+    if (seen != count)
+      fail($sformatf("loop %h to %h, kind %0d: the jump at %h was accepted in %0d of %0d iterations", ep_pc[first],
+                     ep_end[last], kind, ep_pc[jump], seen, count));
     wait_correct(4);
   endtask
 
@@ -2432,6 +2516,17 @@ module ifu_tb;
     int      header_first = '0;
     int      head_first = '0;
     int      head_last = '0;
+    int      span_first [2];
+    int      span_last [2];
+    int      exit_first = '0;
+    int      exit_last = '0;
+    int      exit_jump = '0;
+    int      exit_target = '0;
+    int      hit_first = '0;
+    int      hit_last = '0;
+    int      counter_first = '0;
+    int      counter_last = '0;
+    int unsigned drawn = '0;
 
     // Every case is laid out before reset, so that no prefetch sees an
     // unwritten FP. The FPs from 2800 (0xAF0) put high address bits into
@@ -2495,6 +2590,33 @@ module ifu_tb;
     head_first = build_loop(free, 0, 0, 4, 2, wide_layout(8), head_last, free);
     set_site(head_first, SITE_COND, head_first + 1);
 
+    // The cases below are laid out from a saved random state, which is then
+    // restored, so that the draws of the cases above stay as they were
+    drawn = random_state;
+
+    // Loops of 8 and 32 full EPs from halfword 8, so that every EP spans two FPs
+    span_first[0] = build_loop(free, 8, 0, 8, 4, wide_layout(8), span_last[0], free);
+    span_first[1] = build_loop(free, 8, 0, 32, 4, wide_layout(8), span_last[1], free);
+
+    // Three plain FPs of one-instruction EPs. The jump at word 6 of the last
+    // FP leaves the loop, and the code at its target jumps back to word 7.
+    exit_first = build_loop(free, 0, 0, 24, 4, wide_layout(1), exit_last, free);
+    exit_jump = exit_first + 22;
+    exit_target = build_region({27'(free), 4'd0}, 3, wide_layout(2), free);
+    void'(build_spin(free, free));
+    set_site(exit_jump, SITE_JUMP, exit_target);
+    set_site(exit_target + 2, SITE_JUMP, exit_last);
+    if (exit_last != exit_first + 23 || ep_end[exit_jump][3:0] != 4'd14 ||
+        ep_end[exit_last] != {ep_pc[exit_first][30:4] + 27'd3, 4'd0})
+      fail("builder: the exit loop does not end at word 7 of its third FP");
+
+    // Five full FPs, with target-buffer entries in the first and third
+    hit_first = build_loop(free, 0, 0, 5, 2, wide_layout(8), hit_last, free);
+
+    // Four full FPs, for the head FP's counter after an invalidate
+    counter_first = build_loop(free, 0, 0, 4, 2, wide_layout(8), counter_last, free);
+    random_state = drawn;
+
     mark_alone_sites();
     reset_all(spin);
     wait_started();
@@ -2512,6 +2634,9 @@ module ifu_tb;
     if (l2_request_count[reply_fp] != 0) fail("the FP of the fill-reply loop was read before its loop");
     measured_loop("one FP from a fill reply", reply_first, reply_last, 12);
     if (l2_request_count[reply_fp] == 0) fail("the FP of the fill-reply loop was never read from L2");
+    measured_loop("8 EPs over 9 FPs", span_first[0], span_last[0], 8);
+    measured_loop("32 EPs over 33 FPs", span_first[1], span_last[1], 8);
+    measured_loop("64 EPs over 65 FPs", first[4], last[4], 8);
     $display("FIGURE loop_ep_per_cycle %0.3f", loop_figure);
 
     // Longer than the loop buffer, runs from the cache
@@ -2624,6 +2749,140 @@ module ifu_tb;
                        ep_pc[head_first][30:4], ep_pc[head_first], seen, readings));
       wait_correct(4);
     end
+
+    // Jump out of the loop from halfword 14 of its last FP, trained after a
+    // plain redirect, then run as a loop of 4, a loop of 1 and a resume that
+    // replaces another loop
+    redirect_to(exit_jump);
+    wait_correct(8);
+    ready_force_low = 1'b1;
+    wait_cycles(40);
+    ready_force_low = 1'b0;
+    redirect_to(exit_jump);
+    sightings.delete();
+    sighting_log = 1'b1;
+    wait_correct(1);
+    sighting_log = 1'b0;
+    if (!sightings[0].pred_hit || !sightings[0].pred_taken || !same(sightings[0].next_pc, ep_pc[exit_target]))
+      fail($sformatf("jump at %h resolved taken to %h: after a plain redirect pred_hit %b taken %b next %h, expected a hit to %h",
+                     ep_pc[exit_jump], ep_pc[exit_target], sightings[0].pred_hit, sightings[0].pred_taken,
+                     sightings[0].next_pc, ep_pc[exit_target]));
+    wait_correct(8);
+    exit_loop(exit_first, exit_last, exit_jump, exit_target, REDIRECT_LOOP, 4);
+    exit_loop(exit_first, exit_last, exit_jump, exit_target, REDIRECT_LOOP, 1);
+    iterations_at.delete();
+    redirect_to(first[0], REDIRECT_LOOP, last[0], 12);
+    wait_iterations(last[0], 2);
+    exit_loop(exit_first, exit_last, exit_jump, exit_target, REDIRECT_RESUME, 4);
+
+    // Entries written for the head FP and the third FP of a loop after its
+    // first iteration. Each EP is resolved once, so its entry stays in one
+    // way and must be shown from the iteration in which it first hits on.
+    begin
+      int probe [2];
+      probe[0] = hit_first;
+      probe[1] = hit_first + 2;
+      iterations_at.delete();
+      jump_once[ep_pc[probe[0]]] = 1'b1;
+      jump_once[ep_pc[probe[1]]] = 1'b1;
+      ready_stall_pct = 50;
+      ready_stall_max = 1;
+      redirect_to(hit_first, REDIRECT_LOOP, hit_last, 30);
+      sightings.delete();
+      sighting_log = 1'b1;
+      wait_iterations(hit_last, 30, 6000);
+      ready_stall_pct = 0;
+      sighting_log = 1'b0;
+      check_iterations(hit_last, 30);
+      for (int k = 0; k < 2; k++) begin
+        string ways = "";
+        int    seen = '0;
+        int    first_hit = -1;
+        bit    way = '0;
+        bit    lost = '0;
+        foreach (sightings[i]) begin
+          if (sightings[i].pc != ep_pc[probe[k]]) continue;
+          ways = {ways, sightings[i].pred_hit ? $sformatf("%0d", sightings[i].pred_way) : "-"};
+          if (sightings[i].pred_hit && first_hit < 0) begin
+            first_hit = seen;
+            way = sightings[i].pred_way;
+          end else if (first_hit >= 0 && (!sightings[i].pred_hit || sightings[i].pred_way != way)) begin
+            lost = 1'b1;
+          end
+          seen++;
+        end
+        $display("loop FP %h: ways of the hits of the EP at %h: %s", ep_pc[probe[k]][30:4], ep_pc[probe[k]], ways);
+        if (lost || first_hit < 0 || seen != 30)
+          fail($sformatf("loop FP %h: the EP at %h, resolved once as a taken jump, shows the hit way %s over %0d iterations ('-' no hit), expected a hit in one way in every iteration once its entry is written",
+                         ep_pc[probe[k]][30:4], ep_pc[probe[k]], ways, seen));
+      end
+      wait_correct(4);
+    end
+
+    // The head FP's counter written in the cycle after a loop redirect, and
+    // then after a resume, each with the head FP read from L2 after an
+    // invalidate. Every iteration after the first must carry the new value.
+    l2_latency_min = 12;
+    l2_latency_max = 12;
+    for (int variant = 0; variant < 2; variant++) begin
+      sighting_t  plain;
+      redirect_t  r;
+      logic [1:0] written;
+      string      readings = "";
+      string      kind = "";
+      int         seen = '0;
+      bit         stale = '0;
+      longint     met = '0;
+
+      redirect_to(counter_first);
+      sightings.delete();
+      sighting_log = 1'b1;
+      wait_correct(1);
+      sighting_log = 1'b0;
+      plain = sightings[0];
+      written = plain.pred_counter == 2'd3 ? 2'd3 : plain.pred_counter + 2'd1;
+      wait_correct(8);
+      invalidate();
+      ready_force_low = 1'b1;
+      wait_cycles(30);
+      ready_force_low = 1'b0;
+
+      iterations_at.delete();
+      met = redirect_resolve_same;
+      resolve_as_seen(KIND_COND, 1'b1, ep_end[counter_first], ep_end[counter_first], plain);
+      r = loop_redirect(ep_pc[counter_first], ep_end[counter_last], 12, REASON_TEST);
+      kind = "a loop redirect";
+      if (variant == 1) begin
+        r.kind = REDIRECT_RESUME;
+        kind = "a resume";
+      end
+      test_redirect = r;
+      test_redirect_pending = 1'b1;
+      ready_stall_pct = 40;
+      ready_stall_max = 1;
+      wait_redirect_taken();
+      if (redirect_resolve_same != met + 1) fail("the resolve of the head FP's EP missed the edge of its redirect");
+      sightings.delete();
+      sighting_log = 1'b1;
+      wait_iterations(counter_last, 12, 6000);
+      ready_stall_pct = 0;
+      sighting_log = 1'b0;
+      check_iterations(counter_last, 12);
+      foreach (sightings[i]) begin
+        if (sightings[i].pc != ep_pc[counter_first]) continue;
+        readings = {readings, $sformatf(" %0d", sightings[i].pred_counter)};
+        if (seen > 0 && sightings[i].pred_counter != written) stale = 1'b1;
+        seen++;
+      end
+      $display("loop head FP %h after %s: counters of the EP at %h:%s", ep_pc[counter_first][30:4], kind,
+               ep_pc[counter_first], readings);
+      if (stale || seen != 12)
+        fail($sformatf("loop head FP %h read from L2: after %s with a resolve writing %0d at its edge, the EP at %h carried counters%s in iterations 1 to 12, expected %0d from iteration 2 on, as the write lands in the cycle after the resolve",
+                       ep_pc[counter_first][30:4], kind, written, ep_pc[counter_first], readings, written));
+      wait_correct(4);
+    end
+    l2_latency_min = 3;
+    l2_latency_max = 8;
 
     print_redirect_figure();
   endtask
@@ -2821,6 +3080,10 @@ module ifu_tb;
     longint chain_start = '0;
     int header_first = '0;
     int call_first = '0;
+    int form_call = '0;
+    int form_first [3];
+    int form_gap [3];
+    int unsigned drawn = '0;
 
     free = build_workload(256, 240, 6);
     handler_a = build_handler(free, 4, free);
@@ -2874,6 +3137,22 @@ module ifu_tb;
     set_site(header_first + 5, SITE_CALL, call_first + 1);
     set_site(header_first + 7, SITE_JUMP, main_first);
     set_site(call_first + 2, SITE_RETURN);
+
+    // Three calls that end at word 6 of a header FP, to one function. The
+    // return of each lands in the next header FP, whose second EP jumps back
+    // to main. They are laid out from a saved random state, which is then
+    // restored, so that the draws of the other cases stay as they were.
+    drawn = random_state;
+    form_call = build_region({27'(extra), 4'd0}, 3, wide_layout(2), extra);
+    set_site(form_call + 2, SITE_RETURN);
+    for (int k = 0; k < 3; k++) begin
+      form_first[k] = build_region({27'(extra), 4'd0}, 4, header_layout(), extra);
+      set_site(form_first[k] + 1, SITE_CALL, form_call);
+      set_site(form_first[k] + 3, SITE_JUMP, main_first);
+      if (ep_end[form_first[k] + 1][3:0] != 4'd14 || ep_pc[form_first[k] + 2][3:0] != 4'd0)
+        fail("builder: a call of the form case does not end at word 6 of its FP");
+    end
+    random_state = drawn;
 
     // Laid out last, in a target-buffer set that no other site uses
     way_first[0] = build_way_region(extra, 1'b1);
@@ -3067,6 +3346,51 @@ module ifu_tb;
                      ep_pc[call_first + 2], sightings[2].next_pc, sightings[3].pc, ep_pc[header_first + 6]));
     redirect_to(main_first);
     wait_correct(40);
+
+    // Calls that end at word 6 of a header FP, resolved with hit clear with
+    // the end as halfword 14, as halfword 0 of the next FP, and in both forms
+    // in consecutive cycles, whose return is resolved as often. The return
+    // enters the header FP at halfword 14, where an exit is never taken, so
+    // the EP after it must come as soon as with the first form.
+    for (int k = 0; k < 3; k++) begin
+      int    call = '0;
+      string form = "";
+      call = form_first[k] + 1;
+      form = k == 0 ? "as halfword 14" : k == 1 ? "as halfword 0 of the next FP" : "in both forms";
+      resolve_next_form = k == 1;
+      resolve_both_forms = k == 2;
+      redirect_to(call);
+      wait_correct(6);
+      resolve_next_form = 1'b0;
+      resolve_both_forms = 1'b0;
+      ready_force_low = 1'b1;
+      wait_cycles(30);
+      ready_force_low = 1'b0;
+
+      resolve_delay = 40;
+      redirect_to(call);
+      sightings.delete();
+      sighting_log = 1'b1;
+      wait_correct(5);
+      sighting_log = 1'b0;
+      resolve_delay = 3;
+      form_gap[k] = int'(sightings[4].cycle - sightings[3].cycle);
+      $display("call at %h resolved with its end %s: the EP at %h accepted %0d cycles after the return at %h", ep_pc[call],
+               form, sightings[4].pc, form_gap[k], sightings[3].pc);
+      if (!sightings[0].pred_hit || !sightings[0].pred_taken || !same(sightings[0].next_pc, ep_pc[form_call]) ||
+          !sightings[3].pred_taken || !same(sightings[3].next_pc, ep_end[call]))
+        fail($sformatf("call at %h resolved with its end %s and its return at %h were not predicted (call hit %b next %h, return next %h)",
+                       ep_pc[call], form, sightings[3].pc, sightings[0].pred_hit, sightings[0].next_pc,
+                       sightings[3].next_pc));
+      else if (k > 0 && form_gap[k] > form_gap[0])
+        fail($sformatf("call at %h resolved with its end %s: the EP at %h came %0d cycles after the return to %h, against %0d with the end as halfword 14, so an exit at the point of entry was taken",
+                       ep_pc[call], form, sightings[4].pc, form_gap[k], ep_end[call], form_gap[0]));
+      ready_force_low = 1'b1;
+      wait_cycles(50);
+      ready_force_low = 1'b0;
+      redirect_to(main_first);
+      wait_correct(20);
+    end
 
     // Entries written in a named way are found in that way, and both ways of
     // one set are kept. The invalidate then clears both.
