@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # ============================================================================
 # ibuf_depth.sh
-# Sustained-workload throughput at each instruction buffer depth
+# Cache and loop throughput at each instruction buffer depth
 # ============================================================================
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${OUT:-$root/build/ibuf_depth}
 platform=$FLOW_HOME/platforms/asap7/verilog
-threshold=0.9
+cache_least=0.9
+loop_least=1.0
 status=0
 
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))")
@@ -21,7 +22,24 @@ for model in fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v; do
   grep -q 'mem\[addr_in\] <= wd_in;' "$out/kit/$model" || { echo "$model: write statement not found"; exit 1; }
 done
 
-printf '%-6s %-10s %s\n' depth ep/cycle verdict
+# Prints the figure of one bench run, or "-" if it gives none, and fails
+# unless the run ends in BENCH PASS
+bench_figure() {
+  local test=$1 name=$2 log=$work/$1.log figure passed failed
+  (cd "$root" && "$work/obj/ifu_tb" +test=$test +period_ns=1.111 >"$log" 2>&1) || true
+  figure=$(awk -v name="$name" '$1 == "FIGURE" && $2 == name {print $3}' "$log" | tail -1)
+  # Verilator prints its own report after the bench's last line.
+  passed=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1 | grep -c '^BENCH PASS' || true)
+  failed=$(grep -c 'BENCH FAIL' "$log" || true)
+  echo "${figure:--}"
+  [[ -n "$figure" && "$passed" == 1 && "$failed" == 0 ]]
+}
+
+at_least() {
+  awk -v value="$1" -v least="$2" 'BEGIN {exit !(value != "-" && value >= least)}'
+}
+
+printf '%-6s %-10s %-10s %s\n' depth cache loop verdict
 for depth in 4 5 6 7 8; do
   work=$out/depth_$depth
   rm -rf "$work"
@@ -45,18 +63,18 @@ for depth in 4 5 6 7 8; do
       "$out/kit/fakeram_256x128.v" "$out/kit/fakeram_256x64.v" "$out/kit/fakeram7_256x32.v" \
       $bench >"$work/build.log" 2>&1) || { echo "depth $depth: build failed, see $work/build.log"; exit 1; }
 
-  (cd "$root" && "$work/obj/ifu_tb" +test=workload +period_ns=1.111 >"$work/run.log" 2>&1) || true
-  figure=$(awk '$1 == "FIGURE" && $2 == "cache_ep_per_cycle" {print $3}' "$work/run.log" | tail -1)
-  # Verilator prints its own report after the bench's last line.
-  passed=$(grep -v '^- ' "$work/run.log" | grep -v '^$' | tail -1 | grep -c '^BENCH PASS' || true)
-  failed=$(grep -c 'BENCH FAIL' "$work/run.log" || true)
-  if [[ -z "$figure" || "$passed" != 1 || "$failed" != 0 ]]; then
-    printf '%-6s %-10s %s\n' "$depth" "-" "FAIL (no figure or no BENCH PASS, see $work/run.log)"
+  # Workload from the cache, then the loop run from the loop buffer
+  fault=""
+  cache=$(bench_figure workload cache_ep_per_cycle) || fault+="workload run failed, see $work/workload.log; "
+  at_least "$cache" "$cache_least" || fault+="cache_ep_per_cycle below $cache_least; "
+  loop=$(bench_figure loop loop_ep_per_cycle) || fault+="loop run failed, see $work/loop.log; "
+  at_least "$loop" "$loop_least" || fault+="loop_ep_per_cycle below $loop_least; "
+
+  verdict=pass
+  if [[ -n $fault ]]; then
+    verdict="FAIL (${fault%; })"
     status=1
-    continue
   fi
-  verdict=$(awk -v value="$figure" -v least="$threshold" 'BEGIN {print (value >= least) ? "pass" : "FAIL"}')
-  [[ $verdict == pass ]] || status=1
-  printf '%-6s %-10s %s\n' "$depth" "$figure" "$verdict"
+  printf '%-6s %-10s %-10s %s\n' "$depth" "$cache" "$loop" "$verdict"
 done
 exit $status
