@@ -206,7 +206,16 @@ Run                   Cases                                      Covers
                       so that its head comes from the fill
                       reply, a loop ending at word 6 of a
                       header FP with its end in either form,
-                      the head FP's counter over 16 iterations
+                      the head FP's counter over 16 iterations,
+                      loops of 8, 32 and 64 EPs that each span
+                      two FPs, a jump out of the loop from
+                      halfword 14 of its plain last FP (count
+                      4, count 1 and a resume), entries
+                      written for the first and third FP of a
+                      loop after its first iteration, the head
+                      FP's counter written at the edge of a
+                      loop redirect and of a resume while the
+                      head FP is read from L2
 ``virus``             20,000 cycles of a 16-FP loop of full EPs  R18
                       whose instruction bits alternate, a
                       resolve in every cycle, fills at the
@@ -227,7 +236,9 @@ Run                   Cases                                      Covers
                       committed stack copied back at the
                       deepest call, interrupts under stalls,
                       a jump and a call that end at word 6 of
-                      a header FP
+                      a header FP, calls that end there
+                      resolved with their end in either form
+                      and in both, each with its return
 ``miss``              Misses with 5 to 60 cycles of latency and  R9, III.C
                       back-pressure, three FPs in one cache
                       set, SLVERR in beat 0 and beat 1,
@@ -324,6 +335,33 @@ iterations                                               after the redirect
 ``rst_n`` falling between two edges      ``reset``       Reset, with ``axi_arvalid`` low from
 while a demand read waits for                            the first edge with ``rst_n`` low
 ``axi_arready``
+Jump at word 6 of a loop's plain last    ``loop``        In every iteration the jump hits and is
+FP to code outside the loop that jumps                   predicted taken to its target, and the
+back to the last EP at word 7, trained                   EPs from the target to the last EP carry
+after a plain redirect, then a loop of                   loop active and the remaining count of
+count 4, a loop of count 1 and a resume                  the jump
+that replaces another loop
+EPs in the first and third FP of a loop  ``loop``        Each EP hits, and from its first hit on
+of five full FPs, count 30, each                         it hits in every iteration, in the same
+resolved once at its first acceptance                    way
+as a taken jump to its own end,
+``dispatch_ready`` at 50%
+First EP of a loop of four full FPs,     ``loop``        From iteration 2 on the EP carries the
+count 12, with its FP read from L2                       written counter, its own counter moved
+after an invalidate (latency 12) and a                   one step towards taken
+taken conditional resolve of it at the
+edge of a loop redirect, then of a
+resume, ``dispatch_ready`` at 60%
+Loops of 8, 32 and 64 EPs of eight       ``loop``        Replay rate of 1.0 EP a cycle over
+32-bit instructions from halfword 8 of                   iterations 2 to 8, at every
+plain FPs, so that each EP spans two                     ``IBUF_DEPTH`` from 4 to 8 (section 4)
+FPs, count 8
+Calls that end at word 6 of a header     ``redirect``    On the next redirect the call and its
+FP, resolved with ``resolve_hit`` clear                  return are predicted, and the EP after
+with the end as halfword 14, as                          the return is accepted no later than
+halfword 0 of the next FP, and in both                   with the end as halfword 14
+forms in consecutive cycles, the return
+resolved as often as the call
 =======================================  ==============  =========================================
 
 The last seven cases were added for faults found at the ports of the RTL of
@@ -361,6 +399,60 @@ instruction buffer entries at the wrap. A loop of four full FPs leaves them
 free often enough at 50% ``dispatch_ready``. With two EPs in each FP, the
 same case passed on the RTL of 347b1ec at depth 8.
 
+The last five cases were added for faults found at the ports of the RTL of
+commit d02f63c. Each fails there with its own message and passes on the RTL
+of commit 7ca92b1. The loops whose EPs span two FPs lose their rate only at
+``IBUF_DEPTH`` 4, which the depth script of section 4 builds, and the other
+cases fail at depths 4 and 8. The messages are given in the following table.
+
+==================  ===============================================================
+Run                 First message of the case on the RTL of d02f63c
+==================  ===============================================================
+``loop``            loop 0000c640 to 0000c670, kind 1, count 4: the jump at
+                    0000c66c ending at 0000c66e, halfword 14 of the last FP, in
+                    iteration 1 has pred_hit 1 taken 0 next 0000c66e, expected a
+                    taken jump to 0000c690, as a jump entry always predicts taken
+``loop``            loop 0000c640 to 0000c670, kind 1, count 1: the EP at
+                    0000c690 after the exit at 0000c66c in iteration 1 has
+                    loop_active 0 remaining 0, expected 1 0, as a loop stays
+                    active until its count is used up
+``loop``            loop FP 0000c6b: the EP at 0000c6b0, resolved once as a taken
+                    jump, shows the hit way ----0000----000-0-0--00--0-00- over 30
+                    iterations ('-' no hit), expected a hit in one way in every
+                    iteration once its entry is written
+``loop``            loop head FP 0000c73 read from L2: after a loop redirect with a
+                    resolve writing 2 at its edge, the EP at 0000c730 carried
+                    counters 1 1 1 1 1 2 1 2 2 1 1 2 in iterations 1 to 12,
+                    expected 2 from iteration 2 on, as the write lands in the
+                    cycle after the resolve
+``loop`` (depth 4)  loop 8 EPs over 9 FPs replays at 0.903 EP a cycle over
+                    iterations 2 to 8, expected 1.000 from the loop buffer
+``redirect``        call at 00002ab7 resolved with its end in both forms: the EP at
+                    00002ac0 came 7 cycles after the return to 00002abe, against 2
+                    with the end as halfword 14, so an exit at the point of entry
+                    was taken
+==================  ===============================================================
+
+With count 1 the Loop state check reports each EP from the jump's target to
+the last EP before the case does. The resume after another loop fails as the
+loop of count 4 does. The loops of 32 and 64 EPs replay at 0.974 and 0.987 EP
+a cycle at depth 4, against 1.000 at depth 8. The resume with a resolve at its
+edge fails as the loop redirect does, with counters 2 2 2 2 2 2 2 2 3 2 3 3
+where 3 is due.
+
+The EP after the return comes 2 cycles after it when the call was resolved
+as halfword 14, because the return enters the header FP at halfword 14, and 1
+cycle with the next FP form alone, whose predicted call pushes halfword 0 of
+the next FP. Both RTLs give these two figures. With both forms the return
+again enters at halfword 14, where the entry of the next FP form names an
+exit at the point of entry, and the RTL of 7ca92b1 gives 2 cycles there.
+Each EP of the hit case is resolved only once, so that its entry stays in the
+way in which it was first written.
+
+These cases are laid out from a saved random state, which is restored after
+them, so that the programs and draws of the cases before them in the same
+run are unchanged.
+
 4. Figures
 ==========
 
@@ -373,7 +465,7 @@ Figure                   Measurement                                          Li
 ``cache_ep_per_cycle``   Correct-path EPs accepted over 4,000 cycles after    >= 0.9
                          two passes of the workload, ``dispatch_ready``
                          high, with no L2 read in that window
-``loop_ep_per_cycle``    Worst over the nine replayed loops of the
+``loop_ep_per_cycle``    Worst over the twelve replayed loops of the
                          ``loop`` run, correct-path EPs from the first EP of  >= 1.0
                          iteration 2 to the last EP over the cycles between
 ``redirect_cycles``      Worst latency from the edge that takes a redirect    <= 5
@@ -391,6 +483,27 @@ before the redirect and was not asked for them again until the target EP
 was accepted. The wait covers a fill that is held in the line buffer while
 fetch reads win the arrays. Each run also prints, as a note, the worst
 latency to a target whose FPs arrived within those 32 cycles.
+
+The testbench cannot override parameters, so ``scripts/ibuf_depth.sh``
+builds it on a copy of the RTL for each ``IBUF_DEPTH`` from 4 to 8 and runs
+``workload`` and ``loop`` there. A depth passes when both runs end in
+``BENCH PASS`` with ``cache_ep_per_cycle`` at least 0.9 and
+``loop_ep_per_cycle`` at least 1.0. The script gave the figures in the
+following table.
+
+=====  =============  ============  =======  =============  ============  =======
+Depth  Cache d02f63c  Loop d02f63c  Verdict  Cache 7ca92b1  Loop 7ca92b1  Verdict
+=====  =============  ============  =======  =============  ============  =======
+4      0.997          0.903         fail     0.997          1.000         pass
+5      0.997          1.000         fail     0.997          1.000         pass
+6      0.997          1.000         fail     0.997          1.000         pass
+7      0.997          1.000         fail     0.997          1.000         pass
+8      0.997          1.000         fail     0.997          1.000         pass
+=====  =============  ============  =======  =============  ============  =======
+
+On the RTL of d02f63c the ``loop`` run ends in ``BENCH FAIL`` at every depth
+by the cases of section 3, and at depth 4 its figure also misses the limit.
+Every depth passes on the RTL of 7ca92b1.
 
 5. Mutants
 ==========
