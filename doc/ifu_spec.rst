@@ -889,8 +889,9 @@ Figure                  Printed by                Measures                      
 ======================  ========================  ====================================  ============
 
 The testbench cannot override parameters, so the throughput at ``IBUF_DEPTH``
-4 to 8 is measured by a project script, which builds the workload run
-once for each depth. Every depth must reach 0.9 EP a cycle.
+4 to 8 is measured by a project script, which builds the bench once for
+each depth and runs the workload and loop runs. Every depth must reach 0.9
+EP a cycle from the cache and 1.0 from the loop buffer.
 Sign-off runs in modes func and shift. Project scripts also measure
 utilization in both definitions, the SLVT share, clock skew and insertion
 delay.
