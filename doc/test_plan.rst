@@ -718,3 +718,20 @@ Cancelled line (new)     match of entry 1 held at 0 in the     ``miss``    EP at
 Cancelled line empty     an entry loaded in a cancelled cycle  ``random``  EP at 0000199c: slot_valid 11, expected 19
 (existing checks)        not marked empty                      (seed 1)
 =======================  ====================================  ==========  ==========================================
+
+The draw of the RTL of 7ca92b1 (the fetch repairs of the design review,
+section 9, and the late replacement bit of a fill write), made with the
+bench of this plan by ``signoff run signoff/ifu.toml -j 3 --only
+lock,design,bench,coverage,mutants``, is given in the following table. The
+lines and branches left uncovered are the same four places as before.
+
+====================  ===================================================
+Draw                  Result
+====================  ===================================================
+All modules (30)      28 caught (93.3%), survivors 20 (the counter read
+                      enable, as mutant 20 above) and 26 (the aligner's
+                      test of exit halfword 0, as mutant 25 above)
+Control logic (20)    20 caught (100%), one proved equivalent
+Coverage              99.4% of lines (879 of 884), 99.0% of branches (397
+                      of 401)
+====================  ===================================================
