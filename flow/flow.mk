@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOOR_CHECK = IFU_CHECK_ODB=$(PLACED_ODB) IFU_CHECK_REPORT=$(FLOW_REPORTS)/ifu_floorplan_check.rpt \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: synth floorplan place cts balance grt route final eco eco-extracted floorplan-check flow-clean
+.PHONY: synth floorplan place cts balance grt route final eco eco-extracted eco-hold floorplan-check flow-clean
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -195,6 +195,8 @@ ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl flow/clock_nets.tcl flow/useful_s
 ECO_EXTRACTED_INPUTS = flow/eco_extracted.tcl flow/eco_route.tcl flow/vt_swap.tcl flow/hold_classes.tcl \
                flow/clock_nets.tcl flow/sram_clocks.tcl \
                $(FLOW_SDC) constraints/ifu_common.sdc
+ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/eco_route.tcl flow/hold_classes.tcl \
+               $(FLOW_SDC) constraints/ifu_common.sdc
 
 eco: final
 	@hash=$$( { cat $(FLOW_RESULTS)/final.stamp; echo '$(ECO_SETTINGS)'; cat $(ECO_INPUTS); } | sha1sum | cut -d' ' -f1); \
@@ -217,6 +219,7 @@ eco: final
 	  echo "$$hash" > $(ECO_RESULTS)/eco.stamp; \
 	fi
 	$(MAKE) --no-print-directory eco-extracted ECO_WORK=$(ECO_WORK)
+	$(MAKE) --no-print-directory eco-hold ECO_WORK=$(ECO_WORK)
 
 # Slew, setup and hold ECO on the extraction of the clock ECO's routes
 # (flow/eco_extracted.tcl). It starts from the clock ECO's results as kept
@@ -230,7 +233,26 @@ eco-extracted:
 	  if [ -d $(ECO_RESULTS)/eco_stage ]; then cp -a $(ECO_RESULTS)/eco_stage/6_* $(ECO_RESULTS)/; fi; \
 	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/flow/eco_extracted.tcl RUN_LOG_NAME_STEM=6_0_eco_extracted; \
 	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base do-6_report do-gds; \
+	  rm -rf $(ECO_RESULTS)/eco_extracted_stage; \
+	  mkdir -p $(ECO_RESULTS)/eco_extracted_stage.part; \
+	  cp -a $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_extracted_stage.part/; \
+	  mv $(ECO_RESULTS)/eco_extracted_stage.part $(ECO_RESULTS)/eco_extracted_stage; \
 	  echo "$$hash" > $(ECO_RESULTS)/eco_extracted.stamp; \
+	fi
+
+# Hold ECO on the extraction of the extracted stage's routes
+# (flow/eco_hold.tcl), from that stage's results as kept in
+# eco_extracted_stage/.
+eco-hold:
+	@hash=$$( { cat $(ECO_RESULTS)/eco_extracted.stamp 2>/dev/null; cat $(ECO_HOLD_INPUTS); } | sha1sum | cut -d' ' -f1); \
+	if [ "$$(cat $(ECO_RESULTS)/eco_hold.stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "flow: eco-hold inputs unchanged, its results kept"; \
+	else \
+	  set -e; \
+	  if [ -d $(ECO_RESULTS)/eco_extracted_stage ]; then cp -a $(ECO_RESULTS)/eco_extracted_stage/6_* $(ECO_RESULTS)/; fi; \
+	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold; \
+	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base do-6_report do-gds; \
+	  echo "$$hash" > $(ECO_RESULTS)/eco_hold.stamp; \
 	fi
 
 floorplan-check: place

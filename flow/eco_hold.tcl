@@ -1,0 +1,67 @@
+# ============================================================================
+# eco_hold.tcl
+# Hold ECO on the extraction of the last ECO's routes
+# ============================================================================
+
+# The stage on the extraction (flow/eco_extracted.tcl) moves SRAM clock pins
+# by new delay cells and repairs hold in the same session, where the new
+# nets have no parasitics yet. In run r23 it met +5.0 ps at FF there, and
+# sign-off read -4.3 ps at the inputs of the cache tag SRAM whose clock it
+# had delayed by two cells. This stage repairs hold alone on the extraction
+# of those routes, to the same margin, and reroutes only what it added.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(IFU_ROOT)/flow/eco_route.tcl
+load_design 6_final.odb 6_final.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(IFU_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set report [open $::env(REPORTS_DIR)/ifu_eco_hold.txt w]
+proc ifu_eco_figures {report title} {
+  puts $report [format "%-36s setup %7.1f ps, TNS %8.1f ns, hold %6.1f ps" $title \
+    [sta::worst_slack -max] [expr {[sta::total_negative_slack -max] / 1000.0}] [sta::worst_slack -min]]
+  flush $report
+}
+ifu_eco_figures $report "Routed after the extracted stage"
+
+remove_fillers
+set old_cells [dict create]
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [$inst getPlacementStatus]
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+source $::env(IFU_ROOT)/flow/hold_classes.tcl
+ifu_hold_classes $::env(REPORTS_DIR)/ifu_hold_classes_eco_hold.txt $::env(IFU_CTS_HOLD_MARGIN) \
+  "on the extraction of the extracted stage's routes"
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+set cells_before [llength [$block getInsts]]
+if {[catch {repair_timing -hold -hold_margin $::env(IFU_CTS_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+  utl::warn FLW 994 "Hold repair stopped: $message"
+  puts $report "Hold repair stopped: $message"
+}
+puts $report "Cells added by the hold repair: [expr {[llength [$block getInsts]] - $cells_before}]"
+ifu_eco_figures $report "After hold repair"
+
+# ----------------------------------------------------------------------------
+# Legalization and routing (flow/eco_route.tcl)
+# ----------------------------------------------------------------------------
+
+proc ifu_footprint {master} {
+  regsub {_ASAP7_75t_S?[LR]$} $master ""
+}
+ifu_eco_route $report $old_cells $old_masters ifu_footprint eco_hold
