@@ -9,6 +9,11 @@
 # sign-off read -4.3 ps at the inputs of the cache tag SRAM whose clock it
 # had delayed by two cells. This stage repairs hold alone on the extraction
 # of those routes, to the same margin, and reroutes only what it added.
+#
+# The tree also left one register of a leaf 53 um from the leaf's buffer,
+# with 63.3 ps of clock slew at TT against sign-off's 60 ps. Registers whose
+# clock slew is over IFU_ECO_CLOCK_SLEW_PS at SS are first moved to a buffer
+# of their own at their centre, fed from their leaf net.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(IFU_ROOT)/flow/eco_route.tcl
@@ -40,6 +45,60 @@ foreach inst [$block getInsts] {
   dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock slew at the registers
+# ----------------------------------------------------------------------------
+
+set time_scale [expr {[sta::unit_scale time] / 1e-12}]
+set slow_sinks [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set slew [expr {$time_scale * [get_property [get_pins [$inst getName]/CLK] slew_max_rise]}]
+  if {$slew > $::env(IFU_ECO_CLOCK_SLEW_PS)} {
+    dict lappend slow_sinks [[$clock_pin getNet] getName] $clock_pin
+    puts $report [format "Clock slew %-44s %5.1f ps on %s" [$inst getName] $slew [[$clock_pin getNet] getName]]
+  }
+}
+
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set slew_buffers 0
+dict for {net_name pins} $slow_sinks {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] - pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set name   "ifu_clock_slew_[incr slew_buffers]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {int($x / [llength $pins])}] [expr {int($y / [llength $pins])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+puts $report "Clock buffers added for slew: $slew_buffers"
+if {$slew_buffers} {
+  source $::env(IFU_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+}
+ifu_eco_figures $report "After the clock slew buffers"
 
 # ----------------------------------------------------------------------------
 # Hold

@@ -179,6 +179,9 @@ export IFU_ECO_CLOCK_WINDOW_PS ?= 50
 # of sign-off's port window (55.5 ps), since the ECO's own changes still move
 # it.
 export IFU_ECO_CHAIN_END_PS ?= 25
+# Registers over this clock slew at SS get a clock buffer of their own in the
+# hold stage; sign-off allows 60 ps at TT, about 65 ps at SS.
+export IFU_ECO_CLOCK_SLEW_PS ?= 55
 
 # Each ECO stage keeps a stamp as the flow's stages do: a hash of the final
 # stage's stamp (or the ECO stage's), its scripts and its settings. A stage
@@ -244,7 +247,7 @@ eco-extracted:
 # (flow/eco_hold.tcl), from that stage's results as kept in
 # eco_extracted_stage/.
 eco-hold:
-	@hash=$$( { cat $(ECO_RESULTS)/eco_extracted.stamp 2>/dev/null; cat $(ECO_HOLD_INPUTS); } | sha1sum | cut -d' ' -f1); \
+	@hash=$$( { cat $(ECO_RESULTS)/eco_extracted.stamp 2>/dev/null; echo '$(IFU_ECO_CLOCK_SLEW_PS)'; cat $(ECO_HOLD_INPUTS); } | sha1sum | cut -d' ' -f1); \
 	if [ "$$(cat $(ECO_RESULTS)/eco_hold.stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "flow: eco-hold inputs unchanged, its results kept"; \
 	else \
