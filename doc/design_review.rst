@@ -412,12 +412,9 @@ V1   Setup misses at SS into the cache SRAM    serious   The ECO sets each SRAM 
      addresses: the ECO set the SRAM clock               the setup slack on its two sides
      pins to the register mean before its                after its leaf balance, and again on
      leaf balance, which then raised the                 its extraction (specification,
-     mean, so they ended 8 to 24 ps early,               section 5.1). Open: in run r22 setup
-     and the path from the counter file's                reads -24.8 ps at SS, and the five
-     read data missed by 45.5 ps.                        worst paths that sign-off prints end
-                                                         at the replacement bits (V4); the
-                                                         SRAM paths' own slack was not read
-                                                         out of that run.
+     mean, so they ended 8 to 24 ps early,               section 5.1). Run r23 meets setup at
+     and the path from the counter file's                SS with this step.
+     read data missed by 45.5 ps.
 V2   Four scan chain registers in the loop     serious   Mended: the ECO gives a chain that      sign-off ``clocks``
      head's useful-skew group (two chain                 starts or ends in a useful-skew group
      ends, two chain starts) lie up to                   a register from inside it within 25 ps
@@ -428,19 +425,15 @@ V3   The views check finds the ``rst_n``       minor     Mended: the hand-off SD
      the block's at SS, on the new path from             less the clock arrival that its output
      ``rst_n`` to ``axi_arvalid`` (U6).                  delay holds (integration notes,
                                                          section 10).
-V4   Setup misses at SS from                   serious   Open: the input budgets count from the  sign-off ``slack``
-     ``redirect_valid`` into the cache's                 register nearest the mean
-     replacement bits (-24.8 ps, 80 endpoints            (``u_fetch_addr/f2_fp_addr[17]``, 428.3
-     in all, TNS 0.666 ns in run r22).                   ps late at SS), and the replacement
-                                                         bits' leaf is 71.7 ps earlier. The
-                                                         ECO's session read -4.1 ps after its
-                                                         setup repair and its extraction -34.2
-                                                         ps; the stage on the extraction swaps
-                                                         thresholds only and found no LVT cell
-                                                         left on these paths.
-V5   Hold misses by 1.4 ps at FF on a scan     minor     Open: the stage on the extraction met   sign-off ``slack``
-     hop between two replacement bits (run               +5.0 ps on its own timing, without the
-     r22).                                               parasitics of its own hold cells.
+V4   Setup misses at SS from                   serious   Mended at the RTL (372c199): a fill     sign-off ``slack``
+     ``redirect_valid`` into the cache's                 write sets its replacement bit a cycle
+     replacement bits (-24.8 ps, 80 endpoints            late, through a bypass for the next
+     in all, TNS 0.666 ns in run r22).                   write, so ``redirect_valid`` ends at
+                                                         one flop there (run r23).
+V5   Hold misses by 1.4 ps at FF on a scan     minor     Mended by the ECO's hold stage on the   sign-off ``slack``
+     hop between two replacement bits (run               extraction of the last routes (X1
+     r22).                                               below); that hop no longer misses in
+                                                         run r23.
 ===  ========================================  ========  ======================================  ======================
 
 9. Second review at the ports
@@ -479,4 +472,27 @@ W4   An FP entered at halfword 14 of a         serious   A stream that enters a 
      at word 6), so after a return to a call             no longer reached from this case.
      resolved in both forms the FP is
      refetched and the entry cleared.
+===  ========================================  ========  ======================================  ======================
+
+10. Review of run r23
+=====================
+
+The sign-off run of the first ECO of run r23 showed the two faults in the
+following table, and a third ECO stage mended both before the sign-off of
+record (run record, section 5).
+
+===  ========================================  ========  ======================================  ======================
+ID   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ======================
+X1   Hold misses by 4.3 ps at FF at four       serious   A third ECO stage repairs hold alone    sign-off ``slack``
+     inputs of the way-1 cache tag SRAM. The             on the extraction of the second
+     stage on the extraction had delayed its             stage's routes (``make eco-hold``).
+     clock by two cells and repaired hold in
+     the same session, where the new nets
+     had no parasitics (+5.0 ps there).
+X2   Clock slew of 63.3 ps at TT (at most      minor     The hold stage gives registers over 55  sign-off ``clocks``
+     60 ps) at one register that the tree                ps of clock slew at SS a clock buffer
+     left 53 um from its leaf buffer                     of their own at their centre, fed from
+     (``u_fill/g_line[0].upper[62]``).                   their leaf net (four registers on two
+                                                         leaves).
 ===  ========================================  ========  ======================================  ======================

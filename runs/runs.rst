@@ -18,7 +18,7 @@ from a separate global routing of its tree database with congestion
 allowed, since the flow's own stage stopped on overflow. Run r14 is a new
 ECO on the routed database of r13, so its placement, tree and routing rows
 are those of r13, and run r17 is a new ECO on the routed database of r16 in
-the same way, as is run r22 on that of r21 (two passes, r22a and r22b). Run r18 is the clean-checkout rebuild of release 1.0
+the same way, as is run r22 on that of r21 (two passes, r22a and r22b). Runs r23a and r23b are the sign-off runs of the two-stage and the three-stage ECO on the layout of r23. Run r18 is the clean-checkout rebuild of release 1.0
 (its sign-off verdict fails only the comparison of the committed views). Run r19 is a set of experiments on single stages of r17 and r18, which
 changed nothing in the design and has no row (record r19_repeatability.rst). Run r20 is
 the first pass of the flow with database ids from the DEF (commit c101110),
@@ -87,4 +87,10 @@ r21    d02f63c       8           routed     -113.4    -8.8      +0.3       0    
 r21    d02f63c       8           sign-off   -45.5     -0.186    +4.9       0       0      8,415      r21_port_fixes.rst
 r22a   d02f63c       8           sign-off   -12.0     -0.165    -11.5      0       0      8,411      r22_eco_repairs.rst
 r22b   d02f63c       8           sign-off   -24.8     -0.666    -1.4       0       0      8,421      r22_eco_repairs.rst
+r23    7ca92b1       8           placement  -0.4      -0.001    -          -       -      -          r23_fetch_repairs.rst
+r23    7ca92b1       8           tree       -43.1     -0.755    +4.0       -       -      -          r23_fetch_repairs.rst
+r23    7ca92b1       8           glob. rt.  -54.0     -0.132    +5.0       0       -      -          r23_fetch_repairs.rst
+r23    7ca92b1       8           routed     -27.8     -0.1      -8.9       0       0      -          r23_fetch_repairs.rst
+r23a   7ca92b1       8           sign-off   +11.3     0.0       -4.3       0       0      8,492      r23_fetch_repairs.rst
+r23b   7ca92b1       8           sign-off   +12.0     0.0       +3.2       0       0      8,494      r23_fetch_repairs.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================

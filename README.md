@@ -11,46 +11,50 @@ an asynchronous 400 MHz fabric clock, and carries the vector unit's 544-bit
 load-return bus through one register stage. It is built flat in ASAP7 for
 900 MHz at the slow corner, with ten SRAM macros, full scan and clock gating.
 
-<img src="runs/pictures/r22_layout.png" width="240" alt="Routed IFU with its macros, regions and main buses (run r22b)">
+<img src="runs/pictures/r23_layout.png" width="240" alt="Routed IFU with its macros, regions and main buses (run r23b)">
 
-*Routed design in the frozen outline (run r22b): the ten SRAM
+*Routed design in the frozen outline (run r23b): the ten SRAM
 macros by name, the cell area, and the load-return, dispatch, AXI and
 redirect buses in colour; the power grid is left out
 (`make layout-picture`).*
 
 ## Status
 
-The design is **not signed off** on its current RTL. The RTL is that of
-commit **d02f63c**, which mends six faults found at the ports (design
-review, section 7, U1 to U6). It was laid out from an empty `build/` in
-run r21 (`runs/r21_port_fixes.rst`), and run r22 (`runs/r22_eco_repairs.rst`)
-is a new ECO on r21's routed database with the flow of commit **457ebbc**:
-the SRAM clock pins set by slack after the leaf balance, and no scan chain
-starting or ending in a useful-skew group. On the views committed in
-29850a4, `signoff run signoff/ifu.toml -j 12 -D flow=build/flow_eco` gave
-**SIGNOFF FAIL, 27 checks pass** (run r22b). Once the stale pending row
-for port skew is gone, which this run showed to pass (26.9 ps against
-55.5 ps), the failures are the rows of `signoff/pending`:
+The design is **not signed off** on its current RTL, which misses one
+sign-off item by 4 ps. The RTL is that of commit **7ca92b1**: the fetch
+repairs of the design review, section 9 (W1 to W4), each with a bench
+case that fails on the RTL of d02f63c, and a replacement bit of the cache
+that a fill write sets a cycle late. It was laid out from an empty
+`build/` in run r23 (`runs/r23_fetch_repairs.rst`) with the flow of commit
+**6fa8682**, whose ECO now has a third stage for hold and clock slew. On
+the views committed in 79bd511, `signoff run signoff/ifu.toml -j 12 -D
+flow=build/flow_eco --record` gave **SIGNOFF FAIL, 28 checks pass** (run
+r23b). Setup is met at SS (+12.0 ps) and hold at FF (+3.2 ps), in `func`
+and `shift`. The one failure is a row of `signoff/pending`:
 
-- `slack` setup: **-24.8 ps at SS** at 80 of 17,803 endpoints (TNS
-  0.666 ns), from `redirect_valid` into the cache's replacement bits
-  (excerpt `runs/excerpts/r22_signoff.txt`). The input budgets count from
-  the register nearest the mean, whose clock arrives 71.7 ps after the
-  replacement bits' leaf. Setup was missed in three runs with three forms
-  of the ECO: r21 -45.5 ps, r22a -12.0 ps (with hold -16.5 ps and the
-  clock report failing), r22b -24.8 ps. The stage on the ECO's extraction
-  can only swap thresholds, and found no LVT cell left on these paths.
-- `slack` hold: **-1.4 ps at FF** on one scan hop between two replacement
-  bits, in `func` and `shift`.
-- `record`: the recorded figures are still those of run r20a.
+- `clocks` port skew: **59.5 ps** at 2 of 1,971 port registers at SS, at
+  most 55.5 ps (`u_fill/g_line[1].upper[95]`, excerpt
+  `runs/excerpts/r23_signoff.txt`). The ECO's hold stage moved four
+  line-buffer registers, which the tree had left far from their leaf
+  buffers, behind a clock buffer of their own to cure their clock slew
+  (63.3 ps at TT in run r23a, at most 60 ps), and that made them about
+  35 ps later. The same four registers put the project's own register
+  skew at 86.9 ps at SS (at most 60 ps). A buffer fed from the leaf
+  buffer's input net instead of its output would cure the slew without
+  the delay; it was not laid out.
 
-Every other check passes, among them port skew, the bench (12 of 12
-runs), mutants, coverage, gate-level simulation, equivalence, routing,
-DRC, LVS, power and IR. The project's own scripts pass on the same
-database: views check, clock report and scan shift. The outline is the
-frozen one: a core of **126.360 x 201.960 um** (25,519.7 um2) inside a die
-of **128.520 x 204.120 um** (26,233.5 um2), long side north-south, which
-the locked limits hold as a goal.
+The sign-off run before the hold stage (r23a) failed hold at FF (-4.3 ps
+at the inputs of a cache tag SRAM whose clock the ECO had delayed) and the
+clock slew, and passed port skew at 25.8 ps. Every other check passes in
+r23b, among them the bench (12 of 12 runs), mutants, coverage, gate-level
+simulation, equivalence, routing, DRC, LVS, power and IR, and the figures
+of r23b are recorded. The project's own scripts pass on the same database
+except the clock report, which fails on that register skew and on one
+SRAM clock pin at +30.2 ps (at most 30 ps): views check, scan shift,
+virus with the fill path, four-state reset and the depth runs pass. The
+outline is the frozen one: a core of **126.360 x 201.960 um** (25,519.7
+um2) inside a die of **128.520 x 204.120 um** (26,233.5 um2), long side
+north-south, which the locked limits hold as a goal.
 
 **Release 1.0 is commit e18a7dc** (tag `v1.0`, run r17, `signoff run
 --release` SIGNOFF PASS with 30 checks). It carries the RTL of d292b71 and
@@ -58,8 +62,8 @@ so the six faults of U1 to U6. Run r20a signed off the flow of c101110 on
 the same RTL (SIGNOFF PASS, 29 checks, setup +9.2 ps, hold +6.2 ps). A
 clean rebuild that repeats a signed database's views has not been shown
 (runs r18 to r20). No script or patch of an earlier ECO is left outside
-the flow: the clock ECO and the stage on its extraction are stages of
-`make eco` and ran on the new layout.
+the flow: the three ECO stages are stages of `make eco` and ran on the new
+layout.
 
 The table gives each target against the latest measured figure, with the
 run and the commit of the flow or RTL that produced it. "Sign-off" figures
@@ -70,74 +74,71 @@ estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, r22b, d02f63c | met |
-| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | sign-off, `+test=workload`, r22b, d02f63c | met |
-| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 over nine loops | sign-off, `+test=loop`, r22b, d02f63c | met |
-| Redirect to first dispatch on a hit | <= 5 | 4 to 5 cycles (`bench_redirect_cycles` 4 in the workload) | sign-off, all runs, r22b, d02f63c | met |
-| Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 each | 0.997 at each of 4 to 8 | `scripts/ibuf_depth.sh`, d02f63c | met |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 20 of 20 | sign-off `mutants`, r22b, d02f63c | met |
-| Line and branch coverage | 90% | 99.4% of lines, 98.9% of branches | sign-off `coverage`, r22b, d02f63c | met |
-| Placed setup at SS, ideal clocks | >= 0 | -1.7 ps, TNS -2.6 ps (r20: +1.1 ps) | r21, d02f63c | missed at placement |
-| Buffer read loop at placement | +150 ps (review aim) | +128.7 ps on the aligner loop class (r20: +72.2 ps) | r21, d02f63c | aim not met |
-| Register skew, `core_clk`, outside the useful-skew groups (own script) | <= 60 ps at SS | 53.2 ps at SS, 39.0 ps at FF over 7,514 registers (174.3 ps at SS over every register, with the groups) | clock report on 6_final, r22b, 457ebbc | met |
-| Useful-skew groups (own script) | each within 60 ps of the others with its delay cells taken back | packet +56.6 ps, loop head +143.7 ps after the other registers' mean at SS; 53.2 and 55.0 ps with their cells taken back | clock report on 6_final, r22b, 457ebbc | met |
-| SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | 0 of 11 beyond; from -26.7 ps (counter file read clock) to +29.6 ps (cache data) at SS, worst +25.8 ps at FF; each set by slack within 25 ps of the mean by the ECO's estimate | clock report on 6_final, r22b, 457ebbc | met |
-| Port registers against the register mean | <= 55.5 ps (5% of the period) | 26.9 ps worst at SS, 0 of 2,219 over | sign-off `clocks`, r22b, 457ebbc | met |
-| Global routing overflow | 0 | 0 (772,499 um) | r21, 2d0d5e7 | met |
-| Detailed routing | no violation | 0 after 7 passes, 46.4 min at 12 threads (r21); both incremental routings of the ECO end at 0 (r22b) | r21, r22b, 457ebbc | met |
-| Setup, routed, SS | >= 0 | -24.8 ps at 80 endpoints, TNS -0.666 ns (`func`; TT +60.7 ps, FF +95.8 ps); best of three ECO forms -12.0 ps (r22a, which missed hold) | sign-off `slack`, r22b, 457ebbc | missed (pending) |
-| Hold, routed | >= 0 | -1.4 ps at FF on one scan hop, +1.9 ps at TT, +9.1 ps at SS, in `func` and `shift` | sign-off `slack`, r22b, 457ebbc | missed (pending) |
-| Slew and capacitance | within limits | no pin over at SS, TT or FF | sign-off `electrical`, r22b, 457ebbc | met |
-| Clock slew at the register clock pins | <= 60 ps | 42.5 ps worst at SS (own clock report), no pin over | sign-off `clocks`, r22b, 457ebbc | met |
-| Routing, DRC, LVS, antennas | pass | pass (no antenna rules in the kit) | sign-off, r22b | met |
-| Gate-level simulation, equivalence, RTL match | pass | pass (24, 6 and 7 items) | sign-off, r22b, 457ebbc | met |
-| Power virus at SS (`+test=virus`) | reported | 78.6 mW | sign-off `power`, r22b | reported |
-| Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 2.18% VDD (13.7 mV beside the bimodal counter macro), 2.20% VSS (13.9 mV at an SRAM clock buffer, (85.7, 200.3) um) | sign-off `ir`, r22b; maps `runs/pictures/r22_ir_VDD.png`, `r22_ir_VSS.png` | met |
-| Virus with the fill path, static IR (own script) | <= 2.4% | 80.32 mW superposed (78.07 mW for the virus run alone, -0.7% against the sign-off figure); 2.20% VDD, 2.22% VSS (13.86 and 13.97 mV); the fill run streams 0.5 beats a cycle | `make virus-fill`, r22b, 457ebbc | met |
+| Bench, twelve runs on the RTL | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, r23b, 7ca92b1 | met |
+| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | sign-off, `+test=workload`, r23b, 7ca92b1 | met |
+| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 over twelve loops | sign-off, `+test=loop`, r23b, 7ca92b1 | met |
+| Redirect to first dispatch on a hit | <= 5 | 4 to 5 cycles (`bench_redirect_cycles` 4 in the workload) | sign-off, all runs, r23b, 7ca92b1 | met |
+| Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 from the cache, 1.0 from the loop buffer, each | 0.997 and 1.000 at each of 4 to 8 | `make depth`, 7ca92b1 | met |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 20 of 20 | sign-off `mutants`, r23b, 7ca92b1 | met |
+| Line and branch coverage | 90% | 99.4% of lines, 99.0% of branches | sign-off `coverage`, r23b, 7ca92b1 | met |
+| Placed setup at SS, ideal clocks | >= 0 | -0.4 ps, TNS -0.6 ps (r21: -1.7 ps) | r23, 7ca92b1 | missed at placement |
+| Buffer read loop at placement | +150 ps (review aim) | +70.4 ps on the aligner loop class (r21: +128.7 ps) | r23, 7ca92b1 | aim not met |
+| Register skew, `core_clk`, outside the useful-skew groups (own script) | <= 60 ps at SS | 86.9 ps at SS, 72.5 ps at FF over 7,616 registers, from four registers behind the hold stage's clock slew buffers (r23a: 51.4 and 54.0 ps) | clock report on 6_final, r23b, 6fa8682 | missed (pending) |
+| Useful-skew groups (own script) | each within 60 ps of the others with its delay cells taken back | packet +56.5 ps, loop head +153.3 ps after the other registers' mean at SS; 86.9 ps with their cells taken back, from the same four registers | clock report on 6_final, r23b, 6fa8682 | missed (pending) |
+| SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | 1 of 11 beyond: +30.2 ps at the way-1 cache tag at SS, worst +19.4 ps at FF | clock report on 6_final, r23b, 6fa8682 | missed (pending) |
+| Port registers against the register mean | <= 55.5 ps (5% of the period) | 59.5 ps at SS at 2 of 1,971 (r23a: 25.8 ps) | sign-off `clocks`, r23b, 6fa8682 | missed (pending) |
+| Global routing overflow | 0 | 0 (794,696 um) | r23, 7ca92b1 | met |
+| Detailed routing | no violation | 0 after 3 optimization passes, 41.8 min at 12 threads; the three incremental routings of the ECO end at 0 | r23, 6fa8682 | met |
+| Setup, routed, SS | >= 0 | +12.0 ps (`func`; TT +121.5 ps, FF +177.2 ps) | sign-off `slack`, r23b, 6fa8682 | met |
+| Hold, routed | >= 0 | +3.2 ps at FF, +5.8 ps at TT, +8.3 ps at SS, in `func` and `shift` | sign-off `slack`, r23b, 6fa8682 | met |
+| Slew and capacitance | within limits | no pin over at SS, TT or FF | sign-off `electrical`, r23b, 6fa8682 | met |
+| Clock slew at the register clock pins | <= 60 ps | 50.4 ps worst at SS (own clock report), no pin over (r23a: 63.3 ps at TT) | sign-off `clocks`, r23b, 6fa8682 | met |
+| Routing, DRC, LVS, antennas | pass | pass (no antenna rules in the kit) | sign-off, r23b | met |
+| Gate-level simulation, equivalence, RTL match | pass | pass (24, 6 and 7 items) | sign-off, r23b, 6fa8682 | met |
+| Power virus at SS (`+test=virus`) | reported | 79.0 mW | sign-off `power`, r23b | reported |
+| Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 2.18% VDD (13.8 mV at the bimodal counter macro), 2.28% VSS (14.3 mV beside it, (86.2, 181.4) um) | sign-off `ir`, r23b; maps `runs/pictures/r23_ir_VDD.png`, `r23_ir_VSS.png` | met |
+| Virus with the fill path, static IR (own script) | <= 2.4% | 80.77 mW superposed (78.46 mW for the virus run alone, -0.7% against the sign-off figure); 2.20% VDD, 2.30% VSS (13.89 and 14.46 mV); the fill run streams 0.5 beats a cycle | `make virus-fill`, r23b, 6fa8682 | met |
 | IR drop before and after the hot-spot fixes (own script, tree database) | 2.4% at 1x, 3% at 1.25x | before: 3.19% VDD, 2.94% VSS; after: 2.18% and 2.10% | `make ir-compare` on the tree database of r16 (RTL of d292b71), not rerun on r21; maps `runs/pictures/r16_ir_before_VDD.png`, `r16_ir_before_VSS.png`, `r16_ir_after_VDD.png`, `r16_ir_after_VSS.png` | met on r16 |
-| SLVT share of cells (own script) | <= 28% | 16.9% of 59,582 cells (313 swapped by the ECO's threshold swap) | clock report on 6_final, r22b, 457ebbc | met |
-| Utilization, cells over core less macros | 48% at the floorplan | 52.8% at sign-off, in the frozen outline | r22b | met |
-| Placed cells | estimate, about 57,400 | 59,582 at sign-off; breakdown by unit in the specification, section 8.1 | r22b | stated |
-| No unknown control output after each reset (own script) | none | none in 4,305 core and 1,902 AHB samples | `scripts/reset_4state.sh`, d02f63c | met |
-| Scan shift through all eight chains (own script) | all match | 8 of 8 chains, 8,305 flops, in the order that the ECO wrote | `scripts/scan_shift.sh` on 6_final.v, r22b, 457ebbc | met |
-| Hand-off views read back (own script) | within tolerance | VIEWS CHECK PASS | `make views-check`, r22b, 457ebbc | met |
+| SLVT share of cells (own script) | <= 28% | 17.2% of 60,422 cells (89 swapped by the ECO's threshold swap) | clock report on 6_final, r23b, 6fa8682 | met |
+| Utilization, cells over core less macros | 48% at the floorplan | 53.2% at sign-off, in the frozen outline | r23b | met |
+| Placed cells | estimate, about 57,400 | 60,422 at sign-off; breakdown by unit in the specification, section 8.1 | r23b | stated |
+| No unknown control output after each reset (own script) | none | none in 4,305 core and 1,902 AHB samples | `scripts/reset_4state.sh`, 7ca92b1 | met |
+| Scan shift through all eight chains (own script) | all match | 8 of 8 chains, 8,407 flops, in the order that the ECO wrote | `scripts/scan_shift.sh` on 6_final.v, r23b, 6fa8682 | met |
+| Hand-off views read back (own script) | within tolerance | VIEWS CHECK PASS | `make views-check`, r23b, 6fa8682 | met |
 
 Open work besides the pending rows:
 
-- **Setup and hold after the ECO** (design review, V1, V4, V5). The clock
-  ECO's session times its new nets without parasitics (-4.1 ps there,
-  -34.2 ps on its extraction in r22b), and the stage on its extraction
-  swaps thresholds, sets the SRAM clock pins and repairs hold, but moves no
-  capture leaf. The replacement bits' leaf, 71.7 ps before the register
-  that the input budgets count from, was not delayed on the extraction. A
-  later form of the loop head counter's load, which keeps
-  `redirect_valid` off the head capture, was not laid out.
-- **Clean rebuild**: no clean rebuild of r22 was made.
+- **Port skew and clock slew after the ECO** (design review, X2): the
+  clock slew buffers of the hold stage, above. The loop head gate's
+  enable from `redirect_valid` still needs the head group's useful skew of
+  160 ps (-54.0 ps at global route).
+- **Clean rebuild**: no clean rebuild of r23 was made.
 
 - **Power virus with the fill path.** The fill unit idles while the loop
   buffer replays, so `make virus-fill` adds the fill path's activity from
   `+test=fill` to the virus, instance by instance (specification, section
-  10.1), and meets 2.4% on run r22b (table). The fill streams at 0.5 beats a
+  10.1), and meets 2.4% on run r23b (table). The fill streams at 0.5 beats a
   cycle, the most that two reads in flight allow; the full AXI rate of a
   beat a cycle cannot be reached by the design.
 - **Launch leaves at global route** (design review, T2), and the clock
   decisions of the ECO taken at global route instead.
 - **Buffer read loop at placement**: the review's aim of +150 ps on the
-  aligner loop reads +128.7 ps (r21).
+  aligner loop reads +70.4 ps (r23; r21 +128.7 ps).
 - **Hot-spot straps**: the hot-spot section of the grid builds one of its
   four added M8 straps.
 - **IR before and after the hot-spot fixes** was last measured on the tree
-  database of r16 (RTL of d292b71), not on r21's tree.
+  database of r16 (RTL of d292b71), not on the trees of r21 or r23.
 - **Cache replacement** keeps the FP used last, not the least recently used
   one (interface specification, section 3.5).
-- **Loop replay at `IBUF_DEPTH` 4**: a 65-FP loop replays at 0.990 EP a
-  cycle at depth 4, on d292b71 and d02f63c alike; the stated 1.000 holds at
-  the design's depth of 8.
-- **Target-buffer forms**: a core that gives the two forms of an end at
-  halfword 14 of a header FP for one exit pays one realign the first time,
-  after which the entry in the next-FP form is cleared (U2). The head copy's
-  `dispatch_pred_hit` is captured once per loop, so paired head copies give
-  0 after an entry for the head FP is written later.
+- **Target-buffer write cycles**: fetch now also reads when the instruction
+  buffer will be exactly full after F2's writes, so fewer cycles are left
+  for target-buffer and fill writes. In a trial of the bench whose new cases
+  shifted the random draws, a nested-call case of the `redirect` run found
+  three of its return entries not yet written for its second pass: the
+  target buffer was read in 403 of that case's 730 cycles against 352 on
+  d02f63c, and its write queue was full for 47 cycles against 24. The bench
+  keeps its earlier draws, every run passes, and the throughput figures are
+  unchanged.
 
 ## Using it
 
@@ -152,14 +153,14 @@ packages it uses.
 | `make bench`, `make function` | the twelve bench runs on the RTL; with coverage and mutants. The goals, which include the die area, are judged by the whole sign-off only |
 | `make place`, `make final` | the flow under `build/flow`, to placement or to GDS; a stage reruns when the content of its inputs changes |
 | `make balance` | the clock balance on global routes between the tree and routing (part of `make final`) |
-| `make eco` | scripted ECO on the routed database in `build/flow_eco`: SRAM clock check, leaf balance, useful-skew groups, capture leaves, slew, setup and hold repair, incremental routing, then slew, setup by threshold swap (LVT cells to their SLVT twins) and hold again on the extraction of its routes; like the flow's stages, each of its two stages keeps its results while the content of its inputs is unchanged |
+| `make eco` | scripted ECO on the routed database in `build/flow_eco`, in three stages: SRAM clock check, leaf balance, useful-skew groups, capture leaves, slew, setup and hold repair and incremental routing; then slew, SRAM clock pins, setup by threshold swap (LVT cells to their SLVT twins) and hold on the extraction of those routes; then a clock buffer for registers over 55 ps of clock slew and hold alone on the extraction of the second stage's routes. Like the flow's stages, each keeps its results while the content of its inputs is unchanged |
 | `make signoff` | the flow to GDS, the ECO, the views, the whole sign-off run on the ECO's database and the project's own scripts |
 | `make clock-report` | utilization, SLVT share, clock latency, skew by clock gate and by useful-skew group, SRAM clock pins on the final database |
 | `make views`, `make views-check` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and corner, pin order under `build/views`; the read-back check of LEF and Liberty against the block's own port timing |
 | `make ir-compare` | the grid and tree without the hot-spot straps (`IFU_IR_FIXES=0`) from the same netlist, and the static drop of both rails with and without the fixes |
 | `make virus-fill` | the virus and `+test=fill` runs on the final netlist, each instance at the greater of its two powers with the SRAM power on top, and the static drop of both rails at that power with a sign-off run's layer resistances; fails over 2.4% (`tests/virus_fill/run.sh` shows its failing cases) |
 | `make ir-maps`, `make layout-picture` | drop maps from a sign-off run's IR check; the flow's picture of the GDS and the README picture |
-| `make depth` | the sustained workload at `IBUF_DEPTH` 4 to 8 |
+| `make depth` | the workload and loop runs at `IBUF_DEPTH` 4 to 8 |
 | `make reset-4state` | four-state reset simulation in Icarus |
 | `make scan-shift` | shift simulation through every scan chain of the final netlist |
 | `make renumber-test` | the renumbering of `flow/renumber.tcl` on two copies of the placement with the same DEF and other ids, and its checks failing on broken inputs |
