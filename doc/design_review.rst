@@ -477,9 +477,10 @@ W4   An FP entered at halfword 14 of a         serious   A stream that enters a 
 10. Review of run r23
 =====================
 
-The sign-off run of the first ECO of run r23 showed the two faults in the
-following table, and a third ECO stage mended both before the sign-off of
-record (run record, section 5).
+The sign-off run of the first ECO of run r23 (r23a) showed the first two
+faults in the following table. A third ECO stage mended both, and the
+sign-off of that stage (r23b) showed X3, which is open and a row of the
+sign-off's pending list.
 
 ===  ========================================  ========  ======================================  ======================
 ID   Failing case                              Severity  Fix                                     Covered by
@@ -495,4 +496,9 @@ X2   Clock slew of 63.3 ps at TT (at most      minor     The hold stage gives re
      left 53 um from its leaf buffer                     of their own at their centre, fed from
      (``u_fill/g_line[0].upper[62]``).                   their leaf net (four registers on two
                                                          leaves).
+X3   Port skew of 59.5 ps at SS (at most 55.5  serious   Open. A buffer fed from the leaf        sign-off ``clocks``
+     ps) at two of the registers of X2, which            buffer's input net, as a sibling of
+     the buffer behind their leaf made about             the leaf buffer, would cure the slew
+     35 ps later; the project's register skew            without the delay.
+     reads 86.9 ps at SS (at most 60 ps).
 ===  ========================================  ========  ======================================  ======================
