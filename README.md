@@ -98,7 +98,7 @@ estimate.
 | Power virus at SS (`+test=virus`) | reported | 79.0 mW | sign-off `power`, r23b | reported |
 | Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 2.18% VDD (13.8 mV at the bimodal counter macro), 2.28% VSS (14.3 mV beside it, (86.2, 181.4) um) | sign-off `ir`, r23b; maps `runs/pictures/r23_ir_VDD.png`, `r23_ir_VSS.png` | met |
 | Virus with the fill path, static IR (own script) | <= 2.4% | 80.77 mW superposed (78.46 mW for the virus run alone, -0.7% against the sign-off figure); 2.20% VDD, 2.30% VSS (13.89 and 14.46 mV); the fill run streams 0.5 beats a cycle | `make virus-fill`, r23b, 6fa8682 | met |
-| IR drop before and after the hot-spot fixes (own script, tree database) | 2.4% at 1x, 3% at 1.25x | before: 3.19% VDD, 2.94% VSS; after: 2.18% and 2.10% | `make ir-compare` on the tree database of r16 (RTL of d292b71), not rerun on r21; maps `runs/pictures/r16_ir_before_VDD.png`, `r16_ir_before_VSS.png`, `r16_ir_after_VDD.png`, `r16_ir_after_VSS.png` | met on r16 |
+| IR drop before and after the hot-spot fixes (own script, tree database) | 2.4% at 1x, 3% at 1.25x | before: 3.19% VDD, 2.94% VSS; after: 2.18% and 2.10% | `make ir-compare` on the tree database of r16 (RTL of d292b71), not rerun on r21 or r23; maps `runs/pictures/r16_ir_before_VDD.png`, `r16_ir_before_VSS.png`, `r16_ir_after_VDD.png`, `r16_ir_after_VSS.png` | met on r16 |
 | SLVT share of cells (own script) | <= 28% | 17.2% of 60,422 cells (89 swapped by the ECO's threshold swap) | clock report on 6_final, r23b, 6fa8682 | met |
 | Utilization, cells over core less macros | 48% at the floorplan | 53.2% at sign-off, in the frozen outline | r23b | met |
 | Placed cells | estimate, about 57,400 | 60,422 at sign-off; breakdown by unit in the specification, section 8.1 | r23b | stated |
@@ -108,12 +108,11 @@ estimate.
 
 Open work besides the pending rows:
 
-- **Port skew and clock slew after the ECO** (design review, X2): the
+- **Port skew and clock slew after the ECO** (design review, X3): the
   clock slew buffers of the hold stage, above. The loop head gate's
   enable from `redirect_valid` still needs the head group's useful skew of
   160 ps (-54.0 ps at global route).
 - **Clean rebuild**: no clean rebuild of r23 was made.
-
 - **Power virus with the fill path.** The fill unit idles while the loop
   buffer replays, so `make virus-fill` adds the fill path's activity from
   `+test=fill` to the virus, instance by instance (specification, section
