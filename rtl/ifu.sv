@@ -147,14 +147,14 @@ module ifu
   logic                  fill_write_grant;
 
   // Prediction
-  logic [3:0]            btb_exit_hw;
-  logic [PC_W-1:0]       btb_target;
-  logic                  btb_is_call;
-  logic                  btb_is_return;
+  logic [1:0][3:0]       btb_exit_hw;
+  logic [1:0][PC_W-1:0]  btb_target;
+  logic [1:0]            btb_is_call;
+  logic [1:0]            btb_is_return;
   logic                  btb_hit;
-  logic                  btb_hit_way;
-  logic [3:0]            btb_hit_hw;
-  logic [1:0]            btb_pick;
+  logic [1:0]            btb_hit_way;
+  logic [1:0][3:0]       btb_hit_hw;
+  logic [1:0][1:0]       btb_pick;
   logic [1:0][3:0]       btb_pick_exit_hw;
   logic [1:0][PC_W-1:0]  btb_pick_target;
   logic                  btb_clear_valid;
@@ -182,6 +182,7 @@ module ifu
   logic [1:0]            counter_written;
   logic                  btb_written;
   logic [FP_ADDR_W-1:0]  btb_written_fp;
+  logic [3:0]            btb_written_hw;
 
   // Loop buffer
   logic                  loop_clear;
@@ -350,6 +351,7 @@ module ifu
     .counter_write_value    (counter_written),
     .btb_written            (btb_written),
     .btb_written_fp         (btb_written_fp),
+    .btb_written_hw         (btb_written_hw),
     .btb_clear_valid        (btb_clear_valid),
     .btb_clear_index        (btb_clear_index),
     .btb_clear_way          (btb_clear_way),
@@ -490,7 +492,6 @@ module ifu
     .f2_tag         (f2_fp_addr[26:8]),
     .f2_first_hw    (f2_first_hw),
     .f2_predict     (f2_predict),
-    .counter_taken  (counter[1]),
     .return_top     (stack_top),
     .return_valid   (stack_top_valid),
     .exit_hw        (btb_exit_hw),
@@ -515,7 +516,8 @@ module ifu
     .sweep_active   (sweep_active),
     .sweep_index    (sweep_index),
     .written        (btb_written),
-    .written_fp     (btb_written_fp)
+    .written_fp     (btb_written_fp),
+    .written_hw     (btb_written_hw)
   );
 
   ifu_bimodal u_bimodal (

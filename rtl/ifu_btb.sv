@@ -22,19 +22,20 @@ module ifu_btb
   input  logic [18:0]     f2_tag,
   input  logic [3:0]      f2_first_hw,
   input  logic            f2_predict,
-  input  logic            counter_taken,
   input  logic [PC_W-1:0] return_top,
   input  logic            return_valid,
-  output logic [3:0]      exit_hw,
-  output logic [PC_W-1:0] target,
-  output logic            is_call,
-  output logic            is_return,
-  output logic            hit,
-  output logic            hit_way,
-  output logic [3:0]      hit_hw,
-  output logic [1:0]      pick,
-  output logic [1:0][3:0] pick_exit_hw,
+  output logic                 hit,
+  output logic [1:0][3:0]      pick_exit_hw,
   output logic [1:0][PC_W-1:0] pick_target,
+
+  // Outcome for each direction of a conditional entry, not taken first
+  output logic [1:0][3:0]      exit_hw,
+  output logic [1:0][PC_W-1:0] target,
+  output logic [1:0]           is_call,
+  output logic [1:0]           is_return,
+  output logic [1:0]           hit_way,
+  output logic [1:0][3:0]      hit_hw,
+  output logic [1:0][1:0]      pick,
 
   // Entry written from a registered resolve
   input  logic            update_valid,
@@ -55,7 +56,8 @@ module ifu_btb
 
   // Entry written in the last cycle
   output logic            written,
-  output logic [26:0]     written_fp
+  output logic [26:0]     written_fp,
+  output logic [3:0]      written_hw
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -78,10 +80,10 @@ module ifu_btb
   entry_t                           way_entry [2];
   logic   [1:0][63:0]               way_rdata;
   logic   [1:0]                     way_hit;
-  logic   [1:0]                     way_taken;
+  logic   [1:0]                     way_taken [2];
   logic   [1:0][PC_W-1:0]           way_target;
-  logic                             select;
-  logic                             taken;
+  logic   [1:0]                     select;
+  logic   [1:0]                     taken;
 
   request_t [QUEUE_DEPTH-1:0]       queue;
   logic     [1:0]                   queue_head;
@@ -122,31 +124,37 @@ module ifu_btb
                          & (way_entry[w].tag == f2_tag)
                          & (way_entry[w].exit_hw >= f2_first_hw)
                          & f2_predict;
-    assign way_taken[w]  = way_hit[w] & ((way_entry[w].kind != KIND_COND) | counter_taken);
     assign way_target[w] = (way_entry[w].kind == KIND_RETURN && return_valid) ? return_top
                                                                                : way_entry[w].target;
-  end
-
-  // The earlier of two taken exits wins
-  assign select = way_taken[1] & (~way_taken[0] | (way_entry[1].exit_hw < way_entry[0].exit_hw));
-
-  assign taken     = way_taken[0] | way_taken[1];
-  assign exit_hw   = way_entry[select].exit_hw;
-  assign target    = way_target[select];
-  assign is_call   = way_entry[select].kind == KIND_CALL;
-  assign is_return = way_entry[select].kind == KIND_RETURN;
-
-  assign hit     = way_hit[0] | way_hit[1];
-  assign hit_way = taken ? select : ~way_hit[0];
-  assign hit_hw  = way_entry[hit_way].exit_hw;
-
-  // One-hot form of the select for the fetch address
-  assign pick[0] = way_taken[0] & ~select;
-  assign pick[1] = way_taken[1] & select;
-
-  for (genvar w = 0; w < 2; w++) begin : g_pick
     assign pick_exit_hw[w] = way_entry[w].exit_hw;
     assign pick_target[w]  = way_target[w];
+  end
+
+  assign hit = way_hit[0] | way_hit[1];
+
+  // Both directions are formed here, and the counter that the FP carries
+  // picks one late in the fetch address unit. The counter can change while
+  // its FP waits, and it arrives after the entries.
+  for (genvar d = 0; d < 2; d++) begin : g_direction
+    for (genvar w = 0; w < 2; w++) begin : g_way
+      assign way_taken[d][w] = way_hit[w] & ((way_entry[w].kind != KIND_COND) | (d == 1));
+    end
+
+    // The earlier of two taken exits wins
+    assign select[d] = way_taken[d][1]
+                     & (~way_taken[d][0] | (way_entry[1].exit_hw < way_entry[0].exit_hw));
+    assign taken[d]  = way_taken[d][0] | way_taken[d][1];
+
+    assign exit_hw[d]   = way_entry[select[d]].exit_hw;
+    assign target[d]    = way_target[select[d]];
+    assign is_call[d]   = way_entry[select[d]].kind == KIND_CALL;
+    assign is_return[d] = way_entry[select[d]].kind == KIND_RETURN;
+    assign hit_way[d]   = taken[d] ? select[d] : ~way_hit[0];
+    assign hit_hw[d]    = way_entry[hit_way[d]].exit_hw;
+
+    // One-hot form of the select for the fetch address
+    assign pick[d][0] = way_taken[d][0] & ~select[d];
+    assign pick[d][1] = way_taken[d][1] & select[d];
   end
 
   // ==========================================================================
@@ -252,6 +260,7 @@ module ifu_btb
 
   always_ff @(posedge clk) begin
     written_fp <= {queue[queue_head].entry.tag, queue[queue_head].index};
+    written_hw <= queue[queue_head].entry.exit_hw;
   end
 
   // ==========================================================================

@@ -74,14 +74,14 @@ module ifu_fetch_addr
   input  logic                  cache_hit,
   input  logic                  cache_hit_way0,
   input  logic [1:0][255:0]     cache_way_data,
-  input  logic [3:0]            btb_exit_hw,
-  input  logic [PC_W-1:0]       btb_target,
-  input  logic                  btb_is_call,
-  input  logic                  btb_is_return,
+  input  logic [1:0][3:0]       btb_exit_hw,
+  input  logic [1:0][PC_W-1:0]  btb_target,
+  input  logic [1:0]            btb_is_call,
+  input  logic [1:0]            btb_is_return,
   input  logic                  btb_hit,
-  input  logic                  btb_hit_way,
-  input  logic [3:0]            btb_hit_hw,
-  input  logic [1:0]            btb_pick,
+  input  logic [1:0]            btb_hit_way,
+  input  logic [1:0][3:0]       btb_hit_hw,
+  input  logic [1:0][1:0]       btb_pick,
   input  logic [1:0][3:0]       btb_pick_exit_hw,
   input  logic [1:0][PC_W-1:0]  btb_pick_target,
   input  logic [1:0]            counter,
@@ -92,6 +92,7 @@ module ifu_fetch_addr
   input  logic [1:0]            counter_write_value,
   input  logic                  btb_written,
   input  logic [FP_ADDR_W-1:0]  btb_written_fp,
+  input  logic [3:0]            btb_written_hw,
 
   // Target-buffer clear after a realign
   output logic                  btb_clear_valid,
@@ -248,7 +249,9 @@ module ifu_fetch_addr
   logic                  f2_cache_on;
   slot_t                 pending;
   logic                  pending_valid;
-  decision_t             saved [2];
+  decision_t             saved [2][2];
+  logic [1:0]            saved_counter;
+  logic [1:0]            wait_counter;
   logic                  f2_blocked;
 
   // F2 position in the loop
@@ -269,10 +272,10 @@ module ifu_fetch_addr
   // F2 outcome
   logic [1:0]            btb_first_way;
   logic [1:0]            btb_plain_way;
-  logic [1:0]            use_way_form [2];
-  logic [1:0]            jump_form [2];
+  logic [1:0]            use_way_form [2][2];
+  logic [1:0]            jump_form [2][2];
   logic                  other_header;
-  decision_t             live_form [2];
+  decision_t             live_form [2][2];
   decision_t             live;
   logic                  resp_header;
   logic [1:0]            cache_header;
@@ -579,34 +582,38 @@ module ifu_fetch_addr
                               : counter;
 
   // An FP with a header holds no instruction at halfwords 14 and 15, so a
-  // stream that enters it there is already past every exit in it.
+  // stream that enters it there is already past every exit in it. Each
+  // header form is formed for both directions of a conditional entry.
   for (genvar h = 0; h < 2; h++) begin : g_form
-    logic [1:0] first_way;
-    logic       entry_past;
-    logic       first;
-    logic       taken;
+    logic entry_past;
 
     assign entry_past = (h == 1) && (f2.first_hw >= 4'd14);
 
-    for (genvar w = 0; w < 2; w++) begin : g_way
-      assign first_way[w]          = btb_first_way[w] | ((h == 0) & btb_plain_way[w]);
-      assign use_way_form[h][w]    = btb_pick[w] & ~entry_past & (~wrap_here | first_way[w]);
+    for (genvar d = 0; d < 2; d++) begin : g_direction
+      logic [1:0] first_way;
+      logic       first;
+      logic       taken;
+
+      for (genvar w = 0; w < 2; w++) begin : g_way
+        assign first_way[w]          = btb_first_way[w] | ((h == 0) & btb_plain_way[w]);
+        assign use_way_form[h][d][w] = btb_pick[d][w] & ~entry_past & (~wrap_here | first_way[w]);
+      end
+
+      assign first = |(btb_pick[d] & first_way) & ~entry_past;
+      assign taken = |use_way_form[h][d];
+
+      assign live_form[h][d].exit_valid  = taken | wrap_here;
+      assign live_form[h][d].exit_is_btb = taken;
+      assign live_form[h][d].exit_hw     = taken ? btb_exit_hw[d] : loop_last_hw;
+      assign live_form[h][d].exit_target = taken ? btb_target[d] : loop_start;
+      assign live_form[h][d].push        = taken & btb_is_call[d];
+      assign live_form[h][d].pop         = taken & btb_is_return[d];
+      assign live_form[h][d].loop_over   = end_here & ~first;
+      assign live_form[h][d].btb_hit     = btb_hit;
+      assign live_form[h][d].btb_way     = btb_hit_way[d];
+      assign live_form[h][d].btb_hw      = btb_hit_hw[d];
+      assign live_form[h][d].counter     = f2_counter;
     end
-
-    assign first = |(btb_pick & first_way) & ~entry_past;
-    assign taken = |use_way_form[h];
-
-    assign live_form[h].exit_valid  = taken | wrap_here;
-    assign live_form[h].exit_is_btb = taken;
-    assign live_form[h].exit_hw     = taken ? btb_exit_hw : loop_last_hw;
-    assign live_form[h].exit_target = taken ? btb_target : loop_start;
-    assign live_form[h].push        = taken & btb_is_call;
-    assign live_form[h].pop         = taken & btb_is_return;
-    assign live_form[h].loop_over   = end_here & ~first;
-    assign live_form[h].btb_hit     = btb_hit;
-    assign live_form[h].btb_way     = btb_hit_way;
-    assign live_form[h].btb_hw      = btb_hit_hw;
-    assign live_form[h].counter     = f2_counter;
   end
 
   // Header of the FP in F2, from each source's own data so that the fill
@@ -619,7 +626,9 @@ module ifu_fetch_addr
   assign other_header = f2.source == SOURCE_ROWS ? (row_data[255:252] == HEADER_MARK) : ~head_pre.start[14];
 
   for (genvar h = 0; h < 2; h++) begin : g_jump_form
-    assign jump_form[h] = {2{~event_valid & f2_valid & ~f2_wait & ~f2_blocked}} & use_way_form[h];
+    for (genvar d = 0; d < 2; d++) begin : g_direction
+      assign jump_form[h][d] = {2{~event_valid & f2_valid & ~f2_wait & ~f2_blocked}} & use_way_form[h][d];
+    end
   end
 
   ifu_header_select #(
@@ -629,16 +638,18 @@ module ifu_fetch_addr
     .cache_hit_way0 (cache_hit_way0),
     .cache_header   (cache_header),
     .other_header   (other_header),
-    .plain_form     ({jump_form[0], live_form[0]}),
-    .header_form    ({jump_form[1], live_form[1]}),
+    .taken          (f2_counter[1]),
+    .plain_form     ({jump_form[0][1], live_form[0][1], jump_form[0][0], live_form[0][0]}),
+    .header_form    ({jump_form[1][1], live_form[1][1], jump_form[1][0], live_form[1][0]}),
     .form           ({jump, live})
   );
 
+  // A waiting FP takes its direction from the counter at the reply
+  assign wait_counter = counter_write_now ? counter_write_value : saved_counter;
+
   always_comb begin
-    saved_decision = saved[resp_header];
-    if (counter_write_now) begin
-      saved_decision.counter = counter_write_value;
-    end
+    saved_decision         = saved[resp_header][wait_counter[1]];
+    saved_decision.counter = wait_counter;
   end
 
   assign decision = f2_wait ? saved_decision : live;
@@ -745,14 +756,19 @@ module ifu_fetch_addr
   // Miss
   // ==========================================================================
 
-  // Both header forms wait for the reply, which carries the header
-  for (genvar h = 0; h < 2; h++) begin : g_saved
-    always_ff @(posedge clk) begin
-      if (miss) begin
-        saved[h] <= live_form[h];
-      end else if (f2_wait && counter_write_now) begin
-        saved[h].counter <= counter_write_value;
-      end
+  // Both header forms wait for the reply, which carries the header, and
+  // both directions wait for the counter, which can be written meanwhile.
+  always_ff @(posedge clk) begin
+    if (miss) begin
+      saved <= live_form;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (miss) begin
+      saved_counter <= f2_counter;
+    end else if (f2_wait && counter_write_now) begin
+      saved_counter <= counter_write_value;
     end
   end
 
@@ -776,7 +792,9 @@ module ifu_fetch_addr
 
   // An entry written for the head FP after its lookup is not in the head
   // copy, which then stops pairing so that the head is looked up again.
-  assign head_btb_write = btb_written & (btb_written_fp == loop_start_fp);
+  // Only an exit that the head's own lookup would show counts.
+  assign head_btb_write = btb_written & (btb_written_fp == loop_start_fp)
+                        & (btb_written_hw >= loop_start[3:0]);
 
   // ==========================================================================
   // Return stack
