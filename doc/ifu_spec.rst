@@ -102,7 +102,10 @@ depth can then hide a lost fetch cycle. A conditional entry follows its
 direction counter, and a return takes its target from the return stack. The
 return stack holds eight entries in flops, in a predicted and a committed
 copy, and each redirect or refetch copies the committed copy into the
-predicted one.
+predicted one. The target buffer forms its outcome for both directions of a
+conditional entry, and the counter that the FP carries, with the writes given
+below, picks one. The EP's direction and its ``dispatch_pred_counter`` thus
+come from the same value.
 
 Updates come only from the resolve port. A counter update is a write without
 a read. It uses the write port of the counter file in the cycle after the
@@ -110,7 +113,9 @@ resolve and writes the value that came back on ``resolve_counter``, moved one
 step towards the outcome. The counter file returns the old value when a write
 lands at the edge of its read, so F2 takes a write that landed at its read edge
 or lands in F2 in place of the value read, and an FP that waits on L2 takes
-every write to its counter while it waits. Target-buffer writes wait in a
+every write to its counter while it waits. Such an FP keeps both directions
+of its decision, and the counter at the reply picks its exit, target, return
+stack push or pop and loop end. Target-buffer writes wait in a
 four-entry queue for a cycle in which fetch does not read the array. A
 prediction is only a hint, and an exit that does not fall at the end of an EP
 is dropped as given in the interface specification, section 3.1.
@@ -181,7 +186,9 @@ first iteration as in the others.
 The head register keeps the head FP's counter and whether the target buffer
 held an entry for it. The counter follows every write to the head FP's index.
 An entry that the target buffer writes for the head FP after the head's own
-lookup counts as a hit too. While the head has a hit, the head copy is not
+lookup counts as a hit too when its exit is at or after the loop start, since
+only such an entry would hit in the head's lookup. An entry for an EP ahead of
+the loop start is never taken inside the loop and costs no cycle. While the head has a hit, the head copy is not
 written together with the last FP, so the head is fetched in the next cycle
 with a lookup of its own and shows the entry, at the cost of one cycle of
 fetch for each iteration.

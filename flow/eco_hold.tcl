@@ -12,8 +12,10 @@
 #
 # The tree also left one register of a leaf 53 um from the leaf's buffer,
 # with 63.3 ps of clock slew at TT against sign-off's 60 ps. Registers whose
-# clock slew is over IFU_ECO_CLOCK_SLEW_PS at SS are first moved to a buffer
-# of their own at their centre, fed from their leaf net.
+# clock slew is over IFU_ECO_CLOCK_SLEW_PS at SS are first moved to a copy of
+# their leaf's driver, placed at their centre and fed from the driver's own
+# inputs. A buffer after the leaf instead made them about 35 ps later than
+# the rest, which broke port skew at sign-off (run r23b).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(IFU_ROOT)/flow/eco_route.tcl
@@ -67,9 +69,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set slew_buffers 0
 dict for {net_name pins} $slow_sinks {
+  set leaf   [$block findNet $net_name]
+  set driver ""
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 995 "Clock net $net_name has no driving instance"
+  }
+
   set x 0.0
   set y 0.0
   foreach pin $pins {
@@ -77,18 +89,30 @@ dict for {net_name pins} $slow_sinks {
     set x [expr {$x + $pin_x}]
     set y [expr {$y + $pin_y}]
   }
-  set name   "ifu_clock_slew_[incr slew_buffers]"
-  set buffer [odb::dbInst_create $block $master $name]
-  set net    [odb::dbNet_create $block "${name}_net"]
+  set name  "ifu_clock_slew_[incr slew_buffers]"
+  set copy  [odb::dbInst_create $block [$driver getMaster] $name]
+  set net   [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
-  $buffer setLocation [expr {int($x / [llength $pins])}] [expr {int($y / [llength $pins])}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$block findNet $net_name]
-  [$buffer findITerm Y] connect $net
+  $copy setLocation [expr {int($x / [llength $pins])}] [expr {int($y / [llength $pins])}]
+  $copy setPlacementStatus PLACED
+  foreach term [$driver getITerms] {
+    set term_net [$term getNet]
+    if {$term_net eq "NULL" || [$term isOutputSignal]} {
+      continue
+    }
+    [$copy findITerm [[$term getMTerm] getName]] connect $term_net
+  }
+  foreach term [$copy getITerms] {
+    if {[$term isOutputSignal]} {
+      $term connect $net
+    }
+  }
   foreach pin $pins {
     $pin disconnect
     $pin connect $net
   }
+  puts $report [format "Copy %s of %s (%s) for %d registers" $name [$driver getName] \
+    [[$driver getMaster] getName] [llength $pins]]
 }
 puts $report "Clock buffers added for slew: $slew_buffers"
 if {$slew_buffers} {
