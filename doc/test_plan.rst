@@ -97,6 +97,15 @@ Direction counter                      ``dispatch_pred_counter`` is a value
                                        redirect or invalidate, with the
                                        counters modelled from the resolves and
                                        set to 1 by the sweep
+Conditional direction                  An EP with ``dispatch_pred_hit`` at an
+                                       end where every taken resolve so far
+                                       was conditional, to a target other
+                                       than that end, has
+                                       ``dispatch_pred_taken`` set exactly
+                                       when bit 1 of
+                                       ``dispatch_pred_counter`` is set. EPs
+                                       at a loop wrap and wrong-path EPs in
+                                       a loop are not checked.
 Loop state                             On the correct path, loop active and
                                        remaining count equal the model's, and
                                        an EP ending at the loop end with
@@ -215,7 +224,10 @@ Run                   Cases                                      Covers
                       loop after its first iteration, the head
                       FP's counter written at the edge of a
                       loop redirect and of a resume while the
-                      head FP is read from L2
+                      head FP is read from L2, loops of 8 and
+                      32 EPs from halfword 8 behind a lead EP
+                      whose jump entry, with its exit at the
+                      loop start, is written in iteration 2
 ``virus``             20,000 cycles of a 16-FP loop of full EPs  R18
                       whose instruction bits alternate, a
                       resolve in every cycle, fills at the
@@ -238,7 +250,11 @@ Run                   Cases                                      Covers
                       a jump and a call that end at word 6 of
                       a header FP, calls that end there
                       resolved with their end in either form
-                      and in both, each with its return
+                      and in both, each with its return, a
+                      conditional entry of counter 2 whose EP
+                      is resolved not taken at edges -1 and 0
+                      of a redirect to it and at edges 4 and 8
+                      while its FP waits on L2
 ``miss``              Misses with 5 to 60 cycles of latency and  R9, III.C
                       back-pressure, three FPs in one cache
                       set, SLVERR in beat 0 and beat 1,
@@ -362,6 +378,23 @@ with the end as halfword 14, as                          the return is accepted 
 halfword 0 of the next FP, and in both                   with the end as halfword 14
 forms in consecutive cycles, the return
 resolved as often as the call
+Conditional EP inside one plain FP       ``redirect``    The EP is offered with
+with counter 2 and an entry to the next                  ``dispatch_pred_counter`` 1, not taken,
+FP, resolved not taken with the state                    with its end as next address, and
+it came with at edge -1 and at edge 0                    Conditional direction holds
+of a plain redirect to it, and at edges
+4 and 8 with ``CTRL`` 0xE and L2
+answering 12 cycles after each address,
+each after a fresh write of the counter
+and the entry
+Loops of 8 and 32 EPs of eight 32-bit    ``loop``        Replay rate of 1.0 EP a cycle over
+instructions from halfword 8 of plain                    iterations 4 to 12, at ``IBUF_DEPTH``
+FPs in the cache, count 12, behind a                     8 and 4
+lead EP of four in words 0 to 3 of the
+first FP, which is resolved as a taken
+jump with ``resolve_hit`` clear after
+the first iteration, then 30 cycles
+with ``dispatch_ready`` low
 =======================================  ==============  =========================================
 
 The last seven cases were added for faults found at the ports of the RTL of
@@ -453,6 +486,45 @@ These cases are laid out from a saved random state, which is restored after
 them, so that the programs and draws of the cases before them in the same
 run are unchanged.
 
+The last two cases were added for faults found at the ports of the RTL of
+commit b94e768. Each fails there with its own message at ``IBUF_DEPTH`` 8
+and 4, and the other ten runs pass. The first messages at depth 8 are given
+in the following table.
+
+============  =====================================================================
+Run           First message of the case on the RTL of b94e768 (depth 8)
+============  =====================================================================
+``redirect``  EP at 00002b14: conditional entry at its end 00002b18 with
+              pred_counter 1, but pred_taken 1 next 00002b20, expected taken
+              exactly when the counter's upper bit is set
+``redirect``  conditional EP at 00002b14 with counter 2 and an entry to 00002b20,
+              resolved not taken at edge -1 of a plain redirect to it: offered at
+              00002b14 with pred_counter 1 taken 1 next 00002b20, expected counter
+              1, not taken, next 00002b18
+``loop``      loop 8 EPs over 9 FPs from 0000c7a8: with the jump at 0000c7a0,
+              whose exit is the loop start, resolved taken in iteration 2, the loop
+              replays at 0.923 EP a cycle over iterations 4 to 12, expected 1.000,
+              as an exit at the point of entry is never taken
+============  =====================================================================
+
+The resolves at edges 0, 4 and 8 give the same pair of messages with the
+same values. The replay rates over iterations 4 to 12 are given in the
+following table.
+
+=====  ================  ==================
+Depth  8 EPs over 9 FPs  32 EPs over 33 FPs
+=====  ================  ==================
+8      0.923             0.980
+4      0.900             0.973
+=====  ================  ==================
+
+With the same entry written before the loop redirect, both loops replay at
+1.000 on that RTL at both depths, so only a write after the head's capture
+costs the cycle. The Conditional direction check is applied 6 to 133 times
+in a random run, and it did not fail in seeds 1 to 26 on the RTL of b94e768,
+where only the directed case shows the fault. Both cases are laid out from a
+saved random state, as above.
+
 4. Figures
 ==========
 
@@ -465,9 +537,10 @@ Figure                   Measurement                                          Li
 ``cache_ep_per_cycle``   Correct-path EPs accepted over 4,000 cycles after    >= 0.9
                          two passes of the workload, ``dispatch_ready``
                          high, with no L2 read in that window
-``loop_ep_per_cycle``    Worst over the twelve replayed loops of the
+``loop_ep_per_cycle``    Worst over the fourteen replayed loops of the
                          ``loop`` run, correct-path EPs from the first EP of  >= 1.0
-                         iteration 2 to the last EP over the cycles between
+                         iteration 2 (4 for the loops behind a lead EP) to
+                         the last EP over the cycles between
 ``redirect_cycles``      Worst latency from the edge that takes a redirect    <= 5
                          to the edge that accepts its target, over redirects
                          to a cache or loop-buffer hit with

@@ -388,24 +388,46 @@ package ifu_tb_pkg;
     next_free = fp + 1;
 
     for (int e = first; e < ep_pc.size(); e++) begin
-      ep_t ep;
-      ep = decode_ep(ep_pc[e]);
-      ep_end.push_back(ep.end_pc);
-      ep_seq.push_back(ep.seq_pc);
-      ep_length.push_back(int'(ep.length));
-      ep_fps.push_back(int'(ep.fp_count));
-      site_kind.push_back(SITE_NONE);
-      site_target.push_back(0);
-      site_pattern.push_back(0);
-      site_param.push_back(0);
-      site_last.push_back(0);
-      site_count.push_back(0);
-      site_runs.push_back(0);
-      ep_index[ep_pc[e]] = e;
+      add_ep(e);
       if (e > first && ep_seq[e-1] != ep_pc[e])
         fail($sformatf("builder: EP %0d at %h does not follow %h", e, ep_pc[e], ep_seq[e-1]));
     end
     return first;
+  endfunction
+
+  function automatic void add_ep(int e);
+    ep_t ep;
+    ep = decode_ep(ep_pc[e]);
+    ep_end.push_back(ep.end_pc);
+    ep_seq.push_back(ep.seq_pc);
+    ep_length.push_back(int'(ep.length));
+    ep_fps.push_back(int'(ep.fp_count));
+    site_kind.push_back(SITE_NONE);
+    site_target.push_back(0);
+    site_pattern.push_back(0);
+    site_param.push_back(0);
+    site_last.push_back(0);
+    site_count.push_back(0);
+    site_runs.push_back(0);
+    ep_index[ep_pc[e]] = e;
+  endfunction
+
+  // An EP of 32-bit instructions from word 0 of a plain FP whose region
+  // starts after it. The words it takes held filler.
+  function automatic int build_lead(int fp, int length);
+    logic [255:0] data = '0;
+    data = image[fp % IMAGE_FPS];
+    for (int k = 0; k < length; k++) begin
+      logic [31:0] value = '0;
+      value = next_random();
+      value[3:1] = 3'(k);
+      value[0]   = k < length - 1;
+      data[32*k +: 32] = value;
+    end
+    image[fp % IMAGE_FPS] = data;
+    ep_pc.push_back({27'(fp), 4'd0});
+    add_ep(ep_pc.size() - 1);
+    return ep_pc.size() - 1;
   endfunction
 
   // Ends a region with an EP that jumps to itself, so that a stream which
@@ -1024,13 +1046,37 @@ module ifu_tb;
     foreach (stale[k]) taken_exits.delete(stale[k]);
   endfunction
 
+  // Exits at which every taken resolve so far was conditional, to a target
+  // other than the exit. An entry that hits there is conditional and follows
+  // the counter shown with its EP. Marks are kept through resets and
+  // invalidates, which can only skip checks.
+  bit conditional_exit [logic [30:0]];
+
+  function automatic void note_conditional(resolve_t r);
+    logic [30:0] exit_pc;
+    bit          conditional;
+    exit_pc = normal(r.exit_pc);
+    conditional = r.kind == KIND_COND && !same(r.target, r.exit_pc);
+    if (conditional_exit.exists(exit_pc)) conditional_exit[exit_pc] &= conditional;
+    else conditional_exit[exit_pc] = conditional;
+  endfunction
+
   function automatic void check_prediction_of(ep_t m);
+    bit wraps;
     if (s_pred_hit && !taken_exits.exists(normal(m.end_pc)))
       fail($sformatf("EP at %h: pred_hit with no taken resolve at its end %h", s_pc, m.end_pc));
     if (s_pred_taken && !s_loop_active && !s_pred_hit)
       fail($sformatf("EP at %h: predicted taken to %h outside a loop without a target-buffer hit", s_pc, s_next_pc));
     if (s_pred_hit) check_way_of(m);
     if (expect_entry.exists(normal(m.end_pc))) check_expected_entry(m);
+
+    // A loop wrap overrides the entry, and off the correct path the loop
+    // end is not known
+    wraps = s_loop_active && (wrong_path || same(m.end_pc, true_loop.last_end));
+    if (s_pred_hit && !wraps && conditional_exit.exists(normal(m.end_pc)) && conditional_exit[normal(m.end_pc)] &&
+        s_pred_taken !== s_pred_counter[1])
+      fail($sformatf("EP at %h: conditional entry at its end %h with pred_counter %0d, but pred_taken %b next %h, expected taken exactly when the counter's upper bit is set",
+                     s_pc, m.end_pc, s_pred_counter, s_pred_taken, s_next_pc));
   endfunction
 
   // An entry stays in its way until a write reaches its set. The write of a
@@ -1107,6 +1153,7 @@ module ifu_tb;
   longint loop_measure_first = '0;
   longint loop_measure_last = '0;
   longint loop_measure_eps = '0;
+  int     loop_measure_from = 2;   // first iteration counted
   real    loop_figure = 2.0;
   int     loop_figures = '0;
 
@@ -1527,7 +1574,8 @@ module ifu_tb;
     if (virus_resolves && !(true_loop.active && same(m.end_pc, true_loop.last_end)))
       queue_resolve(KIND_COND, correct_eps[0], m.end_pc, m.end_pc, 1);
 
-    if (loop_measure && true_loop.active && loop_iterations >= 1 && !(loop_iterations == 1 && wrap)) begin
+    if (loop_measure && true_loop.active && loop_iterations >= loop_measure_from - 1 &&
+        !(loop_iterations == loop_measure_from - 1 && wrap)) begin
       if (loop_measure_first < 0) loop_measure_first = cycle;
       loop_measure_eps++;
       loop_measure_last = cycle;
@@ -1788,6 +1836,7 @@ module ifu_tb;
     if (d_resolve_valid && d_resolve.taken) begin
       taken_exits[normal(d_resolve.exit_pc)] = cycle;
       note_set_write(d_resolve.exit_pc);
+      note_conditional(d_resolve);
     end
     if (s_valid && !d_ready) count_stall++;
     if (s_valid) offered_cycles++;
@@ -2442,6 +2491,62 @@ module ifu_tb;
     wait_correct(4);
   endtask
 
+  // A loop that starts after the lead EP of its first FP. The lead is
+  // resolved as a taken jump once the first iteration has been accepted, so
+  // its entry is written after the head's capture. Its exit is the loop
+  // start, the point at which every iteration enters the FP, so the entry
+  // is never taken and the replay must keep 1.0 EP a cycle.
+  task automatic late_entry_loop(string name, int lead, int first, int last, int target);
+    resolve_t r;
+    real      rate;
+
+    // Every FP into the cache
+    redirect_to(lead);
+    wait_correct(last - first + 5);
+    ready_force_low = 1'b1;
+    wait_cycles(30);
+    ready_force_low = 1'b0;
+
+    // Lead accepted, then the loop
+    redirect_to(lead);
+    wait_correct(1);
+    iterations_at.delete();
+    loop_iterations = 0;
+    loop_measure = 1'b1;
+    loop_measure_from = 4;
+    test_redirect = loop_redirect(ep_pc[first], ep_end[last], 12, REASON_TEST);
+    test_redirect_pending = 1'b1;
+    wait_redirect_taken();
+    wait_iterations(last, 1, 3000);
+
+    // Lead resolved, then a stall that lets the queued write land
+    r = '0;
+    r.kind    = KIND_JUMP;
+    r.taken   = 1'b1;
+    r.exit_pc = ep_pc[first];
+    r.target  = ep_pc[target];
+    r.due     = cycle + 1;
+    if (resolves.size() != 0 && resolves[$].due >= r.due) r.due = resolves[$].due + 1;
+    resolves.push_back(r);
+    ready_force_low = 1'b1;
+    wait_cycles(30);
+    ready_force_low = 1'b0;
+
+    wait_loop_done();
+    loop_measure = 1'b0;
+    loop_measure_from = 2;
+    check_iterations(last, 12);
+    rate = real'(loop_measure_eps) / real'(loop_measure_last - loop_measure_first + 1);
+    $display("loop %s with the lead at %h resolved after the capture: %0d EPs in %0d cycles over iterations 4 to 12",
+             name, ep_pc[lead], loop_measure_eps, loop_measure_last - loop_measure_first + 1);
+    if (rate < loop_figure) loop_figure = rate;
+    if (rate < 1.0)
+      fail($sformatf("loop %s from %h: with the jump at %h, whose exit is the loop start, resolved taken in iteration 2, the loop replays at %0.3f EP a cycle over iterations 4 to 12, expected 1.000, as an exit at the point of entry is never taken",
+                     name, ep_pc[first], ep_pc[lead], rate));
+    loop_figures++;
+    wait_correct(4);
+  endtask
+
   task automatic print_redirect_figure();
     if (redirect_hits > 0) $display("FIGURE redirect_cycles %0d", redirect_worst);
     else $display("note: no redirect to a cache or loop-buffer hit was measured");
@@ -2526,6 +2631,9 @@ module ifu_tb;
     int      hit_last = '0;
     int      counter_first = '0;
     int      counter_last = '0;
+    int      late_lead [2];
+    int      late_first [2];
+    int      late_last [2];
     int unsigned drawn = '0;
 
     // Every case is laid out before reset, so that no prefetch sees an
@@ -2615,6 +2723,15 @@ module ifu_tb;
 
     // Four full FPs, for the head FP's counter after an invalidate
     counter_first = build_loop(free, 0, 0, 4, 2, wide_layout(8), counter_last, free);
+
+    // Loops of 8 and 32 full EPs from halfword 8, each behind a lead EP of
+    // four instructions in words 0 to 3 of its first FP
+    for (int k = 0; k < 2; k++) begin
+      late_first[k] = build_loop(free, 8, 0, k == 0 ? 8 : 32, 4, wide_layout(8), late_last[k], free);
+      late_lead[k] = build_lead(int'(ep_pc[late_first[k]][30:4]), 4);
+      if (ep_seq[late_lead[k]] != ep_pc[late_first[k]] || ep_fps[late_lead[k]] != 1)
+        fail("builder: a lead EP does not end at halfword 8 of its FP");
+    end
     random_state = drawn;
 
     mark_alone_sites();
@@ -2637,7 +2754,6 @@ module ifu_tb;
     measured_loop("8 EPs over 9 FPs", span_first[0], span_last[0], 8);
     measured_loop("32 EPs over 33 FPs", span_first[1], span_last[1], 8);
     measured_loop("64 EPs over 65 FPs", first[4], last[4], 8);
-    $display("FIGURE loop_ep_per_cycle %0.3f", loop_figure);
 
     // Longer than the loop buffer, runs from the cache
     iterations_at.delete();
@@ -2884,6 +3000,12 @@ module ifu_tb;
     l2_latency_min = 3;
     l2_latency_max = 8;
 
+    // An entry ahead of the loop start in the head FP, written after the
+    // head's capture
+    late_entry_loop("8 EPs over 9 FPs", late_lead[0], late_first[0], late_last[0], spin);
+    late_entry_loop("32 EPs over 33 FPs", late_lead[1], late_first[1], late_last[1], spin);
+
+    $display("FIGURE loop_ep_per_cycle %0.3f", loop_figure);
     print_redirect_figure();
   endtask
 
@@ -3055,6 +3177,87 @@ module ifu_tb;
     return first;
   endfunction
 
+  // A conditional entry of the EP x to the EP at target, with counter 2, and
+  // a not-taken resolve of x at edge offset of a plain redirect to x (edge
+  // 0). Each round first writes the counter and the entry afresh and checks
+  // that x shows both.
+  sighting_t entry_seen;
+  bit        entry_known = 1'b0;
+
+  task automatic entry_counter_case(int x, int target, int offset, bit waits);
+    resolve_t    r;
+    sighting_t   seen;
+    longint      redirect_edge = '0;
+    int          fp = '0;
+    string       when = "";
+
+    // Counter 1 moved to 2, and the entry in the way it was seen in
+    r = '0;
+    r.kind    = KIND_COND;
+    r.taken   = 1'b1;
+    r.exit_pc = ep_end[x];
+    r.target  = ep_pc[target];
+    r.counter = 2'd1;
+    r.way     = entry_known ? entry_seen.pred_way : 1'b0;
+    r.hit     = entry_known ? entry_seen.pred_hit : 1'b0;
+    r.due     = cycle + 1;
+    if (resolves.size() != 0 && resolves[$].due >= r.due) r.due = resolves[$].due + 1;
+    resolves.push_back(r);
+    ready_force_low = 1'b1;
+    wait_cycles(30);
+    ready_force_low = 1'b0;
+
+    redirect_to(x);
+    sightings.delete();
+    sighting_log = 1'b1;
+    wait_correct(1);
+    sighting_log = 1'b0;
+    entry_seen = sightings[0];
+    entry_known = 1'b1;
+    if (!entry_seen.pred_hit || !entry_seen.pred_taken || entry_seen.pred_counter != 2'd2 ||
+        !same(entry_seen.next_pc, ep_pc[target]))
+      fail($sformatf("conditional EP at %h written with counter 2 and an entry to %h: pred_hit %b taken %b counter %0d next %h, expected a hit taken to %h with counter 2",
+                     ep_pc[x], ep_pc[target], entry_seen.pred_hit, entry_seen.pred_taken, entry_seen.pred_counter,
+                     entry_seen.next_pc, ep_pc[target]));
+    ready_force_low = 1'b1;
+    wait_cycles(30);
+    ready_force_low = 1'b0;
+
+    // The resolve as x came with, and the redirect at edge 0
+    if (resolves.size() != 0) fail("a resolve was still queued before the counter case");
+    redirect_edge = cycle + 2;
+    r.taken   = 1'b0;
+    r.counter = 2'd2;
+    r.way     = entry_seen.pred_way;
+    r.hit     = entry_seen.pred_hit;
+    r.due     = redirect_edge + longint'(offset);
+    resolves.push_back(r);
+    @(posedge clk);
+    test_redirect = flow_redirect(ep_pc[x], '0, REASON_TEST);
+    test_redirect_pending = 1'b1;
+    wait_redirect_taken();
+    if (last_redirect_cycle != redirect_edge)
+      fail($sformatf("the redirect of the counter case was taken at cycle %0d, expected %0d", last_redirect_cycle, redirect_edge));
+    sightings.delete();
+    sighting_log = 1'b1;
+    wait_correct(1);
+    sighting_log = 1'b0;
+    seen = sightings[0];
+
+    // With the cache disabled the write must come while the FP waits
+    fp = int'(ep_pc[x][30:4]) % IMAGE_FPS;
+    if (waits && (l2_last_request[fp] < redirect_edge || l2_last_serve[fp] <= redirect_edge + longint'(offset) + 1))
+      fail($sformatf("FP %h of the counter case was asked for at cycle %0d and returned at %0d, expected a read after the redirect at %0d returning after the write at %0d",
+                     fp, l2_last_request[fp], l2_last_serve[fp], redirect_edge, redirect_edge + longint'(offset) + 1));
+    when = waits ? " while its FP waits on L2" : "";
+    if (seen.pc != ep_pc[x] || seen.pred_counter != 2'd1 || seen.pred_taken || !same(seen.next_pc, ep_end[x]))
+      fail($sformatf("conditional EP at %h with counter 2 and an entry to %h, resolved not taken at edge %0d of a plain redirect to it%s: offered at %h with pred_counter %0d taken %b next %h, expected counter 1, not taken, next %h",
+                     ep_pc[x], ep_pc[target], offset, when, seen.pc, seen.pred_counter, seen.pred_taken,
+                     seen.next_pc, ep_end[x]));
+    redirect_to(main_first);
+    wait_correct(20);
+  endtask
+
   task automatic run_redirect();
     int free = '0;
     int handler_a = '0;
@@ -3083,6 +3286,7 @@ module ifu_tb;
     int form_call = '0;
     int form_first [3];
     int form_gap [3];
+    int counter_first = '0;
     int unsigned drawn = '0;
 
     free = build_workload(256, 240, 6);
@@ -3157,6 +3361,14 @@ module ifu_tb;
     // Laid out last, in a target-buffer set that no other site uses
     way_first[0] = build_way_region(extra, 1'b1);
     way_first[1] = build_way_region(int'(ep_pc[way_first[0]][30:4]) + 1024, 1'b0);
+
+    // Two plain FPs in a target-buffer set of their own. EP 1 is the
+    // conditional of the counter case, which only the case resolves, and its
+    // entry names EP 4. Laid out from a saved random state, as above.
+    drawn = random_state;
+    counter_first = build_way_region(int'(ep_pc[way_first[0]][30:4]) + 2, 1'b1);
+    set_site(counter_first + 1, SITE_NONE);
+    random_state = drawn;
 
     // Boot redirect presented at the rise of rst_n and held
     reset_all(chain_root);
@@ -3435,6 +3647,22 @@ module ifu_tb;
     end
     ready_stall_pct = 0;
     wait_correct(100);
+
+    // Counter write at the read of the conditional's FP: a resolve at edge
+    // -1 and at edge 0 of the redirect, then at edges 4 and 8 with the cache
+    // disabled and L2 answering 12 cycles after each address
+    entry_counter_case(counter_first + 1, counter_first + 4, -1, 1'b0);
+    entry_counter_case(counter_first + 1, counter_first + 4, 0, 1'b0);
+    reg_write(REG_CTRL, 32'he);
+    l2_latency_min = 12;
+    l2_latency_max = 12;
+    entry_counter_case(counter_first + 1, counter_first + 4, 4, 1'b1);
+    entry_counter_case(counter_first + 1, counter_first + 4, 8, 1'b1);
+    reg_write(REG_CTRL, 32'hf);
+    l2_latency_min = 3;
+    l2_latency_max = 8;
+    redirect_to(main_first);
+    wait_correct(40);
 
     $display("redirect: %0d mispredictions, %0d redirects met a resolve", mispredicts, redirect_resolve_same);
     if (redirect_resolve_same == 0) fail("no redirect was taken in the cycle of a resolve");
