@@ -488,8 +488,9 @@ run are unchanged.
 
 The last two cases were added for faults found at the ports of the RTL of
 commit b94e768. Each fails there with its own message at ``IBUF_DEPTH`` 8
-and 4, and the other ten runs pass. The first messages at depth 8 are given
-in the following table.
+and 4, and the other ten runs pass. On the RTL of commit 27d545d all twelve
+runs pass at both depths. The first messages at depth 8 on the RTL of
+b94e768 are given in the following table.
 
 ============  =====================================================================
 Run           First message of the case on the RTL of b94e768 (depth 8)
@@ -511,19 +512,19 @@ The resolves at edges 0, 4 and 8 give the same pair of messages with the
 same values. The replay rates over iterations 4 to 12 are given in the
 following table.
 
-=====  ================  ==================
-Depth  8 EPs over 9 FPs  32 EPs over 33 FPs
-=====  ================  ==================
-8      0.923             0.980
-4      0.900             0.973
-=====  ================  ==================
+=====  =============  ==============  =============  ==============
+Depth  8 EPs b94e768  32 EPs b94e768  8 EPs 27d545d  32 EPs 27d545d
+=====  =============  ==============  =============  ==============
+8      0.923          0.980           1.000          1.000
+4      0.900          0.973           1.000          1.000
+=====  =============  ==============  =============  ==============
 
 With the same entry written before the loop redirect, both loops replay at
-1.000 on that RTL at both depths, so only a write after the head's capture
-costs the cycle. The Conditional direction check is applied 6 to 133 times
-in a random run, and it did not fail in seeds 1 to 26 on the RTL of b94e768,
-where only the directed case shows the fault. Both cases are laid out from a
-saved random state, as above.
+1.000 on the RTL of b94e768 at both depths, so only a write after the head's
+capture costs the cycle. The Conditional direction check is applied 6 to 133
+times in a random run, and it did not fail in seeds 1 to 26 on the RTL of
+b94e768 or of 27d545d, so on b94e768 only the directed case shows the fault.
+Both cases are laid out from a saved random state, as above.
 
 4. Figures
 ==========
