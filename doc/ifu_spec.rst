@@ -186,9 +186,10 @@ first iteration as in the others.
 The head register keeps the head FP's counter and whether the target buffer
 held an entry for it. The counter follows every write to the head FP's index.
 An entry that the target buffer writes for the head FP after the head's own
-lookup counts as a hit too when its exit is at or after the loop start, since
-only such an entry would hit in the head's lookup. An entry for an EP ahead of
-the loop start is never taken inside the loop and costs no cycle. While the head has a hit, the head copy is not
+lookup counts as a hit too when the last halfword of its EP lies at or after
+the loop start, since only such an entry would hit in the head's lookup. An
+entry for an EP that ends at the loop start or ahead of it is never taken
+inside the loop and costs no cycle. While the head has a hit, the head copy is not
 written together with the last FP, so the head is fetched in the next cycle
 with a lookup of its own and shows the entry, at the cost of one cycle of
 fetch for each iteration.
