@@ -502,3 +502,30 @@ X3   Port skew of 59.5 ps at SS (at most 55.5  serious   Open. A buffer fed from
      35 ps later; the project's register skew            without the delay.
      reads 86.9 ps at SS (at most 60 ps).
 ===  ========================================  ========  ======================================  ======================
+
+11. Third review at the ports
+=============================
+
+Directed cases at the ports of the IFU, on the RTL of 7ca92b1 at
+``IBUF_DEPTH`` 8 and 4, showed the faults Y1 and Y2 in the following table.
+Each fix has a bench case that fails on the RTL of b94e768 (that of
+7ca92b1) with its own message and passes on the fixed RTL of 27d545d (test
+plan).
+
+===  ========================================  ========  ======================================  ======================
+ID   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ======================
+Y1   A conditional EP resolved not taken at    serious   The target buffer forms its outcome     ``+test=redirect``,
+     its FP's read edge, in F2 or while its              for both directions, and the counter    and the Conditional
+     FP waits on L2 is offered with counter 1            that the FP carries picks one next to   direction check in
+     but taken to its target: the counter                the header pick. A waiting FP saves     every run
+     was forwarded, the direction came from              both directions and takes the
+     the array's word, and a waiting FP kept             direction from its counter at the
+     the exit decided at the miss.                       reply (specification, section 2.2).
+Y2   An entry for an EP ahead of the loop      serious   Only an entry whose EP's last           ``+test=loop`` at
+     start in the loop's first FP, written               halfword lies at or after the loop      ``IBUF_DEPTH`` 8 and 4
+     after the head's capture, stops the head            start stops the pairing, as in the
+     copy's pairing, so every later wrap                 head's own lookup (specification,
+     loses a cycle (0.923 EP a cycle at                  section 2.4).
+     depth 8 for 8 EPs over 9 FPs).
+===  ========================================  ========  ======================================  ======================

@@ -179,7 +179,11 @@ proc ifu_sram_clocks {report tag} {
     set choice kept
     set error [expr {$target - $pin_time}]
     if {$error > $::env(IFU_ECO_SRAM_PS)} {
-      set count [expr {min(3, int(round($error / $::env(IFU_CLOCK_DELAY_PS))))}]
+      # No cell may take the pin past the window, since the rounding put the
+      # way-1 tag pin at +30.2 ps in run r23b, over the clock report's 30.
+      set room  [expr {$mean_time + $window - $pin_time}]
+      set count [expr {min(3, int(round($error / $::env(IFU_CLOCK_DELAY_PS))),
+                           int(floor($room / $::env(IFU_CLOCK_DELAY_PS))))}]
       if {$count > 0} {
         lappend touched [$input getNet]
         ifu_delay_ahead $inst $count $tag
