@@ -566,7 +566,7 @@ builds it on a copy of the RTL for each ``IBUF_DEPTH`` from 4 to 8 and runs
 following table.
 
 =====  =============  ============  =======  =============  ============  =======
-Depth  Cache d02f63c  Loop d02f63c  Verdict  Cache 7ca92b1  Loop 7ca92b1  Verdict
+Depth  Cache d02f63c  Loop d02f63c  Verdict  Cache 27d545d  Loop 27d545d  Verdict
 =====  =============  ============  =======  =============  ============  =======
 4      0.997          0.903         fail     0.997          1.000         pass
 5      0.997          1.000         fail     0.997          1.000         pass
@@ -577,7 +577,7 @@ Depth  Cache d02f63c  Loop d02f63c  Verdict  Cache 7ca92b1  Loop 7ca92b1  Verdic
 
 On the RTL of d02f63c the ``loop`` run ends in ``BENCH FAIL`` at every depth
 by the cases of section 3, and at depth 4 its figure also misses the limit.
-Every depth passes on the RTL of 7ca92b1.
+Every depth passes on the RTL of 27d545d with the bench of this plan.
 
 5. Mutants
 ==========
@@ -793,11 +793,14 @@ Cancelled line empty     an entry loaded in a cancelled cycle  ``random``  EP at
 (existing checks)        not marked empty                      (seed 1)
 =======================  ====================================  ==========  ==========================================
 
-The draw of the RTL of 7ca92b1 (the fetch repairs of the design review,
-section 9, and the late replacement bit of a fill write), made with the
-bench of this plan by ``signoff run signoff/ifu.toml -j 3 --only
-lock,design,bench,coverage,mutants``, is given in the following table. The
-lines and branches left uncovered are the same four places as before.
+The draw of the RTL of 27d545d (the repairs of the design review, sections
+9 and 11), made with the bench of this plan by ``signoff run
+signoff/ifu.toml -j 4 --only lock,design,bench,coverage,mutants``, is given
+in the following table. The four branches left uncovered are the stale
+flag of the control registers, the aligner's end of an EP in the second
+buffered FP, the full count of the instruction buffer, and the event slot
+of a realign that is not a target-buffer realign, which the random draws
+of this bench do not reach.
 
 ====================  ===================================================
 Draw                  Result
@@ -806,6 +809,6 @@ All modules (30)      28 caught (93.3%), survivors 20 (the counter read
                       enable, as mutant 20 above) and 26 (the aligner's
                       test of exit halfword 0, as mutant 25 above)
 Control logic (20)    20 caught (100%), one proved equivalent
-Coverage              99.4% of lines (879 of 884), 99.0% of branches (397
-                      of 401)
+Coverage              99.4% of lines (886 of 891), 99.0% of branches (403
+                      of 407)
 ====================  ===================================================
