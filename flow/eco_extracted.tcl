@@ -12,7 +12,9 @@
 # clock ECO's own routes, repairs slew and capacitance, then setup, then
 # hold, and reroutes only what it changed.
 #
-# Setup is repaired here by threshold voltage only (flow/vt_swap.tcl).
+# Gates whose enable misses the margin get a copy of their late enable logic
+# beside them (flow/enable_copies.tcl). Setup is then repaired by threshold
+# voltage only (flow/vt_swap.tcl).
 # Sizing on this extraction moved the worst setup slack from -20.0 to
 # -19.2 ps in a trial on r14, and the repair after it then stopped (RSZ-0074)
 # on a resized cell's net that the incremental global route could not
@@ -88,6 +90,21 @@ if {$sram_changes} {
   }
 }
 ifu_eco_figures $report "After the SRAM clock sources"
+
+# ----------------------------------------------------------------------------
+# Gate enable logic (flow/enable_copies.tcl)
+# ----------------------------------------------------------------------------
+
+source $::env(IFU_ROOT)/flow/enable_copies.tcl
+if {[ifu_enable_copies $report $::env(IFU_ECO_SETUP_MARGIN)]} {
+  global_connect
+  source $::env(IFU_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+}
+ifu_eco_figures $report "After the enable logic copies"
 
 # ----------------------------------------------------------------------------
 # Setup

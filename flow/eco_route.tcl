@@ -37,6 +37,29 @@ proc ifu_eco_route {report old_cells old_masters footprint stage} {
     }
   }
   check_placement -verbose
+
+  # The router can stop on a pin without an access point (DRT-1231) on a
+  # net that the ECO did not touch, beside a cell that it placed. The stage
+  # is then run again, and the nets of the pins that a failed run named in
+  # ${stage}_strip_pins.txt lose their wires, so that they are routed anew.
+  set strip_file $::env(RESULTS_DIR)/${stage}_strip_pins.txt
+  if {[file exists $strip_file]} {
+    set channel [open $strip_file]
+    foreach pin_name [split [string trim [read $channel]] "\n"] {
+      set split_at [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$split_at - 1}]]]
+      if {$inst eq "NULL"} {
+        puts $report "No instance for the pin $pin_name, left"
+        continue
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts $report "Wires removed from [$net getName] for $pin_name"
+      }
+    }
+    close $channel
+  }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stage.rpt
 
   detailed_route -output_drc $::env(REPORTS_DIR)/6_${stage}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stage}_maze.log \

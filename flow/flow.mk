@@ -182,6 +182,18 @@ export IFU_ECO_CHAIN_END_PS ?= 25
 # Registers over this clock slew at SS get a clock buffer of their own in the
 # hold stage; sign-off allows 60 ps at TT, about 65 ps at SS.
 export IFU_ECO_CLOCK_SLEW_PS ?= 55
+# The extracted stage copies the enable logic of a gate whose enable misses
+# the setup margin, from the enable back to signals this much earlier, when
+# it holds at most this many cells (flow/enable_copies.tcl).
+export IFU_ECO_CONE_WINDOW_PS ?= 300
+export IFU_ECO_CONE_CELLS ?= 7
+
+# A stage whose router stopped on a pin without an access point (DRT-1231)
+# runs again with that pin's net unrouted, at most three times. Any other
+# failure, or a third stop, fails the stage.
+ECO_STRIP = f() { pins=$$(grep -oE 'DRT-1231\] Pin [^ ]+ does not' "$$1" | cut -d' ' -f3); \
+  if [ -z "$$pins" ] || [ "$$3" -ge 3 ]; then echo "flow: ECO stage failed, see $$1"; exit 1; fi; \
+  echo "$$pins" >> "$$2"; echo "flow: DRT-1231 at $$pins, running the stage again"; }; f
 
 # Each ECO stage keeps a stamp as the flow's stages do: a hash of the final
 # stage's stamp (or the ECO stage's), its scripts and its settings. A stage
@@ -196,7 +208,7 @@ ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl flow/clock_nets.tcl flow/useful_s
                flow/units.tcl flow/scan_nets.tcl flow/sram_clocks.tcl \
                $(FLOW_SDC) constraints/ifu_common.sdc
 ECO_EXTRACTED_INPUTS = flow/eco_extracted.tcl flow/eco_route.tcl flow/vt_swap.tcl flow/hold_classes.tcl \
-               flow/clock_nets.tcl flow/sram_clocks.tcl \
+               flow/clock_nets.tcl flow/sram_clocks.tcl flow/enable_copies.tcl \
                $(FLOW_SDC) constraints/ifu_common.sdc
 ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/eco_route.tcl flow/hold_classes.tcl \
                $(FLOW_SDC) constraints/ifu_common.sdc
@@ -228,13 +240,17 @@ eco: final
 # (flow/eco_extracted.tcl). It starts from the clock ECO's results as kept
 # in eco_stage/ when there are any.
 eco-extracted:
-	@hash=$$( { cat $(ECO_RESULTS)/eco.stamp 2>/dev/null; cat $(ECO_EXTRACTED_INPUTS); } | sha1sum | cut -d' ' -f1); \
+	@hash=$$( { cat $(ECO_RESULTS)/eco.stamp 2>/dev/null; echo '$(IFU_ECO_CONE_WINDOW_PS) $(IFU_ECO_CONE_CELLS)'; \
+	  cat $(ECO_EXTRACTED_INPUTS); } | sha1sum | cut -d' ' -f1); \
 	if [ "$$(cat $(ECO_RESULTS)/eco_extracted.stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "flow: eco-extracted inputs unchanged, its results kept"; \
 	else \
 	  set -e; \
-	  if [ -d $(ECO_RESULTS)/eco_stage ]; then cp -a $(ECO_RESULTS)/eco_stage/6_* $(ECO_RESULTS)/; fi; \
-	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/flow/eco_extracted.tcl RUN_LOG_NAME_STEM=6_0_eco_extracted; \
+	  for attempt in 1 2 3; do \
+	    if [ -d $(ECO_RESULTS)/eco_stage ]; then cp -a $(ECO_RESULTS)/eco_stage/6_* $(ECO_RESULTS)/; fi; \
+	    if $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/flow/eco_extracted.tcl RUN_LOG_NAME_STEM=6_0_eco_extracted; then break; fi; \
+	    $(ECO_STRIP) $(ECO_WORK)/logs/asap7/ifu/base/6_0_eco_extracted.log $(ECO_RESULTS)/eco_extracted_strip_pins.txt $$attempt; \
+	  done; \
 	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base do-6_report do-gds; \
 	  rm -rf $(ECO_RESULTS)/eco_extracted_stage; \
 	  mkdir -p $(ECO_RESULTS)/eco_extracted_stage.part; \
@@ -252,8 +268,11 @@ eco-hold:
 	  echo "flow: eco-hold inputs unchanged, its results kept"; \
 	else \
 	  set -e; \
-	  if [ -d $(ECO_RESULTS)/eco_extracted_stage ]; then cp -a $(ECO_RESULTS)/eco_extracted_stage/6_* $(ECO_RESULTS)/; fi; \
-	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold; \
+	  for attempt in 1 2 3; do \
+	    if [ -d $(ECO_RESULTS)/eco_extracted_stage ]; then cp -a $(ECO_RESULTS)/eco_extracted_stage/6_* $(ECO_RESULTS)/; fi; \
+	    if $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold; then break; fi; \
+	    $(ECO_STRIP) $(ECO_WORK)/logs/asap7/ifu/base/6_0_eco_hold.log $(ECO_RESULTS)/eco_hold_strip_pins.txt $$attempt; \
+	  done; \
 	  $(ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=base do-6_report do-gds; \
 	  echo "$$hash" > $(ECO_RESULTS)/eco_hold.stamp; \
 	fi
