@@ -210,7 +210,8 @@ ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl flow/clock_nets.tcl flow/useful_s
 ECO_EXTRACTED_INPUTS = flow/eco_extracted.tcl flow/eco_route.tcl flow/vt_swap.tcl flow/hold_classes.tcl \
                flow/clock_nets.tcl flow/sram_clocks.tcl flow/enable_copies.tcl \
                $(FLOW_SDC) constraints/ifu_common.sdc
-ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/eco_route.tcl flow/hold_classes.tcl \
+ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/eco_route.tcl flow/hold_classes.tcl flow/clock_nets.tcl \
+               flow/enable_copies.tcl flow/vt_swap.tcl \
                $(FLOW_SDC) constraints/ifu_common.sdc
 
 eco: final
@@ -263,7 +264,8 @@ eco-extracted:
 # (flow/eco_hold.tcl), from that stage's results as kept in
 # eco_extracted_stage/.
 eco-hold:
-	@hash=$$( { cat $(ECO_RESULTS)/eco_extracted.stamp 2>/dev/null; echo '$(IFU_ECO_CLOCK_SLEW_PS)'; cat $(ECO_HOLD_INPUTS); } | sha1sum | cut -d' ' -f1); \
+	@hash=$$( { cat $(ECO_RESULTS)/eco_extracted.stamp 2>/dev/null; echo '$(IFU_ECO_CLOCK_SLEW_PS) $(IFU_ECO_CONE_WINDOW_PS) $(IFU_ECO_CONE_CELLS)'; \
+	  cat $(ECO_HOLD_INPUTS); } | sha1sum | cut -d' ' -f1); \
 	if [ "$$(cat $(ECO_RESULTS)/eco_hold.stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "flow: eco-hold inputs unchanged, its results kept"; \
 	else \
