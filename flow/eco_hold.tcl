@@ -129,18 +129,8 @@ ifu_eco_figures $report "After the clock slew buffers"
 # ----------------------------------------------------------------------------
 
 # The extracted stage's swap still gained a picosecond a round at its limit
-# of six in run r24 (-10.7 ps). Its gate enable copies and threshold swap
-# run once more here, on the extraction of its routes.
-source $::env(IFU_ROOT)/flow/clock_nets.tcl
-source $::env(IFU_ROOT)/flow/enable_copies.tcl
-if {[ifu_enable_copies $report $::env(IFU_ECO_SETUP_MARGIN)]} {
-  global_connect
-  source $::env(IFU_FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-  }
-}
+# of six in run r24 (-10.7 ps). The swap runs once more here, on the
+# extraction of its routes.
 source $::env(IFU_ROOT)/flow/vt_swap.tcl
 ifu_vt_swap $::env(IFU_ECO_SETUP_MARGIN) 12 $report
 ifu_eco_figures $report "After threshold swap"

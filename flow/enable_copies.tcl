@@ -15,8 +15,8 @@
 # of its enable logic, placed at the gate: every cell whose output arrives
 # within IFU_ECO_CONE_WINDOW_PS of the enable, through repair buffers, up to
 # ports, input buffers, registers and earlier signals, which feed the copy
-# from where they are. The copy computes the same function of the same
-# nets. Only logic of up to IFU_ECO_CONE_CELLS cells is copied, since each
+# from where they are, each through a buffer of its own at its driver. The
+# copy computes the same function of the same nets. Only logic of up to IFU_ECO_CONE_CELLS cells is copied, since each
 # copy adds a load to every net that feeds it: in a trial on r24 that also
 # copied cones of 16 cells, the added loads took the cache tag addresses
 # from -20.5 to -51.8 ps.
@@ -71,12 +71,43 @@ proc ifu_cone_copy {net x y} {
       continue
     }
     set source [ifu_cone_copy $term_net $x $y]
+    if {![dict exists $::ifu_copy_nets [$source getName]]} {
+      set source [ifu_cone_tap $source]
+    }
     [$copy findITerm [[$term getMTerm] getName]] connect $source
     lappend ::ifu_cone_touched $source
   }
   [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
   dict set ::ifu_cone_nets [$net getName] $copy_net
+  dict set ::ifu_copy_nets [$copy_net getName] 1
   return $copy_net
+}
+
+# Net that feeds a copy from a signal outside it: a buffer of its own at the
+# signal's driver, so that the signal's own loads see one more input pin
+# there and not the wire to the gate. In a first pass on r24 the copy of the
+# loop gate's enable logic loaded the redirect port's input buffer directly,
+# whose net grew from 18 to 51 fF, and every path from the port lost about
+# 90 ps.
+proc ifu_cone_tap {net} {
+  if {[dict exists $::ifu_cone_taps [$net getName]]} {
+    return [dict get $::ifu_cone_taps [$net getName]]
+  }
+  set driver [ifu_net_driver $net]
+  if {$driver eq ""} {
+    return $net
+  }
+  set name   "ifu_eco_enable_[incr ::ifu_cone_total]"
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(IFU_ECO_CONE_TAP_CELL)] $name]
+  set tap    [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+  lassign [[$driver getFirstOutput] getAvgXY] - x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap
+  lappend ::ifu_cone_touched $net
+  dict set ::ifu_cone_taps [$net getName] $tap
+  return $tap
 }
 
 # Counts the cells that ifu_cone_copy would copy, and sets ifu_cone_limit
@@ -130,11 +161,16 @@ proc ifu_enable_copies {report margin} {
   }
   set ::ifu_cone_total 0
   set ::ifu_cone_touched {}
+  set ::ifu_copy_nets [dict create]
+  set ::ifu_cone_taps [dict create]
   foreach entry [lsort -real -index 0 $gates] {
     lassign $entry slack gate
     set enable_pin  [get_pins "[$gate getName]/ENA"]
     set enable_term [$gate findITerm ENA]
     set enable_net  [$enable_term getNet]
+    if {$enable_net eq "NULL"} {
+      continue
+    }
     set old_driver  [ifu_net_driver $enable_net]
     set ::ifu_cone_enable [ifu_late_arrival $enable_pin]
     set ::ifu_cone_nets [dict create]

@@ -187,6 +187,7 @@ export IFU_ECO_CLOCK_SLEW_PS ?= 55
 # it holds at most this many cells (flow/enable_copies.tcl).
 export IFU_ECO_CONE_WINDOW_PS ?= 300
 export IFU_ECO_CONE_CELLS ?= 7
+export IFU_ECO_CONE_TAP_CELL ?= BUFx6f_ASAP7_75t_SL
 
 # A stage whose router stopped on a pin without an access point (DRT-1231)
 # runs again with that pin's net unrouted, at most three times. Any other
@@ -210,8 +211,7 @@ ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl flow/clock_nets.tcl flow/useful_s
 ECO_EXTRACTED_INPUTS = flow/eco_extracted.tcl flow/eco_route.tcl flow/vt_swap.tcl flow/hold_classes.tcl \
                flow/clock_nets.tcl flow/sram_clocks.tcl flow/enable_copies.tcl \
                $(FLOW_SDC) constraints/ifu_common.sdc
-ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/eco_route.tcl flow/hold_classes.tcl flow/clock_nets.tcl \
-               flow/enable_copies.tcl flow/vt_swap.tcl \
+ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/eco_route.tcl flow/hold_classes.tcl flow/vt_swap.tcl \
                $(FLOW_SDC) constraints/ifu_common.sdc
 
 eco: final
@@ -241,7 +241,7 @@ eco: final
 # (flow/eco_extracted.tcl). It starts from the clock ECO's results as kept
 # in eco_stage/ when there are any.
 eco-extracted:
-	@hash=$$( { cat $(ECO_RESULTS)/eco.stamp 2>/dev/null; echo '$(IFU_ECO_CONE_WINDOW_PS) $(IFU_ECO_CONE_CELLS)'; \
+	@hash=$$( { cat $(ECO_RESULTS)/eco.stamp 2>/dev/null; echo '$(IFU_ECO_CONE_WINDOW_PS) $(IFU_ECO_CONE_CELLS) $(IFU_ECO_CONE_TAP_CELL)'; \
 	  cat $(ECO_EXTRACTED_INPUTS); } | sha1sum | cut -d' ' -f1); \
 	if [ "$$(cat $(ECO_RESULTS)/eco_extracted.stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "flow: eco-extracted inputs unchanged, its results kept"; \
@@ -264,7 +264,7 @@ eco-extracted:
 # (flow/eco_hold.tcl), from that stage's results as kept in
 # eco_extracted_stage/.
 eco-hold:
-	@hash=$$( { cat $(ECO_RESULTS)/eco_extracted.stamp 2>/dev/null; echo '$(IFU_ECO_CLOCK_SLEW_PS) $(IFU_ECO_CONE_WINDOW_PS) $(IFU_ECO_CONE_CELLS)'; \
+	@hash=$$( { cat $(ECO_RESULTS)/eco_extracted.stamp 2>/dev/null; echo '$(IFU_ECO_CLOCK_SLEW_PS)'; \
 	  cat $(ECO_HOLD_INPUTS); } | sha1sum | cut -d' ' -f1); \
 	if [ "$$(cat $(ECO_RESULTS)/eco_hold.stamp 2>/dev/null)" = "$$hash" ]; then \
 	  echo "flow: eco-hold inputs unchanged, its results kept"; \
