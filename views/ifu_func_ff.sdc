@@ -12,10 +12,10 @@
 # arrivals are added into the delays below. Times are in ps, loads in fF.
 #
 #   Clock      Register clock pin                                         Arrival
-#   ahb_clk    u_ahb_regs/phase_index[1]$_DFFE_PP_/CLK                   max   83.3
-#   ahb_clk    u_ahb_regs/phase_index[1]$_DFFE_PP_/CLK                   min   73.2
-#   core_clk   u_ibuf/read_at[36]$_SDFF_PP0_/CLK                         max  233.4
-#   core_clk   u_ibuf/read_at[36]$_SDFF_PP0_/CLK                         min  205.9
+#   ahb_clk    u_ahb_regs/ahb_hrdata[21]$_SDFF_PP0_/CLK                  max   83.4
+#   ahb_clk    u_ahb_regs/ahb_hrdata[21]$_SDFF_PP0_/CLK                  min   72.4
+#   core_clk   u_fill/g_line[0].upper[30]$_DFF_P_/CLK                    max  236.3
+#   core_clk   u_fill/g_line[0].upper[30]$_DFF_P_/CLK                    min  206.9
 
 set_units -time ps -capacitance fF
 
@@ -47,50 +47,50 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports {ahb_hresetn rst_n}]
 
 set_false_path -hold -from [get_ports {ahb_hresetn rst_n}]
 
-set_input_delay -clock core_clk -max 788.4 [get_ports {axi_arready {axi_rdata[*]} {axi_rid[*]} axi_rlast {axi_rresp[*]} axi_rvalid}]
-set_input_delay -clock core_clk -min 205.9 [get_ports {axi_arready {axi_rdata[*]} {axi_rid[*]} axi_rlast {axi_rresp[*]} axi_rvalid}]
+set_input_delay -clock core_clk -max 791.3 [get_ports {axi_arready {axi_rdata[*]} {axi_rid[*]} axi_rlast {axi_rresp[*]} axi_rvalid}]
+set_input_delay -clock core_clk -min 206.9 [get_ports {axi_arready {axi_rdata[*]} {axi_rid[*]} axi_rlast {axi_rresp[*]} axi_rvalid}]
 
-set_output_delay -clock core_clk -max 321.6 [get_ports {{axi_araddr[*]} {axi_arburst[*]} {axi_arcache[*]} {axi_arid[*]} {axi_arlen[*]} {axi_arprot[*]} {axi_arsize[*]} axi_arvalid axi_rready}]
-set_output_delay -clock core_clk -min -205.9 [get_ports {{axi_araddr[*]} {axi_arburst[*]} {axi_arcache[*]} {axi_arid[*]} {axi_arlen[*]} {axi_arprot[*]} {axi_arsize[*]} axi_arvalid axi_rready}]
+set_output_delay -clock core_clk -max 318.7 [get_ports {{axi_araddr[*]} {axi_arburst[*]} {axi_arcache[*]} {axi_arid[*]} {axi_arlen[*]} {axi_arprot[*]} {axi_arsize[*]} axi_arvalid axi_rready}]
+set_output_delay -clock core_clk -min -206.9 [get_ports {{axi_araddr[*]} {axi_arburst[*]} {axi_arcache[*]} {axi_arid[*]} {axi_arlen[*]} {axi_arprot[*]} {axi_arsize[*]} axi_arvalid axi_rready}]
 
-set_input_delay -clock core_clk -max 833.4 [get_ports {{redirect_kind[*]} {redirect_loop_count[*]} {redirect_loop_end[*]} {redirect_loop_start[*]} {redirect_pc[*]} redirect_valid {resolve_counter[*]} {resolve_exit_pc[*]} resolve_hit {resolve_kind[*]} resolve_taken {resolve_target[*]} resolve_valid resolve_way}]
-set_input_delay -clock core_clk -min 205.9 [get_ports {{redirect_kind[*]} {redirect_loop_count[*]} {redirect_loop_end[*]} {redirect_loop_start[*]} {redirect_pc[*]} redirect_valid {resolve_counter[*]} {resolve_exit_pc[*]} resolve_hit {resolve_kind[*]} resolve_taken {resolve_target[*]} resolve_valid resolve_way}]
-set_input_delay -clock core_clk -max 833.4 [get_ports dispatch_ready]
-set_input_delay -clock core_clk -min 205.9 [get_ports dispatch_ready]
+set_input_delay -clock core_clk -max 836.3 [get_ports {{redirect_kind[*]} {redirect_loop_count[*]} {redirect_loop_end[*]} {redirect_loop_start[*]} {redirect_pc[*]} redirect_valid {resolve_counter[*]} {resolve_exit_pc[*]} resolve_hit {resolve_kind[*]} resolve_taken {resolve_target[*]} resolve_valid resolve_way}]
+set_input_delay -clock core_clk -min 206.9 [get_ports {{redirect_kind[*]} {redirect_loop_count[*]} {redirect_loop_end[*]} {redirect_loop_start[*]} {redirect_pc[*]} redirect_valid {resolve_counter[*]} {resolve_exit_pc[*]} resolve_hit {resolve_kind[*]} resolve_taken {resolve_target[*]} resolve_valid resolve_way}]
+set_input_delay -clock core_clk -max 836.3 [get_ports dispatch_ready]
+set_input_delay -clock core_clk -min 206.9 [get_ports dispatch_ready]
 
-set_output_delay -clock core_clk -max 156.6 [get_ports {dispatch_bus_error dispatch_illegal {dispatch_instr[*]} dispatch_loop_active {dispatch_loop_remaining[*]} {dispatch_next_pc[*]} {dispatch_pc[*]} {dispatch_pred_counter[*]} dispatch_pred_hit dispatch_pred_taken dispatch_pred_way dispatch_redirect_ready {dispatch_slot_valid[*]} dispatch_valid}]
-set_output_delay -clock core_clk -min -205.9 [get_ports {dispatch_bus_error dispatch_illegal {dispatch_instr[*]} dispatch_loop_active {dispatch_loop_remaining[*]} {dispatch_next_pc[*]} {dispatch_pc[*]} {dispatch_pred_counter[*]} dispatch_pred_hit dispatch_pred_taken dispatch_pred_way dispatch_redirect_ready {dispatch_slot_valid[*]} dispatch_valid}]
+set_output_delay -clock core_clk -max 153.7 [get_ports {dispatch_bus_error dispatch_illegal {dispatch_instr[*]} dispatch_loop_active {dispatch_loop_remaining[*]} {dispatch_next_pc[*]} {dispatch_pc[*]} {dispatch_pred_counter[*]} dispatch_pred_hit dispatch_pred_taken dispatch_pred_way dispatch_redirect_ready {dispatch_slot_valid[*]} dispatch_valid}]
+set_output_delay -clock core_clk -min -206.9 [get_ports {dispatch_bus_error dispatch_illegal {dispatch_instr[*]} dispatch_loop_active {dispatch_loop_remaining[*]} {dispatch_next_pc[*]} {dispatch_pc[*]} {dispatch_pred_counter[*]} dispatch_pred_hit dispatch_pred_taken dispatch_pred_way dispatch_redirect_ready {dispatch_slot_valid[*]} dispatch_valid}]
 
-set_input_delay -clock core_clk -max 733.4 [get_ports {{load_return_in_data[*]} {load_return_in_sideband[*]}}]
-set_input_delay -clock core_clk -min 205.9 [get_ports {{load_return_in_data[*]} {load_return_in_sideband[*]}}]
+set_input_delay -clock core_clk -max 736.3 [get_ports {{load_return_in_data[*]} {load_return_in_sideband[*]}}]
+set_input_delay -clock core_clk -min 206.9 [get_ports {{load_return_in_data[*]} {load_return_in_sideband[*]}}]
 
-set_output_delay -clock core_clk -max 266.6 [get_ports {{load_return_out_data[*]} {load_return_out_sideband[*]}}]
-set_output_delay -clock core_clk -min -205.9 [get_ports {{load_return_out_data[*]} {load_return_out_sideband[*]}}]
+set_output_delay -clock core_clk -max 263.7 [get_ports {{load_return_out_data[*]} {load_return_out_sideband[*]}}]
+set_output_delay -clock core_clk -min -206.9 [get_ports {{load_return_out_data[*]} {load_return_out_sideband[*]}}]
 
-set_input_delay -clock ahb_clk -max 1083.3 [get_ports {{ahb_haddr[*]} ahb_hready ahb_hsel {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} ahb_hwrite}]
-set_input_delay -clock ahb_clk -min 73.2 [get_ports {{ahb_haddr[*]} ahb_hready ahb_hsel {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} ahb_hwrite}]
+set_input_delay -clock ahb_clk -max 1083.4 [get_ports {{ahb_haddr[*]} ahb_hready ahb_hsel {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} ahb_hwrite}]
+set_input_delay -clock ahb_clk -min 72.4 [get_ports {{ahb_haddr[*]} ahb_hready ahb_hsel {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} ahb_hwrite}]
 
-set_output_delay -clock ahb_clk -max 916.7 [get_ports {{ahb_hrdata[*]} ahb_hreadyout ahb_hresp}]
-set_output_delay -clock ahb_clk -min -73.2 [get_ports {{ahb_hrdata[*]} ahb_hreadyout ahb_hresp}]
+set_output_delay -clock ahb_clk -max 916.6 [get_ports {{ahb_hrdata[*]} ahb_hreadyout ahb_hresp}]
+set_output_delay -clock ahb_clk -min -72.4 [get_ports {{ahb_hrdata[*]} ahb_hreadyout ahb_hresp}]
 
-set_input_delay -clock core_clk -max 788.9 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]}}]
-set_input_delay -clock core_clk -min 205.9 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]}}]
+set_input_delay -clock core_clk -max 791.8 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]}}]
+set_input_delay -clock core_clk -min 206.9 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]}}]
 
-set_output_delay -clock core_clk -max 322.1 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]}}]
-set_output_delay -clock core_clk -min -205.9 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]}}]
+set_output_delay -clock core_clk -max 319.2 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]}}]
+set_output_delay -clock core_clk -min -206.9 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]}}]
 
-set_input_delay -clock ahb_clk -max 1333.3 [get_ports {{scan_in[7]}}]
-set_input_delay -clock ahb_clk -min 73.2 [get_ports {{scan_in[7]}}]
+set_input_delay -clock ahb_clk -max 1333.4 [get_ports {{scan_in[7]}}]
+set_input_delay -clock ahb_clk -min 72.4 [get_ports {{scan_in[7]}}]
 
-set_output_delay -clock ahb_clk -max 1166.7 [get_ports {{scan_out[7]}}]
-set_output_delay -clock ahb_clk -min -73.2 [get_ports {{scan_out[7]}}]
+set_output_delay -clock ahb_clk -max 1166.6 [get_ports {{scan_out[7]}}]
+set_output_delay -clock ahb_clk -min -72.4 [get_ports {{scan_out[7]}}]
 
-set_input_delay -clock core_clk -max 788.9 [get_ports {scan_en scan_mode}]
-set_input_delay -clock core_clk -min 205.9 [get_ports {scan_en scan_mode}]
+set_input_delay -clock core_clk -max 791.8 [get_ports {scan_en scan_mode}]
+set_input_delay -clock core_clk -min 206.9 [get_ports {scan_en scan_mode}]
 
 # Bounds from input ports to outputs: the bound above less the clock arrival
 # that the output delay holds, since the bound ignores clock latency
-set_max_delay 877.6 -ignore_clock_latency -from [get_ports {ahb_hresetn rst_n}] -to [get_ports axi_arvalid]
+set_max_delay 874.7 -ignore_clock_latency -from [get_ports {ahb_hresetn rst_n}] -to [get_ports axi_arvalid]
 
 # Routed clock tree
 set_propagated_clock [all_clocks]

@@ -12,10 +12,10 @@
 # arrivals are added into the delays below. Times are in ps, loads in fF.
 #
 #   Clock      Register clock pin                                         Arrival
-#   ahb_clk    u_ahb_regs/request$_SDFFE_PP0P_/CLK                       max   83.7
-#   ahb_clk    u_ahb_regs/request$_SDFFE_PP0P_/CLK                       min   73.5
-#   core_clk   u_load_return/out_data[58]$_DFF_P_/CLK                    max  224.8
-#   core_clk   u_load_return/out_data[58]$_DFF_P_/CLK                    min  198.2
+#   ahb_clk    u_ahb_regs/phase_index[3]$_DFFE_PP_/CLK                   max   71.0
+#   ahb_clk    u_ahb_regs/phase_index[3]$_DFFE_PP_/CLK                   min   62.1
+#   core_clk   resolve_target_q[21]$_DFF_P_/CLK                          max  221.9
+#   core_clk   resolve_target_q[21]$_DFF_P_/CLK                          min  196.0
 
 set_units -time ps -capacitance fF
 
@@ -47,37 +47,37 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {ahb_hresetn rst_n}]
 
 set_false_path -hold -from [get_ports {ahb_hresetn rst_n}]
 
-set_input_delay -clock core_clk -max 5224.8 [get_ports {axi_arready {axi_rdata[*]} {axi_rid[*]} axi_rlast {axi_rresp[*]} axi_rvalid dispatch_ready {load_return_in_data[*]} {load_return_in_sideband[*]} {redirect_kind[*]} {redirect_loop_count[*]} {redirect_loop_end[*]} {redirect_loop_start[*]} {redirect_pc[*]} redirect_valid {resolve_counter[*]} {resolve_exit_pc[*]} resolve_hit {resolve_kind[*]} resolve_taken {resolve_target[*]} resolve_valid resolve_way}]
-set_input_delay -clock core_clk -min 198.2 [get_ports {axi_arready {axi_rdata[*]} {axi_rid[*]} axi_rlast {axi_rresp[*]} axi_rvalid dispatch_ready {load_return_in_data[*]} {load_return_in_sideband[*]} {redirect_kind[*]} {redirect_loop_count[*]} {redirect_loop_end[*]} {redirect_loop_start[*]} {redirect_pc[*]} redirect_valid {resolve_counter[*]} {resolve_exit_pc[*]} resolve_hit {resolve_kind[*]} resolve_taken {resolve_target[*]} resolve_valid resolve_way}]
+set_input_delay -clock core_clk -max 5221.9 [get_ports {axi_arready {axi_rdata[*]} {axi_rid[*]} axi_rlast {axi_rresp[*]} axi_rvalid dispatch_ready {load_return_in_data[*]} {load_return_in_sideband[*]} {redirect_kind[*]} {redirect_loop_count[*]} {redirect_loop_end[*]} {redirect_loop_start[*]} {redirect_pc[*]} redirect_valid {resolve_counter[*]} {resolve_exit_pc[*]} resolve_hit {resolve_kind[*]} resolve_taken {resolve_target[*]} resolve_valid resolve_way}]
+set_input_delay -clock core_clk -min 196.0 [get_ports {axi_arready {axi_rdata[*]} {axi_rid[*]} axi_rlast {axi_rresp[*]} axi_rvalid dispatch_ready {load_return_in_data[*]} {load_return_in_sideband[*]} {redirect_kind[*]} {redirect_loop_count[*]} {redirect_loop_end[*]} {redirect_loop_start[*]} {redirect_pc[*]} redirect_valid {resolve_counter[*]} {resolve_exit_pc[*]} resolve_hit {resolve_kind[*]} resolve_taken {resolve_target[*]} resolve_valid resolve_way}]
 
-set_output_delay -clock core_clk -max 4775.2 [get_ports {{axi_araddr[*]} {axi_arburst[*]} {axi_arcache[*]} {axi_arid[*]} {axi_arlen[*]} {axi_arprot[*]} {axi_arsize[*]} axi_arvalid axi_rready dispatch_bus_error dispatch_illegal {dispatch_instr[*]} dispatch_loop_active {dispatch_loop_remaining[*]} {dispatch_next_pc[*]} {dispatch_pc[*]} {dispatch_pred_counter[*]} dispatch_pred_hit dispatch_pred_taken dispatch_pred_way dispatch_redirect_ready {dispatch_slot_valid[*]} dispatch_valid {load_return_out_data[*]} {load_return_out_sideband[*]}}]
-set_output_delay -clock core_clk -min -198.2 [get_ports {{axi_araddr[*]} {axi_arburst[*]} {axi_arcache[*]} {axi_arid[*]} {axi_arlen[*]} {axi_arprot[*]} {axi_arsize[*]} axi_arvalid axi_rready dispatch_bus_error dispatch_illegal {dispatch_instr[*]} dispatch_loop_active {dispatch_loop_remaining[*]} {dispatch_next_pc[*]} {dispatch_pc[*]} {dispatch_pred_counter[*]} dispatch_pred_hit dispatch_pred_taken dispatch_pred_way dispatch_redirect_ready {dispatch_slot_valid[*]} dispatch_valid {load_return_out_data[*]} {load_return_out_sideband[*]}}]
+set_output_delay -clock core_clk -max 4778.1 [get_ports {{axi_araddr[*]} {axi_arburst[*]} {axi_arcache[*]} {axi_arid[*]} {axi_arlen[*]} {axi_arprot[*]} {axi_arsize[*]} axi_arvalid axi_rready dispatch_bus_error dispatch_illegal {dispatch_instr[*]} dispatch_loop_active {dispatch_loop_remaining[*]} {dispatch_next_pc[*]} {dispatch_pc[*]} {dispatch_pred_counter[*]} dispatch_pred_hit dispatch_pred_taken dispatch_pred_way dispatch_redirect_ready {dispatch_slot_valid[*]} dispatch_valid {load_return_out_data[*]} {load_return_out_sideband[*]}}]
+set_output_delay -clock core_clk -min -196.0 [get_ports {{axi_araddr[*]} {axi_arburst[*]} {axi_arcache[*]} {axi_arid[*]} {axi_arlen[*]} {axi_arprot[*]} {axi_arsize[*]} axi_arvalid axi_rready dispatch_bus_error dispatch_illegal {dispatch_instr[*]} dispatch_loop_active {dispatch_loop_remaining[*]} {dispatch_next_pc[*]} {dispatch_pc[*]} {dispatch_pred_counter[*]} dispatch_pred_hit dispatch_pred_taken dispatch_pred_way dispatch_redirect_ready {dispatch_slot_valid[*]} dispatch_valid {load_return_out_data[*]} {load_return_out_sideband[*]}}]
 
-set_input_delay -clock ahb_clk -max 5083.7 [get_ports {{ahb_haddr[*]} ahb_hready ahb_hsel {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} ahb_hwrite}]
-set_input_delay -clock ahb_clk -min 73.5 [get_ports {{ahb_haddr[*]} ahb_hready ahb_hsel {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} ahb_hwrite}]
+set_input_delay -clock ahb_clk -max 5071.0 [get_ports {{ahb_haddr[*]} ahb_hready ahb_hsel {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} ahb_hwrite}]
+set_input_delay -clock ahb_clk -min 62.1 [get_ports {{ahb_haddr[*]} ahb_hready ahb_hsel {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} ahb_hwrite}]
 
-set_output_delay -clock ahb_clk -max 4916.3 [get_ports {{ahb_hrdata[*]} ahb_hreadyout ahb_hresp}]
-set_output_delay -clock ahb_clk -min -73.5 [get_ports {{ahb_hrdata[*]} ahb_hreadyout ahb_hresp}]
+set_output_delay -clock ahb_clk -max 4929.0 [get_ports {{ahb_hrdata[*]} ahb_hreadyout ahb_hresp}]
+set_output_delay -clock ahb_clk -min -62.1 [get_ports {{ahb_hrdata[*]} ahb_hreadyout ahb_hresp}]
 
-set_input_delay -clock core_clk -max 5224.8 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]}}]
-set_input_delay -clock core_clk -min 198.2 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]}}]
+set_input_delay -clock core_clk -max 5221.9 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]}}]
+set_input_delay -clock core_clk -min 196.0 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]}}]
 
-set_output_delay -clock core_clk -max 4775.2 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]}}]
-set_output_delay -clock core_clk -min -198.2 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]}}]
+set_output_delay -clock core_clk -max 4778.1 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]}}]
+set_output_delay -clock core_clk -min -196.0 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]}}]
 
-set_input_delay -clock ahb_clk -max 5083.7 [get_ports {{scan_in[7]}}]
-set_input_delay -clock ahb_clk -min 73.5 [get_ports {{scan_in[7]}}]
+set_input_delay -clock ahb_clk -max 5071.0 [get_ports {{scan_in[7]}}]
+set_input_delay -clock ahb_clk -min 62.1 [get_ports {{scan_in[7]}}]
 
-set_output_delay -clock ahb_clk -max 4916.3 [get_ports {{scan_out[7]}}]
-set_output_delay -clock ahb_clk -min -73.5 [get_ports {{scan_out[7]}}]
+set_output_delay -clock ahb_clk -max 4929.0 [get_ports {{scan_out[7]}}]
+set_output_delay -clock ahb_clk -min -62.1 [get_ports {{scan_out[7]}}]
 
-set_input_delay -clock core_clk -max 5224.8 [get_ports {scan_en scan_mode}]
-set_input_delay -clock core_clk -min 198.2 [get_ports {scan_en scan_mode}]
+set_input_delay -clock core_clk -max 5221.9 [get_ports {scan_en scan_mode}]
+set_input_delay -clock core_clk -min 196.0 [get_ports {scan_en scan_mode}]
 
 # Bounds from input ports to outputs: the bound above less the clock arrival
 # that the output delay holds, since the bound ignores clock latency
-set_max_delay 9775.2 -ignore_clock_latency -from [get_ports {ahb_hresetn rst_n}] -to [get_ports axi_arvalid]
-set_max_delay 9775.2 -ignore_clock_latency -from [get_ports {ahb_hresetn rst_n}] -to [get_ports axi_rready]
+set_max_delay 9778.1 -ignore_clock_latency -from [get_ports {ahb_hresetn rst_n}] -to [get_ports axi_arvalid]
+set_max_delay 9778.1 -ignore_clock_latency -from [get_ports {ahb_hresetn rst_n}] -to [get_ports axi_rready]
 
 # Routed clock tree
 set_propagated_clock [all_clocks]
