@@ -479,8 +479,7 @@ W4   An FP entered at halfword 14 of a         serious   A stream that enters a 
 
 The sign-off run of the first ECO of run r23 (r23a) showed the first two
 faults in the following table. A third ECO stage mended both, and the
-sign-off of that stage (r23b) showed X3, which is open and a row of the
-sign-off's pending list.
+sign-off of that stage (r23b) showed X3.
 
 ===  ========================================  ========  ======================================  ======================
 ID   Failing case                              Severity  Fix                                     Covered by
@@ -491,16 +490,18 @@ X1   Hold misses by 4.3 ps at FF at four       serious   A third ECO stage repai
      clock by two cells and repaired hold in
      the same session, where the new nets
      had no parasitics (+5.0 ps there).
-X2   Clock slew of 63.3 ps at TT (at most      minor     The hold stage gives registers over 55  sign-off ``clocks``
-     60 ps) at one register that the tree                ps of clock slew at SS a clock buffer
-     left 53 um from its leaf buffer                     of their own at their centre, fed from
-     (``u_fill/g_line[0].upper[62]``).                   their leaf net (four registers on two
-                                                         leaves).
-X3   Port skew of 59.5 ps at SS (at most 55.5  serious   Open. A buffer fed from the leaf        sign-off ``clocks``
-     ps) at two of the registers of X2, which            buffer's input net, as a sibling of
-     the buffer behind their leaf made about             the leaf buffer, would cure the slew
-     35 ps later; the project's register skew            without the delay.
-     reads 86.9 ps at SS (at most 60 ps).
+X2   Clock slew of 63.3 ps at TT (at most      minor     The hold stage moves registers over 55  sign-off ``clocks``
+     60 ps) at one register that the tree                ps of clock slew at SS to a copy of
+     left 53 um from its leaf buffer                     their leaf's driver at their centre,
+     (``u_fill/g_line[0].upper[62]``).                   fed from the driver's own inputs.
+X3   Port skew of 59.5 ps at SS (at most 55.5  serious   The hold stage's copy of the leaf's     sign-off ``clocks``
+     ps) at two of the registers of X2, which            driver keeps the registers at the
+     a buffer behind their leaf had made                 leaf's arrival. On r23's database the
+     about 35 ps later; the project's register           copies put the four registers at 374.6
+     skew read 86.9 ps at SS (at most 60 ps).            and 379.4 ps against 381 ps for their
+                                                         leaf neighbours (unrouted trial). Run
+                                                         r24 had no register over the limit,
+                                                         and its port skew passed at 30.6 ps.
 ===  ========================================  ========  ======================================  ======================
 
 11. Third review at the ports
@@ -528,4 +529,30 @@ Y2   An entry for an EP ahead of the loop      serious   Only an entry whose EP'
      copy's pairing, so every later wrap                 head's own lookup (specification,
      loses a cycle (0.923 EP a cycle at                  section 2.4).
      depth 8 for 8 EPs over 9 FPs).
+===  ========================================  ========  ======================================  ======================
+
+12. Review of run r24
+=====================
+
+Run r24 lays out the RTL of 27d545d. Its ECO showed the faults in the
+following table. Z3 is open and a row of the sign-off's pending list.
+
+===  ========================================  ========  ======================================  ======================
+ID   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ======================
+Z1   The gate of the loop start and end        serious   The extracted stage copies the late     sign-off ``slack``
+     registers misses its enable check by                enable logic of a gate that misses the
+     36.3 ps: its enable logic lies 116 um               setup margin beside the gate, up to
+     from the gate and the redirect port, and            seven cells, each outside signal
+     its registers have no launch slack for a            through a buffer of its own at its
+     useful-skew delay.                                  driver (``flow/enable_copies.tcl``).
+Z2   The extracted stage's router stops on a   serious   A stage that stops on DRT-1231 runs     ``make eco``
+     pin without an access point (DRT-1231,              again, at most three times, with the
+     the scan enable pin of a line buffer                nets of the named pins unrouted.
+     register), on a net the ECO did not
+     touch.
+Z3   Setup misses by 12.3 ps at SS at 10       serious   Open. The clock ECO's leaf balance      sign-off ``slack``
+     endpoints behind the redirect port.                 delayed 535 leaves (r23: 8), and the
+                                                         routes of its 2,551 hold cells cost
+                                                         the setup that the extraction lost.
 ===  ========================================  ========  ======================================  ======================

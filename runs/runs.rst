@@ -18,7 +18,7 @@ from a separate global routing of its tree database with congestion
 allowed, since the flow's own stage stopped on overflow. Run r14 is a new
 ECO on the routed database of r13, so its placement, tree and routing rows
 are those of r13, and run r17 is a new ECO on the routed database of r16 in
-the same way, as is run r22 on that of r21 (two passes, r22a and r22b). Runs r23a and r23b are the sign-off runs of the two-stage and the three-stage ECO on the layout of r23. Run r18 is the clean-checkout rebuild of release 1.0
+the same way, as is run r22 on that of r21 (two passes, r22a and r22b). Runs r23a and r23b are the sign-off runs of the two-stage and the three-stage ECO on the layout of r23. The tree row of r24 gives the repair's endpoint TNS. Run r18 is the clean-checkout rebuild of release 1.0
 (its sign-off verdict fails only the comparison of the committed views). Run r19 is a set of experiments on single stages of r17 and r18, which
 changed nothing in the design and has no row (record r19_repeatability.rst). Run r20 is
 the first pass of the flow with database ids from the DEF (commit c101110),
@@ -93,4 +93,9 @@ r23    7ca92b1       8           glob. rt.  -54.0     -0.132    +5.0       0    
 r23    7ca92b1       8           routed     -27.8     -0.1      -8.9       0       0      -          r23_fetch_repairs.rst
 r23a   7ca92b1       8           sign-off   +11.3     0.0       -4.3       0       0      8,492      r23_fetch_repairs.rst
 r23b   7ca92b1       8           sign-off   +12.0     0.0       +3.2       0       0      8,494      r23_fetch_repairs.rst
+r24    27d545d       8           placement  +2.5      0.0       -          -       -      -          r24_direction_repairs.rst
+r24    27d545d       8           tree       -56.2     -2.772    +5.0       -       -      -          r24_direction_repairs.rst
+r24    27d545d       8           glob. rt.  -42.0     -0.338    +5.0       0       -      -          r24_direction_repairs.rst
+r24    27d545d       8           routed     -49.5     -1.4      -4.2       0       0      -          r24_direction_repairs.rst
+r24    27d545d       8           sign-off   -12.3     -0.071    +5.0       0       0      8,762      r24_direction_repairs.rst
 =====  ============  ==========  =========  ========  ========  =========  ======  =====  =========  ==============================

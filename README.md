@@ -11,50 +11,50 @@ an asynchronous 400 MHz fabric clock, and carries the vector unit's 544-bit
 load-return bus through one register stage. It is built flat in ASAP7 for
 900 MHz at the slow corner, with ten SRAM macros, full scan and clock gating.
 
-<img src="runs/pictures/r23_layout.png" width="240" alt="Routed IFU with its macros, regions and main buses (run r23b)">
+<img src="runs/pictures/r24_layout.png" width="240" alt="Routed IFU with its macros, regions and main buses (run r24)">
 
-*Routed design in the frozen outline (run r23b): the ten SRAM
+*Routed design in the frozen outline (run r24): the ten SRAM
 macros by name, the cell area, and the load-return, dispatch, AXI and
 redirect buses in colour; the power grid is left out
 (`make layout-picture`).*
 
 ## Status
 
-The design is **not signed off** on its current RTL, which misses one
-sign-off item by 4 ps. The RTL is that of commit **7ca92b1**: the fetch
-repairs of the design review, section 9 (W1 to W4), each with a bench
-case that fails on the RTL of d02f63c, and a replacement bit of the cache
-that a fill write sets a cycle late. It was laid out from an empty
-`build/` in run r23 (`runs/r23_fetch_repairs.rst`) with the flow of commit
-**6fa8682**, whose ECO now has a third stage for hold and clock slew. On
-the views committed in 79bd511, `signoff run signoff/ifu.toml -j 12 -D
-flow=build/flow_eco --record` gave **SIGNOFF FAIL, 28 checks pass** (run
-r23b). Setup is met at SS (+12.0 ps) and hold at FF (+3.2 ps), in `func`
-and `shift`. The one failure is a row of `signoff/pending`:
+The design is **not signed off** on its current RTL, which misses setup at
+SS by 12.3 ps. The RTL is that of commit **27d545d**: the repairs of the
+design review, sections 9 (W1 to W4) and 11 (Y1, Y2), each with a bench
+case that fails on the RTL before it. It was laid out from an empty
+`build/` in run r24 (`runs/r24_direction_repairs.rst`) with the flow of
+commit **8a85bf5**, whose ECO has three stages. On the views committed in
+900dda6, `signoff run signoff/ifu.toml -j 12 -D flow=build/flow_eco
+--record` gave **SIGNOFF FAIL, 27 checks pass**. Hold is met at FF
+(+5.0 ps) in `func` and `shift`, and port skew passes at 30.6 ps. The
+failures:
 
-- `clocks` port skew: **59.5 ps** at 2 of 1,971 port registers at SS, at
-  most 55.5 ps (`u_fill/g_line[1].upper[95]`, excerpt
-  `runs/excerpts/r23_signoff.txt`). The ECO's hold stage moved four
-  line-buffer registers, which the tree had left far from their leaf
-  buffers, behind a clock buffer of their own to cure their clock slew
-  (63.3 ps at TT in run r23a, at most 60 ps), and that made them about
-  35 ps later. The same four registers put the project's own register
-  skew at 86.9 ps at SS (at most 60 ps). A buffer fed from the leaf
-  buffer's input net instead of its output would cure the slew without
-  the delay; it was not laid out.
+- `slack` setup in `func` at SS: **-12.3 ps** at 10 of 18,181 endpoints
+  (TNS 0.071 ns), from `redirect_valid` into the loop buffer's row valid
+  flags (excerpt `runs/excerpts/r24_signoff.txt`), a row of
+  `signoff/pending`. The clock ECO's leaf balance delayed 535 leaves in
+  this layout (r23: 8), and the routes of its 2,551 hold cells cost the
+  setup that the extraction lost; the last stages' threshold swap has no
+  LVT cell left on those paths (design review, Z3).
+- `clocks`: only the pending row of port skew from r23b, which no longer
+  fails. The row is removed from `signoff/pending`.
 
-The sign-off run before the hold stage (r23a) failed hold at FF (-4.3 ps
-at the inputs of a cache tag SRAM whose clock the ECO had delayed) and the
-clock slew, and passed port skew at 25.8 ps. Every other check passes in
-r23b, among them the bench (12 of 12 runs), mutants, coverage, gate-level
-simulation, equivalence, routing, DRC, LVS, power and IR, and the figures
-of r23b are recorded. The project's own scripts pass on the same database
-except the clock report, which fails on that register skew and on one
-SRAM clock pin at +30.2 ps (at most 30 ps): views check, scan shift,
-virus with the fill path, four-state reset and the depth runs pass. The
-outline is the frozen one: a core of **126.360 x 201.960 um** (25,519.7
-um2) inside a die of **128.520 x 204.120 um** (26,233.5 um2), long side
-north-south, which the locked limits hold as a goal.
+Every other check passes, among them the bench (12 of 12 runs), mutants,
+coverage, gate-level simulation, equivalence, routing, DRC, LVS, power and
+IR, and the figures of r24 are recorded. The project's own scripts pass
+on the same database except the clock report, which fails on the register
+skew outside the useful-skew groups at SS (62.5 ps, at most 60 ps) and on
+the two groups with their cells taken back: views check, scan shift,
+four-state reset and the depth runs pass (virus with the fill path: see
+the table). The outline is the frozen one: a core of **126.360 x 201.960
+um** (25,519.7 um2) inside a die of **128.520 x 204.120 um** (26,233.5
+um2), long side north-south, which the locked limits hold as a goal.
+
+The last layout that met setup and hold is that of run r23b (RTL of
+7ca92b1, ECO of 6fa8682: setup +12.0 ps, hold +3.2 ps, port skew 59.5 ps
+against 55.5 ps), whose figures are in `runs/r23_fetch_repairs.rst`.
 
 **Release 1.0 is commit e18a7dc** (tag `v1.0`, run r17, `signoff run
 --release` SIGNOFF PASS with 30 checks). It carries the RTL of d292b71 and
@@ -63,7 +63,7 @@ the same RTL (SIGNOFF PASS, 29 checks, setup +9.2 ps, hold +6.2 ps). A
 clean rebuild that repeats a signed database's views has not been shown
 (runs r18 to r20). No script or patch of an earlier ECO is left outside
 the flow: the three ECO stages are stages of `make eco` and ran on the new
-layout.
+layout of r24.
 
 The table gives each target against the latest measured figure, with the
 run and the commit of the flow or RTL that produced it. "Sign-off" figures
@@ -74,59 +74,64 @@ estimate.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, r23b, 7ca92b1 | met |
-| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | sign-off, `+test=workload`, r23b, 7ca92b1 | met |
-| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 over twelve loops | sign-off, `+test=loop`, r23b, 7ca92b1 | met |
-| Redirect to first dispatch on a hit | <= 5 | 4 to 5 cycles (`bench_redirect_cycles` 4 in the workload) | sign-off, all runs, r23b, 7ca92b1 | met |
-| Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 from the cache, 1.0 from the loop buffer, each | 0.997 and 1.000 at each of 4 to 8 | `make depth`, 7ca92b1 | met |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 20 of 20 | sign-off `mutants`, r23b, 7ca92b1 | met |
-| Line and branch coverage | 90% | 99.4% of lines, 99.0% of branches | sign-off `coverage`, r23b, 7ca92b1 | met |
-| Placed setup at SS, ideal clocks | >= 0 | -0.4 ps, TNS -0.6 ps (r21: -1.7 ps) | r23, 7ca92b1 | missed at placement |
-| Buffer read loop at placement | +150 ps (review aim) | +70.4 ps on the aligner loop class (r21: +128.7 ps) | r23, 7ca92b1 | aim not met |
-| Register skew, `core_clk`, outside the useful-skew groups (own script) | <= 60 ps at SS | 86.9 ps at SS, 72.5 ps at FF over 7,616 registers, from four registers behind the hold stage's clock slew buffers (r23a: 51.4 and 54.0 ps) | clock report on 6_final, r23b, 6fa8682 | missed (pending) |
-| Useful-skew groups (own script) | each within 60 ps of the others with its delay cells taken back | packet +56.5 ps, loop head +153.3 ps after the other registers' mean at SS; 86.9 ps with their cells taken back, from the same four registers | clock report on 6_final, r23b, 6fa8682 | missed (pending) |
-| SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | 1 of 11 beyond: +30.2 ps at the way-1 cache tag at SS, worst +19.4 ps at FF | clock report on 6_final, r23b, 6fa8682 | missed (pending) |
-| Port registers against the register mean | <= 55.5 ps (5% of the period) | 59.5 ps at SS at 2 of 1,971 (r23a: 25.8 ps) | sign-off `clocks`, r23b, 6fa8682 | missed (pending) |
-| Global routing overflow | 0 | 0 (794,696 um) | r23, 7ca92b1 | met |
-| Detailed routing | no violation | 0 after 3 optimization passes, 41.8 min at 12 threads; the three incremental routings of the ECO end at 0 | r23, 6fa8682 | met |
-| Setup, routed, SS | >= 0 | +12.0 ps (`func`; TT +121.5 ps, FF +177.2 ps) | sign-off `slack`, r23b, 6fa8682 | met |
-| Hold, routed | >= 0 | +3.2 ps at FF, +5.8 ps at TT, +8.3 ps at SS, in `func` and `shift` | sign-off `slack`, r23b, 6fa8682 | met |
-| Slew and capacitance | within limits | no pin over at SS, TT or FF | sign-off `electrical`, r23b, 6fa8682 | met |
-| Clock slew at the register clock pins | <= 60 ps | 50.4 ps worst at SS (own clock report), no pin over (r23a: 63.3 ps at TT) | sign-off `clocks`, r23b, 6fa8682 | met |
-| Routing, DRC, LVS, antennas | pass | pass (no antenna rules in the kit) | sign-off, r23b | met |
-| Gate-level simulation, equivalence, RTL match | pass | pass (24, 6 and 7 items) | sign-off, r23b, 6fa8682 | met |
-| Power virus at SS (`+test=virus`) | reported | 79.0 mW | sign-off `power`, r23b | reported |
-| Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 2.18% VDD (13.8 mV at the bimodal counter macro), 2.28% VSS (14.3 mV beside it, (86.2, 181.4) um) | sign-off `ir`, r23b; maps `runs/pictures/r23_ir_VDD.png`, `r23_ir_VSS.png` | met |
+| Bench, twelve runs on the RTL | all pass | 12 of 12 (16 of 16 items) | sign-off `bench`, r24, 27d545d | met |
+| Throughput from the cache (`cache_ep_per_cycle`) | >= 0.9 | 0.997 | sign-off, `+test=workload`, r24, 27d545d | met |
+| Throughput from the loop buffer (`loop_ep_per_cycle`) | >= 1.0 | 1.000 over fourteen loops | sign-off, `+test=loop`, r24, 27d545d | met |
+| Redirect to first dispatch on a hit | <= 5 | 4 to 5 cycles (`bench_redirect_cycles` 4 in the workload) | sign-off, all runs, r24, 27d545d | met |
+| Throughput at `IBUF_DEPTH` 4 to 8 | >= 0.9 from the cache, 1.0 from the loop buffer, each | 0.997 and 1.000 at each of 4 to 8 | `make depth`, 27d545d | met |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 20 of 20 | sign-off `mutants`, r24, 27d545d | met |
+| Line and branch coverage | 90% | 99.4% of lines, 99.0% of branches | sign-off `coverage`, r24, 27d545d | met |
+| Placed setup at SS, ideal clocks | >= 0 | +2.5 ps, TNS 0.0 (r23: -0.4 ps) | r24, 27d545d | met |
+| Buffer read loop at placement | +150 ps (review aim) | +134.4 ps on the aligner loop class (r23: +70.4 ps) | r24, 27d545d | aim not met |
+| Register skew, `core_clk`, outside the useful-skew groups (own script) | <= 60 ps at SS | 62.5 ps at SS, 45.9 ps at FF over 7,703 registers | clock report on 6_final, r24, 8a85bf5 | missed (pending) |
+| Useful-skew groups (own script) | each within 60 ps of the others with its delay cells taken back | packet +54.7 ps, loop head +143.2 ps after the other registers' mean at SS; 62.5 and 70.6 ps with their cells taken back | clock report on 6_final, r24, 8a85bf5 | missed (pending) |
+| SRAM clock pins within 30 ps of the register mean (own script) | <= 30 ps | 0 of 11 beyond: worst -28.0 ps at the counter file's write clock at SS, -23.9 ps at FF | clock report on 6_final, r24, 8a85bf5 | met |
+| Port registers against the register mean | <= 55.5 ps (5% of the period) | 30.6 ps at SS, 0 of 1,972 over (r23b: 59.5 ps) | sign-off `clocks`, r24, 8a85bf5 | met |
+| Global routing overflow | 0 | 0 (805,398 um) | r24, 27d545d | met |
+| Detailed routing | no violation | 0, 40.8 min at 12 threads; the incremental routings of the ECO end at 0 | r24, 8a85bf5 | met |
+| Setup, routed, SS | >= 0 | -12.3 ps at 10 endpoints, TNS 0.071 ns (`func`; TT +105.0 ps, FF +152.6 ps) | sign-off `slack`, r24, 8a85bf5 | missed (pending) |
+| Hold, routed | >= 0 | +5.0 ps at FF, +10.2 ps at TT, +12.8 ps at SS, in `func` and `shift` | sign-off `slack`, r24, 8a85bf5 | met |
+| Slew and capacitance | within limits | no pin over at SS, TT or FF | sign-off `electrical`, r24, 8a85bf5 | met |
+| Clock slew at the register clock pins | <= 60 ps | 37.8 ps worst at TT, 44.4 ps at SS (own clock report), no pin over | sign-off `clocks`, r24, 8a85bf5 | met |
+| Routing, DRC, LVS, antennas | pass | pass (no antenna rules in the kit) | sign-off, r24 | met |
+| Gate-level simulation, equivalence, RTL match | pass | pass (24, 6 and 7 items) | sign-off, r24, 8a85bf5 | met |
+| Power virus at SS (`+test=virus`) | reported | 79.8 mW | sign-off `power`, r24 | reported |
+| Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 2.22% VDD (14.0 mV at the counter file macro), 2.31% VSS (14.5 mV beside it, (86.3, 200.3) um) | sign-off `ir`, r24; maps `runs/pictures/r24_ir_VDD.png`, `r24_ir_VSS.png` | met |
 | Virus with the fill path, static IR (own script) | <= 2.4% | 80.77 mW superposed (78.46 mW for the virus run alone, -0.7% against the sign-off figure); 2.20% VDD, 2.30% VSS (13.89 and 14.46 mV); the fill run streams 0.5 beats a cycle | `make virus-fill`, r23b, 6fa8682 | met |
 | IR drop before and after the hot-spot fixes (own script, tree database) | 2.4% at 1x, 3% at 1.25x | before: 3.19% VDD, 2.94% VSS; after: 2.18% and 2.10% | `make ir-compare` on the tree database of r16 (RTL of d292b71), not rerun on r21 or r23; maps `runs/pictures/r16_ir_before_VDD.png`, `r16_ir_before_VSS.png`, `r16_ir_after_VDD.png`, `r16_ir_after_VSS.png` | met on r16 |
-| SLVT share of cells (own script) | <= 28% | 17.2% of 60,422 cells (89 swapped by the ECO's threshold swap) | clock report on 6_final, r23b, 6fa8682 | met |
-| Utilization, cells over core less macros | 48% at the floorplan | 53.2% at sign-off, in the frozen outline | r23b | met |
-| Placed cells | estimate, about 57,400 | 60,422 at sign-off; breakdown by unit in the specification, section 8.1 | r23b | stated |
-| No unknown control output after each reset (own script) | none | none in 4,305 core and 1,902 AHB samples | `scripts/reset_4state.sh`, 7ca92b1 | met |
-| Scan shift through all eight chains (own script) | all match | 8 of 8 chains, 8,407 flops, in the order that the ECO wrote | `scripts/scan_shift.sh` on 6_final.v, r23b, 6fa8682 | met |
-| Hand-off views read back (own script) | within tolerance | VIEWS CHECK PASS | `make views-check`, r23b, 6fa8682 | met |
+| SLVT share of cells (own script) | <= 28% | 19.3% of 62,907 cells (379 swapped by the ECO's threshold swaps) | clock report on 6_final, r24, 8a85bf5 | met |
+| Utilization, cells over core less macros | 48% at the floorplan | 54.9% at sign-off, in the frozen outline | r24 | met |
+| Placed cells | estimate, about 57,400 | 62,907 at sign-off; breakdown by unit in the specification, section 8.1 | r24 | stated |
+| No unknown control output after each reset (own script) | none | none in 4,305 core and 1,902 AHB samples | `scripts/reset_4state.sh`, 27d545d | met |
+| Scan shift through all eight chains (own script) | all match | 8 of 8 chains, 8,494 flops, in the order that the ECO wrote | `scripts/scan_shift.sh` on 6_final.v, r24, 8a85bf5 | met |
+| Hand-off views read back (own script) | within tolerance | VIEWS CHECK PASS | `make views-check`, r24, 8a85bf5 | met |
 
 Open work besides the pending rows:
 
-- **Port skew and clock slew after the ECO** (design review, X3): the
-  clock slew buffers of the hold stage, above. The loop head gate's
+- **Setup after the ECO** (design review, Z3): the clock ECO's leaf
+  balance delayed 535 leaves in r24 (r23: 8), and the routes of its hold
+  cells cost the setup that the extraction lost. The loop head gate's
   enable from `redirect_valid` still needs the head group's useful skew of
-  160 ps (-54.0 ps at global route).
-- **Clean rebuild**: no clean rebuild of r23 was made.
+  160 ps (-42.0 ps at global route).
+- **Clock slew cure untested on a routed layout**: the hold stage moves
+  registers over the clock slew limit to a copy of their leaf's driver
+  (design review, X3), which r24 did not need; it was tried only unrouted
+  on r23's database.
+- **Clean rebuild**: no clean rebuild of r24 was made.
 - **Power virus with the fill path.** The fill unit idles while the loop
   buffer replays, so `make virus-fill` adds the fill path's activity from
   `+test=fill` to the virus, instance by instance (specification, section
-  10.1), and meets 2.4% on run r23b (table). The fill streams at 0.5 beats a
+  10.1); the table gives its figure on r24. The fill streams at 0.5 beats a
   cycle, the most that two reads in flight allow; the full AXI rate of a
   beat a cycle cannot be reached by the design.
 - **Launch leaves at global route** (design review, T2), and the clock
   decisions of the ECO taken at global route instead.
 - **Buffer read loop at placement**: the review's aim of +150 ps on the
-  aligner loop reads +70.4 ps (r23; r21 +128.7 ps).
+  aligner loop reads +134.4 ps (r24; r23 +70.4 ps).
 - **Hot-spot straps**: the hot-spot section of the grid builds one of its
   four added M8 straps.
 - **IR before and after the hot-spot fixes** was last measured on the tree
-  database of r16 (RTL of d292b71), not on the trees of r21 or r23.
+  database of r16 (RTL of d292b71), not on the trees of r21, r23 or r24.
 - **Cache replacement** keeps the FP used last, not the least recently used
   one (interface specification, section 3.5).
 - **Target-buffer write cycles**: fetch now also reads when the instruction
@@ -138,6 +143,16 @@ Open work besides the pending rows:
   d02f63c, and its write queue was full for 47 cycles against 24. The bench
   keeps its earlier draws, every run passes, and the throughput figures are
   unchanged.
+- **Loop head with a target-buffer entry**: while the loop's first FP holds
+  an entry at or after the loop start, the head copy does not pair with the
+  last FP, so each wrap costs a fetch cycle (specification, section 2.4).
+  With EPs that use a whole FP each, that is a bubble in the loop buffer's
+  replay. No bench case measures it.
+- **Direction after a counter write, other form**: the bench case of Y1
+  covers a counter written down (taken shown with counter 1); the form with
+  a counter written up (not taken shown with counter 2) has only the
+  general direction check of every run, which did not fire on the faulty
+  RTL in random seeds 1 to 26.
 
 ## Using it
 
@@ -152,7 +167,7 @@ packages it uses.
 | `make bench`, `make function` | the twelve bench runs on the RTL; with coverage and mutants. The goals, which include the die area, are judged by the whole sign-off only |
 | `make place`, `make final` | the flow under `build/flow`, to placement or to GDS; a stage reruns when the content of its inputs changes |
 | `make balance` | the clock balance on global routes between the tree and routing (part of `make final`) |
-| `make eco` | scripted ECO on the routed database in `build/flow_eco`, in three stages: SRAM clock check, leaf balance, useful-skew groups, capture leaves, slew, setup and hold repair and incremental routing; then slew, SRAM clock pins, setup by threshold swap (LVT cells to their SLVT twins) and hold on the extraction of those routes; then a clock buffer for registers over 55 ps of clock slew and hold alone on the extraction of the second stage's routes. Like the flow's stages, each keeps its results while the content of its inputs is unchanged |
+| `make eco` | scripted ECO on the routed database in `build/flow_eco`, in three stages: SRAM clock check, leaf balance, useful-skew groups, capture leaves, slew, setup and hold repair and incremental routing; then slew, SRAM clock pins, copies of late gate enable logic beside the gate, setup by threshold swap (LVT cells to their SLVT twins) and hold on the extraction of those routes; then a copy of the leaf's driver for registers over 55 ps of clock slew, threshold swap and hold on the extraction of the second stage's routes. A stage whose router stops on DRT-1231 runs again with the named pins' nets unrouted. Like the flow's stages, each keeps its results while the content of its inputs is unchanged |
 | `make signoff` | the flow to GDS, the ECO, the views, the whole sign-off run on the ECO's database and the project's own scripts |
 | `make clock-report` | utilization, SLVT share, clock latency, skew by clock gate and by useful-skew group, SRAM clock pins on the final database |
 | `make views`, `make views-check` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and corner, pin order under `build/views`; the read-back check of LEF and Liberty against the block's own port timing |
