@@ -149,7 +149,8 @@ routing, DRC and LVS passed (maps ``runs/pictures/r24_ir_VDD.png`` and
 ``r24_ir_VSS.png``). The run wrote its figures to ``runs/signoff.csv``.
 
 The project's scripts on the same database: the views check passed, the
-scan shift passed (8 chains, 8,494 flops), and the clock report failed on
+scan shift passed (8 chains, 8,494 flops), ``make virus-fill`` passed
+(81.60 mW superposed, 2.24% VDD, 2.33% VSS), and the clock report failed on
 the register skew outside the groups at SS (62.5 ps, at most 60 ps) and
 on the two useful-skew groups with their cells taken back (62.5 and
 70.6 ps), and passed every SRAM clock pin (worst -28.0 ps at SS)

@@ -47,8 +47,8 @@ IR, and the figures of r24 are recorded. The project's own scripts pass
 on the same database except the clock report, which fails on the register
 skew outside the useful-skew groups at SS (62.5 ps, at most 60 ps) and on
 the two groups with their cells taken back: views check, scan shift,
-four-state reset and the depth runs pass (virus with the fill path: see
-the table). The outline is the frozen one: a core of **126.360 x 201.960
+virus with the fill path (2.24% and 2.33% at 81.60 mW), four-state reset
+and the depth runs pass. The outline is the frozen one: a core of **126.360 x 201.960
 um** (25,519.7 um2) inside a die of **128.520 x 204.120 um** (26,233.5
 um2), long side north-south, which the locked limits hold as a goal.
 
@@ -97,7 +97,7 @@ estimate.
 | Gate-level simulation, equivalence, RTL match | pass | pass (24, 6 and 7 items) | sign-off, r24, 8a85bf5 | met |
 | Power virus at SS (`+test=virus`) | reported | 79.8 mW | sign-off `power`, r24 | reported |
 | Static IR drop per rail at the virus power (3% at 1.25 times it) | <= 2.4% | 2.22% VDD (14.0 mV at the counter file macro), 2.31% VSS (14.5 mV beside it, (86.3, 200.3) um) | sign-off `ir`, r24; maps `runs/pictures/r24_ir_VDD.png`, `r24_ir_VSS.png` | met |
-| Virus with the fill path, static IR (own script) | <= 2.4% | 80.77 mW superposed (78.46 mW for the virus run alone, -0.7% against the sign-off figure); 2.20% VDD, 2.30% VSS (13.89 and 14.46 mV); the fill run streams 0.5 beats a cycle | `make virus-fill`, r23b, 6fa8682 | met |
+| Virus with the fill path, static IR (own script) | <= 2.4% | 81.60 mW superposed (79.21 mW for the virus run alone, -0.7% against the sign-off figure); 2.24% VDD, 2.33% VSS (14.14 and 14.69 mV); the fill run streams 0.5 beats a cycle | `make virus-fill`, r24, 8a85bf5 | met |
 | IR drop before and after the hot-spot fixes (own script, tree database) | 2.4% at 1x, 3% at 1.25x | before: 3.19% VDD, 2.94% VSS; after: 2.18% and 2.10% | `make ir-compare` on the tree database of r16 (RTL of d292b71), not rerun on r21 or r23; maps `runs/pictures/r16_ir_before_VDD.png`, `r16_ir_before_VSS.png`, `r16_ir_after_VDD.png`, `r16_ir_after_VSS.png` | met on r16 |
 | SLVT share of cells (own script) | <= 28% | 19.3% of 62,907 cells (379 swapped by the ECO's threshold swaps) | clock report on 6_final, r24, 8a85bf5 | met |
 | Utilization, cells over core less macros | 48% at the floorplan | 54.9% at sign-off, in the frozen outline | r24 | met |
